@@ -1,0 +1,487 @@
+Ternopil-EFW design plan
+========================
+
+Ternopil-EFW computes a fusion weight for every pixel of a dual-exposure
+camera. Each 64-bit input beat carries one pixel of both exposures. The block
+builds a three-level pyramid of luma and saturation, weights each level by
+contrast, saturation and well-exposedness, normalizes the long-exposure weight
+against the sum of both, and recombines the levels into one 10-bit weight per
+pixel. It is one flat block in IHP SG13G2 at 103 MHz with ten 1024x64
+single-port SRAMs. This note is the specification: the reference model and the testbench are written from it, and
+where the RTL and this note disagree, the RTL is wrong.
+
+Ports and registers are listed in the interface specification, and the review
+of this plan in the design review.
+
+
+Formats
+-------
+
+Pixel beat (``s_axis_tdata``):
+
+========  =====================
+bits      field
+========  =====================
+[9:0]     long-exposure Y
+[17:10]   long-exposure Cb
+[25:18]   long-exposure Cr
+[35:26]   short-exposure Y
+[43:36]   short-exposure Cb
+[51:44]   short-exposure Cr
+[63:52]   ignored
+========  =====================
+
+Weight beat (``m_axis_tdata``): the weight in ``[9:0]``, ``[15:10]`` zero.
+``tuser`` marks pixel (0, 0) of a frame and ``tlast`` the last pixel of each
+line on both streams. A line is always 1280 pixels wide. The frame height
+``H`` comes from the ``FRAME_LINES`` register (8 to 1024, a multiple of 4).
+
+Inside the block a pyramid pixel is a 32-bit word, the same at every level:
+
+========  ====================================
+bits      field
+========  ====================================
+[31:22]   ``y_long``, 10-bit luma
+[21:12]   ``y_short``, 10-bit luma
+[11:6]    ``sat_long``, 6-bit saturation term
+[5:0]     ``sat_short``, 6-bit saturation term
+========  ====================================
+
+A level-0 SRAM word holds two such pixels, the even column in ``[31:0]`` and
+the odd one in ``[63:32]``. Weight words hold eight 8-bit weights, column
+``8k + b`` in bits ``[8b+7:8b]``.
+
+
+Arithmetic
+----------
+
+All operations are on unsigned integers. ``>>`` is a right shift that drops
+bits, ``clamp(v, lo, hi)`` limits a value to a range, and ``|v|`` is the
+magnitude.
+
+Saturation term
+  For each exposure,
+  ``sat = min(63, (|Cb - 128| + |Cr - 128|) >> 2)``.
+
+Pyramid
+  Level 0 is the input: 1280 x H pixels of ``(y_long, y_short, sat_long,
+  sat_short)``. Level 1 is 640 x H/2 and level 2 is 320 x H/4. Each channel of
+  level ``k+1`` is filtered from level ``k`` with the binomial kernel
+  ``f = [1, 4, 6, 4, 1]`` in both directions and sampled at even rows and
+  columns::
+
+    L[k+1](i, j) = (sum over a, b in -2..2 of
+                    f[a+2] * f[b+2] * L[k](rc(2i + a), cc(2j + b)) + 128) >> 8
+
+  where ``rc`` and ``cc`` clamp the row and column into the level's image
+  (edge replication). The sum is exact, so a vertical pass followed by a
+  horizontal pass with no rounding in between gives the same result. The
+  vertical sum of a 10-bit channel needs 14 bits, the full sum 18 bits.
+
+Contrast term
+  On each exposure's luma ``Y`` of a level, with clamped neighbours,
+  ``lap = |4 Y(r, c) - Y(r-1, c) - Y(r+1, c) - Y(r, c-1) - Y(r, c+1)|``
+  (0 to 4092), and ``C = min(255, lap >> 2) + 1`` (1 to 256).
+
+Saturation factor
+  ``S = sat + 1`` (1 to 64), with the level's own saturation term.
+
+Well-exposedness
+  A 64-point curve ``P[0..63]`` of 8-bit values, point ``k`` at luma
+  ``16k``. With ``k = Y >> 4`` and ``t = Y & 15``, ``Q = P[k+1]`` for
+  ``k < 63`` and ``Q = P[63]`` for ``k = 63``, so the last segment (luma 1008
+  to 1023) is flat::
+
+    E = ((16 - t) * P[k] + t * Q + 8) >> 4          (0 to 255)
+
+  The reset curve is the tent ``P[k] = max(0, 255 - 8 * |k - 32|)``.
+
+Weight
+  ``w = C * S * E`` for each exposure, at most 4,177,920, so 22 bits.
+
+Normalized weight
+  With ``s = w_long + w_short`` (23 bits),
+  ``W = 128`` when ``s = 0``, else ``W = min(255, (256 * w_long) / s)`` with
+  integer division that drops the remainder. ``W`` is 8 bits. Level 0 gives
+  ``W0`` (1280 x H), level 1 ``W1`` (640 x H/2), level 2 ``W2``
+  (320 x H/4).
+
+Upsampling
+  For output pixel ``(y, x)``, level 1 is read at ``i0 = y >> 1``,
+  ``fy = y & 1``, ``j0 = x >> 1``, ``fx = x & 1``,
+  ``i1 = min(i0 + 1, H/2 - 1)``, ``j1 = min(j0 + 1, 639)``, except that
+  ``i1 = i0`` when ``fy = 0`` and ``j1 = j0`` when ``fx = 0``::
+
+    U1 = ((2-fy)(2-fx) W1(i0,j0) + (2-fy) fx W1(i0,j1)
+          + fy (2-fx) W1(i1,j0) + fy fx W1(i1,j1) + 2) >> 2
+
+  and level 2 at ``l0 = y >> 2``, ``py = y & 3``, ``m0 = x >> 2``,
+  ``px = x & 3``, ``l1 = min(l0 + 1, H/4 - 1)``, ``m1 = min(m0 + 1, 319)``,
+  except that ``l1 = l0`` when ``py = 0`` and ``m1 = m0`` when ``px = 0``::
+
+    U2 = ((4-py)(4-px) W2(l0,m0) + (4-py) px W2(l0,m1)
+          + py (4-px) W2(l1,m0) + py px W2(l1,m1) + 8) >> 4
+
+  Level-``k`` sample ``(i, j)`` sits on level-0 pixel ``(2^k i, 2^k j)``, so
+  these are the bilinear phases of a 2x and a 4x interpolation. A neighbour
+  whose factor is zero is taken at the nearer sample, so no output reads a
+  row that it does not need.
+
+Recombination
+  With 8-bit gains ``g0``, ``g1``, ``g2`` (6 fractional bits),
+  ``out = min(1023, (g0 W0 + g1 U1 + g2 U2 + 32) >> 6)``.
+  The reset gains are 86, 85 and 85, whose sum of 256 maps the 8-bit weight
+  range onto 10 bits. With ``LEVELS = 2`` there is no level 2 and the ``g2``
+  term is zero.
+
+
+Edges
+-----
+
+Every level replicates its edges on all four sides. Rows above row 0 read row
+0 and rows below the last row read the last row, and columns likewise, in the
+decimation filters, the Laplacians and the upsampling. Each line buffer
+applies the row rule by choosing among its stored rows, and each window
+applies the column rule. No output depends on SRAM contents written before the
+frame's first pixel, so power-up contents and the previous frame cannot reach
+the output.
+
+
+Framing
+-------
+
+The input stage counts the position ``(R, C)`` of every pixel that the
+datapath takes in. A frame runs through three states.
+
+- **Wait.** After reset and after each frame the block waits for a beat with
+  ``tuser``. Beats without ``tuser`` are accepted and dropped, and set
+  ``STATUS.DROPPED``.
+- **Frame.** The ``tuser`` beat is pixel (0, 0), and each later beat is the
+  next pixel in raster order, ``C`` from 0 to 1279 and ``R`` from 0 to
+  ``H - 1``. The counters define the geometry; ``tlast`` is only checked.
+- **Flush.** After pixel ``(H - 1, 1279)`` the block takes no beats and runs
+  15 more rows (``R = H`` to ``H + 14``) through the datapath without input,
+  so that the last output rows can be formed. It then returns to wait.
+
+Framing errors and their outcome:
+
+===================================  =========================================
+case                                 outcome
+===================================  =========================================
+short line (``tlast`` before 1279)   beat used at its counted position,
+                                     ``LINE_ERR`` set; geometry unchanged
+long line (no ``tlast`` at 1279)     beat used, ``LINE_ERR`` set; the next
+                                     beat is column 0 of the next row
+``tuser`` in mid-frame               old frame abandoned, ``FRAME_ABORT``
+                                     set, the beat starts a new frame at
+                                     (0, 0)
+missing ``tuser``                    beats dropped in wait, ``DROPPED`` set
+input stopped in mid-frame           the block waits; the next ``tuser``
+                                     beat abandons the old frame as above
+core reset in mid-frame              frame abandoned; beats dropped until
+                                     the next ``tuser``
+===================================  =========================================
+
+When a frame is abandoned, every piece of work that has not yet entered the
+output FIFO is discarded at the advance that takes the new ``tuser`` beat. The
+old frame's output therefore ends early: the weight stream carries a prefix of
+that frame's beats, without its last ``tlast``, followed by the new frame
+starting with ``tuser``. The blender drops the partial frame.
+
+
+Throughput, blanking and latency
+--------------------------------
+
+The datapath moves on one registered enable, ``advance``. Each advance takes
+one position: an input pixel in the frame state, or a flush position. An
+advance needs a pixel waiting in the input skid buffer (or a flush position
+due) and room in the output FIFO. With the sink always ready, the block takes
+one pixel per clock with no stall inside a frame, with or without horizontal
+blanking.
+
+Each flush takes 15 x 1280 = 19,200 advances. We allow 16 more clocks for the
+handshake, so the minimum vertical blanking is **19,216 clocks**: a source that
+leaves at least that many clocks between the last beat of a frame and the
+first beat of the next is never stalled by the block while the sink is ready.
+A 1280 x 960 frame then takes 1,228,800 + 19,216 = 1,248,016 clocks, against
+the 60 frames/s budget of 103,000,000 / 60 = 1,716,666 clocks.
+
+Output pixel ``(y, x)`` leaves the datapath at the advance of position
+``(y + 14, x + D)`` in the same frame's position count, where ``D`` is a
+fixed lag under 64. Its inputs are ready by then:
+
+- ``W0`` row ``r`` needs input row ``r + 1`` (Laplacian),
+- ``W1`` row ``j`` needs level-1 row ``j + 1``, which needs input row
+  ``2j + 4``,
+- ``W2`` row ``l`` needs level-2 row ``l + 1``, which needs input row
+  ``4l + 10``, and output row ``y`` needs ``W2`` row ``ceil(y/4)``, at the
+  latest from input row ``y + 13``.
+
+So output row ``r`` leaves during input row ``r + 14``, and its last beat is
+transferred **before the last beat of input row r + 15 is accepted** (the
+latency rule). Output rows ``H - 15`` to ``H - 1`` leave during the flush.
+The rule holds under sink stalls too, because a full output FIFO stops
+``advance`` and so the input.
+
+The throughput figure of the testbench is
+``1000 x accepted beats / cycles with s_axis_tvalid high`` over the workload
+run, which has the sink always ready, no horizontal blanking, exactly the
+minimum vertical blanking, and waits for ``s_axis_tready`` after reset. The
+goal is 1000.
+
+
+Configuration
+-------------
+
+The registers ``FRAME_LINES``, ``GAINS`` and ``CURVE0`` to ``CURVE15`` (the
+live set) live in the ``axil_clk`` domain and are never read by the
+datapath. Writing ``CTRL.COMMIT`` copies the whole live set into a committed
+set on one ``axil_clk`` edge and marks it pending. The datapath reads only a
+core-domain copy, loaded from the committed set on one ``core_clk`` edge:
+
+- at the advance that takes a frame's ``tuser`` beat, if a commit is pending,
+  and the frame then runs entirely on the new copy,
+- at the first edge after the core reset ends, whether or not a commit is
+  pending.
+
+Pending is the difference of two toggle bits: one flips in the ``axil_clk``
+domain at each commit, the other is set equal to it in the core domain at each
+load. Both sets and both toggles are sampled on the same edge, so a load
+always takes one whole commit. A commit written on the edge of a load is left
+pending for the next frame. A half-written update is never loaded, because
+nothing reaches the committed set without a commit. ``CTRL.COMMIT`` reads 1
+while a commit is pending.
+
+``FRAME_LINES`` is stored with its two low bits zero. The core copy clamps it
+to 8..1024.
+
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+in its own domain for assertion and release (``efw_reset_sync``): two flops
+sample the pin, their output blocks the domain's port handshakes, and one edge
+later it resets the domain's logic. At release the logic leaves reset one edge
+before the ports may handshake again. So no port takes a transfer while the
+logic behind it is in reset, and control flops are cleared through their
+reset pins even where their clock is gated.
+
+``rst_n`` alone (core reset)
+  Clears the input stage, the datapath's control state, status and the output
+  FIFO. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, without a
+  handshake, so the blender must be reset with the block or drop the partial
+  frame. The core copy of the configuration is reloaded from the committed set
+  at release. The register port keeps working.
+
+``s_axil_aresetn`` alone (register reset)
+  Returns the live and committed sets to their reset values and clears a
+  pending commit. The datapath keeps its copy until the next commit. Status
+  bits live in the core domain and are kept. The AXI4-Lite ready and valid
+  outputs are low during the reset.
+
+Both together
+  Each domain behaves as above. If the core leaves reset while the register
+  domain is still in reset, the core copy takes the reset values.
+
+Minimum length: each pin must be held low for at least 5 rising edges of its
+own clock (two for the synchronizer and three for the logic), with both
+clocks running.
+
+
+Clocks, gating and scan
+-----------------------
+
+``core_clk`` (``clk``, 9.708 ns) clocks everything but the register port,
+which runs on ``axil_clk`` (``s_axil_aclk``, 19.416 ns). The AXI4-Lite clock
+is the core clock divided by two at the chip's clock controller with aligned
+rising edges, so every path between the domains is timed as synchronous. A
+core-domain flop that samples an ``axil_clk`` signal sees each value for two
+core cycles, so requests from the register port are toggles, not pulses.
+Status bits are levels or sticky bits.
+
+Each clock has one root. The root-level gates (``efw_clock_gate`` on
+``sg13g2_slgcp_1``) sit within two tree levels of the clock pin:
+
+=====================  =========================================  ===========
+gate                   clocks                                     enable
+=====================  =========================================  ===========
+``u_gate_if``          skid buffer, input counters, ``advance``,  see below
+                       output FIFO, status, core copy
+``u_gate_front``       level-0 line buffer logic, decimators      ``advance``
+``u_gate_front_mem``   level-0 SRAMs                              ``advance``
+``u_gate_coarse``      level-1 and level-2 line buffer logic      ``advance``
+``u_gate_coarse_mem``  level-1 and level-2 SRAMs                  ``advance``
+``u_gate_weight``      weight units and normalizers               ``advance``
+``u_gate_out``         alignment buffer and recombiner logic      ``advance``
+``u_gate_out_mem``     alignment SRAMs                            ``advance``
+=====================  =========================================  ===========
+
+The interface gate is enabled while any of these holds: ``s_axis_tvalid``,
+a beat held in the skid buffer, the flush state, ``advance``, a datapath
+output waiting to enter the FIFO, a beat in the FIFO, a status clear
+pending, and the reset window (from the synchronized reset request until the
+first edge after release, so that the ready outputs and the core copy are
+updated). A beat offered after any idle gap is therefore taken at once, the
+FIFO drains while the datapath stands, and the flush always runs to its end.
+With the stream stalled and the FIFO empty, only the reset synchronizers, the
+gate enables and the register port see the clock.
+
+Register banks with their own enables get gates from Yosys ``clockgate``
+below the root gates. The SRAM clocks hang on their group's gate, and an SRAM
+whose group is idle sees no clock; ``A_MEN`` is high only in cycles with an
+access. The target is at least 92% of flops behind a gate and idle
+standard-cell power at most 15% of full load.
+
+Full scan: every flop is a scan flop, chains stay within one clock domain, at
+most about 800 flops a chain, on ``scan_in[11:0]`` and ``scan_out[11:0]``.
+``scan_en`` drives the test pin of every clock gate, so every gate is open
+while shifting. ``test_mode`` bypasses the reset synchronizers (the pins then
+reset directly) and holds every SRAM's ``A_MEN`` low.
+
+
+Datapath
+--------
+
+Every stage between the skid buffer and the output FIFO is clocked only on
+advances and is a fixed number of advances deep, so the latency in positions
+is constant. Units pass each other streams with explicit positions: every
+transfer carries its row and column at its own level, so a unit never depends
+on another unit's depth, and a line buffer stores a row by its index.
+
+=====================  ==========================================  ======================
+unit                   function                                    rate at peak
+=====================  ==========================================  ======================
+``efw_input``          skid buffer, position counters, framing,    1 per clock
+                       flush, ``advance``, saturation terms,
+                       status
+``efw_linebuf0``       4 SRAMs, 5-row columns of level 0, row      1 per clock
+                       clamp
+``efw_decimate``       5 x 5 binomial filter, even rows and        level 1: 1 per 2
+                       columns (one for level 1, one for level 2)  clocks in even input
+                                                                   rows; level 2: 1 per 4
+                                                                   in every fourth row
+``efw_linebuf1``       2 SRAMs, 4 level-1 lines, 5-row columns     level 1
+``efw_linebuf2``       1 SRAM, 2 level-2 lines and 3 ``W2``        level 2
+                       lines, 3-row columns, ``W2`` reader
+``efw_weight``         3 x 3 Laplacian, curve, ``C x S x E`` for   its level's
+                       both exposures (one per level)
+``efw_normalize``      ``W = 256 w_long / s`` (one per level)      its level's
+``efw_align``          3 SRAMs, 14 ``W0`` and 6 ``W1`` lines,      1 per clock
+                       ``W0`` and ``W1`` reader
+``efw_recombine``      bilinear phases, gains, clamp, output FIFO  1 per clock
+``efw_regs``           AXI4-Lite slave, live and committed sets,
+                       core copy
+=====================  ==========================================  ======================
+
+Common signals of the datapath units:
+
+- ``clk`` is the unit's gated clock and ``clk_mem`` its SRAM group's; both
+  tick only on advances.
+- ``rst_n`` is the synchronized core reset. Control flops (valid bits,
+  counters, state) are cleared through it. Data flops have no reset.
+- ``frame_start`` is high in the advance that takes pixel (0, 0). At that
+  edge every unit clears its valid bits, so no work of an earlier frame
+  survives, and processes the new pixel normally.
+- ``cfg_lines`` is the frame height ``H`` of the core copy. Level ``k`` has
+  ``H >> k`` rows.
+
+Position stream
+  ``efw_input`` gives each advance its position ``pos_row`` (0 to ``H + 14``)
+  and ``pos_col`` (0 to 1279), with ``pos_pixel`` (32-bit pyramid pixel,
+  don't care in flush rows) and ``pos_in_image`` (``pos_row < H``). These are
+  stable in the cycle of the advance and taken at its edge.
+
+Column stream (line buffer to filter and weight unit)
+  ``col_valid``, ``col_row``, ``col_col`` and ``col_pixels[N-1:0]`` with
+  ``N = 5`` at levels 0 and 1 and ``N = 3`` at level 2. Index ``N - 1`` is the
+  newest row, whose number is ``col_row``, and index 0 the oldest, with the
+  row clamp already applied. Rows at or beyond the level's height are
+  replaced by its last row and are never written to an SRAM. At levels 1 and
+  2 each row ends with two tail strobes, ``col_col`` = width and width + 1,
+  whose pixels are don't care. At level 0 rows follow without a gap, so the
+  first strobes of the next row (or the first flush row) serve instead. A
+  consumer that needs ``k`` columns to the right of a centre (2 for the
+  decimator, 1 for the weight unit) emits centre ``c`` at the strobe that
+  brings column ``c + k``. At a tail strobe, or a strobe of a new row, it
+  emits the previous row's remaining centres, one per strobe, with the taps
+  beyond the edge clamped to the last column.
+
+  Level 0 serves both consumers from one 5-row column. The decimator takes all
+  five rows, centre ``col_row - 2``, and produces a level-1 pixel when that
+  centre is an even row at or above 0 and the centre column is even. The
+  level-0 weight unit takes rows 2 to 4 (``col_pixels[4:2]``), centre
+  ``col_row - 1``. Level 1 serves the level-2 decimator and the level-1
+  weight unit the same way. At level 2 the weight unit takes all three rows,
+  centre ``col_row - 1``.
+
+Pixel stream (decimator to line buffer)
+  ``pix_valid``, ``pix_row``, ``pix_col``, ``pix_data`` in raster order, at
+  most one per two strobes. Rows continue past the level's height during the
+  flush; line buffers use them only for their timing.
+
+Weight stream (weight unit to normalizer)
+  ``wt_valid``, ``wt_row``, ``wt_col``, ``wt_long[21:0]``, ``wt_short[21:0]``
+  at the centre position, for every centre row at or above 0.
+
+Normalized stream (normalizer to alignment buffer or ``efw_linebuf2``)
+  ``nw_valid``, ``nw_row``, ``nw_col``, ``nw_weight[7:0]``. Rows at or beyond
+  the level's height are not stored.
+
+Readers
+  ``efw_align`` (``W0`` and ``W1``) and ``efw_linebuf2`` (``W2``) take the
+  position stream. At the advance of position ``P = 1280 pos_row + pos_col``,
+  with ``n = P - 17,936`` (14 rows and 16 columns), if
+  ``0 <= n < 1280 H`` the reader's output registers load the values for
+  output pixel ``y = n / 1280``, ``x = n mod 1280``: ``rd_w0`` is
+  ``W0(y, x)``, and ``rd_w1[3:0]`` and ``rd_w2[3:0]`` are the four neighbours
+  ``(i0, j0)``, ``(i0, j1)``, ``(i1, j0)``, ``(i1, j1)`` in that index
+  order. ``efw_recombine`` registers ``(y, x)`` on the same edge and forms the
+  output a fixed number of advances later.
+
+SRAM access
+  ``efw_sram`` has separate ``read`` and ``write`` requests for one address
+  and asserts that they never come together. The macro is clocked by
+  ``clk_mem``. Every ``A_DOUT`` bit goes straight into a capture flop on
+  ``clk`` with no logic in between, loaded at the first edge after a read;
+  ``read_data`` holds it until the next read has been captured. ``A_DLY`` is
+  tied to 1, the bit mask to all ones and the BIST inputs off.
+
+
+Memories
+--------
+
+==============  =============================================  ===================================
+instance        contents                                       access at peak
+==============  =============================================  ===================================
+``u_lb0_0..3``  one level-0 line each, 640 words               every SRAM read on even positions,
+                                                               the oldest line's SRAM written on
+                                                               odd ones
+``u_lb1_0..1``  two level-1 lines each, 320 words a line       per level-1 word (4 clocks) 2
+                                                               reads per SRAM and 1 write
+``u_lb2``       two level-2 lines (160 words each) and three   per 32 clocks 8 reads and 4 writes
+                ``W2`` lines (40 words each)                   of level 2, 1 ``W2`` write and 2
+                                                               ``W2`` reads: a fixed slot schedule
+``u_al_0..2``   14 ``W0`` lines (160 words each) and 6 ``W1``  under 1 access in 2 clocks per SRAM
+                lines (80 words each), 2720 of 3072 words
+==============  =============================================  ===================================
+
+Storage follows from the latency. ``W0`` row ``r`` is written during input
+row ``r + 1`` and read during row ``r + 14``, so 14 lines are live. ``W1`` row
+``j`` is written during row ``2j + 4`` and last read during row ``2j + 15``,
+six lines. ``W2`` row ``l`` is written during row ``4l + 10`` and last read
+during row ``4l + 18``, three lines.
+
+The SRAM's clock-to-output is 7.27 ns at the slow corner, which leaves about
+1.4 ns to the capture flop with a balanced clock. The SRAM clock pins are
+taken off the tree 0.5 to 0.8 ns ahead of the register mean to ease hold on
+their inputs; the inputs have over 7 ns of setup to spare.
+
+
+Pyramid depth
+-------------
+
+``LEVELS`` (top-level parameter, 3 or 2) sets the depth. With 2 levels the
+level-2 decimator, line buffer, weight unit and normalizer are absent, the
+block has nine SRAMs, and ``g2`` has no effect. The latency rule and the
+minimum blanking stay as above.
