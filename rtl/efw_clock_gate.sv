@@ -1,0 +1,16 @@
+// Root clock gate on the kit's scan-enabled gating cell.
+module efw_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_enable),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
