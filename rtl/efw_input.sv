@@ -53,21 +53,41 @@ module efw_input
   logic        dropped;
   logic        flush_end;
 
-  assign accept = s_axis_tvalid & s_axis_tready;
+  // PORT REGISTERS
+  // Every input goes straight into a flop, so the port budget holds no logic.
+  logic        port_valid;
+  logic [51:0] port_data;
+  logic        port_last;
+  logic        port_user;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else
+      port_valid <= s_axis_tvalid & s_axis_tready;
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= s_axis_tdata[51:0];
+    port_last <= s_axis_tlast;
+    port_user <= s_axis_tuser;
+  end
+
+  assign accept = port_valid;
   assign in_frame = (state == STATE_FRAME);
-  assign push = accept & (s_axis_tuser | in_frame);
-  assign expected_col = s_axis_tuser ? 11'd0 : accept_col;
-  assign frame_end = accept & ~s_axis_tuser & in_frame & (accept_row == cfg_lines - 11'd1) & (accept_col == LAST_COLUMN);
-  assign line_error = push & (s_axis_tlast != (expected_col == LAST_COLUMN));
-  assign frame_abort = accept & s_axis_tuser & in_frame;
-  assign dropped = accept & ~s_axis_tuser & (state == STATE_WAIT);
+  assign push = accept & (port_user | in_frame);
+  assign expected_col = port_user ? 11'd0 : accept_col;
+  assign frame_end = accept & ~port_user & in_frame & (accept_row == cfg_lines - 11'd1) & (accept_col == LAST_COLUMN);
+  assign line_error = push & (port_last != (expected_col == LAST_COLUMN));
+  assign frame_abort = accept & port_user & in_frame;
+  assign dropped = accept & ~port_user & (state != STATE_FRAME);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_row <= 11'd0;
       accept_col <= 11'd0;
     end else if (push) begin
-      if (s_axis_tuser) begin
+      if (port_user) begin
         accept_row <= 11'd0;
         accept_col <= 11'd1;
       end else if (accept_col == LAST_COLUMN) begin
@@ -83,7 +103,7 @@ module efw_input
     state_next = state;
     case (state)
       STATE_WAIT: begin
-        if (accept && s_axis_tuser)
+        if (accept && port_user)
           state_next = STATE_FRAME;
       end
       STATE_FRAME: begin
@@ -105,10 +125,12 @@ module efw_input
   end
 
   // SKID BUFFER
-  logic [1:0][51:0] skid_data;
-  logic [1:0]       skid_start;
-  logic             write_pointer;
-  logic             read_pointer;
+  // Three entries: one beat in the skid, one in the port register and one
+  // more offered while the registered ready falls.
+  logic [2:0][51:0] skid_data;
+  logic [2:0]       skid_start;
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
   logic             skid_valid;
   logic             pop;
 
@@ -118,33 +140,42 @@ module efw_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      skid_start <= 2'b00;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      skid_start <= 3'b000;
     end else begin
       skid_count <= skid_count_next;
       if (push) begin
-        write_pointer <= ~write_pointer;
-        skid_start[write_pointer] <= s_axis_tuser;
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+        skid_start[write_pointer] <= port_user;
       end
       if (pop)
-        read_pointer <= ~read_pointer;
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push && write_pointer == 1'(entry))
-        skid_data[entry] <= s_axis_tdata[51:0];
+      if (push && write_pointer == 2'(entry))
+        skid_data[entry] <= port_data;
     end
   end
+
+  // A frame's last beat may be taken in any cycle with ready high, so ready
+  // drops for one cycle after each such cycle while the last beat is due.
+  // That keeps the flush free of beats with no bubble at full rate.
+  logic last_due;
+
+  assign last_due = in_frame & (accept_row == cfg_lines - 11'd1) &
+                    (port_valid ? (~port_user & (accept_col == LAST_COLUMN - 11'd1)) : (accept_col == LAST_COLUMN));
 
   // The ready flop is cleared by the port reset, one edge ahead of the logic.
+  // A beat taken now and one more while ready falls must both find room.
   always_ff @(posedge clk or negedge ports_n) begin
     if (!ports_n)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= (state_next != STATE_FLUSH) & (skid_count_next != 2'd2);
+      s_axis_tready <= (state_next != STATE_FLUSH) & ~(last_due & s_axis_tready) & ({1'b0, skid_count_next} + {2'b00, s_axis_tready} <= 3'd2);
   end
 
   // ADVANCE AND POSITION
@@ -159,8 +190,8 @@ module efw_input
 
   assign head_start = skid_start[read_pointer];
   assign head_data = skid_data[read_pointer];
-  assign load_pixel = skid_valid & out_room;
-  assign load_flush = ~skid_valid & flush_due & out_room;
+  assign load_pixel = skid_valid & ~flush_due & out_room;
+  assign load_flush = flush_due & out_room;
   assign advance_next = load_pixel | load_flush;
   assign pop = load_pixel;
 
@@ -239,6 +270,6 @@ module efw_input
   assign status_flush = (state == STATE_FLUSH);
 
   // INTERFACE GATE ENABLE
-  assign if_enable = s_axis_tvalid | skid_valid | status_flush | flush_due | advance | out_busy | clear_pending | reset_window;
+  assign if_enable = s_axis_tvalid | port_valid | skid_valid | status_flush | flush_due | advance | out_busy | clear_pending | reset_window;
 
 endmodule

@@ -203,8 +203,9 @@ module efw_regs
   logic [7:0]   committed_gain1;
   logic [7:0]   committed_gain2;
   logic [511:0] committed_curve;
-  logic         commit_toggle;
-  logic         load_toggle;
+  logic [1:0]   commit_count;
+  logic [1:0]   commit_step;
+  logic [1:0]   load_count;
   logic         commit_pending;
 
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
@@ -223,17 +224,21 @@ module efw_regs
     end
   end
 
-  // The commit toggle has no asynchronous reset. While the register port is
-  // in reset it follows the core's load toggle, so a pending commit is
-  // cancelled and the core keeps its copy.
+  // A commit moves the count to a value that differs from both the count and
+  // the core's copy of it, so a load on the same edge or a second commit can
+  // never make a pending commit look taken. The count has no asynchronous
+  // reset: while the register port is in reset it follows the core's copy, so
+  // a pending commit is cancelled and the core keeps its settings.
+  assign commit_step = (commit_count + 2'd1 == load_count) ? commit_count + 2'd2 : commit_count + 2'd1;
+
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n)
-      commit_toggle <= load_toggle;
+      commit_count <= load_count;
     else if (commit)
-      commit_toggle <= ~commit_toggle;
+      commit_count <= commit_step;
   end
 
-  assign commit_pending = commit_toggle ^ load_toggle;
+  assign commit_pending = (commit_count != load_count);
 
   // STATUS CLEAR
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
@@ -312,11 +317,11 @@ module efw_regs
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reload_pending <= 1'b1;
-      load_toggle <= 1'b0;
+      load_count <= 2'd0;
     end else begin
       reload_pending <= 1'b0;
       if (load)
-        load_toggle <= commit_toggle;
+        load_count <= commit_count;
     end
   end
 
