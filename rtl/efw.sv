@@ -2,7 +2,7 @@
 module efw
   import efw_pkg::*;
 #(
-  parameter int LEVELS = 3
+  parameter int LEVELS = 2
 ) (
   // CORE CLOCK AND RESET
   input  logic                   clk,
