@@ -62,7 +62,10 @@ Stream behaviour
 - The block takes one beat per clock inside a frame while ``m_axis_tready`` is
   high. A stalled sink fills the output FIFO and then stops the input. No beat
   is lost or repeated on either port.
-- ``s_axis_tready`` is low during the flush that follows each frame. A source
+- ``s_axis_tready`` is low from the cycle after a frame's last beat until
+  the flush that follows it ends. While the last beat is due, ready is low for
+  one cycle after each cycle in which it was high and no beat came, so a
+  source that pauses just before the last beat can see ready toggle. A source
   that leaves at least 19,216 clocks between frames is not stalled.
 - Output row ``r`` of a frame has left (its ``tlast`` beat transferred) before
   the last beat of input row ``r + 15`` is accepted.

@@ -244,11 +244,13 @@ core-domain copy, loaded from the committed set on one ``core_clk`` edge:
 - at the first edge after the core reset ends, whether or not a commit is
   pending.
 
-Pending is the difference of two toggle bits: one flips in the ``axil_clk``
-domain at each commit, the other is set equal to it in the core domain at each
-load. Both sets and both toggles are sampled on the same edge, so a load
-always takes one whole commit. A commit written on the edge of a load is left
-pending for the next frame. A half-written update is never loaded, because
+A commit is pending while a two-bit commit count in the ``axil_clk`` domain
+differs from the core's copy of it, which is set equal to the count at each
+load. Each commit moves the count to a value that differs from both the count
+and the core's copy, so any number of commits before a frame start stays
+pending, and a commit written on the edge of a load is left pending for the
+next frame. The set and the count are sampled on the same edge, so a load
+always takes one whole commit, the latest. A half-written update is never loaded, because
 nothing reaches the committed set without a commit. ``CTRL.COMMIT`` reads 1
 while a commit is pending.
 
@@ -485,3 +487,74 @@ Pyramid depth
 level-2 decimator, line buffer, weight unit and normalizer are absent, the
 block has nine SRAMs, and ``g2`` has no effect. The latency rule and the
 minimum blanking stay as above.
+
+
+Floorplan
+---------
+
+The die is a rectangle of 1.5:1 sized at 53% utilization with the SRAMs
+counted::
+
+    core area = (standard-cell area + 10 x 784.48 um x 336.46 um) / 0.53
+              = (standard-cell area + 2.639 mm2) / 0.53
+
+With about 0.6 mm2 of cells this is about 6.1 mm2, a core of roughly
+3.03 mm x 2.02 mm. The outline is fixed at RTL freeze. The SRAMs (signal pins
+along the bottom edge on Metal2 in R0, supply pins on Metal4) stay horizontal
+in four rows of up to three:
+
+::
+
+    north: AXI4-Lite, clocks, test
+    +------------------------------------------------------------+
+    | lb0_0 (R0)        | lb0_1 (R0)        | register file,     |
+    |   band A: level-0 window, Laplacian, weight, normalizer    |
+    | lb0_2 (MX)        | lb0_3 (MX)        | clock root         |
+    | lb1_0 (R0)        | lb2   (R0)        | al_1 (R0)          |
+    |   band B: levels 1 and 2, alignment, recombiner   -> east  |
+    | lb1_1 (MX)        | al_0  (MX)        | al_2 (MX)          |
+    +------------------------------------------------------------+
+    west: pixel input at band A        east: weight output at band B
+
+R0 puts the pin edge at the bottom and MX at the top, so every SRAM faces a
+logic band and the two middle rows stand back to back. Band A carries the
+heaviest traffic, four 64-bit reads per two clocks and one write into the
+vertical filter, with all four level-0 SRAMs facing it. Signals cross between
+the bands through the channels between columns and the open north-east
+corner. Halos are 40 um, since 20 um halos with ten SRAMs failed global route
+on this kit, so the channels between columns are at least 80 um, with soft
+placement blockages at their mouths. Three columns and two channels take
+2.51 mm of a 3.03 mm core. Four rows take 1.35 mm of a 2.02 mm core and leave
+two bands of about 330 um less the halos.
+
+Pins: the pixel input on the west edge at the height of band A, the weight
+output on the east edge at band B (both on Metal3), and the register port,
+clocks, resets and test pins on the north edge over the north-east corner (on
+Metal2 and Metal4).
+
+Power: Metal1 followpins, Metal5 horizontal straps over the logic and across
+each SRAM's Metal4 supply pins, and TopMetal1 vertical straps as the block's
+supply pins. Nothing is drawn on TopMetal2, which belongs to the chip. The
+static drop is analyzed with feed points where the chip's TopMetal2 straps
+cross our TopMetal1 straps, at the pitch that the integration notes assume.
+
+
+Budgets
+-------
+
+- Cells: about 31,000 as placed, with a synthesis ceiling of 62,000 (twice
+  the estimate, because synthesis settings alone move the count by half).
+  Scan adds about 12% of area, the clock tree and repair 15 to 20%.
+- Core path: 9.708 ns less 0.3 ns uncertainty and 5% derate leaves about
+  8.9 ns of logic and wire, of which we plan 6 ns of logic per stage.
+- SRAM read path: the 7.27 ns clock-to-output leaves about 1.4 ns to the
+  capture flop; no logic is allowed there.
+- Ports: after uncertainty, derate and up to 500 ps of port-register spread,
+  about 4.7 ns remain inside for ``s_axis_*``, 4.3 ns for ``m_axis_*`` and
+  7.6 ns for ``s_axil_*``, so each port has one flop near its pin and no logic
+  beyond a gate.
+- Paths between the clocks carry the pin-to-pin skew of the integration notes
+  as extra uncertainty.
+- IR drop: 3% of the supply per rail at the typical corner.
+- Idle: standard-cell power at most 15% of full load, and at least 92% of
+  flops behind clock gates.

@@ -1,0 +1,153 @@
+Ternopil-EFW design review
+==========================
+
+The plan was reviewed before design work by three independent reads (ordinary
+operation; limits, errors and mode changes; budgets), and a second read later
+worked further cases through it. Each finding below is a concrete failing
+case. The table gives its severity, the fix now in the specification, and the
+test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The skid buffer, output FIFO and ``advance`` sat behind a gate enabled
+       by ``advance`` itself. After a flush or idle gap the first beat was
+       never taken, the FIFO repeated its last beat, and a long sink stall
+       deadlocked the block.
+     - serious
+     - Stream interfaces, ``advance`` control, FIFO and status on their own
+       gate ``u_gate_if``, enabled by activity and occupancy; ``advance``
+       gates the datapath only.
+     - ``test=stalls`` (gaps between lines and frames, sink stalls longer than
+       the FIFO, each beat checked once), ``test=workload`` throughput figure
+   * - R2
+     - Level-2 row 0 filtered level-1 rows -2 to 2 and its Laplacian read
+       level-2 row -1. Only level 0 replicated edges, so those taps read the
+       previous frame or random SRAM data.
+     - serious
+     - Every line buffer clamps rows and every window clamps columns at every
+       level; no output depends on SRAM contents from before the frame.
+     - back-to-back frames of different content in ``test=workload`` and
+       ``test=stalls``; gate-level runs from random memory
+   * - R3
+     - Coarse rates were averages. Level 1 streams at one pixel per two clocks
+       in even rows and level 2 at one per four in every fourth row, and
+       ``u_lb2`` needs 15 accesses in 32 clocks.
+     - serious
+     - Units sized for peak rates; a fixed slot schedule for ``u_lb2``.
+     - ``test=workload`` with no horizontal blanking over several frames;
+       the assertion in ``efw_sram`` that read and write never coincide
+   * - R4
+     - Configuration was read live, so a 16-word curve update in mid-frame
+       mixed old and new settings, and ``s_axil_aresetn`` alone changed
+       ``FRAME_LINES`` in mid-frame so the flush never ran.
+     - serious
+     - The datapath reads a core copy loaded at frame start after a commit
+       and after core reset.
+     - ``test=config``, ``test=resets``
+   * - R5
+     - Yosys clock gates had their test pin tied low, so in shift a gate
+       whose enable was 0 skipped shifts and broke the chain.
+     - serious
+     - Gates mapped to ``sg13g2_slgcp_1``; a query-based script ties every
+       test pin to ``scan_en``; a netlist check fails on any other.
+     - the clock-gate test-pin check in CI; the scan shift simulation once
+       chains are stitched
+   * - R6
+     - With ``rst_n`` asserted just before an edge, ``s_axis_tready`` cleared
+       late, so the colour stage counted a beat that the skid buffer, already
+       in reset, dropped.
+     - serious
+     - Reset assertion and release synchronized in each domain; port ready
+       and valid outputs fall one edge before the logic enters reset and rise
+       one edge after it leaves.
+     - ``test=resets``: each reset alone in mid-traffic at minimum length,
+       swept over every cycle of a transfer, access in the first cycle after
+       release, handshake monitor in reset
+   * - R7
+     - The core register tree is about 1.5 ns deep against about 0.6 ns for
+       the ``axil_clk`` tree, so every configuration path needed hold buffers
+       and status reads lost setup.
+     - medium
+     - ``axil_clk`` tree matched to the core register mean within 150 ps at
+       the slow corner.
+     - inter-clock skew report at every corner after the clock tree (not
+       built yet), sign-off hold slack
+   * - R8
+     - Ten SRAMs with 20 um halos and 40 um channels failed global route on
+       this kit.
+     - medium
+     - 40 um halos, channels of 80 um or more, soft blockages at channel
+       mouths.
+     - global-route overflow of the placed floorplan (run record)
+   * - R9
+     - The ECO wrote the +8% capacitance rules but its sign-off extracted with
+       the kit's own.
+     - minor
+     - The ``eco`` variant gives the new rules as ``rcx`` at all corners.
+     - the ECO sign-off run (not built yet)
+   * - R10
+     - The throughput figure counted only cycles with ``tvalid`` high under
+       the block's own blanking, and a bench that raised ``tvalid`` during
+       the reset synchronizer's delay counted a false stall.
+     - minor
+     - Workload with no horizontal blanking, exactly the minimum vertical
+       blanking, waiting for ``tready`` after reset.
+     - ``test=workload`` figure ``pixels_per_kcycle``
+   * - R11
+     - The locked ``cells = 62000`` was read as relaxing the 31,000-cell
+       estimate.
+     - none
+     - Not changed: it is the synthesis ceiling. The planned size stays
+       31,000 and the README compares the placed count with it.
+     - cell counts at both depths in the run records
+   * - R12
+     - Software commits curve A just after a frame starts, then writes half of
+       curve B before the next frame. The core copied the live registers and
+       loaded half of each; a core reset during an update loaded uncommitted
+       words with no commit at all.
+     - serious
+     - A commit copies the whole live set into a committed set on one
+       ``axil_clk`` edge; the core copy loads only from that set, at frame
+       start and after core reset.
+     - ``test=config`` (second curve half-written after a commit),
+       ``test=resets`` (core reset during an update)
+   * - R13
+     - The camera stops after line 500 and resumes with ``tuser`` while the
+       line counter stands at 500. The plan named framing checks but no
+       action, so the model, RTL and blender could each read it differently.
+     - serious
+     - Beats before ``tuser`` are dropped; a ``tuser`` in mid-frame abandons
+       the frame, discards work not yet in the output FIFO and starts row 0;
+       a status bit reports it; the blender drops the partial frame.
+     - ``test=framing``, ``test=resets`` (core reset in mid-frame)
+   * - R14
+     - Both clocks are created at their ports, so sign-off assumed they
+       arrive together. If ``clk`` arrives 200 ps after ``s_axil_aclk``, the
+       512-bit curve copy can miss hold by about 150 ps at any frequency, and
+       chip timing with the block's Liberty model does not see these paths.
+     - serious
+     - The integration notes give a maximum skew between the two clock pins,
+       and the SDC adds it to the setup and hold uncertainty between the
+       clocks in both directions at every corner.
+     - sign-off setup and hold slack between the clocks; ``signoff run
+       --early`` for the constraints
+   * - R15
+     - The interface gate opened for ``tvalid``, occupancy or a register
+       access, but not for the flush. It closed in mid-flush with
+       ``advance`` held at 1, and the next frame's first beat waited about
+       1,200 clocks. In idle, a falling ``rst_n`` found no clock edge to
+       lower ``tready`` or clear synchronously reset flops.
+     - serious
+     - Flush, ``advance``, output waiting for the FIFO and the reset window
+       are in the interface gate's enable. Control flops are cleared through
+       their reset pins, so a gated clock cannot keep old state.
+     - ``test=workload`` (exact minimum blanking after each flush),
+       ``test=resets`` (reset during idle)
