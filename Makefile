@@ -1,0 +1,96 @@
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+export TMPDIR := /tmp
+
+# RTL
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/efw_pkg.sv $(filter-out rtl/efw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# LEVELS is set only for the depth study, into a folder of its own.
+LEVELS ?=
+SYNTH_DIR ?= build/synth$(if $(LEVELS),-levels$(LEVELS))
+FLOW_DIR  ?= build/flow$(if $(LEVELS),-levels$(LEVELS))
+# The flow reads the SDC with scan_en and test_mode free, the timing report the functional one.
+SDC_FILE  ?= $(firstword $(wildcard constraints/flow.sdc) $(FLOW_DIR)/provisional_func.sdc)
+REPORT_SDC ?= $(firstword $(wildcard constraints/func.sdc) $(SDC_FILE))
+
+SDC_INPUTS := $(sort $(SDC_FILE) $(REPORT_SDC) $(wildcard constraints/*.sdc))
+
+export RTL_FILES SYNTH_DIR FLOW_DIR SDC_FILE REPORT_SDC LEVELS
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS    := yosys -q
+
+# Content stamps: a stamp is rewritten only when its inputs' hash changes, so stages
+# rebuild on a change of content, never on a date alone.
+define hash_stamp
+@mkdir -p $(@D)
+@hash=$$( { echo "$(2)"; sha256sum $(1); } | sha256sum | cut -c1-64 ); \
+  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi
+endef
+
+.PHONY: flow synth floorplan place_global place reports check_floorplan FORCE
+
+flow: reports check_floorplan
+
+FORCE:
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/efw.v
+
+$(SYNTH_DIR)/stamps/synth.sha: FORCE
+	$(call hash_stamp,$(RTL_FILES) flow/synth.tcl flow/tie_clock_gates.tcl flow/settings.tcl \
+	  scripts/check_clock_gates.tcl,LEVELS=$(LEVELS))
+
+$(SYNTH_DIR)/efw.v: $(SYNTH_DIR)/stamps/synth.sha
+	$(YOSYS) -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+	NETLIST=$@ $(OPENROAD) scripts/check_clock_gates.tcl 2>&1 | tee $(SYNTH_DIR)/clock_gates.rpt
+	@grep -A3 "Chip area\|Number of cells" $(SYNTH_DIR)/cells_no_buffers.rpt | head -20
+
+$(FLOW_DIR)/1_synth.v: $(SYNTH_DIR)/efw.v
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# FLOORPLAN, MACROS, PINS, SCAN FLOPS AND POWER GRID
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/stamps/floorplan.sha: FORCE | $(FLOW_DIR)/1_synth.v
+	$(call hash_stamp,$(FLOW_DIR)/1_synth.v $(SDC_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log
+
+# PLACEMENT
+place_global: $(FLOW_DIR)/3_place_global.odb
+
+$(FLOW_DIR)/stamps/place_global.sha: FORCE | $(FLOW_DIR)/2_floorplan.odb
+	$(call hash_stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_INPUTS) flow/place_global.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/stamps/place_global.sha
+	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(FLOW_DIR)/3_place_global.log
+
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/stamps/place.sha: FORCE | $(FLOW_DIR)/3_place_global.odb
+	$(call hash_stamp,$(FLOW_DIR)/3_place_global.odb $(SDC_INPUTS) flow/place_detail.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.sha
+	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(FLOW_DIR)/3_place.log
+
+# REPORTS
+reports: $(FLOW_DIR)/summary.txt
+
+$(FLOW_DIR)/stamps/reports.sha: FORCE | $(FLOW_DIR)/3_place.odb
+	$(call hash_stamp,$(FLOW_DIR)/3_place.odb $(SDC_INPUTS) \
+	  $(SYNTH_DIR)/cells_no_buffers.rpt flow/report.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/summary.txt: $(FLOW_DIR)/stamps/reports.sha
+	$(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/report.log
+
+check_floorplan: $(FLOW_DIR)/3_place.odb
+	ODB=$< FLOORPLAN_ODB=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl

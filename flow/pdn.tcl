@@ -1,0 +1,34 @@
+# SUPPLY CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
+  -offset $tm1_strap_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 over the logic is a grid of its own. In the core grid, pdngen takes the parallel
+# Metal1 rails and Metal5 straps for unconnected channels and stops with PDN-0179.
+define_pdn_grid -name logic_straps -voltage_domains CORE
+add_pdn_stripe -grid logic_straps -layer Metal5 -width $m5_strap_width -pitch $tm1_strap_pitch \
+  -offset [expr {$tm1_strap_pitch / 2}]
+add_pdn_connect -grid logic_straps -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+# Metal5 straps cross the SRAM's upright Metal4 supply pins. Their pitch is below the
+# 38.8 um height of the short VDD! pins, so every pin gets a strap in either orientation.
+define_pdn_grid -name sram -macro -cells $sram_cell -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+check_supplies 0

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $flow_dir/2_floorplan.odb
+read_constraints
+check_constraints
+check_macros
+check_supplies 0
+
+# GLOBAL PLACEMENT
+# Timing-driven mode is off. Until the chains are stitched the scan inputs are open, and its
+# net weights would follow an incomplete netlist.
+apply_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join [file dirname [info script]] wire_rc.tcl]
+global_placement -density $place_density \
+  -pad_left $place_pad_global -pad_right $place_pad_global
+
+global_connect
+check_supplies 0
+estimate_parasitics -placement
+stage_summary place_global
+write_db $flow_dir/3_place_global.odb

@@ -1,0 +1,80 @@
+# PLATFORM
+set pdk_dir        $::env(PDK_ROOT)/ihp-sg13g2
+set tech_lef       $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef       $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow  $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_cell      RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_lef       $pdk_dir/libs.ref/sg13g2_sram/lef/$sram_cell.lef
+set sram_lib_slow  $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib
+set site           CoreSite
+set thread_count   4
+
+# Cells that the flow never places. The last five are banned by the announced kit update.
+set dont_use_cells {
+  sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1
+  sg13g2_buf_1 sg13g2_inv_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+
+# SYNTHESIS
+set clock_period_ps  9708
+set clock_gate_cell  sg13g2_slgcp_1
+set clock_gate_pins  GATE:CLK:GCLK
+set clock_gate_test  SCE
+set scan_enable_port scan_en
+set tie_high         {sg13g2_tiehi L_HI}
+set tie_low          {sg13g2_tielo L_LO}
+set abc_driver       sg13g2_buf_4
+set abc_load_ff      6.0
+# Delay-oriented mapping. The stock speed script gave slower logic on this kit.
+set abc_script       {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+
+# FLOORPLAN
+set target_utilization 0.53
+set aspect_ratio       1.5                   ;# die width over height
+set core_margin_x      10.08                 ;# die edge to core, 21 sites
+set core_margin_y      11.34                 ;# die edge to core, 3 rows
+set row_height         3.78
+set site_width         0.48
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set macro_halo         40.0
+set channel_min        80.0
+set back_to_back_gap   3.78                  ;# between the two middle macro rows
+set band_a_share       0.5                   ;# part of the free height that goes to band A
+set pin_layer_hor      Metal3
+set pin_layers_ver     {Metal2 Metal4}
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal2-Metal5
+
+# Macro grid: row, column and orientation of each SRAM by its wrapper's name.
+# Rows count from the north edge, columns from the west edge.
+set macro_slots {
+  u_lb0_0 {1 1 R0}   u_lb0_1 {1 2 R0}
+  u_lb0_2 {2 1 MX}   u_lb0_3 {2 2 MX}
+  u_lb1_0 {3 1 R0}   u_lb2   {3 2 R0}   u_al_1 {3 3 R0}
+  u_lb1_1 {4 1 MX}   u_al_0  {4 2 MX}   u_al_2 {4 3 MX}
+}
+
+# SCAN
+set scan_max_length 800
+
+# POWER GRID
+set rail_width        0.44
+set m5_strap_width    2.0
+set m5_strap_pitch    30.24                  ;# under the 38.8 um of the SRAM's short VDD! pins
+set tm1_strap_width   2.2
+set tm1_strap_pitch   75.6
+set tm1_strap_offset  13.6
+
+# PLACEMENT
+set place_density     0.60
+set place_pad_global  0
+set tie_separation    5.0                   ;# um between a tie cell and its load
+# Repair target below the library's 2.5 ns default, so that no slow edge reaches the
+# 0.6 ns limit of the SRAM control pins through a gate that repair cannot see.
+set repair_max_slew   1.5
+
+# GLOBAL ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+

@@ -1,0 +1,237 @@
+set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] .. flow settings.tcl]}]
+source $settings
+set limits [file join [file dirname [info script]] .. signoff efw.limits.toml]
+
+# TARGETS
+set target_utilization_pct 53.0
+set utilization_tolerance  2.0    ;# scan flops are swapped in after the core is sized
+set target_ratio           1.5
+set target_halo            40.0
+set target_channel         80.0
+
+set failures 0
+proc verdict {item ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr failures
+  }
+}
+
+# SETTINGS
+regexp {top_layer\s*=\s*"([^"]+)"} [exec cat $limits] -> top_layer
+regexp {top_supply_layer\s*=\s*"([^"]+)"} [exec cat $limits] -> top_supply_layer
+verdict settings:utilization [expr {abs($target_utilization * 100 - $target_utilization_pct) < 0.01}] \
+  "flow sizes the core at [expr {$target_utilization * 100}]%"
+verdict settings:ratio [expr {$aspect_ratio == $target_ratio}] "flow outline ratio $aspect_ratio"
+verdict settings:halo [expr {$macro_halo >= $target_halo}] "flow halo $macro_halo um"
+verdict settings:channel [expr {$channel_min >= $target_channel}] "flow channel at least $channel_min um"
+set signal_top [lindex [split $signal_layers -] end]
+set clock_top [lindex [split $clock_layers -] end]
+verdict settings:layers [expr {$signal_top eq $top_layer && $clock_top eq $top_layer}] \
+  "signals on $signal_layers, clocks on $clock_layers, limit $top_layer"
+
+# FLOORPLAN UTILIZATION
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+proc utilization {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {100 * $area / ([$core dx] * double([$core dy]))}]
+}
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set floorplan_util [utilization [[$floorplan_db getChip] getBlock]]
+verdict utilization [expr {abs($floorplan_util - $target_utilization_pct) <= $utilization_tolerance}] \
+  [format "%.1f%% at the floorplan, target %.0f%% +- %.0f" $floorplan_util $target_utilization_pct $utilization_tolerance]
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "NOTE utilization %.1f%% in %s" [utilization $block] $::env(ODB)]
+
+# OUTLINE
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($ratio - $target_ratio) < 0.001}] \
+  [format "die %.2f x %.2f um, ratio %.4f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $ratio]
+
+# KEEP-OUTS
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } elseif {[$inst isPlaced]} {
+    lappend cells $inst
+  }
+}
+verdict macros [expr {[llength $macros] >= 9}] "[llength $macros] SRAMs"
+set halo [expr {round($target_halo * $dbu)}]
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach cell $cells {
+    set c [$cell getBBox]
+    if {[$c xMin] < $x1 && [$c xMax] > $x0 && [$c yMin] < $y1 && [$c yMax] > $y0} {
+      if {$intruders < 5} { puts "  [$cell getName] within $target_halo um of [$macro getName]" }
+      incr intruders
+    }
+  }
+}
+verdict keepouts [expr {$intruders == 0}] "$intruders cells within $target_halo um of an SRAM"
+
+# MACRO ORIENTATION
+# The signal pins' edge must face a band: no other SRAM and no core edge within two halos.
+set core [$block getCoreArea]
+set wrong 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set pin [$iterm getBBox]
+    set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set pin_y [expr {$sum / $count}]
+  set facing_south [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2.0}]
+  if {$facing_south} {
+    set front_y0 [expr {[$box yMin] - 2 * $halo}]
+    set front_y1 [$box yMin]
+  } else {
+    set front_y0 [$box yMax]
+    set front_y1 [expr {[$box yMax] + 2 * $halo}]
+  }
+  set blocked [expr {$front_y0 < [$core yMin] || $front_y1 > [$core yMax]}]
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set o [$other getBBox]
+    if {[$o xMin] < [$box xMax] && [$o xMax] > [$box xMin] && [$o yMin] < $front_y1 && [$o yMax] > $front_y0} {
+      set blocked 1
+    }
+  }
+  set side [expr {$facing_south ? "south" : "north"}]
+  puts "  [$macro getName] [$macro getOrient], pins face $side"
+  if {$blocked} {
+    puts "  [$macro getName] pin edge faces no band"
+    incr wrong
+  }
+}
+verdict orientation [expr {$wrong == 0}] "$wrong SRAMs whose pin edge faces no band"
+
+# PIN SIDES AND LAYERS
+set misplaced 0
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr ports
+  set name [$bterm getName]
+  if {[string match s_axis_* $name]} {
+    set side west
+    set layers [list $pin_layer_hor]
+  } elseif {[string match m_axis_* $name]} {
+    set side east
+    set layers [list $pin_layer_hor]
+  } else {
+    set side north
+    set layers $pin_layers_ver
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set on [dict create west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        north [expr {[$box yMax] == [$die yMax]}]]
+      if {![dict get $on $side] || $layer ni $layers} {
+        if {$misplaced < 5} { puts "  $name on $layer, expected $side on $layers" }
+        incr misplaced
+      }
+    }
+  }
+}
+verdict pins [expr {$misplaced == 0 && $ports > 0}] "$ports ports, $misplaced off their side or layer"
+
+# SUPPLY AND ROUTING LAYERS
+set layer_order {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { lappend layer_order [$layer getName] }
+}
+set top_signal_index [lsearch $layer_order $top_layer]
+set top_supply_index [lsearch $layer_order $top_supply_layer]
+set high 0
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  set limit [expr {$supply ? $top_supply_index : $top_signal_index}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[lsearch $layer_order [[$box getTechLayer] getName]] > $limit} {
+        incr high
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[lsearch $layer_order [[$box getTechLayer] getName]] > $limit} { incr high }
+      }
+    }
+  }
+}
+verdict layers [expr {$high == 0}] "$high shapes above $top_layer (signals) or $top_supply_layer (supplies)"
+
+# SCAN CHAINS
+# A chain runs from a scan_in port through SCD and Q of each flop to a scan_out port.
+set scan_flops {}
+set scd_on_net {}
+foreach cell $cells {
+  set scd [$cell findITerm SCD]
+  if {$scd eq "NULL"} continue
+  lappend scan_flops $cell
+  if {[$scd getNet] ne "NULL"} {
+    dict lappend scd_on_net [[$scd getNet] getName] $cell
+  }
+}
+if {[dict size $scd_on_net] == 0} {
+  puts "SKIP chains: no chain is stitched yet ([llength $scan_flops] scan flops with open SCD)"
+} else {
+  set longest 0
+  set chains 0
+  set on_chain 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set length 0
+    while {$net ne "NULL" && [dict exists $scd_on_net [$net getName]]} {
+      set flop [lindex [dict get $scd_on_net [$net getName]] 0]
+      incr length
+      set net [[$flop findITerm Q] getNet]
+      if {$length > [llength $scan_flops]} break
+    }
+    incr chains
+    incr on_chain $length
+    set longest [expr {max($longest, $length)}]
+  }
+  verdict chains [expr {$on_chain == [llength $scan_flops] && $longest <= $scan_max_length}] \
+    "$chains chains, $on_chain of [llength $scan_flops] scan flops, longest $longest (limit $scan_max_length)"
+}
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
