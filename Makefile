@@ -94,3 +94,12 @@ $(FLOW_DIR)/summary.txt: $(FLOW_DIR)/stamps/reports.sha
 
 check_floorplan: $(FLOW_DIR)/3_place.odb
 	ODB=$< FLOORPLAN_ODB=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci test
+ci:
+	bash scripts/ci.sh
+
+# The bench alone, through sign-off.
+test:
+	signoff run signoff/efw.toml --only lock,design,bench --out build/signoff/test -j 4

@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# Checks held at every landing: model, vectors, bench, coverage and mutants,
+# the flow through placement, the early sign-off, and the own checks on bad inputs.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-python3}
+JOBS=${JOBS:-4}
+CI_DIR=build/ci
+rm -rf "$CI_DIR"
+mkdir -p "$CI_DIR"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=$CI_DIR/$name.log
+  if "$@" >"$log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log $log)"
+    tail -n 25 "$log"
+    failed=$((failed + 1))
+  fi
+}
+
+# An own check must fail on a bad input and say why.
+expect_failure() {
+  local says=$1
+  shift
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  echo "$output"
+  if [ "$status" -eq 0 ]; then
+    echo "the check passed a bad input"
+    return 1
+  fi
+  grep -q -- "$says" <<<"$output"
+}
+
+# MODEL AND VECTORS
+vectors_fresh() {
+  local folder case_name
+  for scenario in tests/cases/*.json; do
+    case_name=$(basename "$scenario" .json)
+    folder=$CI_DIR/vectors/$case_name
+    "$PYTHON" model/gen_vectors.py "$scenario" --output "$folder" || return 1
+    diff -r -q "tests/cases/$case_name" "$folder" || return 1
+  done
+}
+
+step model "$PYTHON" tests/test_model.py
+step vectors vectors_fresh
+
+# SIGN-OFF ON SOURCES
+step signoff_function signoff run signoff/efw.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-function -j "$JOBS"
+
+# FLOW THROUGH PLACEMENT
+# Synthesis runs the clock-gate test-pin check; each stage fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+step flow make flow
+step signoff_early signoff run signoff/efw.toml --early build/flow/3_place.odb \
+  --out build/signoff/ci-early -j "$JOBS"
+
+# OWN CHECKS ON BAD INPUTS
+gate_tied_low() {
+  local netlist=$CI_DIR/gate_tied_low.v
+  "$PYTHON" - build/synth/efw.v "$netlist" <<'PY' || return 1
+import re, sys
+text = open(sys.argv[1]).read()
+bad, count = re.subn(r"\.SCE\(scan_en\)", ".SCE(1'b0)", text, count=1)
+assert count == 1, "no clock gate on scan_en to break"
+open(sys.argv[2], "w").write(bad)
+PY
+  NETLIST=$netlist openroad -no_init -no_splash -exit scripts/check_clock_gates.tcl
+}
+step bad_clock_gate expect_failure "CLOCK GATES FAIL" gate_tied_low
+
+narrow_halo() {
+  local settings=$CI_DIR/settings_bad.tcl
+  sed -e 's/^set macro_halo .*/set macro_halo 20.0/' flow/settings.tcl >"$settings"
+  FLOW_SETTINGS=$settings ODB=build/flow/3_place.odb FLOORPLAN_ODB=build/flow/2_floorplan.odb \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+}
+step bad_floorplan expect_failure "FAIL settings:halo" narrow_halo
+
+unmatched_constraint() {
+  local folder=$CI_DIR/bad_sdc
+  mkdir -p "$folder"
+  cp constraints/*.sdc build/flow/1_synth.v "$folder"/
+  echo "set_false_path -from [get_ports s_axis_tkeep]" >>"$folder/flow.sdc"
+  FLOW_DIR=$folder SDC_FILE=$folder/flow.sdc openroad -no_init -no_splash -exit flow/floorplan.tcl
+}
+step bad_constraint expect_failure "problems" unmatched_constraint
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
