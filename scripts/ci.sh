@@ -66,6 +66,9 @@ step flow make flow
 step signoff_early signoff run signoff/efw.toml --early build/flow/3_place.odb \
   --out build/signoff/ci-early -j "$JOBS"
 
+# CLOCK GATING
+step gated_flops env NETLIST=build/synth/efw.v openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+
 # OWN CHECKS ON BAD INPUTS
 gate_tied_low() {
   local netlist=$CI_DIR/gate_tied_low.v
@@ -96,6 +99,23 @@ unmatched_constraint() {
   FLOW_DIR=$folder SDC_FILE=$folder/flow.sdc openroad -no_init -no_splash -exit flow/floorplan.tcl
 }
 step bad_constraint expect_failure "problems" unmatched_constraint
+
+# A netlist with every gate bypassed is the bad input of the gating check.
+gates_bypassed() {
+  local netlist=$CI_DIR/gates_bypassed.v
+  "$PYTHON" - build/synth/efw.v "$netlist" <<'PY' || return 1
+import re, sys
+text = open(sys.argv[1]).read()
+names = re.findall(r"\.GCLK\(([^)]+)\)", text)
+assert names, "no clock gate output found"
+for name in set(names):
+    text = re.sub(r"\.GCLK\(" + re.escape(name) + r"\)", ".GCLK()", text)
+    text = re.sub(r"\.CLK\(" + re.escape(name) + r"\)", ".CLK(clk)", text)
+open(sys.argv[2], "w").write(text)
+PY
+  NETLIST=$netlist openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+}
+step bad_gated_flops expect_failure "GATED FLOPS FAIL" gates_bypassed
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
