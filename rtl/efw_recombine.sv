@@ -240,7 +240,7 @@ module efw_recombine
   logic              pop;
   logic              waiting;
 
-  assign beat_in = '{user: user[STAGES-1], last: last[STAGES-1], data: weight};
+  assign beat_in = {user[STAGES-1], last[STAGES-1], weight};
   assign waiting = fresh && valid[STAGES-1];
   assign push = waiting;
   assign pop = m_axis_tvalid && m_axis_tready;
@@ -277,8 +277,9 @@ module efw_recombine
 
   assign m_axis_tvalid = head_valid && ports_n;
   assign m_axis_tdata = {6'd0, entry[0].data};
-  assign m_axis_tlast = entry[0].last;
-  assign m_axis_tuser = entry[0].user;
+  // The entries have no reset, so the flags are qualified to be known from reset on.
+  assign m_axis_tlast = entry[0].last && head_valid;
+  assign m_axis_tuser = entry[0].user && head_valid;
 
   // CHECKS
   always_ff @(posedge clk_if)
