@@ -52,7 +52,8 @@ module efw_sram (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    assert (!(read && write));
+    if (rst_n)
+      assert (!(read && write));
   end
 
 endmodule

@@ -6,7 +6,7 @@ module efw_tb;
   // SIZES AND TIMES
   localparam int WIDTH       = 1280;
   localparam int CHAINS      = 12;
-  localparam int MAX_BEATS   = 262144;
+  localparam int MAX_BEATS   = 1024 * WIDTH;  // one frame of the largest height
   localparam int MAX_FRAMES  = 64;
   localparam int SET_WORDS   = 18;          // FRAME_LINES, GAINS, CURVE0 to CURVE15
   localparam int BLANKING    = 19216;       // minimum vertical blanking in clocks
@@ -488,6 +488,7 @@ module efw_tb;
   bit       core_armed = 0;
   longint   core_release_cycle = 0;   // first edge that saw rst_n high again
   int       core_resets = 0;
+  bit       ready_watch = 0;          // s_axis_tready must hold high while tvalid stays low
 
   int       in_frame = -1;            // last frame whose tuser beat was accepted
   int       in_beats = 0;
@@ -509,6 +510,7 @@ module efw_tb;
     track_core_reset();
     if (core_armed) begin
       core_protocol();
+      check_ready_release();
       if (s_axis_tvalid && s_axis_tready)
         take_input();
       if (m_axis_tvalid && m_axis_tready)
@@ -569,6 +571,34 @@ module efw_tb;
       else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} != out_last)
         fail($sformatf("m_axis beat changed from 0x%05h to 0x%05h while waiting for tready", out_last,
                        {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
+    end
+  endfunction
+
+  // After a full-length pulse the pin is seen high on edge 1. The synchronizer
+  // flops take it on edges 1 and 2, the logic leaves reset on edge 3 and the
+  // ready flop sets on edge 4, so s_axis_tready is sampled high from edge 5
+  // on whether or not a beat is offered.
+  function automatic void check_ready_release();
+    if (!rst_n) begin
+      ready_watch = 0;
+      return;
+    end
+    if (core_low_edges >= RESET_EDGES && core_high_edges == 5) begin
+      checks++;
+      if (!s_axis_tready)
+        fail($sformatf("s_axis_tready low on edge 5 after the core reset released (tvalid %0b), expected high",
+                       s_axis_tvalid));
+      ready_watch = !s_axis_tvalid;
+    end else if (ready_watch) begin
+      if (s_axis_tvalid) begin
+        ready_watch = 0;
+      end else begin
+        checks++;
+        if (!s_axis_tready)
+          fail($sformatf("s_axis_tready fell %0d edges after the core reset released with tvalid low throughout",
+                         core_high_edges));
+        ready_watch = s_axis_tready;
+      end
     end
   endfunction
 
@@ -1224,6 +1254,38 @@ module efw_tb;
     wait_released();
   endtask
 
+  // With test_mode high the pins bypass the synchronizers, so the port outputs
+  // must fall with the pins before any clock edge. Test mode ends only once
+  // both synchronizers hold the low pins, to keep the resets asserted across
+  // the switch.
+  task automatic test_mode_reset();
+    check(s_axis_tready && m_axis_tvalid,
+          $sformatf("test mode reset: s_axis_tready %0b and m_axis_tvalid %0b before rst_n fell, expected both high",
+                    s_axis_tready, m_axis_tvalid));
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    #(period_ns / 10.0);
+    check(!s_axis_tready && !m_axis_tvalid,
+          $sformatf("test mode reset: s_axis_tready %0b and m_axis_tvalid %0b %0.3f ns after rst_n fell, expected both low",
+                    s_axis_tready, m_axis_tvalid, period_ns / 10.0));
+
+    check(s_axil_awready && s_axil_wready && s_axil_arready,
+          $sformatf("test mode reset: awready %0b wready %0b arready %0b before s_axil_aresetn fell, expected all high",
+                    s_axil_awready, s_axil_wready, s_axil_arready));
+    s_axil_aresetn = 1'b0;
+    #(period_ns / 10.0);
+    check(!(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid),
+          $sformatf("test mode reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b %0.3f ns after s_axil_aresetn fell, expected all low",
+                    s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, period_ns / 10.0));
+    note("test mode reset: port outputs fell with the reset pins");
+
+    repeat (2 * RESET_EDGES) @(posedge clk);
+    #(skew_ns);
+    test_mode = 1'b0;
+    pulse_reset(1, 1);
+    wait_released();
+  endtask
+
   // The first beat offered across a core reset is taken on the first edge
   // after the ports are released.
   task automatic check_first_beat(input int f);
@@ -1461,6 +1523,12 @@ module efw_tb;
       end
     join
     reg_read(ADDR_GAINS, value);
+
+    // address lines left on FRAME_LINES while a GAINS write arrives data first
+    s_axil_awaddr = ADDR_LINES;
+    s_axil_araddr = ADDR_LINES;
+    axil_write_full(ADDR_GAINS, 32'h0077_0F0C, 4'hF, 4, 0, 0, response);
+    read_all_registers();
 
     // read and write of one register on one edge
     for (int offset = -2; offset <= 2; offset++) begin
@@ -1932,6 +2000,21 @@ module efw_tb;
     join
     check_first_beat(f + 1);
     expect_register(ADDR_CTRL, 0, 32'hFFFF_FFFF, "CTRL after the core reset at a load");
+    wait_sent(frame_end(f + 1));
+    wait_frame_out(f + 1);
+    wait_flush_end(f + 1, 1);
+
+    // both resets in test mode while the weight stream runs, then a frame
+    f += 2;
+    program_set(f);
+    commit();
+    source_limit = frame_end(f);
+    wait_sent(frame_end(f));
+    test_mode_reset();
+    check(frame_out_seen[f] > 0, "the frame cut in test mode sent no output");
+    program_set(f + 1);
+    commit();
+    source_limit = frame_end(f + 1);
     wait_sent(frame_end(f + 1));
     wait_frame_out(f + 1);
     wait_flush_end(f + 1, 1);
