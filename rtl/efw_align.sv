@@ -106,8 +106,8 @@ module efw_align
   // W0 PACKING
   logic [6:0][7:0] w0_pack;
   logic [63:0]     w0_word;
-  logic [3:0]      w0_word_slot;
-  logic [7:0]      w0_word_index;
+  place_t          w0_word_place;
+  logic [9:0]      w0_word_address;
   logic            w0_word_pending;
   logic            w0_word_done;
   logic            w0_issue;
@@ -122,11 +122,15 @@ module efw_align
     end
   end
 
+  place_t w0_done_place;
+
+  assign w0_done_place = w0_place(mod14(w0_row));
+
   always_ff @(posedge clk) begin
     if (w0_word_done) begin
       w0_word <= {w0_weight, w0_pack};
-      w0_word_slot <= mod14(w0_row);
-      w0_word_index <= w0_col[10:3];
+      w0_word_place <= w0_done_place;
+      w0_word_address <= w0_done_place.base + 10'(w0_col[10:3]);
     end
   end
 
@@ -144,8 +148,8 @@ module efw_align
   // W1 PACKING
   logic [6:0][7:0] w1_pack;
   logic [63:0]     w1_word;
-  logic [2:0]      w1_word_slot;
-  logic [6:0]      w1_word_index;
+  place_t          w1_word_place;
+  logic [9:0]      w1_word_address;
   logic            w1_word_pending;
   logic            w1_word_done;
   logic            w1_issue;
@@ -160,11 +164,15 @@ module efw_align
     end
   end
 
+  place_t w1_done_place;
+
+  assign w1_done_place = w1_place(mod6(w1_row[9:0]));
+
   always_ff @(posedge clk) begin
     if (w1_word_done) begin
       w1_word <= {w1_weight, w1_pack};
-      w1_word_slot <= mod6(w1_row[9:0]);
-      w1_word_index <= w1_col[9:3];
+      w1_word_place <= w1_done_place;
+      w1_word_address <= w1_done_place.base + 10'(w1_col[9:3]);
     end
   end
 
@@ -222,6 +230,36 @@ module efw_align
       target_w1_slot_next = (target_w1_slot == 3'(W1_LINES - 1)) ? 3'd0 : target_w1_slot + 3'd1;
   end
 
+  // The read places and addresses are registered ahead of the reads, so the
+  // request mux only selects; the reads come at phases 4 and later.
+  place_t     target_w0_place;
+  logic [9:0] target_w0_address_a;
+  logic [9:0] target_w0_address_b;
+  place_t     target_w1_place_0;
+  logic [9:0] target_w1_address_0;
+  place_t     target_w1_place_1;
+  logic [9:0] target_w1_address_1;
+
+  place_t w0_read_place;
+  place_t w1_read_place_0;
+  place_t w1_read_place_1;
+
+  assign w0_read_place = w0_place(target_w0_slot);
+  assign w1_read_place_0 = w1_place(target_w1_slot);
+  assign w1_read_place_1 = w1_place(target_w1_slot_next);
+
+  always_ff @(posedge clk) begin
+    if (phase == 4'd2) begin
+      target_w0_place <= w0_read_place;
+      target_w0_address_a <= w0_read_place.base + {2'b00, target_group, 1'b0};
+      target_w0_address_b <= w0_read_place.base + {2'b00, target_group, 1'b1};
+      target_w1_place_0 <= w1_read_place_0;
+      target_w1_address_0 <= w1_read_place_0.base + 10'(target_group);
+      target_w1_place_1 <= w1_read_place_1;
+      target_w1_address_1 <= w1_read_place_1.base + 10'(target_group);
+    end
+  end
+
   // REQUEST
   logic       request_read;
   logic       request_write;
@@ -232,8 +270,8 @@ module efw_align
   always_comb begin
     request_read = 1'b0;
     request_write = 1'b0;
-    request_place = w0_place(w0_word_slot);
-    request_address = request_place.base + 10'(w0_word_index);
+    request_place = w0_word_place;
+    request_address = w0_word_address;
     request_kind = READ_W0_A;
     case (phase)
       PHASE_W0_WRITE_A, PHASE_W0_WRITE_B: begin
@@ -241,30 +279,30 @@ module efw_align
       end
       PHASE_W1_WRITE: begin
         request_write = w1_word_pending;
-        request_place = w1_place(w1_word_slot);
-        request_address = request_place.base + 10'(w1_word_index);
+        request_place = w1_word_place;
+        request_address = w1_word_address;
       end
       PHASE_W0_READ_A: begin
         request_read = target_valid;
-        request_place = w0_place(target_w0_slot);
-        request_address = request_place.base + {2'b00, target_group, 1'b0};
+        request_place = target_w0_place;
+        request_address = target_w0_address_a;
       end
       PHASE_W0_READ_B: begin
         request_read = target_valid;
-        request_place = w0_place(target_w0_slot);
-        request_address = request_place.base + {2'b00, target_group, 1'b1};
+        request_place = target_w0_place;
+        request_address = target_w0_address_b;
         request_kind = READ_W0_B;
       end
       PHASE_W1_READ_0: begin
         request_read = target_valid;
-        request_place = w1_place(target_w1_slot);
-        request_address = request_place.base + 10'(target_group);
+        request_place = target_w1_place_0;
+        request_address = target_w1_address_0;
         request_kind = READ_W1_0;
       end
       PHASE_W1_READ_1: begin
         request_read = target_valid;
-        request_place = w1_place(target_w1_slot_next);
-        request_address = request_place.base + 10'(target_group);
+        request_place = target_w1_place_1;
+        request_address = target_w1_address_1;
         request_kind = READ_W1_1;
       end
       default: ;
