@@ -35,6 +35,7 @@ define hash_stamp
 endef
 
 .PHONY: flow synth floorplan place_global place reports check_floorplan FORCE
+.PHONY: scan cts clock_skew global_route route final gds signoff
 
 flow: reports check_floorplan
 
@@ -92,8 +93,71 @@ $(FLOW_DIR)/stamps/reports.sha: FORCE | $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/summary.txt: $(FLOW_DIR)/stamps/reports.sha
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/report.log
 
-check_floorplan: $(FLOW_DIR)/3_place.odb
+# SCAN CHAINS
+scan: $(FLOW_DIR)/4_scan.odb
+
+$(FLOW_DIR)/stamps/scan.sha: FORCE | $(FLOW_DIR)/3_place.odb
+	$(call hash_stamp,$(FLOW_DIR)/3_place.odb $(SDC_INPUTS) flow/scan.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/stamps/scan.sha
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/4_scan.log
+
+check_floorplan: $(FLOW_DIR)/4_scan.odb
 	ODB=$< FLOORPLAN_ODB=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# CLOCK TREE
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/stamps/cts.sha: FORCE | $(FLOW_DIR)/4_scan.odb
+	$(call hash_stamp,$(FLOW_DIR)/4_scan.odb $(SDC_INPUTS) flow/cts.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log
+
+clock_skew: $(FLOW_DIR)/clock_skew.rpt
+
+$(FLOW_DIR)/clock_skew.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_skew.tcl
+	ODB=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $@.log
+	grep -v "^\[INFO\|^CONSTRAINTS" $@.log > $@
+
+# ROUTING
+global_route: $(FLOW_DIR)/6_global_route.odb
+
+$(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_skew.rpt
+	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
+	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log
+
+route: $(FLOW_DIR)/7_route.odb
+
+$(FLOW_DIR)/stamps/route.sha: FORCE | $(FLOW_DIR)/6_global_route.odb
+	$(call hash_stamp,$(FLOW_DIR)/6_global_route.odb $(SDC_INPUTS) flow/route_detail.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
+	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log
+
+# FINAL DATABASE, NETLIST AND GDS
+FINAL_DIR ?= build/final
+export FINAL_DIR
+
+final: $(FINAL_DIR)/efw.odb
+
+$(FLOW_DIR)/stamps/final.sha: FORCE | $(FLOW_DIR)/7_route.odb
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/final.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FINAL_DIR)/efw.odb: $(FLOW_DIR)/stamps/final.sha
+	@mkdir -p $(FINAL_DIR)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/8_final.log
+
+gds: $(FINAL_DIR)/efw.gds
+
+$(FINAL_DIR)/efw.gds: $(FINAL_DIR)/efw.odb flow/gds.py flow/settings.tcl
+	$(OPENROAD) flow/gds.tcl 2>&1 | tee $(FLOW_DIR)/9_gds.log
+
+# SIGN-OFF
+signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
+	signoff run signoff/efw.toml --out build/signoff/full -j 8
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci test

@@ -58,8 +58,9 @@ test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - Gates mapped to ``sg13g2_slgcp_1``; a query-based script ties every
        test pin to ``scan_en``; a netlist check fails on any other.
-     - the clock-gate test-pin check in CI; the scan shift simulation once
-       chains are stitched
+     - the clock-gate test-pin check in CI (seen to fail on a gate tied low);
+       the scan shift simulation through all twelve chains of the stitched
+       database
    * - R6
      - With ``rst_n`` asserted just before an edge, ``s_axis_tready`` cleared
        late, so the colour stage counted a beat that the skid buffer, already
@@ -70,7 +71,8 @@ test or run that covers it. Bench runs are named by their plusargs.
        one edge after it leaves.
      - ``test=resets``: each reset alone in mid-traffic at minimum length,
        swept over every cycle of a transfer, access in the first cycle after
-       release, handshake monitor in reset
+       release, handshake monitor in reset, resets in test mode; the
+       four-state check of the control outputs after reset
    * - R7
      - The core register tree is about 1.5 ns deep against about 0.6 ns for
        the ``axil_clk`` tree, so every configuration path needed hold buffers
@@ -127,7 +129,8 @@ test or run that covers it. Bench runs are named by their plusargs.
      - Beats before ``tuser`` are dropped; a ``tuser`` in mid-frame abandons
        the frame, discards work not yet in the output FIFO and starts row 0;
        a status bit reports it; the blender drops the partial frame.
-     - ``test=framing``, ``test=resets`` (core reset in mid-frame)
+     - ``test=framing``, ``test=resets`` (core reset in mid-frame), and the
+       model's own framing self-checks
    * - R14
      - Both clocks are created at their ports, so sign-off assumed they
        arrive together. If ``clk`` arrives 200 ps after ``s_axil_aclk``, the
@@ -150,4 +153,5 @@ test or run that covers it. Bench runs are named by their plusargs.
        are in the interface gate's enable. Control flops are cleared through
        their reset pins, so a gated clock cannot keep old state.
      - ``test=workload`` (exact minimum blanking after each flush),
-       ``test=resets`` (reset during idle)
+       ``test=resets`` (ready on the fifth edge after every core reset with
+       the stream idle)

@@ -4,8 +4,17 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $cell_lib_slow
-read_liberty $sram_lib_slow
+# A stage that repairs hold or reports skew sets flow_corners before sourcing this file.
+if {[info exists flow_corners]} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    read_liberty -corner $corner [set cell_lib_$corner]
+    read_liberty -corner $corner [set sram_lib_$corner]
+  }
+} else {
+  read_liberty $cell_lib_slow
+  read_liberty $sram_lib_slow
+}
 
 set flow_dir $::env(FLOW_DIR)
 
@@ -182,8 +191,8 @@ proc check_supplies {{placed 1}} {
   }
 }
 
-# One line per stage for the run summary.
-proc stage_summary {stage {overflow -}} {
+# One line per stage for the run summary. Hold is read at the fast corner once a tree exists.
+proc stage_summary {stage {overflow -} {drc -}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
@@ -203,21 +212,30 @@ proc stage_summary {stage {overflow -}} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set line [format "%-13s cells %6d  area %9.0f um2  utilization %5.1f%%" $stage $cells $area \
     [expr {100 * ($area + $macro_area) / $core_area}]]
+  set corners [sta::scenes]
+  set slow [expr {"slow" in $corners ? "slow" : ""}]
   foreach clock {core_clk axil_clk} {
-    lassign [clock_slack $clock] wns tns
+    lassign [clock_slack $clock max $slow] wns tns
     append line [format "  %s WNS %7.3f TNS %9.3f" $clock $wns $tns]
   }
-  append line "  overflow $overflow  sdc [file tail $::env(SDC_FILE)]"
+  if {"fast" in $corners} {
+    foreach clock {core_clk axil_clk} {
+      lassign [clock_slack $clock min fast] wns tns
+      append line [format "  %s hold %7.3f" $clock $wns]
+    }
+  }
+  append line "  overflow $overflow  drc $drc  sdc [file tail $::env(SDC_FILE)]"
   set file [open $::env(FLOW_DIR)/$stage.summary w]
   puts $file $line
   close $file
   puts "SUMMARY $line"
 }
 
-# Worst setup slack and total negative slack of one clock's endpoints, in ns.
-proc clock_slack {clock} {
-  set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 1000000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
+# Worst slack and total negative slack of one clock's endpoints, in ns.
+proc clock_slack {clock {side max} {corner ""}} {
+  set options [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+  set paths [find_timing_paths -path_delay $side -path_group $clock -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint {*}$options]
   set wns nan
   set tns 0.0
   foreach path $paths {
@@ -226,4 +244,25 @@ proc clock_slack {clock} {
     if {$slack < 0} { set tns [expr {$tns + $slack}] }
   }
   return [list $wns $tns]
+}
+
+# The run summary: synthesis, then every stage that has written its line.
+proc write_summary {} {
+  set flow_dir $::env(FLOW_DIR)
+  set file [open $::env(SYNTH_DIR)/cells_no_buffers.rpt]
+  set text [read $file]
+  close $file
+  regexp -line {^\s*(\d+)\s+\S+\s+cells$} $text -> synth_cells
+  regexp -line {Chip area for module '\\efw': ([0-9.]+)} $text -> synth_area
+  set summary [open $flow_dir/summary.txt w]
+  puts $summary [format "%-13s cells %6d  area %9.0f um2  (macros included, buffers and ties excluded)" \
+    synth $synth_cells $synth_area]
+  foreach stage {floorplan place_global place scan cts global_route route final} {
+    if {![file exists $flow_dir/$stage.summary]} continue
+    set file [open $flow_dir/$stage.summary]
+    puts -nonewline $summary [read $file]
+    close $file
+  }
+  close $summary
+  puts [exec cat $flow_dir/summary.txt]
 }

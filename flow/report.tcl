@@ -96,19 +96,4 @@ exec $::env(PYTHON_EXE) $flow_dir/picture.py
 # Placement parasitics again, so the summary matches the timing reports above.
 estimate_parasitics -placement
 stage_summary place $overflow
-set summary [open $flow_dir/summary.txt w]
-set synth_report $::env(SYNTH_DIR)/cells_no_buffers.rpt
-set file [open $synth_report]
-set text [read $file]
-close $file
-regexp -line {^\s*(\d+)\s+\S+\s+cells$} $text -> synth_cells
-regexp -line {Chip area for module '\\efw': ([0-9.]+)} $text -> synth_area
-puts $summary [format "%-13s cells %6d  area %9.0f um2  (macros included, buffers and ties excluded)" \
-  synth $synth_cells $synth_area]
-foreach stage {floorplan place_global place} {
-  set file [open $flow_dir/$stage.summary]
-  puts -nonewline $summary [read $file]
-  close $file
-}
-close $summary
-puts [exec cat $flow_dir/summary.txt]
+write_summary

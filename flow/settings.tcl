@@ -6,8 +6,20 @@ set cell_lib_slow  $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08
 set sram_cell      RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_lef       $pdk_dir/libs.ref/sg13g2_sram/lef/$sram_cell.lef
 set sram_lib_slow  $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib
+set cell_lib_typ   $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_lib_typ   $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib
+set cell_lib_fast  $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib_fast  $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib
+set cell_gds       $pdk_dir/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds       $pdk_dir/libs.ref/sg13g2_sram/gds/$sram_cell.gds
+set klayout_tech   $pdk_dir/libs.tech/klayout/tech/sg13g2.lyt
+set klayout_map    $pdk_dir/libs.tech/klayout/tech/sg13g2.map
+if {[info exists ::env(FLOW_HOME)]} {
+  set rcx_rules    $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+}
 set site           CoreSite
 set thread_count   4
+set route_thread_count 8
 
 # Cells that the flow never places. The last five are banned by the announced kit update.
 set dont_use_cells {
@@ -58,6 +70,8 @@ set macro_slots {
 
 # SCAN
 set scan_max_length 800
+set scan_chains     {core_clk 10 axil_clk 2}  ;# chains per domain, on scan_in and scan_out in this order
+set scan_strip      40.0                    ;# um, height of the strips that the chains snake through
 
 # POWER GRID
 set rail_width        0.44
@@ -75,6 +89,33 @@ set tie_separation    5.0                   ;# um between a tie cell and its loa
 # 0.6 ns limit of the SRAM control pins through a gate that repair cannot see.
 set repair_max_slew   1.5
 
+# CLOCK TREE
+set root_gates {
+  u_gate_if.u_cell u_gate_front.u_cell u_gate_front_mem.u_cell u_gate_coarse.u_cell
+  u_gate_coarse_mem.u_cell u_gate_weight.u_cell u_gate_out.u_cell u_gate_out_mem.u_cell
+}
+set clock_chain_depth    15.12              ;# um below the pin for the axil_clk delay chain, four rows
+set cts_cluster_size     8                  ;# the kit's fanout limit of 8 holds on clock nets
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_lead_min        0.5                ;# ns ahead of the core register mean, slow corner
+set sram_lead_max        0.8
+set clock_delay_buffer   sg13g2_buf_2
+set group_tolerance      0.05               ;# ns between root gate group means
+set axil_skew_max        0.15               ;# ns between the axil_clk and core register means
+set root_gate_levels     2
+set setup_margin         0.05
+set hold_margin          0.05
+set hold_buffer_percent  45                 ;# 40 stopped at 18,400 buffers with hold still open
+
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode      sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin     30                   ;# percent below the kit's ratio limit
 
+# DETAILED ROUTE AND FILL
+set route_max_iterations 40
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

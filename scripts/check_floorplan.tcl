@@ -195,40 +195,121 @@ foreach net [$block getNets] {
 verdict layers [expr {$high == 0}] "$high shapes above $top_layer (signals) or $top_supply_layer (supplies)"
 
 # SCAN CHAINS
-# A chain runs from a scan_in port through SCD and Q of each flop to a scan_out port.
+# A chain runs from scan_in[i] through SCD and Q of each flop to scan_out[i], through hold
+# buffers where repair put them. Its domain is the clock port that each flop's CLK traces back to.
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} { return [[lindex $bterms 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The scan flop that a net reaches on SCD, through buffers only; a list of all such flops, and
+# the scan_out ports met on the way.
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend ports [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend flops $inst
+      } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
 set scan_flops {}
-set scd_on_net {}
+set stitched 0
 foreach cell $cells {
   set scd [$cell findITerm SCD]
   if {$scd eq "NULL"} continue
   lappend scan_flops $cell
-  if {[$scd getNet] ne "NULL"} {
-    dict lappend scd_on_net [[$scd getNet] getName] $cell
-  }
+  if {[$scd getNet] ne "NULL"} { incr stitched }
 }
-if {[dict size $scd_on_net] == 0} {
-  puts "SKIP chains: no chain is stitched yet ([llength $scan_flops] scan flops with open SCD)"
-} else {
-  set longest 0
-  set chains 0
-  set on_chain 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set length 0
-    while {$net ne "NULL" && [dict exists $scd_on_net [$net getName]]} {
-      set flop [lindex [dict get $scd_on_net [$net getName]] 0]
-      incr length
-      set net [[$flop findITerm Q] getNet]
-      if {$length > [llength $scan_flops]} break
+set port_clock [dict create clk core_clk s_axil_aclk axil_clk]
+set chain_count [tcl::mathop::+ {*}[dict values $scan_chains]]
+set problems {}
+set on_chain 0
+set longest 0
+set found 0
+set counts {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend problems "no port scan_in\[$index\]"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set domains {}
+  set end ""
+  while {$length <= [llength $scan_flops]} {
+    lassign [scan_loads $net] flops ports
+    if {[llength $flops] + [llength $ports] != 1} {
+      set end "[llength $flops] flops and [llength $ports] ports after flop $length"
+      break
     }
-    incr chains
-    incr on_chain $length
-    set longest [expr {max($longest, $length)}]
+    if {[llength $ports] == 1} {
+      set end [lindex $ports 0]
+      break
+    }
+    set flop [lindex $flops 0]
+    incr length
+    set port [clock_port $flop]
+    dict set domains [expr {[dict exists $port_clock $port] ? [dict get $port_clock $port] : "unclocked"}] 1
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set end "open Q at [$flop getName]"
+      break
+    }
   }
-  verdict chains [expr {$on_chain == [llength $scan_flops] && $longest <= $scan_max_length}] \
-    "$chains chains, $on_chain of [llength $scan_flops] scan flops, longest $longest (limit $scan_max_length)"
+  if {$length == 0} continue
+  incr found
+  incr on_chain $length
+  set longest [expr {max($longest, $length)}]
+  set domain [lindex [dict keys $domains] 0]
+  dict incr counts $domain
+  puts [format "  chain %2d  %-9s %4d flops  ends at %s" $index [join [dict keys $domains] +] $length $end]
+  if {$end ne "scan_out\[$index\]"} { lappend problems "chain $index ends at $end" }
+  if {[dict size $domains] != 1 || $domain eq "unclocked"} { lappend problems "chain $index mixes [join [dict keys $domains] { and }]" }
+  if {$length > $scan_max_length} { lappend problems "chain $index has $length flops" }
 }
+foreach {clock count} $scan_chains {
+  set have [expr {[dict exists $counts $clock] ? [dict get $counts $clock] : 0}]
+  if {$have != $count} { lappend problems "$have $clock chains, $count planned" }
+}
+if {$on_chain != [llength $scan_flops]} {
+  lappend problems "$on_chain of [llength $scan_flops] scan flops on a chain"
+}
+foreach problem [lrange $problems 0 9] { puts "  $problem" }
+verdict chains [expr {[llength $problems] == 0}] \
+  "$found chains of $chain_count, $on_chain of [llength $scan_flops] scan flops ($stitched stitched), longest $longest (limit $scan_max_length)"
 
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL ($failures)"

@@ -1,0 +1,33 @@
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $flow_dir/7_route.odb
+set ::clock_tree_built 1
+read_constraints
+source [file join [file dirname [info script]] wire_rc.tcl]
+set final_dir $::env(FINAL_DIR)
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# DATABASE, DEF AND NETLIST
+# All three are written before extraction, which drops the router's patches.
+write_db $final_dir/efw.odb
+write_def $final_dir/efw.def
+write_verilog -remove_cells [get_lib_cells [lmap cell $fill_cells {string cat */ $cell}]] $final_dir/efw.v
+
+# TIMING
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $final_dir/efw.spef
+foreach clock {core_clk axil_clk} {
+  report_checks -path_delay max -path_group $clock -scenes slow -group_path_count 5 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/8_setup_$clock.rpt
+  report_checks -path_delay min -path_group $clock -scenes fast -group_path_count 5 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/8_hold_$clock.rpt
+}
+set drc [lindex [regexp -inline {ROUTE (\d+) violations} [exec cat $flow_dir/7_route.log]] 1]
+stage_summary final - $drc
+write_summary
