@@ -66,6 +66,11 @@ step flow make flow
 step signoff_early signoff run signoff/efw.toml --early build/flow/3_place.odb \
   --out build/signoff/ci-early -j "$JOBS"
 
+# SIMULATION CHECKS
+step xcheck_rtl scripts/xcheck.sh rtl
+step xcheck_netlist scripts/xcheck.sh netlist build/synth/efw.v
+step scan_shift scripts/scan_shift.sh build/flow/4_scan.odb build/flow/scan_chains.txt
+
 # CLOCK GATING
 step gated_flops env NETLIST=build/synth/efw.v openroad -no_init -no_splash -exit scripts/gated_flops.tcl
 
@@ -99,6 +104,35 @@ unmatched_constraint() {
   FLOW_DIR=$folder SDC_FILE=$folder/flow.sdc openroad -no_init -no_splash -exit flow/floorplan.tcl
 }
 step bad_constraint expect_failure "problems" unmatched_constraint
+
+# A control flop that lost its reset is the bad input of the four-state check.
+reset_lost() {
+  local netlist=$CI_DIR/reset_lost.v
+  "$PYTHON" - build/synth/efw.v "$netlist" <<'PY' || return 1
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = r"(\\u_recombine\.count\[0\]\$_DFF_PN0_ +\([^;]*?\.RESET_B\()[^)]*(\))"
+bad, count = re.subn(pattern, r"\g<1>1'b1\g<2>", text, count=1, flags=re.S)
+assert count == 1, "no reset pin found on u_recombine.count[0]"
+open(sys.argv[2], "w").write(bad)
+PY
+  OUT_DIR=$CI_DIR/xcheck_bad scripts/xcheck.sh netlist "$netlist"
+}
+step bad_xcheck expect_failure "XCHECK FAIL" reset_lost
+
+# A chain with one link cut is the bad input of the scan shift check.
+chain_cut() {
+  local netlist=$CI_DIR/chain_cut.v
+  "$PYTHON" - build/sim/scan_shift/efw_scan.v "$netlist" <<'PY' || return 1
+import re, sys
+text = open(sys.argv[1]).read()
+bad, count = re.subn(r"\.SCD\((?!scan_in)[^)]+\)", ".SCD(1'b0)", text, count=1)
+assert count == 1, "no chain link to cut"
+open(sys.argv[2], "w").write(bad)
+PY
+  OUT_DIR=$CI_DIR/scan_bad scripts/scan_shift.sh "$netlist" build/flow/scan_chains.txt
+}
+step bad_scan_shift expect_failure "SCAN FAIL" chain_cut
 
 # A netlist with every gate bypassed is the bad input of the gating check.
 gates_bypassed() {
