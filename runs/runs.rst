@@ -1,17 +1,20 @@
 Runs
 ====
 
-Each row is one run of the flow. Timing is setup at the slow corner
-(1.08 V, 125 C) with the functional SDC (0.3 ns uncertainty, 5% derates),
-ideal clocks and placement parasitics. Area is standard-cell area after the
-stage, SRAMs excluded. Hold, DRC and the routed figures come with the clock
-tree and routing, which no run has reached yet.
+Each row is one run of the flow. Setup is at the slow corner (1.08 V, 125 C)
+with 0.3 ns uncertainty and 5% derates, placement parasitics, and ideal clocks
+up to placement; hold is at the fast corner. Area is standard-cell area after
+the stage, SRAMs excluded. DRC and the routed figures come with routing, which
+no run has reached yet.
 
-=========  =======  ======  ===========  =====================  =====================  ====  ========  ===  ==========  ===============
-run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold  overflow  DRC  area um2    record
-=========  =======  ======  ===========  =====================  =====================  ====  ========  ===  ==========  ===============
-depth-1    a2c33d6  3 / 2   synthesis    n/a                    n/a                    n/a   n/a       n/a  800,000 /   depth-1.rst
-                                                                                                            560,000
-place-1    79a0259  3       placement    -1.769 / -32.970       -0.025 / -0.025        n/a   0         n/a  1,058,323   place-1.rst
-place-2    e1cf4c1  2       placement    +0.874 / 0             +1.284 / 0             n/a   0         n/a  753,344     place-2.rst
-=========  =======  ======  ===========  =====================  =====================  ====  ========  ===  ==========  ===============
+=========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
+run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
+=========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
+depth-1    a2c33d6  3 / 2   synthesis    n/a                    n/a                    n/a           n/a       n/a  800,000 /   depth-1.rst
+                                                                                                                    560,000
+place-1    79a0259  3       placement    -1.769 / -32.970       -0.025 / -0.025        n/a           0         n/a  1,058,323   place-1.rst
+place-2    e1cf4c1  2       placement    +0.874 / 0             +1.284 / 0             n/a           0         n/a  753,344     place-2.rst
+place-3    acb6cb0  2       placement    -0.644 / -2.528        +1.769 / 0             n/a           0         n/a  752,417     place-3.rst
+place-3    caab6f7  2       placement    +0.849 / 0             +0.771 / 0             n/a           0         n/a  754,934     place-3.rst
+cts-1      ee46e4b  2       clock tree   -2.697 / -19.473       -1.624 / -12.832       +0.008        n/a       n/a  1,051,091   cts-1.rst
+=========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

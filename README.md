@@ -9,31 +9,32 @@ normalizes the long exposure against both, and recombines the levels into a
 32-bit AXI4-Lite port. The block is one flat level in IHP SG13G2 at 103 MHz
 with nine 1024x64 SRAMs at the chosen pyramid depth of two levels.
 
-![Placed floorplan, run place-2](runs/place-2.png)
+![Placed floorplan, run place-3: SRAMs blue, cells grey, soft blockages hatched, pins red](runs/place-3.png)
 
-The design is **not signed off**. It has been taken through detailed
-placement; the clock tree, routing, GDS and the full sign-off run are open.
-Figures below come from commit e1cf4c1 (flow) on the RTL of feb7d8a, run
-place-2, unless the row names another run.
+The design is **not signed off**. It has been taken through placement, scan
+stitching and a first clock tree; routing, GDS and the full sign-off run are
+open. Figures below come from the runs named in the last column (records in
+`runs/`); the placement figures are from run place-3 on the RTL of commit
+caab6f7, the clock-tree figures from run cts-1 on commit ee46e4b.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, setup | 9.708 ns, slack >= 0 | +0.874 ns at placement, ideal clocks | place-2 |
-| AXI4-Lite clock, slow corner | 19.416 ns, slack >= 0 | +1.284 ns at placement, ideal clocks | place-2 |
-| hold, fast corner | slack >= 0 | not measured (no clock tree) | |
-| scan shift | 40 ns | chains not stitched | |
+| core clock, slow corner, setup | 9.708 ns, slack >= 0 | +0.849 ns placed (ideal clocks); -2.697 ns after the first clock tree | place-3, cts-1 |
+| AXI4-Lite clock, slow corner | 19.416 ns, slack >= 0 | +0.771 ns placed; -1.624 ns after the first clock tree | place-3, cts-1 |
+| hold, fast corner | slack >= 0 | +0.008 ns after the tree, with 18,519 hold buffers (placement parasitics) | cts-1 |
+| scan | full scan, chains of about 800 at most | 12 chains of 545 and 589 on the declared ports, shift simulation passes; shift timing not run | cts-1 |
 | throughput | 1000 pixels per 1000 clocks | 1000 | bench, workload run |
 | latency | row r out before input row r + 15 ends | asserted in every bench run | bench |
-| cells | about 31,000 as placed | 31,307 synthesized without buffers and ties; 41,702 placed with 7,254 ties and about 3,150 repair buffers | depth-1, place-2 |
-| outline | rectangle 1.5:1, 53% | 2914.38 x 1942.92 um, sized at 53.0% | place-2 |
-| pins | pixel west, weight east, AXI4-Lite north | checked | place-2 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | checked at placement | place-2 |
-| global route | no overflow | 0 | place-2 |
+| cells | about 31,000 as placed | 31,344 synthesized without buffers and ties; 41,741 placed, of which about 7,250 tie cells and 3,150 repair buffers | depth-1, place-3 |
+| outline | rectangle 1.5:1, 53% | die 2914.38 x 1942.92 um, core 2894.22 x 1920.24 um, sized at 53.0% (54.6% with scan flops, 56.3% placed) | place-3 |
+| pins | pixel west, weight east, AXI4-Lite north | checked | place-3 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | checked at placement | place-3 |
+| global route | no overflow | 0 on the placed design; not run on the tree | place-3 |
+| gated flops | at least 92% | 99.8% (6,589 of 6,603, synthesized netlist) | CI |
 | static IR drop | 3% per rail | not measured | |
 | idle power | at most 15% of full load | not measured | |
-| gated flops | at least 92% | not measured | |
 | kit-update ECO | no banned cell, limits unchanged | not started | |
 
 ## Tools
@@ -47,11 +48,16 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model, vectors, bench, coverage and mutants through `signoff`, the flow through placement, the early sign-off, and the own checks on bad inputs |
+| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, and every own check on a bad input |
 | `make test` | the bench alone through `signoff` |
-| `make flow` | synthesis, floorplan, placement, reports and the floorplan check |
+| `make flow` | synthesis, floorplan, placement, reports, scan chains and the floorplan check |
+| `make cts clock_skew` | the clock tree and the skew report between the clocks |
+| `make xcheck`, `make scan_shift` | the four-state reset check and the scan shift simulation |
 | `make synth LEVELS=3` | the depth study at three levels, in a folder of its own |
 | `python3 model/gen_vectors.py tests/cases/NAME.json` | regenerates a case's vectors from the reference model |
+
+The stages after the clock tree (`make global_route route final gds
+signoff`) have scripts but have not yet completed on the current design.
 
 ## Layout of the repository
 
@@ -71,12 +77,18 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 Closed:
 - Specification with the review findings R1 to R15, reference model and
   vectors, full RTL at both depths, bench of nine runs (all pass).
-- `signoff run --only lock,design,bench,coverage`: PASS.
-- Floorplan, power grid and placement at the real clock with setup met, no
+- `signoff run --only lock,design,bench,coverage`: PASS. Mutants: 20 of 20 in
+  control logic.
+- Floorplan, power grid and placement at the real clock with setup met and no
   global-route overflow; `signoff run --early` on the placed database passes
   in both modes.
+- Scan chains stitched and shifted in simulation; the four-state check of
+  the control outputs after reset passes on RTL and netlist.
 
 Open (each listed in `signoff/pending` where `signoff` checks it):
-- Mutants: 22 of 30 caught in the draw over all modules, against a bar of 26.
-- Scan chains, clock tree, routing, GDS, hold, power, IR drop, DRC and LVS.
-- The eco variant and the kit-update ECO.
+- Mutants over all modules: 24 of 30 caught against a bar of 26; the six
+  survivors are not seen at the pins in any reachable state.
+- Clock tree: setup fails by 2.7 ns and hold took 18,519 buffers, because the
+  register tree is 5.5 ns deep (run cts-1).
+- Routing, GDS, DRC, LVS, power, IR drop, the full sign-off run, RTL freeze,
+  the eco variant and the kit-update ECO.
