@@ -176,3 +176,8 @@ xcheck: $(SYNTH_DIR)/efw.v
 
 scan_shift: $(FLOW_DIR)/4_scan.odb
 	scripts/scan_shift.sh $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/scan_chains.txt
+
+# SUPPLY FEED POINTS FOR SIGN-OFF
+.PHONY: feed_points
+feed_points: $(FLOW_DIR)/2_floorplan.odb
+	ODB=$< OUT=signoff/efw.feed.toml $(OPENROAD) scripts/feed_points.tcl

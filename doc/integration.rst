@@ -2,8 +2,8 @@ Ternopil-EFW integration notes
 ==============================
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
-SG13G2. It holds ten ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and a planned
-31,000 standard cells on a die of 3152.52 x 2101.68 um in the present
+SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and a
+planned 31,000 standard cells on a die of 2914.38 x 1942.92 um in the present
 floorplan (the outline is fixed at RTL freeze). It runs on two related clocks,
 has two asynchronous resets and full scan on twelve chains. These notes give
 what the chip must provide so that the block's sign-off holds in place. Port
@@ -153,15 +153,17 @@ Power feed
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, one
 ``VDD`` and one ``VSS`` strap every 75.6 um. In block coordinates the ``VSS``
 straps lie at x = 23.68 + 75.6k um and the ``VDD`` straps at
-x = 61.48 + 75.6k um, from y = 11.12 um to y = 2090.56 um. The block draws
+x = 61.48 + 75.6k um, and run over the height of the core. The block draws
 nothing on TopMetal2, which belongs to the chip.
 
 We assume that the chip runs horizontal TopMetal2 straps over the whole block,
 ``VDD`` and ``VSS`` alternating, each net at a pitch of 200 um, with vias down
 to every TopMetal1 strap of the same net that they cross. The block's drop
 analysis feeds each net only at these crossings, with ``VDD`` straps at
-y = 100 + 200k um and ``VSS`` straps at y = 200 + 200k um. That gives 410
-feed points on ``VDD`` (41 straps x 10) and 420 on ``VSS`` (42 straps x 10).
+y = 100 + 200k um and ``VSS`` straps at y = 200 + 200k um. On the present
+die that gives 380 feed points on ``VDD`` (38 straps x 10) and 351 on ``VSS``
+(39 straps x 9); ``make feed_points`` writes them for sign-off from the
+floorplan, and CI fails when they no longer match it.
 A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 

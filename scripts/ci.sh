@@ -66,6 +66,14 @@ step flow make flow
 step signoff_early signoff run signoff/efw.toml --early build/flow/3_place.odb \
   --out build/signoff/ci-early -j "$JOBS"
 
+# The sign-off feed points must follow the floorplan.
+feed_points_fresh() {
+  ODB=build/flow/2_floorplan.odb OUT=$CI_DIR/efw.feed.toml \
+    openroad -no_init -no_splash -exit scripts/feed_points.tcl || return 1
+  diff -q signoff/efw.feed.toml "$CI_DIR/efw.feed.toml"
+}
+step feed_points feed_points_fresh
+
 # SIMULATION CHECKS
 step xcheck_rtl scripts/xcheck.sh rtl
 step xcheck_netlist scripts/xcheck.sh netlist build/synth/efw.v

@@ -63,7 +63,7 @@ signoff`) have scripts but have not yet completed on the current design.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface specification, design review, integration notes |
+| `doc/` | the specification (design plan), the interface specification, the design review and the integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and vector generator |
 | `tb/`, `tests/` | testbench, scenario files and generated vectors, model self-checks |
