@@ -6,8 +6,8 @@ camera. Each 64-bit input beat carries one pixel of both exposures. The block
 builds a three-level pyramid of luma and saturation, weights each level by
 contrast, saturation and well-exposedness, normalizes the long-exposure weight
 against the sum of both, and recombines the levels into one 10-bit weight per
-pixel. It is one flat block in IHP SG13G2 at 103 MHz with ten 1024x64
-single-port SRAMs. This note is the specification: the reference model and the testbench are written from it, and
+pixel. It is one flat block in IHP SG13G2 at 103 MHz with nine 1024x64
+single-port SRAMs at the chosen depth of two levels (ten at three levels). This note is the specification: the reference model and the testbench are written from it, and
 where the RTL and this note disagree, the RTL is wrong.
 
 Ports and registers are listed in the interface specification, and the review
@@ -495,11 +495,12 @@ Floorplan
 The die is a rectangle of 1.5:1 sized at 53% utilization with the SRAMs
 counted::
 
-    core area = (standard-cell area + 10 x 784.48 um x 336.46 um) / 0.53
-              = (standard-cell area + 2.639 mm2) / 0.53
+    core area = (standard-cell area + N x 784.48 um x 336.46 um) / 0.53
 
-With about 0.6 mm2 of cells this is about 6.1 mm2, a core of roughly
-3.03 mm x 2.02 mm. The outline is fixed at RTL freeze. The SRAMs (signal pins
+with N = 9 SRAMs at two levels (2.376 mm2) and 10 at three (2.639 mm2). The
+first synthesis at two levels gave 0.561 mm2 of cells, so the core is
+5.54 mm2: 2894.22 x 1920.24 um on a die of 2914.38 x 1942.92 um, with
+10.08 um and 11.34 um margins. The outline is fixed at RTL freeze. The SRAMs (signal pins
 along the bottom edge on Metal2 in R0, supply pins on Metal4) stay horizontal
 in four rows of up to three:
 
@@ -510,7 +511,7 @@ in four rows of up to three:
     | lb0_0 (R0)        | lb0_1 (R0)        | register file,     |
     |   band A: level-0 window, Laplacian, weight, normalizer    |
     | lb0_2 (MX)        | lb0_3 (MX)        | clock root         |
-    | lb1_0 (R0)        | lb2   (R0)        | al_1 (R0)          |
+    | lb1_0 (R0)        | lb2 (R0), 3 levels| al_1 (R0)          |
     |   band B: levels 1 and 2, alignment, recombiner   -> east  |
     | lb1_1 (MX)        | al_0  (MX)        | al_2 (MX)          |
     +------------------------------------------------------------+
@@ -523,9 +524,11 @@ vertical filter, with all four level-0 SRAMs facing it. Signals cross between
 the bands through the channels between columns and the open north-east
 corner. Halos are 40 um, since 20 um halos with ten SRAMs failed global route
 on this kit, so the channels between columns are at least 80 um, with soft
-placement blockages at their mouths. Three columns and two channels take
-2.51 mm of a 3.03 mm core. Four rows take 1.35 mm of a 2.02 mm core and leave
-two bands of about 330 um less the halos.
+placement blockages at their mouths. Three columns and two channels of the
+minimum width take 2.51 mm of the 2.89 mm core, and the flow widens the
+channels to 270 um with the rest. Four rows take 1.35 mm of the 1.92 mm core
+and leave bands of 287 um (A) and 276 um (B). With two levels the slot of
+``u_lb2`` is left to logic.
 
 Pins: the pixel input on the west edge at the height of band A, the weight
 output on the east edge at band B (both on Metal3), and the register port,
