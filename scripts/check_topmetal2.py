@@ -1,15 +1,11 @@
-"""TopMetal2 belongs to the chip: the block's GDS must hold no shape on it.
-
-Should a shape appear, the spacing rule that the chip's straps must keep
-(the kit's TM2.bR) is measured as well: lines wider than 5 um that run side by
-side for more than 50 um need 5 um between them.
-
-Usage: $PYTHON_EXE scripts/check_topmetal2.py build/final/efw.gds [TOPCELL]
-"""
 import sys
 
 import klayout.db as db
 
+USAGE = "usage: $PYTHON_EXE scripts/check_topmetal2.py GDS [TOPCELL]"
+
+# TopMetal2 belongs to the chip. Should a shape appear, the kit's TM2.bR is
+# measured too: lines wider than 5 um side by side over 50 um need 5 um.
 TOPMETAL2 = (134, 0)
 WIDE_UM = 5.0
 PARALLEL_UM = 50.0
@@ -18,7 +14,7 @@ SPACE_UM = 5.0
 
 def main():
     if len(sys.argv) < 2:
-        print(__doc__)
+        print(USAGE)
         return 2
     layout = db.Layout()
     layout.read(sys.argv[1])

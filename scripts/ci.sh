@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Checks held at every landing: model, vectors, bench, coverage and mutants,
-# the flow through placement, the early sign-off, and the own checks on bad inputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,9 +1,7 @@
-# Writes signoff's supply feed points: the crossings of the chip's TopMetal2 straps, assumed in the
-# integration notes (VDD at y = 100 + 200k um, VSS at y = 200 + 200k um), with the block's TopMetal1
-# straps of the same net. Usage: ODB=build/flow/2_floorplan.odb OUT=signoff/efw.feed.toml openroad -exit ...
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# Chip TopMetal2 straps as the integration notes assume them.
 set chip_pitch 400.0
 set chip_offset {VDD 100.0 VSS 200.0}
 

@@ -1,5 +1,3 @@
-# Share of flops whose clock comes through a clock gate, on a netlist or a database.
-# Usage: NETLIST=build/synth/efw.v (or ODB=...) [MIN_PCT=92] openroad -exit scripts/gated_flops.tcl
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 read_lef $tech_lef
