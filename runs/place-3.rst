@@ -34,3 +34,7 @@ Both runs used the placement scripts of e1cf4c1 from a scratch folder
 for the second), with the reports stage of the working tree of the time.
 The worst core path after the fix is again an SRAM read into its capture
 flop (+0.849 ns); 41,741 cells, 754,934 um2, utilization 56.3%.
+
+The same figures (41,741 cells, core_clk +0.849 ns, axil_clk +0.771 ns, TNS 0,
+overflow 0) came out again from ``make flow`` in a fresh clone of commit
+4d0ef2e during a CI run, so the committed flow reproduces this placement.

@@ -15,7 +15,8 @@ The design is **not signed off**. It has been taken through placement, scan
 stitching and a first clock tree; routing, GDS and the full sign-off run are
 open. Figures below come from the runs named in the last column (records in
 `runs/`); the placement figures are from run place-3 on the RTL of commit
-caab6f7, the clock-tree figures from run cts-1 on commit ee46e4b.
+caab6f7, reproduced by `make flow` at commit 4d0ef2e, and the clock-tree
+figures from run cts-1 on commit ee46e4b.
 
 ## Targets and results
 
@@ -29,8 +30,8 @@ caab6f7, the clock-tree figures from run cts-1 on commit ee46e4b.
 | latency | row r out before input row r + 15 ends | asserted in every bench run | bench |
 | cells | about 31,000 as placed | 31,344 synthesized without buffers and ties; 41,741 placed, of which about 7,250 tie cells and 3,150 repair buffers | depth-1, place-3 |
 | outline | rectangle 1.5:1, 53% | die 2914.38 x 1942.92 um, core 2894.22 x 1920.24 um, sized at 53.0% (54.6% with scan flops, 56.3% placed) | place-3 |
-| pins | pixel west, weight east, AXI4-Lite north | checked | place-3 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | checked at placement | place-3 |
+| pins | pixel west, weight east, AXI4-Lite north | held by the floorplan check | CI (make flow) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | held by the floorplan check after scan stitching | CI (make flow) |
 | global route | no overflow | 0 on the placed design; not run on the tree | place-3 |
 | gated flops | at least 92% | 99.8% (6,589 of 6,603, synthesized netlist) | CI |
 | static IR drop | 3% per rail | not measured | |
