@@ -17,4 +17,5 @@ place-2    e1cf4c1  2       placement    +0.874 / 0             +1.284 / 0      
 place-3    acb6cb0  2       placement    -0.644 / -2.528        +1.769 / 0             n/a           0         n/a  752,417     place-3.rst
 place-3    caab6f7  2       placement    +0.849 / 0             +0.771 / 0             n/a           0         n/a  754,934     place-3.rst
 cts-1      ee46e4b  2       clock tree   -2.697 / -19.473       -1.624 / -12.832       +0.008        n/a       n/a  1,051,091   cts-1.rst
+cts-2/10   ee46e4b  2       clock tree   -0.909 / -4.08         -0.366 / -1.13         +0.020        n/a       n/a  n/a         cts-2.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
