@@ -88,7 +88,7 @@ reports: $(FLOW_DIR)/summary.txt
 
 $(FLOW_DIR)/stamps/reports.sha: FORCE | $(FLOW_DIR)/3_place.odb
 	$(call hash_stamp,$(FLOW_DIR)/3_place.odb $(SDC_INPUTS) \
-	  $(SYNTH_DIR)/cells_no_buffers.rpt flow/report.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	  $(SYNTH_DIR)/cells_no_buffers.rpt flow/report.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/summary.txt: $(FLOW_DIR)/stamps/reports.sha
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/report.log
@@ -124,7 +124,7 @@ $(FLOW_DIR)/clock_skew.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_skew.tcl
 global_route: $(FLOW_DIR)/6_global_route.odb
 
 $(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_skew.rpt
-	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log

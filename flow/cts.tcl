@@ -103,8 +103,9 @@ set buffer_count 0
 
 # ROOT GATE FEED
 # The builder puts its own levels between the pin and the root gates. Each gate is fed instead
-# by a buffer at the pin and a second one beside the gate, two levels below the pin, and the
-# builder's buffers left without loads go.
+# by a buffer at the pin and a second one halfway to the gate, two levels below the pin, and the
+# builder's buffers left without loads go. Beside the gate, the second buffer left the farthest
+# gate 2.2 ns below the pin, as the pin buffer then drove the whole 3 mm of wire.
 set pin_net [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [$pin_box xMin]
@@ -116,10 +117,47 @@ foreach gate $root_gates {
   lassign [$inst getLocation] x y
   $input disconnect
   $input connect $pin_net
-  buffer_loads $pin_net [list $input] $cts_root_buffer $x [expr {$y + round($row_height * $dbu)}]
+  buffer_loads $pin_net [list $input] $cts_root_buffer [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
   buffer_loads $pin_net [list [[$block findInst clock_delay_$buffer_count] findITerm A]] $cts_root_buffer $pin_x $pin_y
   lappend feed_inputs [[$block findInst clock_delay_$buffer_count] findITerm A]
 }
+
+# The registers on the pin without a gate hang on the first gate's pin buffer, through
+# buffers of at most eight loads, in place of the builder's branch: the clk pin net then
+# drives only the eight pin buffers.
+set pin_sinks {}
+set nets [list $pin_net]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] in $root_gates || [string match clock_delay_* [$inst getName]]} continue
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    } else {
+      lappend pin_sinks $iterm
+    }
+  }
+}
+set shared_buffer [[lindex $feed_inputs 0] getInst]
+set shared_net [[$shared_buffer findITerm X] getNet]
+set shared_gate_input [lindex [lsearch -all -inline -not -exact [$shared_net getITerms] [$shared_buffer findITerm X]] 0]
+set pin_sinks [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $pin_sinks]
+for {set first 0} {$first < [llength $pin_sinks]} {incr first 8} {
+  set loads [lrange $pin_sinks $first [expr {$first + 7}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set size [llength $loads]
+  buffer_loads $shared_net $loads $cts_root_buffer [expr {round($sum_x / $size)}] [expr {round($sum_y / $size)}]
+}
+
 set removed 0
 set found 1
 while {$found} {
@@ -136,11 +174,68 @@ while {$found} {
     set found 1
   }
 }
-puts "CTS root gates fed through two buffers, $removed unloaded tree buffers removed"
+puts "CTS root gates and [llength $pin_sinks] pin registers fed through two buffers, $removed unloaded tree buffers removed"
+
+# CLOCK FANOUT
+# The kit's fanout limit of 8 holds on clock nets. At 300 um between buffers the builder drives
+# 16 or 32 buffers from the top of a subtree. Such a net's loads are halved along the longer
+# side of their box until each part has at most eight, and each part gets a buffer at its
+# middle, so that every load of the net gains the same one level.
+proc split_part {iterms} {
+  if {[llength $iterms] <= 8} { return [list $iterms] }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_part [lrange $sorted 0 [expr {$half - 1}]]] [split_part [lrange $sorted $half end]]]
+}
+
+proc split_clock_fanout {master} {
+  set block [ord::get_db_block]
+  set split 1
+  set count 0
+  while {$split} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] <= 8} continue
+      foreach part [split_part $loads] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $part {
+          lassign [$iterm getAvgXY] ok x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set size [llength $part]
+        buffer_loads $net $part $master [expr {round($sum_x / $size)}] [expr {round($sum_y / $size)}]
+        incr count
+      }
+      set split 1
+    }
+  }
+  return $count
+}
+
+proc clock_fanout_misses {} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads > 8} { lappend misses "[$net getName] $loads" }
+  }
+  return $misses
+}
+
+puts "CTS [split_clock_fanout $cts_root_buffer] buffers split clock nets over eight loads"
 
 # ROOT GATE GROUPS
 # Each register belongs to the root gate that its clock comes through. Groups that arrive early
-# get delay buffers at their gate's output until their mean meets the latest group's.
+# get delay buffers at their gate's output until their mean meets the latest group's starting
+# mean. Each round closes only half the gap, because the first buffer at a gate also unloads
+# the gate and so adds less delay than the next ones. A full step overshot by 0.6 ns.
 proc root_group {net} {
   global group_of root_gates
   set chain {}
@@ -189,13 +284,15 @@ proc group_means {} {
 
 # The reset synchronizers hang on the pin without a gate and form a group of their own.
 set balance_gates [concat [lsearch -all -inline -not $root_gates *_mem.*] pin]
+detailed_placement
+estimate_parasitics -placement
 array unset group_of
 set means [group_means]
 puts "CTS groups: $means"
 set balance_gates [lmap gate $balance_gates {expr {[dict exists $means $gate] ? $gate : [continue]}}]
 set previous $means
-for {set round 0} {$round < 10} {incr round} {
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+for {set round 0} {$round < 12} {incr round} {
   set changed 0
   foreach gate $balance_gates {
     set deficit [expr {$latest - [dict get $means $gate]}]
@@ -203,12 +300,12 @@ for {set round 0} {$round < 10} {incr round} {
     if {$round == 0 || ![info exists gate_step($gate)]} {
       set count 1
     } else {
-      set count [expr {max(1, int($deficit / $gate_step($gate)))}]
+      set count [expr {max(1, int(0.5 * $deficit / $gate_step($gate)))}]
     }
     for {set k 0} {$k < $count} {incr k} {
       if {$gate eq "pin"} {
-        set net $pin_net
-        set loads [lmap iterm [$net getITerms] {expr {$iterm in $feed_inputs ? [continue] : $iterm}}]
+        set net $shared_net
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && $iterm ne $shared_gate_input ? $iterm : [continue]}}]
         set x $pin_x
         set y $pin_y
       } else {
@@ -311,7 +408,30 @@ puts [format "CTS axil_clk register mean %.3f ns after %d buffers, core_clk %.3f
 detailed_placement
 estimate_parasitics -placement
 
-# ROOT GATE DEPTH
+# TIMING REPAIR
+# Port budgets count from the mean arrival at the registers, so the SDC is read again now
+# that the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Legalizing the hold buffers cost up to 72 ps of hold, so hold is repaired a second time on
+# the legal placement.
+foreach pass {1 2} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    write_db $flow_dir/5_cts_failed.odb
+    puts stderr "CTS hold repair: $message"
+    exit 1
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+optimize_mirroring
+check_placement -verbose
+
+# ROOT GATE DEPTH AND CLOCK FANOUT
+# Checked after repair, which can add buffers on the way to a gate.
 foreach gate $root_gates {
   set net [[[$block findInst $gate] findITerm CLK] getNet]
   set levels 0
@@ -324,27 +444,19 @@ foreach gate $root_gates {
   }
   puts "CTS $gate is $levels levels below the clk pin"
   if {$levels > $root_gate_levels} {
+    write_db $flow_dir/5_cts_failed.odb
     puts stderr "CTS $gate is $levels levels below the clk pin, limit $root_gate_levels"
     exit 1
   }
 }
-
-# TIMING REPAIR
-# Port budgets count from the mean arrival at the registers, so the SDC is read again now
-# that the tree exists.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+set misses [clock_fanout_misses]
+if {[llength $misses] > 0} {
   write_db $flow_dir/5_cts_failed.odb
-  puts stderr "CTS hold repair: $message"
+  puts stderr "CTS clock nets over eight loads: [join $misses {, }]"
   exit 1
 }
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+puts "CTS every clock net drives at most eight loads"
+
 
 global_connect
 check_supplies

@@ -18,9 +18,8 @@ report_wns >> $flow_dir/timing_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/electrical.rpt
 
 # GLOBAL ROUTE
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] route_setup.tcl]
+set_route_adjustments
 tee -variable route_log [list global_route -allow_congestion \
   -congestion_report_file $flow_dir/congestion_markers.rpt -verbose]
 set table [regexp -inline {Final congestion report.*?\nTotal[^\n]*\n} $route_log]

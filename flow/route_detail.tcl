@@ -27,12 +27,27 @@ if {$violations > 0} {
 }
 
 # ANTENNAS
-tee -variable antenna_log {check_antennas -verbose}
-if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-  puts stderr "ROUTE no antenna figure from check_antennas"
-  exit 1
+# Nets still over the ratio get diodes and are routed again, at most twice.
+for {set round 0} {1} {incr round} {
+  tee -variable antenna_log {check_antennas -verbose}
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    puts stderr "ROUTE no antenna figure from check_antennas"
+    exit 1
+  }
+  puts "ROUTE antenna violations on $antenna_nets nets after round $round"
+  if {$antenna_nets == 0 || $round == 2} break
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter $route_max_iterations -verbose 1
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  puts "ROUTE $violations violations after antenna round [expr {$round + 1}]"
+  if {$violations > 0} {
+    write_db $flow_dir/7_route_failed.odb
+    puts stderr "ROUTE $violations violations left, see $drc_report"
+    exit 1
+  }
 }
-puts "ROUTE antenna violations on $antenna_nets nets"
 
 global_connect
 check_supplies

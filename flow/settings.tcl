@@ -97,7 +97,7 @@ set root_gates {
 set clock_chain_depth    15.12              ;# um below the pin for the axil_clk delay chain, four rows
 set cts_cluster_size     8                  ;# the kit's fanout limit of 8 holds on clock nets
 set cts_cluster_diameter 60
-set cts_buffer_distance  100
+set cts_buffer_distance  300                ;# um, 100 added about 0.3 ns to each gate group
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_lead_min        0.5                ;# ns ahead of the core register mean, slow corner

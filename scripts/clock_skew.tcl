@@ -15,6 +15,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : $axil_skew_max}]
+set sram_lead_max [expr {[info exists ::env(SRAM_LEAD_MAX)] ? $::env(SRAM_LEAD_MAX) : $sram_lead_max}]
 
 # Clock arrival at a pin in ns for one corner, midway between early and late.
 proc arrival {pin corner} {
@@ -98,7 +99,11 @@ foreach inst [$block getInsts] {
     lappend leads [expr {$mean(core_clk,$corner) - [arrival $pin $corner]}]
   }
   set slow_lead [lindex $leads 0]
-  set flag [expr {$slow_lead < $sram_lead_min || $slow_lead > $sram_lead_max ? "  outside $sram_lead_min to $sram_lead_max" : ""}]
+  set flag ""
+  if {$slow_lead < $sram_lead_min || $slow_lead > $sram_lead_max} {
+    set flag "  FAIL outside $sram_lead_min to $sram_lead_max"
+    incr failures
+  }
   puts [format "%-36s %8.3f %8.3f %8.3f%s" [get_full_name $pin] {*}$leads $flag]
 }
 
