@@ -270,6 +270,12 @@ module efw_input
   assign status_flush = (state == STATE_FLUSH);
 
   // INTERFACE GATE ENABLE
-  assign if_enable = s_axis_tvalid | port_valid | skid_valid | status_flush | flush_due | advance | out_busy | clear_pending | reset_window;
+  // The gate is clocked near the pin, 3.5 ns ahead of the registers, so s_axis_tvalid has
+  // little time to reach it. The kept wire holds the registered terms apart, so that
+  // tvalid passes one OR gate only.
+  (* keep *) logic if_wake;
+
+  assign if_wake = port_valid | skid_valid | status_flush | flush_due | advance | out_busy | clear_pending | reset_window;
+  assign if_enable = s_axis_tvalid | if_wake;
 
 endmodule
