@@ -181,3 +181,8 @@ scan_shift: $(FLOW_DIR)/4_scan.odb
 .PHONY: feed_points
 feed_points: $(FLOW_DIR)/2_floorplan.odb
 	ODB=$< OUT=signoff/efw.feed.toml $(OPENROAD) scripts/feed_points.tcl
+
+# IDLE POWER
+.PHONY: idle_power
+idle_power: $(FINAL_DIR)/efw.odb
+	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef
