@@ -35,7 +35,7 @@ define hash_stamp
 endef
 
 .PHONY: flow synth floorplan place_global place reports check_floorplan FORCE
-.PHONY: scan cts clock_skew global_route route final gds signoff
+.PHONY: scan cts clock_skew global_route route eco final gds signoff
 
 flow: reports check_floorplan
 
@@ -123,8 +123,14 @@ $(FLOW_DIR)/clock_skew.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_skew.tcl
 # ROUTING
 global_route: $(FLOW_DIR)/6_global_route.odb
 
-$(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_skew.rpt
-	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+$(FLOW_DIR)/stamps/route_repair.sha: FORCE | $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_skew.rpt
+	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_repair.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/6_repair.odb: $(FLOW_DIR)/stamps/route_repair.sha
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_DIR)/6_repair.log
+
+$(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/6_repair.odb
+	$(call hash_stamp,$(FLOW_DIR)/6_repair.odb $(SDC_INPUTS) flow/route_global.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log
@@ -137,14 +143,23 @@ $(FLOW_DIR)/stamps/route.sha: FORCE | $(FLOW_DIR)/6_global_route.odb
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log
 
+# TIMING ECO ON THE ROUTED DATABASE
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(FLOW_DIR)/stamps/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/eco.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
+
 # FINAL DATABASE, NETLIST AND GDS
 FINAL_DIR ?= build/final
 export FINAL_DIR
 
 final: $(FINAL_DIR)/efw.odb
 
-$(FLOW_DIR)/stamps/final.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/final.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+$(FLOW_DIR)/stamps/final.sha: FORCE | $(FLOW_DIR)/7_eco.odb
+	$(call hash_stamp,$(FLOW_DIR)/7_eco.odb $(SDC_INPUTS) flow/final.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FINAL_DIR)/efw.odb: $(FLOW_DIR)/stamps/final.sha
 	@mkdir -p $(FINAL_DIR)
@@ -156,8 +171,23 @@ $(FINAL_DIR)/efw.gds: $(FINAL_DIR)/efw.odb flow/gds.py flow/settings.tcl
 	$(OPENROAD) flow/gds.tcl 2>&1 | tee $(FLOW_DIR)/9_gds.log
 
 # SIGN-OFF
+# The sign-off run, then the project's own checks on the final database, netlist and GDS.
+# Every step runs, and the target fails at the end if any of them failed.
+PYTHON_EXE ?= python3
 signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
-	signoff run signoff/efw.toml --out build/signoff/full -j 8
+	@mkdir -p build/signoff; failed=""; \
+	signoff run signoff/efw.toml --out build/signoff/full -j 8 || failed="$$failed signoff"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/full/report.json"))["verdict"] != "PASS")' \
+	  || failed="$$failed signoff-verdict"; \
+	ODB=$(FLOW_DIR)/5_cts.odb $(OPENROAD) scripts/clock_skew.tcl > build/signoff/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
+	scripts/scan_shift.sh $(FINAL_DIR)/efw.odb $(FLOW_DIR)/scan_chains.txt > build/signoff/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	scripts/xcheck.sh netlist $(FINAL_DIR)/efw.v > build/signoff/xcheck.log 2>&1 || failed="$$failed xcheck"; \
+	NETLIST=$(FINAL_DIR)/efw.v $(OPENROAD) scripts/gated_flops.tcl > build/signoff/gated_flops.log 2>&1 || failed="$$failed gated_flops"; \
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_DIR)/efw.gds efw > build/signoff/topmetal2.log 2>&1 || failed="$$failed topmetal2"; \
+	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef > build/signoff/idle_power.log 2>&1 || failed="$$failed idle_power"; \
+	tail -n 1 build/signoff/*.log; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS"
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci test

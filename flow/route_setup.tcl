@@ -1,3 +1,7 @@
+# At 0.65 on Metal2 and 0.5 on Metal3 the repaired tree's route kept 10 overflow on Metal4
+# and Metal5 in the register file, with Metal2 and Metal3 at 37% use; at 0.5 and 0.4 it
+# converged in 14 iterations.
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set sram_pin_strip 15.0                    ;# um along an SRAM's pin edge left open to the router
 
 # Global-route layer adjustments. Over each SRAM, Metal2 and Metal4 have gaps between the
@@ -24,4 +28,25 @@ proc set_route_adjustments {} {
       set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
     }
   }
+}
+
+# A global route that ends with overflow stops the flow.
+proc route_and_check {pass} {
+  global flow_dir
+  tee -variable route_log [list global_route -allow_congestion \
+    -congestion_report_file $flow_dir/6_congestion_markers_$pass.rpt -verbose]
+  set table [regexp -inline {Final congestion report.*?\nTotal[^\n]*\n} $route_log]
+  set file [open $flow_dir/6_congestion.rpt w]
+  puts $file [lindex $table 0]
+  close $file
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} [lindex $table 0] -> overflow]} {
+    puts stderr "GLOBAL ROUTE no overflow figure in the log"
+    exit 1
+  }
+  puts "GLOBAL ROUTE overflow $overflow after the $pass route"
+  if {$overflow > 0} {
+    puts stderr "GLOBAL ROUTE $overflow overflow, see $flow_dir/6_congestion_markers_$pass.rpt"
+    exit 1
+  }
+  return $overflow
 }

@@ -111,7 +111,6 @@ set hold_margin          0.05
 set hold_buffer_percent  45                 ;# 40 stopped at 18,400 buffers with hold still open
 
 # GLOBAL ROUTE
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     30                   ;# percent below the kit's ratio limit
