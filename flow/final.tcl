@@ -1,7 +1,7 @@
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $flow_dir/7_eco.odb
+read_db $flow_dir/7_route.odb
 set ::clock_tree_built 1
 read_constraints
 source [file join [file dirname [info script]] wire_rc.tcl]
@@ -31,7 +31,7 @@ check_supplies
 # All three are written before extraction, which drops the router's patches.
 write_db $final_dir/efw.odb
 write_def $final_dir/efw.def
-write_verilog -remove_cells [get_lib_cells [lmap cell $fill_cells {string cat */ $cell}]] $final_dir/efw.v
+write_verilog -remove_cells $fill_cells $final_dir/efw.v
 
 # TIMING
 extract_parasitics -ext_model_file $rcx_rules
