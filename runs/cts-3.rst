@@ -94,12 +94,12 @@ Metal4 and Metal5 over the register file (about x 2100 to 2500 um, y 1450 to
 adjustments lowered from 0.65 and 0.5 to 0.5 and 0.4, it converged in 14
 iterations.
 
-==============  ======  =====  =====================  =====================  ==========  ========
-stage           cells   util.  core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold (fast)  overflow
-==============  ======  =====  =====================  =====================  ==========  ========
-repair (first)  58,371  60.3%  +0.101 after repair    (in the same figure)   not timed   0
-global route    58,371  60.3%  -0.094 / -0.094        -1.826 / -9.657        core -0.427 0
-==============  ======  =====  =====================  =====================  ==========  ========
+==============  ======  =====  ======================  =====================  ============  ========
+stage           cells   util.  core_clk WNS / TNS ns   axil_clk WNS / TNS ns  hold (fast)   overflow
+==============  ======  =====  ======================  =====================  ============  ========
+repair (first)  58,371  60.3%  +0.101 (both clocks)    after repair           not timed     0
+global route    58,371  60.3%  -0.094 / -0.094         -1.826 / -9.657        core -0.427   0
+==============  ======  =====  ======================  =====================  ============  ========
 
 The fresh route moved the AXI4-Lite read decode from +0.101 to -1.826 ns:
 its last gate (``o21ai_1``) now drives 0.134 pF to the ``s_axil_rdata``

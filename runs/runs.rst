@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow. Setup is at the slow corner (1.08 V, 125 C)
 with 0.3 ns uncertainty and 5% derates, placement parasitics, and ideal clocks
 up to placement; hold is at the fast corner. Area is standard-cell area after
-the stage, SRAMs excluded. DRC and the routed figures come with routing, which
-no run has reached yet.
+the stage, SRAMs excluded. From route-1 on, the routed figures are sign-off's
+(extracted parasitics, every corner and mode); the flow's own post-route
+reading disagrees with it and is given in the record.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -18,4 +19,6 @@ place-3    acb6cb0  2       placement    -0.644 / -2.528        +1.769 / 0      
 place-3    caab6f7  2       placement    +0.849 / 0             +0.771 / 0             n/a           0         n/a  754,934     place-3.rst
 cts-1      ee46e4b  2       clock tree   -2.697 / -19.473       -1.624 / -12.832       +0.008        n/a       n/a  1,051,091   cts-1.rst
 cts-2/10   ee46e4b  2       clock tree   -0.909 / -4.08         -0.366 / -1.13         +0.020        n/a       n/a  n/a         cts-2.rst
+cts-3      2c1379d  2       clock tree   -0.097 / -0.097        -0.707 / -7.220        +0.031        n/a       n/a  976,330     cts-3.rst
+route-1    430de71  2       route        -2.969 (sign-off)      -5.035 (sign-off)      -0.189        0         0    978,020     route-1.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
