@@ -58,6 +58,10 @@ The figures and items below are sign-off's, from build/signoff/full-2.
   The final netlist equals the synthesized one (equiv passes) and the bench
   passes on it (gatesim), so the gap lies between the RTL and synthesis.
 - Antenna: one net, ratio 292.9 against 200.
+- DRC: the front-end, back-end and well rule sets and four of the six parts
+  of the extra rules found no marker. The other two extra parts had run for
+  70 minutes without a result when this record was written, so the run had
+  not yet given its verdict, and runs/signoff.csv was not yet written.
 
 The project's own checks on the final results all passed:
 

@@ -40,7 +40,7 @@ The figures in the table come from the runs named in the last column
 | gated flops | at least 92% | 99.8% (6,614 of 6,628, final netlist) | route-1 |
 | coverage | 90% of lines and branches | PASS | route-1 (sign-off) |
 | mutants | 85% over all modules | 80% (24 of 30); 20 of 20 in control logic | route-1 (sign-off) |
-| DRC, LVS | no marker, no error | DRC: see `signoff/pending`; LVS: one short | route-1 (sign-off) |
+| DRC, LVS | no marker, no error | DRC: no marker in the front-end, back-end and well rule sets nor in four of the six parts of the extra rules; the other two parts had run 70 minutes without a result when this was written; LVS: one VDD to VSS short | route-1 (sign-off) |
 | kit-update ECO | no banned cell, limits unchanged | not started | |
 
 The design is flat, so the sign-off run times it whole and there is no
@@ -111,8 +111,9 @@ Open (each listed in `signoff/pending`):
   hold repair.
 - Electrical: slew and SRAM output load misses, ports without buffers; four
   register clock pins over 150 ps slew at the typical corner.
-- One VDD to VSS short (routing and LVS), one antenna net, DRC (see
-  `signoff/pending`).
+- One VDD to VSS short (routing and LVS), one antenna net. DRC had not
+  finished two parts of the extra rules when route-1 was recorded, so the
+  run has no verdict yet.
 - RTL against the final netlist: 13 registers unmatched.
 - Mutants over all modules: 24 of 30 caught against a bar of 26.
 - The eco variant and the kit-update ECO; the SRAM pin diodes that the kit's
