@@ -1,7 +1,7 @@
 route-1: the first routed database, GDS and full sign-off run
 ==============================================================
 
-The flow of commit 430de71 on the frozen RTL (2c1379d), from the clock tree of
+The flow of commit a9f0867 on the frozen RTL (2c1379d), from the clock tree of
 cts-3: ``make global_route route final gds``, 4 threads up to global route and
 8 in detailed routing, then ``signoff run signoff/efw.toml --record -j 8``
 (build/signoff/full-2) and the project's own checks on the final database,

@@ -13,7 +13,7 @@ with nine 1024x64 SRAMs at the chosen pyramid depth of two levels.
 
 The design is **not signed off**. It has been routed and streamed to GDS, and
 a full `signoff` run has been made on the result (run route-1, flow of commit
-430de71 on the RTL frozen at 2c1379d, folder build/signoff/full-2); its
+a9f0867 on the RTL frozen at 2c1379d, folder build/signoff/full-2); its
 verdict is not PASS, and every miss is listed in `signoff/pending` and below.
 The figures in the table come from the runs named in the last column
 (records in `runs/`); "sign-off" means that run.
@@ -85,7 +85,7 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Closed and open
 
-The figures below come from commit 430de71 (flow) on the RTL frozen at
+The figures below come from commit a9f0867 (flow) on the RTL frozen at
 2c1379d (run route-1).
 
 Closed:
