@@ -75,3 +75,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5662500
