@@ -777,6 +777,8 @@ module efw_tb;
   int unsigned write_total = 0;
   longint      ar_edge = 0;
   longint      write_edge = 0;
+  longint      read_load_edge = 0;   // edge that loaded the latest read data
+  longint      write_load_edge = 0;  // edge on which the latest write took effect
   logic [1:0]  b_seen = OKAY;
   logic [31:0] r_seen = 0;
   logic [1:0]  r_resp_seen = OKAY;
@@ -801,6 +803,8 @@ module efw_tb;
 
   bit          b_stalled = 0;
   bit          r_stalled = 0;
+  bit          b_before = 0;
+  bit          r_before = 0;
   logic [1:0]  b_last = 0;
   logic [33:0] r_last = 0;
 
@@ -842,6 +846,14 @@ module efw_tb;
     track_axil_reset();
     if (axil_armed)
       axil_check();
+    // The block loads the response on the edge where its valid rises, which
+    // the monitor sees one edge later.
+    if (s_axil_rvalid && !r_before)
+      read_load_edge = axil_cycle - 1;
+    if (s_axil_bvalid && !b_before)
+      write_load_edge = axil_cycle - 1;
+    r_before = s_axil_rvalid;
+    b_before = s_axil_bvalid;
     b_stalled = s_axil_bvalid && !s_axil_bready;
     r_stalled = s_axil_rvalid && !s_axil_rready;
     b_last = s_axil_bresp;
@@ -1188,7 +1200,7 @@ module efw_tb;
     longint      elapsed;
     do begin
       reg_read(ADDR_STATUS, value);
-      seen = core_edge(ar_edge);
+      seen = core_edge(read_load_edge);
       elapsed = seen - frame_accept_last[f];
       checks++;
       if (value[9] && !value[8])
@@ -1656,7 +1668,7 @@ module efw_tb;
         end
       join
       wait_sent(first + k + 1);
-      delta[k] = core_edge(write_edge) - last_accept_cycle;
+      delta[k] = core_edge(write_load_edge) - last_accept_cycle;
       wait_cycles(24);
       reg_read(ADDR_STATUS, value);
       kept[k] = value[2];
@@ -1830,7 +1842,7 @@ module efw_tb;
         end
       join
       wait_frame_taken(f);
-      delta[f] = core_edge(write_edge) - frame_accept_first[f];
+      delta[f] = core_edge(write_load_edge) - frame_accept_first[f];
       order[count] = f;
       count++;
       sweep++;
