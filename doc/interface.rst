@@ -74,6 +74,28 @@ Stream behaviour
   acted on.
 
 
+Register port behaviour
+-----------------------
+
+The register port registers the address, data and strobes of every request
+before decoding them. The edges below are rising edges of ``s_axil_aclk``,
+counted from the edge on which a handshake completes (edge 0).
+
+- Read. With the ``arvalid``/``arready`` handshake on edge 0, ``rdata`` and
+  ``rresp`` are loaded and ``rvalid`` rises on edge 1. They are held until
+  ``rready``.
+- Write. With the later of the ``awvalid``/``awready`` and
+  ``wvalid``/``wready`` handshakes on edge 0, the register is written and
+  ``bvalid`` and ``bresp`` rise on edge 1. They are held until ``bready``.
+- One read and one write can be outstanding at a time. ``arready`` is low
+  from the read's address handshake until the edge of its ``rready``
+  handshake, and ``awready`` and ``wready`` are each low from their own
+  handshake until the edge of the ``bready`` handshake.
+
+With ``rready`` and ``bready`` held high, the port takes a new read every
+third edge, and a new write likewise.
+
+
 Registers
 ---------
 
@@ -127,7 +149,8 @@ case                                          outcome
 ============================================  ===============================================
 write address before, with or after data      all accepted; ``awready`` and ``wready`` are
                                                    independent and the register changes on the
-                                                   edge that completes the later handshake
+                                                   edge after the one that completes the later
+                                                   handshake
 read and write of one register completing     the read returns the value from before the
 on the same edge                              write
 a second write before ``bready``              not accepted until the response is taken

@@ -77,16 +77,16 @@ module efw_regs
   endfunction
 
   // WRITE CHANNEL
+  // Address, data and strobes are registered at the port and the write is
+  // performed one edge after both are held, so no decode starts at the pins.
   logic        address_held;
   logic        data_held;
-  logic [9:0]  held_index;
-  logic [31:0] held_data;
-  logic [3:0]  held_strobe;
+  logic [9:0]  write_index;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
 
   logic aw_fire;
   logic w_fire;
-  logic have_address;
-  logic have_data;
   logic write_done;
   logic address_held_next;
   logic data_held_next;
@@ -94,11 +94,9 @@ module efw_regs
 
   assign aw_fire = s_axil_awvalid & s_axil_awready;
   assign w_fire = s_axil_wvalid & s_axil_wready;
-  assign have_address = aw_fire | address_held;
-  assign have_data = w_fire | data_held;
-  assign write_done = have_address & have_data;
-  assign address_held_next = have_address & ~write_done;
-  assign data_held_next = have_data & ~write_done;
+  assign write_done = address_held & data_held;
+  assign address_held_next = aw_fire | (address_held & ~write_done);
+  assign data_held_next = w_fire | (data_held & ~write_done);
   assign bvalid_next = write_done | (s_axil_bvalid & ~s_axil_bready);
 
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
@@ -113,10 +111,10 @@ module efw_regs
 
   always_ff @(posedge axil_clk) begin
     if (aw_fire)
-      held_index <= s_axil_awaddr[11:2];
+      write_index <= s_axil_awaddr[11:2];
     if (w_fire) begin
-      held_data <= s_axil_wdata;
-      held_strobe <= s_axil_wstrb;
+      write_data <= s_axil_wdata;
+      write_strobe <= s_axil_wstrb;
     end
   end
 
@@ -134,14 +132,6 @@ module efw_regs
   end
 
   // WRITE DECODE
-  logic [9:0]  write_index;
-  logic [31:0] write_data;
-  logic [3:0]  write_strobe;
-
-  assign write_index = address_held ? held_index : s_axil_awaddr[11:2];
-  assign write_data = data_held ? held_data : s_axil_wdata;
-  assign write_strobe = data_held ? held_strobe : s_axil_wstrb;
-
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n)
       s_axil_bresp <= RESP_OKAY;
@@ -252,14 +242,28 @@ module efw_regs
   end
 
   // READ CHANNEL
+  // The address is registered on the handshake and the data one edge later,
+  // so the decode and the read mux have a whole cycle.
   logic        ar_fire;
+  logic        read_pending;
   logic        rvalid_next;
   logic [9:0]  read_index;
   logic [31:0] read_value;
 
   assign ar_fire = s_axil_arvalid & s_axil_arready;
-  assign rvalid_next = ar_fire | (s_axil_rvalid & ~s_axil_rready);
-  assign read_index = s_axil_araddr[11:2];
+  assign rvalid_next = read_pending | (s_axil_rvalid & ~s_axil_rready);
+
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= ar_fire;
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (ar_fire)
+      read_index <= s_axil_araddr[11:2];
+  end
 
   always_comb begin
     read_value = 32'd0;
@@ -281,7 +285,7 @@ module efw_regs
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_arready <= ~rvalid_next;
+      s_axil_arready <= ~ar_fire & ~rvalid_next;
       s_axil_rvalid <= rvalid_next;
     end
   end
@@ -289,12 +293,12 @@ module efw_regs
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n)
       s_axil_rresp <= RESP_OKAY;
-    else if (ar_fire)
+    else if (read_pending)
       s_axil_rresp <= mapped(read_index) ? RESP_OKAY : RESP_SLVERR;
   end
 
   always_ff @(posedge axil_clk) begin
-    if (ar_fire)
+    if (read_pending)
       s_axil_rdata <= read_value;
   end
 
