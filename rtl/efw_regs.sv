@@ -91,6 +91,8 @@ module efw_regs
   logic address_held_next;
   logic data_held_next;
   logic bvalid_next;
+  logic awready_next;
+  logic wready_next;
 
   assign aw_fire = s_axil_awvalid & s_axil_awready;
   assign w_fire = s_axil_wvalid & s_axil_wready;
@@ -98,6 +100,12 @@ module efw_regs
   assign address_held_next = aw_fire | (address_held & ~write_done);
   assign data_held_next = w_fire | (data_held & ~write_done);
   assign bvalid_next = write_done | (s_axil_bvalid & ~s_axil_bready);
+
+  // While a ready is high its channel holds nothing and no response is
+  // pending, so the valid pin alone decides the next ready. Written this way
+  // the pins stay a gate or two from the flops.
+  assign awready_next = s_axil_awready ? ~s_axil_awvalid : ~address_held & ~(s_axil_bvalid & ~s_axil_bready);
+  assign wready_next = s_axil_wready ? ~s_axil_wvalid : ~data_held & ~(s_axil_bvalid & ~s_axil_bready);
 
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
@@ -125,8 +133,8 @@ module efw_regs
       s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
-      s_axil_awready <= ~address_held_next & ~bvalid_next;
-      s_axil_wready <= ~data_held_next & ~bvalid_next;
+      s_axil_awready <= awready_next;
+      s_axil_wready <= wready_next;
       s_axil_bvalid <= bvalid_next;
     end
   end
@@ -247,11 +255,13 @@ module efw_regs
   logic        ar_fire;
   logic        read_pending;
   logic        rvalid_next;
+  logic        arready_next;
   logic [9:0]  read_index;
   logic [31:0] read_value;
 
   assign ar_fire = s_axil_arvalid & s_axil_arready;
   assign rvalid_next = read_pending | (s_axil_rvalid & ~s_axil_rready);
+  assign arready_next = s_axil_arready ? ~s_axil_arvalid : ~read_pending & ~(s_axil_rvalid & ~s_axil_rready);
 
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n)
@@ -285,7 +295,7 @@ module efw_regs
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_arready <= ~ar_fire & ~rvalid_next;
+      s_axil_arready <= arready_next;
       s_axil_rvalid <= rvalid_next;
     end
   end
@@ -336,6 +346,16 @@ module efw_regs
       cfg_gain1 <= committed_gain1;
       cfg_gain2 <= committed_gain2;
       cfg_curve <= committed_curve;
+    end
+  end
+
+  // CHECKS
+  // The ready terms above rely on these.
+  always_ff @(posedge axil_clk) begin
+    if (axil_rst_n) begin
+      assert (!(s_axil_awready && (address_held || s_axil_bvalid)));
+      assert (!(s_axil_wready && (data_held || s_axil_bvalid)));
+      assert (!(s_axil_arready && (read_pending || s_axil_rvalid)));
     end
   end
 
