@@ -77,9 +77,10 @@ Stream behaviour
 Register port behaviour
 -----------------------
 
-The register port registers the address, data and strobes of every request
-before decoding them. The edges below are rising edges of ``s_axil_aclk``,
-counted from the edge on which a handshake completes (edge 0).
+The port captures the address, data and strobes of every request in flops
+before decoding them, so each response comes one ``s_axil_aclk`` edge after
+its handshake. The edges below are rising edges of ``s_axil_aclk``, counted
+from the edge on which a handshake completes (edge 0).
 
 - Read. With the ``arvalid``/``arready`` handshake on edge 0, ``rdata`` and
   ``rresp`` are loaded and ``rvalid`` rises on edge 1. They are held until
