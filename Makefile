@@ -190,13 +190,16 @@ test:
 	signoff run signoff/efw.toml --only lock,design,bench --out build/signoff/test -j 4
 
 # SIMULATION CHECKS
-.PHONY: xcheck scan_shift
+.PHONY: xcheck scan_shift gate_idle
 xcheck: $(SYNTH_DIR)/efw.v
 	scripts/xcheck.sh rtl
 	scripts/xcheck.sh netlist $(SYNTH_DIR)/efw.v
 
 scan_shift: $(FLOW_DIR)/4_scan.odb
 	scripts/scan_shift.sh $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/scan_chains.txt
+
+gate_idle:
+	scripts/gate_idle.sh
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
 .PHONY: feed_points

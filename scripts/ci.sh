@@ -79,6 +79,7 @@ step scan_shift scripts/scan_shift.sh build/flow/4_scan.odb build/flow/scan_chai
 
 # CLOCK GATING
 step gated_flops env NETLIST=build/synth/efw.v openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+step gate_idle scripts/gate_idle.sh
 
 # OWN CHECKS ON BAD INPUTS
 gate_tied_low() {
@@ -156,6 +157,23 @@ PY
   NETLIST=$netlist openroad -no_init -no_splash -exit scripts/gated_flops.tcl
 }
 step bad_gated_flops expect_failure "GATED FLOPS FAIL" gates_bypassed
+
+# An RTL copy with the test pin of one root gate tied high is the bad input of the idle gate check.
+gate_left_open() {
+  local root=$CI_DIR/gate_open
+  mkdir -p "$root/rtl"
+  cp rtl/*.sv "$root/rtl/"
+  "$PYTHON" - "$root/rtl/efw.sv" <<'PY' || return 1
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = r"(efw_clock_gate u_gate_out_mem \(.*?\.test_enable *\()scan_en(\))"
+bad, count = re.subn(pattern, r"\g<1>1'b1\g<2>", text, count=1, flags=re.S)
+assert count == 1, "no test pin on u_gate_out_mem to tie high"
+open(sys.argv[1], "w").write(bad)
+PY
+  OUT_DIR=$CI_DIR/gate_idle_bad scripts/gate_idle.sh "$root"
+}
+step bad_gate_idle expect_failure "GATE_IDLE FAIL" gate_left_open
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
