@@ -1226,6 +1226,44 @@ module efw_tb;
     join
   endtask
 
+  // The pin falls and rises exactly on rising edges of clk, six periods apart,
+  // so at least five edges see it low whichever way the synchronizer takes an
+  // edge. s_axis_tready is read a skew after each edge, with edge 0 the one
+  // under the pin's change: it must shut after edge 1 or 2 and set again after
+  // edge 3 or 4 of the release, with the stream idle throughout.
+  task automatic edge_reset();
+    int shut_edge = -1;
+    int open_edge = -1;
+    check(s_axis_tready && !s_axis_tvalid && !m_axis_tvalid,
+          $sformatf("edge reset: s_axis_tready %0b, s_axis_tvalid %0b, m_axis_tvalid %0b before the reset, expected idle",
+                    s_axis_tready, s_axis_tvalid, m_axis_tvalid));
+    @(negedge clk);
+    #(period_ns / 2.0);
+    rst_n = 1'b0;
+    #(skew_ns);
+    for (int k = 0; k < 6; k++) begin
+      if (shut_edge < 0 && !s_axis_tready)
+        shut_edge = k;
+      if (k < 5)
+        #(period_ns);
+    end
+    #(period_ns - skew_ns);
+    rst_n = 1'b1;
+    #(skew_ns);
+    for (int k = 0; k < 8; k++) begin
+      if (open_edge < 0 && s_axis_tready)
+        open_edge = k;
+      #(period_ns);
+    end
+    check(shut_edge == 1 || shut_edge == 2,
+          $sformatf("edge reset: s_axis_tready shut after edge %0d of the fall, expected 1 or 2", shut_edge));
+    check(open_edge == 3 || open_edge == 4,
+          $sformatf("edge reset: s_axis_tready set after edge %0d of the rise, expected 3 or 4", open_edge));
+    note($sformatf("edge reset: s_axis_tready shut after edge %0d of the fall and set after edge %0d of the rise",
+                   shut_edge, open_edge));
+    wait_released();
+  endtask
+
   task automatic wait_released();
     while (!(rst_n && s_axil_aresetn && core_high_edges >= 5 && axil_high_edges >= 5))
       step();
@@ -1928,6 +1966,11 @@ module efw_tb;
     wait_sent(frame_end(2));
     wait_frame_out(2);
     wait_flush_end(2, 1);
+
+    // core reset on the clock edges between frames
+    wait_cycles(8);
+    edge_reset();
+    expect_register(ADDR_CTRL, 0, 32'hFFFF_FFFF, "CTRL after the core reset on the clock edges");
 
     // both resets across the phases of a register write, from random states
     f = 3;
