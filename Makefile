@@ -123,14 +123,8 @@ $(FLOW_DIR)/clock_skew.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_skew.tcl
 # ROUTING
 global_route: $(FLOW_DIR)/6_global_route.odb
 
-$(FLOW_DIR)/stamps/route_repair.sha: FORCE | $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_skew.rpt
-	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_repair.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
-
-$(FLOW_DIR)/6_repair.odb: $(FLOW_DIR)/stamps/route_repair.sha
-	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_DIR)/6_repair.log
-
-$(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/6_repair.odb
-	$(call hash_stamp,$(FLOW_DIR)/6_repair.odb $(SDC_INPUTS) flow/route_global.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+$(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_skew.rpt
+	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log
@@ -138,7 +132,7 @@ $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
 route: $(FLOW_DIR)/7_route.odb
 
 $(FLOW_DIR)/stamps/route.sha: FORCE | $(FLOW_DIR)/6_global_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/6_global_route.odb $(SDC_INPUTS) flow/route_detail.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/6_global_route.odb $(SDC_INPUTS) flow/route_detail.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log
@@ -150,7 +144,7 @@ export FINAL_DIR
 final: $(FINAL_DIR)/efw.odb
 
 $(FLOW_DIR)/stamps/final.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/final.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/final.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FINAL_DIR)/efw.odb: $(FLOW_DIR)/stamps/final.sha
 	@mkdir -p $(FINAL_DIR)
@@ -160,6 +154,18 @@ gds: $(FINAL_DIR)/efw.gds
 
 $(FINAL_DIR)/efw.gds: $(FINAL_DIR)/efw.odb flow/gds.py flow/settings.tcl
 	$(OPENROAD) flow/gds.tcl 2>&1 | tee $(FLOW_DIR)/9_gds.log
+
+# FLOW TIMING ON THE FINAL DATABASE
+# One session for each mode and corner, as sign-off times them, for comparison with its figures.
+.PHONY: timing_table
+timing_table: $(FINAL_DIR)/efw.odb
+	@mkdir -p $(FLOW_DIR)/timing
+	for mode in func shift; do for corner in slow typ fast; do \
+	  ODB=$(FINAL_DIR)/efw.odb SPEF=$(FINAL_DIR)/efw.spef MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) -threads 2 scripts/timing_table.tcl > $(FLOW_DIR)/timing/$$mode.$$corner.log 2>&1 & \
+	done; done; wait
+	grep -h "^TIMING" $(FLOW_DIR)/timing/*.log | tee $(FLOW_DIR)/timing_table.txt
+	test $$(wc -l < $(FLOW_DIR)/timing_table.txt) -eq 24
 
 # SIGN-OFF
 # The sign-off run, then the project's own checks on the final database, netlist and GDS.

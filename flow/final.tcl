@@ -34,14 +34,9 @@ write_def $final_dir/efw.def
 write_verilog -remove_cells $fill_cells $final_dir/efw.v
 
 # TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final_dir/efw.spef
-foreach clock {core_clk axil_clk} {
-  report_checks -path_delay max -path_group $clock -scenes slow -group_path_count 5 \
-    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/8_setup_$clock.rpt
-  report_checks -path_delay min -path_group $clock -scenes fast -group_path_count 5 \
-    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/8_hold_$clock.rpt
-}
+source [file join [file dirname [info script]] route_setup.tcl]
+extract_and_read $final_dir/efw.spef
+report_route_timing 8
 set drc [lindex [regexp -inline {ROUTE (\d+) violations} [exec cat $flow_dir/7_route.log]] 1]
 stage_summary final - $drc
 write_summary

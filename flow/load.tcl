@@ -5,6 +5,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 # A stage that repairs hold or reports skew sets flow_corners before sourcing this file.
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 if {[info exists flow_corners]} {
   define_corners {*}$flow_corners
   foreach corner $flow_corners {
@@ -14,6 +15,32 @@ if {[info exists flow_corners]} {
 } else {
   read_liberty $cell_lib_slow
   read_liberty $sram_lib_slow
+}
+
+# EXTRACTED PARASITICS
+# One extraction with the kit flow's rules serves every corner. Each corner reads a copy whose
+# capacitance unit is scaled as sign-off scales it, so that the flow times what sign-off times.
+set spef_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_corner_spef {spef} {
+  global flow_corners spef_cap_scale
+  foreach corner $flow_corners {
+    set scaled $::env(FLOW_DIR)/[file tail [file rootname $spef]].$corner.[pid].spef
+    exec sed -e "1,40s/^\\*C_UNIT .*/*C_UNIT [dict get $spef_cap_scale $corner] PF/" $spef > $scaled
+    if {[exec grep -m1 -c "^\\*C_UNIT [dict get $spef_cap_scale $corner] PF" $scaled] != 1} {
+      puts stderr "PARASITICS no capacitance unit in $spef"
+      exit 1
+    }
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}
+
+proc extract_and_read {spef} {
+  global rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  read_corner_spef $spef
 }
 
 set flow_dir $::env(FLOW_DIR)
@@ -107,6 +134,21 @@ proc bounded_endpoint {name} {
     return 0
   }
   return [expr {[llength [find_timing_paths -to $pins -path_delay max]] > 0}]
+}
+
+# A net named like an instance is misread from the SPEF and rejected by Verilator.
+proc check_net_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    puts stderr "NETS [llength $clashes] nets named like instances: [lrange $clashes 0 9]"
+    exit 1
+  }
 }
 
 # Macros must be placed, inside the core, on the manufacturing grid, on the site and row

@@ -55,13 +55,8 @@ write_db $flow_dir/7_route.odb
 
 # TIMING
 # The database is written first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/7_route.spef
-foreach clock {core_clk axil_clk} {
-  report_checks -path_delay max -path_group $clock -scenes slow -group_path_count 5 \
-    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/7_setup_$clock.rpt
-  report_checks -path_delay min -path_group $clock -scenes fast -group_path_count 5 \
-    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/7_hold_$clock.rpt
-}
+source [file join [file dirname [info script]] route_setup.tcl]
+extract_and_read $flow_dir/7_route.spef
+report_route_timing 7
 stage_summary route - $violations
 write_summary

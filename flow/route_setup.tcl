@@ -3,6 +3,10 @@
 # converged in 14 iterations.
 set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set sram_pin_strip 15.0                    ;# um along an SRAM's pin edge left open to the router
+set route_slew_margin 10                   ;# percent below the Liberty and SDC slew limits
+set route_cap_margin  10                   ;# percent below the capacitance limits
+set route_hold_margin 0.03                 ;# ns, the flow's hold now equals sign-off's
+set route_hold_buffer_percent 2
 
 # Global-route layer adjustments. Over each SRAM, Metal2 and Metal4 have gaps between the
 # abstract's obstructions that the global router counts as upright tracks, and it routed nets
@@ -31,9 +35,9 @@ proc set_route_adjustments {} {
 }
 
 # A global route that ends with overflow stops the flow.
-proc route_and_check {pass} {
+proc route_and_check {pass args} {
   global flow_dir
-  tee -variable route_log [list global_route -allow_congestion \
+  tee -variable route_log [list global_route {*}$args -allow_congestion \
     -congestion_report_file $flow_dir/6_congestion_markers_$pass.rpt -verbose]
   set table [regexp -inline {Final congestion report.*?\nTotal[^\n]*\n} $route_log]
   set file [open $flow_dir/6_congestion.rpt w]
@@ -49,4 +53,19 @@ proc route_and_check {pass} {
     exit 1
   }
   return $overflow
+}
+
+# Worst paths of each clock, setup at the slow corner and hold at the fast one.
+proc report_route_timing {prefix} {
+  global flow_dir
+  foreach clock {core_clk axil_clk} {
+    report_checks -path_delay max -path_group $clock -scenes slow -group_path_count 5 \
+      -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/${prefix}_setup_$clock.rpt
+    report_checks -path_delay min -path_group $clock -scenes fast -group_path_count 5 \
+      -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $flow_dir/${prefix}_hold_$clock.rpt
+    foreach side {max min} {
+      lassign [clock_slack $clock $side [expr {$side eq "max" ? "slow" : "fast"}]] wns tns
+      puts [format "TIMING %s %s %s WNS %.3f TNS %.3f" $prefix $clock [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
+    }
+  }
 }

@@ -2,13 +2,17 @@
 set pdk_dir        $::env(PDK_ROOT)/ihp-sg13g2
 set tech_lef       $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef       $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib_slow  $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_cell      RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_lef       $pdk_dir/libs.ref/sg13g2_sram/lef/$sram_cell.lef
+# Sign-off times the standard cells with the Liberty files of the kit's flow platform, whose delay
+# tables differ from those in libs.ref by up to 90 ps of hold on this block, so the flow reads the
+# same files. The SRAM views come from libs.ref, where the output capacitance limit is in pF.
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib_slow  $platform_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_typ   $platform_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib_fast  $platform_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_lib_slow  $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib
-set cell_lib_typ   $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_lib_typ   $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib
-set cell_lib_fast  $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_lib_fast  $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib
 set cell_gds       $pdk_dir/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds       $pdk_dir/libs.ref/sg13g2_sram/gds/$sram_cell.gds
