@@ -3,12 +3,18 @@ Ternopil-EFW design plan
 
 Ternopil-EFW computes a fusion weight for every pixel of a dual-exposure
 camera. Each 64-bit input beat carries one pixel of both exposures. The block
-builds a three-level pyramid of luma and saturation, weights each level by
+filters the input into a pyramid of luma and saturation, weights each level by
 contrast, saturation and well-exposedness, normalizes the long-exposure weight
 against the sum of both, and recombines the levels into one 10-bit weight per
-pixel. It is one flat block in IHP SG13G2 at 103 MHz with nine 1024x64
-single-port SRAMs at the chosen depth of two levels (ten at three levels). This note is the specification: the reference model and the testbench are written from it, and
-where the RTL and this note disagree, the RTL is wrong.
+pixel. It is one flat block in IHP SG13G2 at 103 MHz.
+
+The block is built with ``LEVELS = 2``: the input (level 0) and one filtered
+level (level 1), with nine 1024x64 single-port SRAMs. The RTL also holds a
+third level (level 2, ten SRAMs), which the depth study of the first
+synthesis left out for area (see Pyramid depth). This note describes both
+depths, and the level-2 parts below apply only at ``LEVELS = 3``. It is the
+specification: the reference model and the testbench are written from it,
+and where the RTL and this note disagree, the RTL is wrong.
 
 Ports and registers are listed in the interface specification, and the review
 of this plan in the design review.
