@@ -99,13 +99,29 @@ if {[llength $buffers] > 0} {
 }
 
 # STITCHING
-# SCD of each flop takes the previous flop's Q net, the first SCD the chain's scan_in port.
-# The last Q net takes over the scan_out port from the tie cell that held it low.
+# Each scan port has a buffer beside its pin, since sign-off wants one at every port that
+# switches. The scan_in buffer drives the first SCD, each further SCD takes the previous flop's
+# Q net, and the last Q net drives the scan_out buffer, which takes the port over from the tie
+# cell that held it low.
+proc port_buffer {name term} {
+  global block dbu scan_port_buffer
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] $name]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20 * $dbu)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * round($dbu * 3.78))}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 foreach chain $chains {
   lassign $chain index clock members
-  set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set in_term [$block findBTerm "scan_in\[$index\]"]
   set out_term [$block findBTerm "scan_out\[$index\]"]
-  set previous $in_net
+  set in_buffer [port_buffer scan_in_buffer_$index $in_term]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$in_buffer findITerm A] connect [$in_term getNet]
+  [$in_buffer findITerm X] connect $previous
   foreach inst $members {
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
@@ -117,7 +133,11 @@ foreach chain $chains {
     odb::dbInst_destroy [$iterm getInst]
   }
   odb::dbNet_destroy $tie_net
-  $out_term connect $previous
+  set out_buffer [port_buffer scan_out_buffer_$index $out_term]
+  set out_net [odb::dbNet_create $block scan_out_port_$index]
+  $out_term connect $out_net
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm X] connect $out_net
 }
 
 set file [open $flow_dir/scan_chains.txt w]

@@ -72,6 +72,7 @@ set macro_slots {
 set scan_max_length 800
 set scan_chains     {core_clk 10 axil_clk 2}  ;# chains per domain, on scan_in and scan_out in this order
 set scan_strip      40.0                    ;# um, height of the strips that the chains snake through
+set scan_port_buffer sg13g2_buf_4
 
 # POWER GRID
 set rail_width        0.44
