@@ -542,6 +542,99 @@ static drop is analyzed with feed points where the chip's TopMetal2 straps
 cross our TopMetal1 straps, at the pitch that the integration notes assume.
 
 
+Clock tree
+----------
+
+Each clock has its own tree, built by the flow from the clock pin down. The
+eight root gates sit in a row just under the ``clk`` pin, one buffer below
+it. Every clock gate, at the root or nested, drives an ``sg13g2_buf_8``
+beside it, and its own tree hangs on that buffer, because a gate's output is
+too weak for any length of wire. Nested gates are moved to the point of
+their loads' box nearest to the pin.
+
+Below a gate, registers are clustered into leaves of at most eight within a
+half perimeter of 80 um, each driven by an ``sg13g2_buf_8``. Each SRAM clock
+pin gets a leaf buffer of its own. The leaves, nested gates and SRAM buffers
+are then cut into eight parts from the top down, and each part gets an
+``sg13g2_buf_16`` at the point of its box nearest to the driver, so that the
+path to every register is no longer than its Manhattan distance from the
+pin. A connection longer than 450 um gets ``sg13g2_buf_16`` repeaters, the
+first beside the driver and no stretch over 600 um.
+
+Chains of ``sg13g2_buf_2`` then bring every register up to the latest
+register's arrival at the slow corner, and every SRAM clock pin to 0.62 ns
+ahead of the core register mean. A chain goes in front of the highest pin
+whose whole subtree is early, and never above a root gate. The ``axil_clk``
+tree is balanced to the same arrival through a chain at its pin. The tree's
+cells are then fixed in place, so that hold repair and later stages do not
+move them.
+
+After the tree is built, the scan chains are stitched again in tree order,
+leaf by leaf, with their counts and lengths unchanged. Most scan hops then
+stay under one leaf buffer, and the others reach a neighbouring leaf.
+
+Targets, all at the slow corner unless stated:
+
+=====================================  ===================  ===================
+figure                                 target               checked by
+=====================================  ===================  ===================
+register mean insertion, each clock    about 2.5 ns,        clock skew report
+                                       at most 2.6 ns
+register spread in a clock             at most 0.25 ns      clock skew report
+SRAM clock lead on the core mean       0.5 to 0.8 ns        clock skew report
+``axil_clk`` mean on the core mean     within 0.15 ns       clock skew report
+register clock pin slew, typical       at most 150 ps       sign-off
+fanout of a clock net                  at most 8            cts stage, sign-off
+root gate depth below the pin          at most two buffers  cts stage
+=====================================  ===================  ===================
+
+Stage delays were measured with OpenSTA on the kit's slow Liberty
+(1.08 V, 125 C), with the flow's clock wire of 2.49 ohm and 0.145 fF per um,
+each buffer driving one of its kind at the end of the wire:
+
+==================  ======  ======  ======  ============
+buffer              300 um  500 um  700 um  best, per mm
+==================  ======  ======  ======  ============
+``sg13g2_buf_4``    229 ps  315 ps  405 ps  0.58 ns
+``sg13g2_buf_8``    159 ps  221 ps  297 ps  0.42 ns
+``sg13g2_buf_16``   146 ps  204 ps  277 ps  0.40 ns
+==================  ======  ======  ======  ============
+
+So the trunk uses ``sg13g2_buf_16`` every 500 to 600 um at 0.40 ns per mm.
+The fixed stages measure:
+
+- the pin net and a root buffer driving four root gates: 0.16 ns,
+- a clock gate driving its ``sg13g2_buf_8``: 0.20 ns,
+- an ``sg13g2_buf_16`` node driving eight ``sg13g2_buf_8`` across 200 um:
+  0.18 ns,
+- a leaf ``sg13g2_buf_8`` driving eight registers across 60 to 120 um:
+  0.15 to 0.16 ns, with a clock pin slew of 47 to 55 ps (33 to 40 ps at the
+  typical corner).
+
+The ``clk`` pin is at (2123, 1942) um on the north edge. The farthest
+register, at the west end of band B (311, 410 um), is 3.34 mm away, and 90%
+of the registers are within 2.38 mm. Its path has the root, its root gate, a
+nested gate, two fan-out nodes and a leaf, 0.16 + 0.20 + 0.20 + 2 x 0.18 +
+0.16 = 1.08 ns, plus 3.34 mm of repeated wire at 0.40 ns per mm, 1.34 ns:
+2.42 ns. Repeaters on stretches shorter than the best spacing and the moves
+of legalization add 0.1 to 0.2 ns, so the latest register comes at 2.5 to
+2.6 ns. Every other register is delayed up to it, and the mean ends about
+0.1 ns below the latest, at about 2.5 ns. The check allows 2.6 ns.
+
+The smallest delay that a chain adds is one ``sg13g2_buf_2``, 0.10 ns within
+a chain and about 0.17 ns for the first one in front of a buffer, so a
+subtree that is early by less than about 0.15 ns keeps its gap. With 20 ps
+across a leaf, the spread is expected at about 0.2 ns, and the check allows
+0.25 ns. By the same step, an SRAM clock pin aimed at 0.62 ns lands between
+0.62 and about 0.78 ns ahead of the mean, inside its window.
+
+Slews on the short leaf nets are set by the wire as much as by the buffer,
+and they hardly fall from the slow corner to the typical one (the worst
+register clock pin of the earlier tree read 521 ps at the slow corner and
+506 ps at the typical one). A leaf whose pins pass 0.12 ns at the slow corner
+therefore gets a stronger buffer.
+
+
 Budgets
 -------
 
