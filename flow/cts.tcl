@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # BUFFERS ON CLOCK NETS
 # Repair in the earlier stages buffered the long clock nets as if they carried data. Those
-# buffers go, so the tree builder sees every sink.
+# buffers go, so that the tree below sees every sink.
 set buffers {}
 foreach port {clk s_axil_aclk} {
   set nets [list [[$block findBTerm $port] getNet]]
@@ -31,382 +31,528 @@ if {[llength $buffers] > 0} {
   remove_buffers {*}[get_cells $buffers]
 }
 
-# ROOT GATES
-# Each root gate goes to the middle of the loads that it drives, where the tree builder would
-# otherwise move it, so that its weak output drives a short net.
+# MACRO KEEP-OUT
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {round($cts_macro_clearance * $dbu)}]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# Point moved off the macros, in DBU
+proc open_point {x y} {
+  global macro_boxes core dbu
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x $x0 }
+      1 { set x $x1 }
+      2 { set y $y0 }
+      3 { set y $y1 }
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4 * $dbu)}]
+  return [list $x $y]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Buffer and its output clock net
+proc clock_buffer {prefix master x y} {
+  global block buffer_count
+  set name ${prefix}_[incr buffer_count]
+  lassign [open_point $x $y] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set buffer_count 0
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+proc move_to {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Leaf clusters by halving
+proc split_pins {iterms count span} {
+  if {[llength $iterms] <= 1} { return [list $iterms] }
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $count && $width + $height <= $span} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [pin_xy $iterm] $axis] $iterm}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [split_pins [lrange $sorted $half end] $count $span]]
+}
+
+# Connection with repeaters
+# A pin beyond the stub length gets a chain of repeaters, the first beside the driver, so
+# that a driver only ever sees short stubs.
+proc attach {net x y iterms} {
+  global cts_stub_length cts_buffer_distance cts_trunk_buffer dbu
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] to_x to_y
+    set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    set from $net
+    if {$length > $cts_stub_length * $dbu} {
+      set stages [expr {int(ceil(double($length) / ($cts_buffer_distance * $dbu)))}]
+      for {set k 0} {$k < $stages} {incr k} {
+        set repeater [clock_buffer clock_repeater $cts_trunk_buffer \
+          [expr {$x + round(double($to_x - $x) * $k / $stages)}] [expr {$y + round(double($to_y - $y) * $k / $stages)}]]
+        [$repeater findITerm A] connect $from
+        set from [output_net $repeater]
+      }
+    }
+    move_to $iterm $from
+  }
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && [$master getName] ne $::clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Tree of one driver
+# Each SRAM clock pin gets a buffer of its own, so that a delay chain never has to drive the
+# macro pin itself.
+proc build_tree {net x y sinks} {
+  global cts_cluster_size cts_cluster_diameter cts_leaf_buffer cts_trunk_buffer dbu
+  if {[llength $sinks] == 0} return
+  set registers [lmap iterm $sinks {expr {[is_register_clock $iterm] ? $iterm : [continue]}}]
+  set taps [lmap iterm $sinks {expr {[is_register_clock $iterm] ? [continue] : $iterm}}]
+  foreach iterm $taps {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set leaf [clock_buffer clock_leaf $cts_leaf_buffer {*}[pin_xy $iterm]]
+    move_to $iterm [output_net $leaf]
+    lset taps [lsearch -exact $taps $iterm] [$leaf findITerm A]
+  }
+  set span [expr {round($cts_cluster_diameter * $dbu)}]
+  set parts [expr {[llength $registers] > 0 ? [split_pins $registers $cts_cluster_size $span] : {}}]
+  if {[llength $taps] == 0 && [llength $parts] == 1} {
+    lassign [centroid $registers] to_x to_y
+    if {abs($to_x - $x) + abs($to_y - $y) <= $span} {
+      foreach iterm $registers { move_to $iterm $net }
+      return
+    }
+  }
+  foreach part $parts {
+    if {[llength $part] == 1} {
+      lappend taps [lindex $part 0]
+      continue
+    }
+    set leaf [clock_buffer clock_leaf $cts_leaf_buffer {*}[centroid $part]]
+    foreach iterm $part { move_to $iterm [output_net $leaf] }
+    lappend taps [$leaf findITerm A]
+  }
+  grow_tree $net $x $y $taps
+}
+
+# Parts by repeated halving
+proc halve_pins {iterms levels} {
+  if {$levels == 0 || [llength $iterms] <= 1} { return [list $iterms] }
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [pin_xy $iterm] $axis] $iterm}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  incr levels -1
+  return [concat [halve_pins [lrange $sorted 0 [expr {$half - 1}]] $levels] \
+    [halve_pins [lrange $sorted $half end] $levels]]
+}
+
+# Nodes from the top down
+# A node sits at the point of its part's box nearest to the driver, not at the middle of the
+# part, so that no path turns back. Nodes at the middle put detours of up to 1 mm into the
+# paths to the far side of a part.
+proc grow_tree {net x y taps} {
+  global cts_trunk_buffer
+  if {[llength $taps] <= 8} {
+    attach $net $x $y $taps
+    return
+  }
+  set heads {}
+  foreach part [halve_pins $taps 3] {
+    if {[llength $part] == 1} {
+      lappend heads [lindex $part 0]
+      continue
+    }
+    set xs [lmap iterm $part {lindex [pin_xy $iterm] 0}]
+    set ys [lmap iterm $part {lindex [pin_xy $iterm] 1}]
+    set node_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set node_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set node [clock_buffer clock_node $cts_trunk_buffer $node_x $node_y]
+    grow_tree [output_net $node] {*}[pin_xy [$node findITerm A]] $part
+    lappend heads [$node findITerm A]
+  }
+  attach $net $x $y $heads
+}
+
+proc input_pins {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# ROOT
+# The root gates sit in a row under the clk pin, one buffer below it. Placed at the middle of
+# their loads, the gates whose registers spread over the die put a detour of up to 1 mm into
+# their far paths.
+set pin_net [[$block findBTerm clk] getNet]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [$pin_box xMin]
+set pin_y [expr {[$core yMax] - round(2 * $row_height * $dbu)}]
+set index 0
 foreach gate $root_gates {
   set inst [$block findInst $gate]
   if {$inst eq "NULL"} {
     puts stderr "CTS no root gate $gate"
     exit 1
   }
-  set output [$inst findITerm GCLK]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {$iterm eq $output} continue
-    lassign [$iterm getAvgXY] ok x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setLocation [expr {$pin_x + round(($index - 3.5) * $cts_root_gate_pitch * $dbu)}] \
+    [expr {$pin_y - round(2 * $row_height * $dbu)}]
   $inst setPlacementStatus PLACED
+  incr index
 }
-detailed_placement
+set pin_sinks [input_pins $pin_net]
+foreach iterm $pin_sinks { $iterm disconnect }
+set gate_inputs [lmap gate $root_gates {[$block findInst $gate] findITerm CLK}]
+set others [lmap iterm $pin_sinks {expr {$iterm in $gate_inputs ? [continue] : $iterm}}]
+for {set first 0} {$first < [llength $gate_inputs]} {incr first 4} {
+  set node [clock_buffer clock_root $cts_trunk_buffer [expr {$pin_x + $first * $dbu}] $pin_y]
+  [$node findITerm A] connect $pin_net
+  attach [output_net $node] $pin_x $pin_y [lrange $gate_inputs $first [expr {$first + 3}]]
+}
+if {[llength $others] > 0} {
+  set node [clock_buffer clock_root $cts_trunk_buffer $pin_x $pin_y]
+  [$node findITerm A] connect $pin_net
+  build_tree [output_net $node] $pin_x $pin_y $others
+}
 
-# TREE
-# The builder balances the branches below each clock gate with delay buffers, and pads the
-# path to the root gates a dozen levels deep. That top part is replaced below.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
-
-# Arrival at a clock pin at the slow corner in ns, the mean of early and late.
-proc arrival {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
-  dict for {clock corners} $times {
-    return [expr {[dict get $corners slow] * 1e9}]
+# CLOCK GATES
+set gates {}
+foreach port {clk s_axil_aclk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [input_pins $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $clock_gate_cell} {
+        lappend gates $inst
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match clock_* [$inst getName]]} {
+        lappend nets [output_net $inst]
+      }
+    }
   }
+}
+# Each gate below the root moves to the point of its sinks' box nearest to the clk pin.
+# Placement had left some beside a few of their registers, with the rest up to 1.5 mm away
+# towards the pin.
+foreach gate $gates {
+  if {[$gate getName] in $root_gates} continue
+  set sinks [input_pins [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} continue
+  set xs [lmap iterm $sinks {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [pin_xy $iterm] 1}]
+  $gate setLocation {*}[open_point [expr {min(max($pin_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+    [expr {min(max($pin_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+}
+
+# A gate's output is too weak for any length of net, so each gate drives one buffer beside
+# it, and its tree hangs on that buffer.
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks [input_pins $net]
+  foreach iterm $sinks { $iterm disconnect }
+  lassign [$gate getLocation] x y
+  set buffer [clock_buffer clock_gate $cts_gate_buffer $x $y]
+  [$buffer findITerm A] connect $net
+  build_tree [output_net $buffer] $x $y $sinks
+}
+
+# AXI4-LITE ROOT
+set axil_net [[$block findBTerm s_axil_aclk] getNet]
+set axil_box [[lindex [[$block findBTerm s_axil_aclk] getBPins] 0] getBBox]
+set axil_sinks [lmap iterm [input_pins $axil_net] {
+  expr {[string match clock_* [[$iterm getInst] getName]] ? [continue] : $iterm}
+}]
+foreach iterm $axil_sinks { $iterm disconnect }
+set node [clock_buffer clock_root $cts_trunk_buffer [$axil_box xMin] $pin_y]
+[$node findITerm A] connect $axil_net
+build_tree [output_net $node] [$axil_box xMin] $pin_y $axil_sinks
+
+# CLOCK NET TYPE
+# The fanout check below reads the net type, so every net of the tree is marked.
+foreach port {clk s_axil_aclk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    $net setSigType CLOCK
+    foreach iterm [input_pins $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match clock_* [$inst getName]]} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+}
+puts "CTS [llength $gates] clock gates, $buffer_count tree buffers"
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# LEAF SLEW
+# Register clock pins must stay under 150 ps at the typical corner. Slews on the short leaf
+# nets hardly fall from the slow corner to the typical one, so a leaf is upsized once its
+# pins pass cts_leaf_slew at the slow corner.
+proc pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set text [$vertex slew_scenes_string rise [list [sta::find_scene slow]] max 0 4]
+  return [expr {[string is double -strict $text] ? $text : 1.0}]
+}
+
+proc leaf_slews {} {
+  set slews {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} continue
+    set slew [pin_slew $pin]
+    set name [$driver getName]
+    if {![dict exists $slews $name] || [dict get $slews $name] < $slew} { dict set slews $name $slew }
+  }
+  return $slews
+}
+
+sta::worst_slack_cmd max
+set upsized 0
+dict for {name slew} [leaf_slews] {
+  if {$slew <= $cts_leaf_slew} continue
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set stronger [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 {}} $master]
+  if {$stronger eq ""} continue
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  incr upsized
+}
+if {$upsized > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set worst_slew [tcl::mathfunc::max {*}[dict values [leaf_slews]]]
+puts [format "CTS %d leaves upsized, worst register clock slew %.3f ns at the slow corner" $upsized $worst_slew]
+
+# BALANCE
+# Every register is brought up to the latest one at the slow corner, and every SRAM clock pin
+# to cts_sram_lead ahead of the core register mean. A delay chain goes in front of the highest
+# pin whose whole subtree is early. The root gates and the buffers above them take none, which
+# would put a root gate deeper than root_gate_levels.
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+
+proc arrival {iterm} {
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times { return [expr {[dict get $corners slow] * 1e9}] }
   return nan
 }
 
-proc register_mean {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return [expr {[dict get $means slow] * 1e9}]
-}
-
-# One buffer in front of the given loads of a clock net, placed at the location in DBU. The
-# database is edited directly, since insert_buffer crashes on a propagated clock net here.
-# Every round of buffers is legalized before it is measured, because a chain stacked on one
-# spot spreads out and gains wire in legalization.
-proc buffer_loads {net iterms master x y} {
-  global buffer_count
-  set block [ord::get_db_block]
-  set name clock_delay_[incr buffer_count]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
+# Register arrivals by domain, slow corner
+proc register_times {} {
+  set times {}
+  foreach clock {core_clk axil_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      dict set times $clock [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e9}]
+    }
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-set buffer_count 0
-
-# ROOT GATE FEED
-# The builder puts its own levels between the pin and the root gates. Each gate is fed instead
-# by a buffer at the pin and a second one halfway to the gate, two levels below the pin, and the
-# builder's buffers left without loads go. Beside the gate, the second buffer left the farthest
-# gate 2.2 ns below the pin, as the pin buffer then drove the whole 3 mm of wire.
-set pin_net [[$block findBTerm clk] getNet]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [$pin_box xMin]
-set pin_y [expr {[[$block getCoreArea] yMax] - round($row_height * $dbu)}]
-set feed_inputs {}
-foreach gate $root_gates {
-  set inst [$block findInst $gate]
-  set input [$inst findITerm CLK]
-  lassign [$inst getLocation] x y
-  $input disconnect
-  $input connect $pin_net
-  buffer_loads $pin_net [list $input] $cts_root_buffer [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-  buffer_loads $pin_net [list [[$block findInst clock_delay_$buffer_count] findITerm A]] $cts_root_buffer $pin_x $pin_y
-  lappend feed_inputs [[$block findInst clock_delay_$buffer_count] findITerm A]
+  return $times
 }
 
-# The registers on the pin without a gate hang on the first gate's pin buffer, through
-# buffers of at most eight loads, in place of the builder's branch: the clk pin net then
-# drives only the eight pin buffers.
-set pin_sinks {}
-set nets [list $pin_net]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
+# Clock input or port above a pin
+proc parent_of {node} {
+  if {[string match *dbBTerm $node]} { return "" }
+  set net [$node getNet]
+  set ports [$net getBTerms]
+  if {[llength $ports] > 0} { return [lindex $ports 0] }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[$inst getName] in $root_gates || [string match clock_delay_* [$inst getName]]} continue
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} { lappend nets $output }
-    } else {
-      lappend pin_sinks $iterm
-    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    return $input
   }
+  return ""
 }
-set shared_buffer [[lindex $feed_inputs 0] getInst]
-set shared_net [[$shared_buffer findITerm X] getNet]
-set shared_gate_input [lindex [lsearch -all -inline -not -exact [$shared_net getITerms] [$shared_buffer findITerm X]] 0]
-set pin_sinks [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $pin_sinks]
-for {set first 0} {$first < [llength $pin_sinks]} {incr first 8} {
-  set loads [lrange $pin_sinks $first [expr {$first + 7}]]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] ok x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+
+proc delay_chain {node count} {
+  global clock_delay_buffer dbu row_height
+  if {[string match *dbBTerm $node]} {
+    set net [$node getNet]
+    set loads [input_pins $net]
+    set box [[lindex [$node getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    set net [$node getNet]
+    set loads [list $node]
+    lassign [[$node getInst] getLocation] x y
   }
-  set size [llength $loads]
-  buffer_loads $shared_net $loads $cts_root_buffer [expr {round($sum_x / $size)}] [expr {round($sum_y / $size)}]
-}
-
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set net [$output getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} continue
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    incr removed
-    set found 1
-  }
-}
-puts "CTS root gates and [llength $pin_sinks] pin registers fed through two buffers, $removed unloaded tree buffers removed"
-
-# CLOCK FANOUT
-# The kit's fanout limit of 8 holds on clock nets. At 300 um between buffers the builder drives
-# 16 or 32 buffers from the top of a subtree. Such a net's loads are halved along the longer
-# side of their box until each part has at most eight, and each part gets a buffer at its
-# middle, so that every load of the net gains the same one level.
-proc split_part {iterms} {
-  if {[llength $iterms] <= 8} { return [list $iterms] }
-  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $iterms]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_part [lrange $sorted 0 [expr {$half - 1}]]] [split_part [lrange $sorted $half end]]]
-}
-
-proc split_clock_fanout {master} {
-  set block [ord::get_db_block]
-  set split 1
-  set count 0
-  while {$split} {
-    set split 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] <= 8} continue
-      foreach part [split_part $loads] {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $part {
-          lassign [$iterm getAvgXY] ok x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-        }
-        set size [llength $part]
-        buffer_loads $net $part $master [expr {round($sum_x / $size)}] [expr {round($sum_y / $size)}]
-        incr count
-      }
-      set split 1
-    }
-  }
-  return $count
-}
-
-proc clock_fanout_misses {} {
-  set misses {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads > 8} { lappend misses "[$net getName] $loads" }
-  }
-  return $misses
-}
-
-puts "CTS [split_clock_fanout $cts_root_buffer] buffers split clock nets over eight loads"
-
-# ROOT GATE GROUPS
-# Each register belongs to the root gate that its clock comes through. Groups that arrive early
-# get delay buffers at their gate's output until their mean meets the latest group's starting
-# mean. Each round closes only half the gap, because the first buffer at a gate also unloads
-# the gate and so adds less delay than the next ones. A full step overshot by 0.6 ns.
-proc root_group {net} {
-  global group_of root_gates
-  set chain {}
-  set group ""
-  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
-    set key [$net getName]
-    if {[info exists group_of($key)]} {
-      set group $group_of($key)
-      break
-    }
-    lappend chain $key
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} {
-      if {[llength [$net getBTerms]] > 0} { set group pin }
-      break
-    }
-    if {[$driver getName] in $root_gates} {
-      set group [$driver getName]
-      break
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} { set input [$driver findITerm A] }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  foreach key $chain { set group_of($key) $group }
-  return $group
-}
-
-proc group_means {} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set sums {}
-  set counts {}
-  dict for {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set group [root_group [$iterm getNet]]
-    if {$group eq ""} continue
-    dict incr counts $group
-    dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0) + [dict get $corners slow] * 1e9}]
-  }
-  return [dict map {group sum} $sums {expr {$sum / [dict get $counts $group]}}]
-}
-
-# The reset synchronizers hang on the pin without a gate and form a group of their own.
-set balance_gates [concat [lsearch -all -inline -not $root_gates *_mem.*] pin]
-detailed_placement
-estimate_parasitics -placement
-array unset group_of
-set means [group_means]
-puts "CTS groups: $means"
-set balance_gates [lmap gate $balance_gates {expr {[dict exists $means $gate] ? $gate : [continue]}}]
-set previous $means
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-for {set round 0} {$round < 12} {incr round} {
-  set changed 0
-  foreach gate $balance_gates {
-    set deficit [expr {$latest - [dict get $means $gate]}]
-    if {$deficit <= $group_tolerance} continue
-    if {$round == 0 || ![info exists gate_step($gate)]} {
-      set count 1
-    } else {
-      set count [expr {max(1, int(0.5 * $deficit / $gate_step($gate)))}]
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      if {$gate eq "pin"} {
-        set net $shared_net
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && $iterm ne $shared_gate_input ? $iterm : [continue]}}]
-        set x $pin_x
-        set y $pin_y
-      } else {
-        set inst [$block findInst $gate]
-        lassign [$inst getLocation] x y
-        set output [$inst findITerm GCLK]
-        set net [$output getNet]
-        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
-      }
-      buffer_loads $net $loads $clock_delay_buffer $x $y
-    }
-    set inserted($gate) $count
-    incr changed $count
-  }
-  if {$changed == 0} break
-  detailed_placement
-  estimate_parasitics -placement
-  array unset group_of
-  set means [group_means]
-  foreach gate [array names inserted] {
-    set gate_step($gate) [expr {max(0.05, ([dict get $means $gate] - [dict get $previous $gate]) / $inserted($gate))}]
-  }
-  array unset inserted
-  set previous $means
-}
-array unset group_of
-dict for {gate mean} [group_means] {
-  puts [format "CTS %-26s register mean %.3f ns" $gate $mean]
-}
-
-set core_mean [register_mean core_clk]
-set axil_mean [register_mean axil_clk]
-puts [format "CTS register mean at the slow corner: core_clk %.3f ns, axil_clk %.3f ns" $core_mean $axil_mean]
-
-# SRAM CLOCK LEAD
-# The tree builder takes no latency target on a pin, so each SRAM clock pin gets a chain of
-# buffers in front of it. One buffer measures the delay of a stage, and the rest of the chain
-# then brings the lead just under the top of its window, where the SRAM inputs need the least
-# hold repair and the read path gains the most.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend srams $inst }
-}
-set sram_target [expr {$sram_lead_max - $group_tolerance}]
-for {set round 0} {$round < 6} {incr round} {
-  foreach sram $srams {
-    set pin [string map {\\ {}} [$sram getName]]/A_CLK
-    set iterm [$sram findITerm A_CLK]
-    set box [$iterm getBBox]
-    set lead [expr {$core_mean - [arrival $pin]}]
-    if {$round == 0} {
-      set initial($pin) $lead
-      set added($pin) 0
-      set count [expr {$lead > $sram_lead_max ? 1 : 0}]
-    } elseif {$added($pin) == 0 || $lead <= $sram_lead_max} {
-      set count 0
-    } else {
-      set step [expr {max(0.02, ($initial($pin) - $lead) / $added($pin))}]
-      set count [expr {max(1, round(($lead - $sram_target) / $step))}]
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      buffer_loads [$iterm getNet] [list $iterm] $clock_delay_buffer [$box xMin] [$box yMin]
-    }
-    incr added($pin) $count
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-foreach sram $srams {
-  set pin [string map {\\ {}} [$sram getName]]/A_CLK
-  puts [format "CTS %s leads by %.3f ns after %d buffers" $pin [expr {$core_mean - [arrival $pin]}] $added($pin)]
-}
-
-# AXI4-LITE TREE
-# The axil_clk tree is much smaller than the core tree, so a chain of buffers goes in between
-# its pin and its root buffer, measured the same way, to bring its register mean to the core's.
-# The chain aims a little under the core mean, because the registers on the crossing paths sit
-# late in the axil_clk tree.
-set axil_pin [[lindex [[$block findBTerm s_axil_aclk] getBPins] 0] getBBox]
-set x [$axil_pin xMin]
-set y [expr {[$axil_pin yMin] - round($clock_chain_depth * $dbu)}]
-set axil_target [expr {$core_mean - $group_tolerance}]
-set axil_mean [register_mean axil_clk]
-set axil_added 0
-set step 0.0
-for {set round 0} {$round < 8 && $axil_target - $axil_mean > max($step / 2, 0.02)} {incr round} {
-  set count [expr {$round == 0 ? 1 : max(1, int(($axil_target - $axil_mean) / $step))}]
+  foreach iterm $loads { $iterm disconnect }
   for {set k 0} {$k < $count} {incr k} {
-    set net [[$block findBTerm s_axil_aclk] getNet]
-    buffer_loads $net [$net getITerms] $clock_delay_buffer $x $y
+    set buffer [clock_buffer clock_delay $clock_delay_buffer [expr {$x + ($k % 4) * 3 * $dbu}] \
+      [expr {$y + ($k / 4) * round($row_height * $dbu)}]]
+    [$buffer findITerm A] connect $net
+    set net [output_net $buffer]
   }
+  foreach iterm $loads { $iterm connect $net }
+}
+
+# Pins that take no chain
+proc fixed_node {node} {
+  global root_gates
+  if {[string match *dbBTerm $node]} { return [expr {[$node getName] eq "clk"}] }
+  set inst [$node getInst]
+  if {[[$inst getMaster] isBlock] || [$inst getName] in $root_gates} { return 1 }
+  set ports [[$node getNet] getBTerms]
+  return [expr {[llength $ports] > 0 && [[lindex $ports 0] getName] eq "clk"}]
+}
+
+proc latest_register {} {
+  set all {}
+  dict for {clock pins} [register_times] { lappend all {*}[dict values $pins] }
+  return [tcl::mathfunc::max {*}$all]
+}
+
+proc balance_round {latest} {
+  global srams cts_sram_lead cts_delay_step cts_delay_first
+  set times [register_times]
+  set slack {}
+  dict for {clock pins} $times {
+    dict for {iterm time} $pins { dict set slack $iterm [expr {$latest - $time}] }
+  }
+  set core [dict values [dict get $times core_clk]]
+  set core_mean [expr {[tcl::mathop::+ {*}$core] / [llength $core]}]
+  foreach sram $srams {
+    set iterm [$sram findITerm A_CLK]
+    dict set slack $iterm [expr {$core_mean - $cts_sram_lead - [arrival $iterm]}]
+  }
+
+  # Least slack below each pin
+  set least {}
+  set parent {}
+  dict for {iterm value} $slack {
+    set node $iterm
+    while {$node ne ""} {
+      if {[dict exists $least $node] && [dict get $least $node] <= $value} break
+      dict set least $node $value
+      if {![dict exists $parent $node]} { dict set parent $node [parent_of $node] }
+      set node [dict get $parent $node]
+    }
+  }
+  set depth {}
+  foreach node [dict keys $least] {
+    set level 0
+    for {set up [dict get $parent $node]} {$up ne ""} {set up [dict get $parent $up]} { incr level }
+    lappend depth [list $level $node]
+  }
+
+  # Chains from the top down
+  # A chain aims 8% short of the gap, since long chains came out slower than their buffer
+  # count times cts_delay_step, and a chain cannot be taken back. The next round tops it up.
+  set applied {}
+  set added 0
+  foreach item [lsort -integer -index 0 $depth] {
+    set node [lindex $item 1]
+    set up [dict get $parent $node]
+    set above [expr {$up eq "" ? 0.0 : [dict get $applied $up]}]
+    set count 0
+    if {![fixed_node $node]} {
+      set count [expr {max(0, int(floor(0.92 * ([dict get $least $node] - $above - $cts_delay_first) / $cts_delay_step + 0.2)))}]
+    }
+    if {$count > 0} {
+      delay_chain $node $count
+      set above [expr {$above + $cts_delay_first + $count * $cts_delay_step}]
+      incr added $count
+    }
+    dict set applied $node $above
+  }
+  return $added
+}
+
+proc domain_report {} {
+  global srams
+  set times [register_times]
+  set lines {}
+  dict for {clock pins} $times {
+    set values [dict values $pins]
+    set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "CTS %-8s registers %5d  mean %.3f  min %.3f  max %.3f ns" $clock [llength $values] \
+      $mean($clock) [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  set leads [lmap sram $srams {expr {$mean(core_clk) - [arrival [$sram findITerm A_CLK]]}}]
+  lappend lines [format "CTS SRAM clock pins lead by %.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  return [join $lines "\n"]
+}
+
+puts [domain_report]
+set target [latest_register]
+for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+  set added [balance_round $target]
+  puts [format "CTS balance round %d: %d delay buffers towards %.3f ns" $round $added $target]
+  if {$added == 0} break
   detailed_placement
   estimate_parasitics -placement
-  set before $axil_mean
-  set axil_mean [register_mean axil_clk]
-  set step [expr {max(0.02, ($axil_mean - $before) / $count)}]
-  incr axil_added $count
 }
-puts [format "CTS axil_clk register mean %.3f ns after %d buffers, core_clk %.3f ns" $axil_mean $axil_added $core_mean]
-detailed_placement
-estimate_parasitics -placement
+puts [domain_report]
+
+# FIXED TREE
+# The tree keeps its places from here on, and hold buffers and later stages are legalized
+# around it. Around a free tree, the hold buffers moved delay buffers by up to 120 um and
+# made the axil_clk registers 0.13 ns later.
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]] || [[$inst getMaster] getName] eq $clock_gate_cell} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival at the registers, so the SDC is read again now
@@ -432,6 +578,16 @@ check_placement -verbose
 
 # ROOT GATE DEPTH AND CLOCK FANOUT
 # Checked after repair, which can add buffers on the way to a gate.
+proc clock_fanout_misses {} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads > 8} { lappend misses "[$net getName] $loads" }
+  }
+  return $misses
+}
+
 foreach gate $root_gates {
   set net [[[$block findInst $gate] findITerm CLK] getNet]
   set levels 0

@@ -95,18 +95,27 @@ set root_gates {
   u_gate_if.u_cell u_gate_front.u_cell u_gate_front_mem.u_cell u_gate_coarse.u_cell
   u_gate_coarse_mem.u_cell u_gate_weight.u_cell u_gate_out.u_cell u_gate_out_mem.u_cell
 }
-set clock_chain_depth    15.12              ;# um below the pin for the axil_clk delay chain, four rows
+set root_gate_levels     2
+set cts_root_gate_pitch  12.0               ;# um between the root gates in their row under the pin
+set cts_trunk_buffer     sg13g2_buf_16      ;# root, node and repeater buffers
+set cts_gate_buffer      sg13g2_buf_8       ;# one beside each clock gate
+set cts_leaf_buffer      sg13g2_buf_8
 set cts_cluster_size     8                  ;# the kit's fanout limit of 8 holds on clock nets
-set cts_cluster_diameter 60
-set cts_buffer_distance  300                ;# um, 100 added about 0.3 ns to each gate group
-set cts_root_buffer      sg13g2_buf_16
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_diameter 80                 ;# um, half perimeter of a leaf's registers
+set cts_buffer_distance  600                ;# um, longest stretch between repeaters
+set cts_stub_length      450                ;# um that a node drives without a repeater
+set cts_macro_clearance  5.0                ;# um between a tree buffer and an SRAM
+set cts_leaf_slew        0.12               ;# ns at the slow corner, for 150 ps at typical
+set cts_sram_lead        0.62               ;# ns ahead of the core register mean
+set clock_delay_buffer   sg13g2_buf_2
+set cts_delay_step       0.10               ;# ns of one delay buffer in a chain, slow corner
+set cts_delay_first      0.07               ;# ns more for the first buffer of a chain
+set cts_balance_rounds   6
 set sram_lead_min        0.5                ;# ns ahead of the core register mean, slow corner
 set sram_lead_max        0.8
-set clock_delay_buffer   sg13g2_buf_2
-set group_tolerance      0.05               ;# ns between root gate group means
+set tree_insertion_max   2.6                ;# ns, register mean at the slow corner
+set tree_spread_max      0.25               ;# ns, latest less earliest register of a domain, slow corner
 set axil_skew_max        0.15               ;# ns between the axil_clk and core register means
-set root_gate_levels     2
 set setup_margin         0.05
 set hold_margin          0.05
 set hold_buffer_percent  45                 ;# 40 stopped at 18,400 buffers with hold still open
