@@ -79,12 +79,14 @@ proc centroid {iterms} {
 }
 
 # Buffer and its output clock net
+# The net's name differs from the buffer's, since Verilator rejects a netlist where an
+# instance and a wire share a name.
 proc clock_buffer {prefix master x y} {
   global block buffer_count
   set name ${prefix}_[incr buffer_count]
   lassign [open_point $x $y] x y
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   $inst setLocation $x $y
@@ -553,6 +555,118 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains are stitched again in tree order, so that most scan hops stay under one leaf
+# buffer and the rest go to a neighbouring leaf. Counts and lengths stay as in the scan stage.
+proc scan_order {net} {
+  set flops {}
+  set inputs [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} [input_pins $net]]
+  foreach iterm $inputs {
+    set inst [$iterm getInst]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend flops {*}[scan_order [$output getNet]]
+  }
+  return $flops
+}
+
+# A chain must not end on a reset synchronizer's first stage, whose output would then reach
+# a scan_out port, nor on a flop whose output net is already a port.
+proc bad_end {inst} {
+  if {[regexp {^u_sync_(core|axil)\.sample_n} [$inst getName]]} { return 1 }
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net eq "NULL" || [llength [$net getBTerms]] > 0}]
+}
+
+set chains {}
+set index 0
+foreach {clock count} $scan_chains {
+  set port [dict get {core_clk clk axil_clk s_axil_aclk} $clock]
+  set ordered [scan_order [[$block findBTerm $port] getNet]]
+  set total [llength $ordered]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($total * ($chain + 1)) / $count}]
+    set members [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+    set last [expr {[llength $members] - 1}]
+    for {set k $last} {$k > 0 && [bad_end [lindex $members $k]]} {incr k -1} {}
+    if {$k != $last} {
+      set swap [lindex $members $k]
+      lset members $k [lindex $members $last]
+      lset members $last $swap
+    }
+    if {[llength $members] > $scan_max_length || [bad_end [lindex $members end]]} {
+      puts stderr "CTS scan chain $index of $clock: [llength $members] flops, no clean end"
+      exit 1
+    }
+    lappend chains [list $index $clock $members]
+    incr index
+  }
+}
+
+# Every scan input comes off its net, and the buffers that repair put on the old scan hops,
+# now without loads, go. The port buffers stay.
+foreach chain $chains {
+  foreach inst [lindex $chain 2] { [$inst findITerm SCD] disconnect }
+}
+foreach chain $chains {
+  [[$block findInst scan_out_buffer_[lindex $chain 0]] findITerm A] disconnect
+}
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_*_buffer_* [$inst getName]]} continue
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [input_pins $net]] > 0 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set found 1
+  }
+}
+set hops 0
+set shared 0
+foreach chain $chains {
+  lassign $chain index clock members
+  set previous [[[$block findInst scan_in_buffer_$index] findITerm X] getNet]
+  set leaf ""
+  foreach inst $members {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$leaf ne ""} {
+      incr hops
+      if {$clock_net eq $leaf} { incr shared }
+    }
+    set leaf $clock_net
+  }
+  [[$block findInst scan_out_buffer_$index] findITerm A] connect $previous
+}
+puts "CTS scan chains restitched: $shared of $hops hops under one leaf, $removed unloaded buffers removed"
+
+set file [open $flow_dir/scan_chains.txt w]
+puts $file [format "%-6s %-9s %6s  %-40s %s" chain domain length first last]
+foreach chain $chains {
+  lassign $chain index clock members
+  puts $file [format "%-6d %-9s %6d  %-40s %s" $index $clock [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $file
+puts [exec cat $flow_dir/scan_chains.txt]
+detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival at the registers, so the SDC is read again now
