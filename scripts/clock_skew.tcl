@@ -16,6 +16,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : $axil_skew_max}]
 set sram_lead_max [expr {[info exists ::env(SRAM_LEAD_MAX)] ? $::env(SRAM_LEAD_MAX) : $sram_lead_max}]
+set failures 0
 
 # Clock arrival at a pin in ns for one corner, midway between early and late.
 proc arrival {pin corner} {
@@ -35,17 +36,53 @@ proc clock_pin {pin} {
   return ""
 }
 
+# Slew at a pin in ns for one corner, the larger of rise and fall.
+proc pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set slews {}
+  foreach edge {rise fall} {
+    set text [$vertex slew_scenes_string $edge [list [sta::find_scene $corner]] max 0 4]
+    if {![string is double -strict $text]} { return "" }
+    lappend slews $text
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+
 # TREE LATENCIES
-set failures 0
-puts [format "%-6s %-9s %8s %8s %8s %8s" corner clock min mean max registers]
+# The insertion and spread limits apply at the slow corner.
+puts [format "%-6s %-9s %8s %8s %8s %8s %9s %9s" corner clock min mean max spread registers "max slew"]
 foreach clock {core_clk axil_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $pins] == 0} {
+    puts "FAIL no register arrivals for $clock"
+    incr failures
+    continue
+  }
   foreach corner $flow_corners {
     set values {}
-    dict for {pin corners} $pins { lappend values [expr {[dict get $corners $corner] * 1e9}] }
+    set slews {}
+    dict for {pin corners} $pins {
+      lappend values [expr {[dict get $corners $corner] * 1e9}]
+      lappend slews [pin_slew $pin $corner]
+    }
+    if {"" in $slews} {
+      puts "FAIL unread clock pin slew for $clock at $corner"
+      incr failures
+      continue
+    }
     set mean($clock,$corner) [expr {[dict get $means $corner] * 1e9}]
-    puts [format "%-6s %-9s %8.3f %8.3f %8.3f %8d" $corner $clock [tcl::mathfunc::min {*}$values] \
-      $mean($clock,$corner) [tcl::mathfunc::max {*}$values] [llength $values]]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    puts [format "%-6s %-9s %8.3f %8.3f %8.3f %8.3f %9d %9.3f" $corner $clock [tcl::mathfunc::min {*}$values] \
+      $mean($clock,$corner) [tcl::mathfunc::max {*}$values] $spread [llength $values] [tcl::mathfunc::max {*}$slews]]
+    if {$corner ne "slow"} continue
+    if {$spread > $tree_spread_max} {
+      puts [format "FAIL %s spread %.3f ns at the slow corner, limit %.3f ns" $clock $spread $tree_spread_max]
+      incr failures
+    }
+    if {$mean($clock,$corner) > $tree_insertion_max} {
+      puts [format "FAIL %s mean insertion %.3f ns at the slow corner, limit %.3f ns" $clock $mean($clock,$corner) $tree_insertion_max]
+      incr failures
+    }
   }
 }
 
@@ -89,7 +126,7 @@ foreach corner $flow_corners {
 # SRAM CLOCK LEAD
 # Lead of each SRAM clock pin on the core register mean; the window applies at the slow corner.
 puts ""
-puts [format "%-36s %8s %8s %8s" "SRAM clock pin" slow typ fast]
+puts [format "%-36s %8s %8s %8s %9s" "SRAM clock pin" slow typ fast "typ slew"]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -104,7 +141,13 @@ foreach inst [$block getInsts] {
     set flag "  FAIL outside $sram_lead_min to $sram_lead_max"
     incr failures
   }
-  puts [format "%-36s %8.3f %8.3f %8.3f%s" [get_full_name $pin] {*}$leads $flag]
+  set slew [pin_slew $pin typ]
+  if {$slew eq ""} {
+    set flag "$flag  FAIL unread slew"
+    incr failures
+    set slew nan
+  }
+  puts [format "%-36s %8.3f %8.3f %8.3f %9.3f%s" [get_full_name $pin] {*}$leads $slew $flag]
 }
 
 if {$failures > 0} {
