@@ -61,7 +61,7 @@ $(FLOW_DIR)/1_synth.v: $(SYNTH_DIR)/efw.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/stamps/floorplan.sha: FORCE | $(FLOW_DIR)/1_synth.v
-	$(call hash_stamp,$(FLOW_DIR)/1_synth.v $(SDC_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/1_synth.v $(SDC_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/grid_shorts.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log

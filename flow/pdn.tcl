@@ -16,9 +16,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 over the logic is a grid of its own. In the core grid, pdngen takes the parallel
 # Metal1 rails and Metal5 straps for unconnected channels and stops with PDN-0179.
+# The straps run halfway between two rails. pdngen does not see this grid when it stacks
+# vias from the rails to TopMetal1, so a strap over a rail of the other net is shorted by
+# every stack on that rail.
 define_pdn_grid -name logic_straps -voltage_domains CORE
 add_pdn_stripe -grid logic_straps -layer Metal5 -width $m5_strap_width -pitch $tm1_strap_pitch \
-  -offset [expr {$tm1_strap_pitch / 2}]
+  -offset [expr {$tm1_strap_pitch / 2 + $row_height / 2}]
 add_pdn_connect -grid logic_straps -layers {Metal5 TopMetal1}
 
 # SRAM GRID
@@ -30,5 +33,12 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# SHORTS BETWEEN THE GRIDS
+source [file join [file dirname [info script]] grid_shorts.tcl]
+if {[grid_shorts [ord::get_db_block]] > 0} {
+  puts stderr "GRID VDD and VSS shapes touch"
+  exit 1
+}
 
 check_supplies 0

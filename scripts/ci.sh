@@ -111,6 +111,27 @@ unmatched_constraint() {
 }
 step bad_constraint expect_failure "problems" unmatched_constraint
 
+# A VSS patch laid on a VDD Metal5 shape is the bad input of the grid short check.
+grid_short() {
+  local script=$CI_DIR/grid_short.tcl
+  cat >"$script" <<'TCL'
+read_db build/flow/2_floorplan.odb
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer Metal5]
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $layer} { set strap $box }
+  }
+}
+set patch [odb::dbSWire_create [$block findNet VSS] ROUTED]
+odb::dbSBox_create $patch $layer [$strap xMin] [$strap yMin] [expr {[$strap xMin] + 2000}] [$strap yMax] STRIPE
+write_db $::env(BAD_ODB)
+TCL
+  BAD_ODB=$CI_DIR/grid_short.odb openroad -no_init -no_splash -exit "$script" || return 1
+  ODB=$CI_DIR/grid_short.odb openroad -no_init -no_splash -exit scripts/check_grid_shorts.tcl
+}
+step bad_grid_short expect_failure "GRID SHORTS FAIL" grid_short
+
 # A control flop that lost its reset is the bad input of the four-state check.
 reset_lost() {
   local netlist=$CI_DIR/reset_lost.v
