@@ -27,5 +27,10 @@ check_placement -verbose
 global_connect
 check_supplies
 estimate_parasitics -placement
+
+# SRAM READ PATHS
+source [file join [file dirname [info script]] capture_flops.tcl]
+sram_read_report
+
 stage_summary place
 write_db $flow_dir/3_place.odb

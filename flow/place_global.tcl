@@ -6,6 +6,13 @@ check_constraints
 check_macros
 check_supplies 0
 
+# CAPTURE FLOPS
+source [file join [file dirname [info script]] capture_flops.tcl]
+if {[place_capture_flops $macro_halo $capture_max_shift] > 0} {
+  puts stderr "CAPTURE flops left without a place"
+  exit 1
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven mode is off. Until the chains are stitched the scan inputs are open, and its
 # net weights would follow an incomplete netlist.
