@@ -6,6 +6,33 @@ apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] wire_rc.tcl]
 
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# buffer_ports passes over dont_touch nets, so the scan port nets carry the mark for its run
+# only. It also passes over inputs under case analysis, which get insert_buffer instead.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set scan_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend scan_nets [$bterm getNet] }
+}
+foreach net $scan_nets { $net setDoNotTouch 1 }
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach net $scan_nets { $net setDoNotTouch 0 }
+foreach item [port_states $block] {
+  lassign $item bterm state
+  if {$state ne "bare" || [$bterm getIoType] ne "INPUT"} continue
+  set name [regsub -all {\W} [$bterm getName] _]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $port_buffer \
+    -buffer_name port_$name -net_name ${name}_buffered
+}
+
+# Later repair removes no buffer whose input or output net is dont_touch.
+foreach item [port_states $block] {
+  lassign $item bterm state
+  if {$state eq "buffered"} { [$bterm getNet] setDoNotTouch 1 }
+}
+
 # ELECTRICAL REPAIR
 set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
@@ -28,9 +55,13 @@ global_connect
 check_supplies
 estimate_parasitics -placement
 
-# SRAM READ PATHS
+# SRAM READ PATHS AND PORTS
 source [file join [file dirname [info script]] capture_flops.tcl]
 sram_read_report
+if {[port_buffer_report $block] > 0} {
+  puts stderr "PORTS signal ports without a buffer"
+  exit 1
+}
 
 stage_summary place
 write_db $flow_dir/3_place.odb

@@ -85,6 +85,7 @@ set tm1_strap_offset  13.6
 set place_density     0.60
 set place_pad_global  0
 set tie_separation    5.0                   ;# um between a tie cell and its load
+set port_buffer       sg13g2_buf_2
 set capture_max_shift 6.0                   ;# um along the row from an A_DOUT pin to its flop
 # Repair target below the library's 2.5 ns default, so that no slow edge reaches the
 # 0.6 ns limit of the SRAM control pins through a gate that repair cannot see.

@@ -132,6 +132,29 @@ TCL
 }
 step bad_grid_short expect_failure "GRID SHORTS FAIL" grid_short
 
+# A placed database whose m_axis_tready buffer has been taken out is the bad input of the
+# port buffer check.
+port_unbuffered() {
+  local script=$CI_DIR/port_unbuffered.tcl
+  cat >"$script" <<'TCL'
+read_db build/flow/3_place.odb
+set port_net [[[ord::get_db_block] findBTerm m_axis_tready] getNet]
+set buffer [[lindex [$port_net getITerms] 0] getInst]
+$port_net setDoNotTouch 0
+set inner_net [[$buffer findITerm X] getNet]
+foreach iterm [$inner_net getITerms] {
+  if {[$iterm getInst] eq $buffer} continue
+  $iterm disconnect
+  $iterm connect $port_net
+}
+odb::dbInst_destroy $buffer
+write_db $::env(BAD_ODB)
+TCL
+  BAD_ODB=$CI_DIR/port_unbuffered.odb openroad -no_init -no_splash -exit "$script" || return 1
+  ODB=$CI_DIR/port_unbuffered.odb openroad -no_init -no_splash -exit scripts/check_port_buffers.tcl
+}
+step bad_port_buffers expect_failure "PORT BUFFERS FAIL" port_unbuffered
+
 # A control flop that lost its reset is the bad input of the four-state check.
 reset_lost() {
   local netlist=$CI_DIR/reset_lost.v
