@@ -8,6 +8,11 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 
 set block [ord::get_db_block]
 
+# TIE CELLS
+source [file join [file dirname [info script]] share_ties.tcl]
+share_ties {*}$tie_high tie_high $tie_share_radius $tie_max_fanout
+share_ties {*}$tie_low tie_low $tie_share_radius $tie_max_fanout
+
 # PORT BUFFERS
 # buffer_ports passes over dont_touch nets, so the scan port nets carry the mark for its run
 # only. It also passes over inputs under case analysis, which get insert_buffer instead.
@@ -37,8 +42,6 @@ foreach item [port_states $block] {
 set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation $tie_separation [get_lib_pins */[join $tie_high /]]
-repair_tie_fanout -separation $tie_separation [get_lib_pins */[join $tie_low /]]
 
 # LEGALIZATION
 detailed_placement
@@ -55,9 +58,10 @@ global_connect
 check_supplies
 estimate_parasitics -placement
 
-# SRAM READ PATHS AND PORTS
+# SRAM READ PATHS, TIES AND PORTS
 source [file join [file dirname [info script]] capture_flops.tcl]
 sram_read_report
+tie_report [list [lindex $tie_high 0] [lindex $tie_low 0]]
 if {[port_buffer_report $block] > 0} {
   puts stderr "PORTS signal ports without a buffer"
   exit 1
