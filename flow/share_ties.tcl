@@ -38,9 +38,10 @@ proc median_point {points} {
     [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $middle]]
 }
 
+# The net must not take the instance's name: Verilator refuses a netlist where they match.
 proc new_tie {block master port name x y} {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm $port] connect $net
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
