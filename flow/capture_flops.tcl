@@ -144,7 +144,7 @@ proc place_capture_flops {halo_um max_shift_um} {
     }
     puts [format "CAPTURE %-34s %2d flops in %d rows, %s edge, first row %.2f um from the pins" \
       [$macro getName] [llength $pairs] [dict size $spans] [expr {$south ? "south" : "north"}] \
-      [expr {double([lindex $candidates 0 0]) / [$block getDbUnitsPerMicron]}]]
+      [expr {double([lindex $candidates 0 0]) / $dbu}]]
   }
   puts "CAPTURE $total flops placed and fixed"
   return $problems

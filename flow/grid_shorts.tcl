@@ -1,6 +1,5 @@
-# Shapes of two supply nets that overlap or abut on the given layers, each pair printed once.
-# Via layers count by their own metal enclosures, since a stack that passes through a strap
-# of the other net is what shorts the grid.
+# The shapes of a supply net on the given layers. Vias count by their metal enclosures, since
+# a stack that passes through a strap of the other net shorts the grid.
 proc supply_shapes {net layers} {
   set shapes {}
   foreach swire [$net getSWires] {
@@ -26,6 +25,8 @@ proc supply_shapes {net layers} {
   return $shapes
 }
 
+# Places where power and ground shapes overlap or abut, each counted once per micron and the
+# first twenty printed with both shapes.
 proc grid_shorts {block {layers {Metal5 TopMetal1}} {power VDD} {ground VSS} {bin_um 50}} {
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {round($bin_um * $dbu)}]
@@ -51,7 +52,6 @@ proc grid_shorts {block {layers {Metal5 TopMetal1}} {power VDD} {ground VSS} {bi
         foreach other [dict get $bins $layer,$i,$j] {
           lassign $other - u0 v0 u1 v1
           if {$u0 > $x1 || $x0 > $u1 || $v0 > $y1 || $y0 > $v1} continue
-          # One place per micron, so that the cuts and enclosures of one stack count once
           set key [format "%s at (%.0f, %.0f)" $layer \
             [expr {(max($x0, $u0) + min($x1, $u1)) / 2.0 / $dbu}] \
             [expr {(max($y0, $v0) + min($y1, $v1)) / 2.0 / $dbu}]]

@@ -84,7 +84,7 @@ set tm1_strap_offset  13.6
 # PLACEMENT
 set place_density     0.60
 set place_pad_global  0
-set tie_share_radius  80.0                  ;# um from the first load of a tie group to the others
+set tie_share_radius  80.0                  ;# um from a shared tie cell to each of its loads
 set tie_max_fanout    8                     ;# the kit's Liberty max_fanout
 set port_buffer       sg13g2_buf_2
 set capture_max_shift 6.0                   ;# um along the row from an A_DOUT pin to its flop
