@@ -89,7 +89,10 @@ set tm1_strap_offset  13.6
 # PLACEMENT
 set place_density     0.60
 set place_pad_global  0
-set tie_separation    5.0                   ;# um between a tie cell and its load
+set tie_share_radius  80.0                  ;# um from a shared tie cell to each of its loads
+set tie_max_fanout    8                     ;# the kit's Liberty max_fanout
+set port_buffer       sg13g2_buf_2
+set capture_max_shift 6.0                   ;# um along the row from an A_DOUT pin to its flop
 # Repair target below the library's 2.5 ns default, so that no slow edge reaches the
 # 0.6 ns limit of the SRAM control pins through a gate that repair cannot see.
 set repair_max_slew   1.5
