@@ -7,19 +7,7 @@ read_constraints
 source [file join [file dirname [info script]] wire_rc.tcl]
 set final_dir $::env(FINAL_DIR)
 
-# NET NAMES
-# The clock tree names each delay buffer and its output net alike. Verilator rejects such a
-# netlist and the SPEF reader misplaces those nets, so each clashing net takes a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "FINAL $renamed nets renamed apart from instances"
+check_net_names
 
 # FILL
 filler_placement $fill_cells
