@@ -47,6 +47,7 @@ set abc_script       {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;d
 
 # FLOORPLAN
 set target_utilization 0.53
+set frozen_die         {2914.38 1942.92}    ;# um, the outline fixed at RTL freeze
 set aspect_ratio       1.5                   ;# die width over height
 set core_margin_x      10.08                 ;# die edge to core, 21 sites
 set core_margin_y      11.34                 ;# die edge to core, 3 rows
