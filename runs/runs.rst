@@ -21,4 +21,6 @@ cts-1      ee46e4b  2       clock tree   -2.697 / -19.473       -1.624 / -12.832
 cts-2/10   ee46e4b  2       clock tree   -0.909 / -4.08         -0.366 / -1.13         +0.020        n/a       n/a  n/a         cts-2.rst
 cts-3      2c1379d  2       clock tree   -0.097 / -0.097        -0.707 / -7.220        +0.031        n/a       n/a  976,330     cts-3.rst
 route-1    a9f0867  2       route        -2.969 (sign-off)      -5.035 (sign-off)      -0.189        0         0    978,020     route-1.rst
+place-4    d094ffb  2       placement    +0.476 / 0             -0.357 / -1.106        n/a           0         n/a  703,436     place-4.rst
+place-4    d094ffb  2       clock tree   +0.189 / 0             -0.933 / -4.826        +0.034        n/a       n/a  910,878     place-4.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
