@@ -67,5 +67,13 @@ if {[port_buffer_report $block] > 0} {
   exit 1
 }
 
+# The capture flops are released once legal. Repair sizes them up later, and a fixed flop that
+# grows overlaps its neighbour, since legalization moves only placed cells.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 stage_summary place
 write_db $flow_dir/3_place.odb
