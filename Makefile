@@ -167,6 +167,7 @@ $(FINAL_DIR)/efw.gds: $(FINAL_DIR)/efw.odb flow/gds.py flow/settings.tcl
 PYTHON_EXE ?= python3
 signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	@mkdir -p build/signoff; failed=""; \
+	scripts/views.sh $(FINAL_DIR) build/views > build/signoff/views.log 2>&1 || failed="$$failed views"; \
 	signoff run signoff/efw.toml --out build/signoff/full -j 8 || failed="$$failed signoff"; \
 	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/full/report.json"))["verdict"] != "PASS")' \
 	  || failed="$$failed signoff-verdict"; \
@@ -179,6 +180,28 @@ signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	tail -n 1 build/signoff/*.log; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
+
+# HAND-OFF VIEWS
+# VARIANT=eco reads the ECO database, whose parasitics come from the kit update's extraction rules.
+VARIANT ?= base
+ifeq ($(VARIANT),eco)
+VIEWS_SOURCE := build/eco
+VIEWS_DIR    := build/views-eco
+else ifeq ($(VARIANT),base)
+VIEWS_SOURCE := $(FINAL_DIR)
+VIEWS_DIR    := build/views
+else
+$(error VARIANT is base or eco)
+endif
+RCX_RULES ?=
+THREADS ?= 3
+
+.PHONY: views model_check
+views:
+ifeq ($(VARIANT),eco)
+	@[ -n "$(RCX_RULES)" ] || { echo "VIEWS FAIL the eco variant needs RCX_RULES, the rules with the update's capacitance"; exit 1; }
+endif
+	RCX_RULES=$(RCX_RULES) THREADS=$(THREADS) scripts/views.sh $(VIEWS_SOURCE) $(VIEWS_DIR)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci test
