@@ -196,12 +196,27 @@ endif
 RCX_RULES ?=
 THREADS ?= 3
 
-.PHONY: views model_check
+.PHONY: views model_check model_check_bad
 views:
 ifeq ($(VARIANT),eco)
 	@[ -n "$(RCX_RULES)" ] || { echo "VIEWS FAIL the eco variant needs RCX_RULES, the rules with the update's capacitance"; exit 1; }
 endif
 	RCX_RULES=$(RCX_RULES) THREADS=$(THREADS) scripts/views.sh $(VIEWS_SOURCE) $(VIEWS_DIR)
+
+# Port slacks of the typical, slow and fast models in a wrapper against the flat block.
+model_check:
+	THREADS=$(THREADS) scripts/model_check.sh $(VIEWS_DIR)
+
+# The same check on a typical model whose setup arc at s_axil_wdata[0] is 0.2 ns longer must
+# fail at that port.
+model_check_bad:
+	@rm -rf build/model_check_bad && mkdir -p build/model_check_bad/model
+	python3 scripts/change_arc.py $(VIEWS_DIR)/efw_typ.lib build/model_check_bad/model/efw_typ.lib \
+	  "s_axil_wdata[0]" setup_rising 0.2
+	@if CORNERS=typ OUT_DIR=build/model_check_bad/run scripts/model_check.sh $(VIEWS_DIR) build/model_check_bad/model \
+	  > build/model_check_bad/check.log 2>&1; then echo "MODEL CHECK passed a changed arc"; exit 1; fi
+	grep -E '^s_axil_wdata\[0\] +setup .* over ' build/model_check_bad/check.log
+	@echo "MODEL CHECK caught the changed arc"
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci test
