@@ -218,6 +218,12 @@ model_check_bad:
 	grep -E '^s_axil_wdata\[0\] +setup .* over ' build/model_check_bad/check.log
 	@echo "MODEL CHECK caught the changed arc"
 
+# POWER FIGURES
+# Full-load and idle power at the typical and slow corners, from the views' parasitics.
+.PHONY: power_figures
+power_figures:
+	THREADS=$(THREADS) scripts/power_figures.sh $(VIEWS_SOURCE)/efw.v $(VIEWS_DIR)
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci test
 ci:

@@ -14,7 +14,7 @@ sdc=$(realpath -m "${3:-constraints/func.sdc}")
 out_dir=${OUT_DIR:-build/power/idle}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
-threads=4
+threads=${THREADS:-4}
 limit_pct=15
 
 for input in "$netlist" "$spef" "$sdc" tb/efw_tb.sv tests/idle_power_dump.sv tests/cases/workload/beats.hex \

@@ -19,12 +19,13 @@ proc read_strict {what command} {
   return $log
 }
 
-# DESIGN AT THE TYPICAL CORNER
+# DESIGN AT ONE CORNER
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "typ"}]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $cell_lib_typ
-read_liberty $sram_lib_typ
+read_liberty [set cell_lib_$corner]
+read_liberty [set sram_lib_$corner]
 read_verilog $::env(NETLIST)
 link_design efw
 
@@ -101,14 +102,58 @@ close $file
 puts -nonewline $report
 
 foreach group {Macro Pad Total} {
-  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)\\s" $report -> total]
+  if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s" $report -> internal switching leakage total]
       || ![string is double -strict $total]} {
     stop "no $group row in $report_file"
   }
   set power($group) [expr {1000.0 * $total}]
+  set power($group,internal) [expr {1000.0 * $internal}]
+  set power($group,leakage) [expr {1000.0 * $leakage}]
 }
 set cells_mw [expr {$power(Total) - $power(Macro) - $power(Pad)}]
 
+# SRAM READ DATA
+# OpenSTA gives no activity to an SRAM's data outputs, nor to the buffers behind them, even
+# from the dump, so their nets switch for nothing in the report above. Their switching power is
+# estimated apart from the toggles of each output bit in the dump and the nets' capacitance.
+set estimate_mw 0.0
+set estimated_nets 0
+if {[info exists ::env(TOGGLES)] && $::env(TOGGLES) ne ""} {
+  set volts [dict get {slow 1.08 typ 1.20 fast 1.32} $corner]
+  set file [open $::env(TOGGLES)]
+  set toggles {}
+  while {[gets $file line] >= 0} {
+    dict set toggles [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+  foreach macro [get_cells -filter "ref_name == $sram_cell"] {
+    set name [get_full_name $macro]
+    if {![dict exists $toggles $name]} { stop "no toggles for $name in $::env(TOGGLES)" }
+    set counts [lassign [dict get $toggles $name] window_ns]
+    foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+      if {![regexp {^A_DOUT\[(\d+)\]$} [get_property $pin lib_pin_name] -> bit]} continue
+      set rate [expr {[lindex $counts $bit] / ($window_ns * 1e-9)}]
+      set nets [list [get_nets -of_objects $pin]]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        tee -variable net_report -quiet [list report_net -digits 6 [get_full_name $net]]
+        if {![regexp {Total capacitance: \S+-(\S+)} $net_report -> farads]} {
+          stop "no capacitance for [get_full_name $net]"
+        }
+        set estimate_mw [expr {$estimate_mw + 1000.0 * 0.5 * $farads * 1e-12 * $volts * $volts * $rate}]
+        incr estimated_nets
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          }
+        }
+      }
+    }
+  }
+}
+
 set macros [llength [get_cells -filter "ref_name == $sram_cell"]]
-puts [format "POWER %s total_mw %.4f macro_mw %.4f cells_mw %.4f macros %d" \
-  $window $power(Total) $power(Macro) $cells_mw $macros]
+puts [format "POWER %s total_mw %.4f macro_mw %.4f cells_mw %.4f macros %d corner %s macro_internal_mw %.4f macro_leakage_mw %.4f read_data_estimate_mw %.4f read_data_nets %d" \
+  $window $power(Total) $power(Macro) $cells_mw $macros $corner $power(Macro,internal) $power(Macro,leakage) \
+  $estimate_mw $estimated_nets]
