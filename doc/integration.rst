@@ -2,12 +2,16 @@ Ternopil-EFW integration notes
 ==============================
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
-SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and a
-planned 31,000 standard cells on a die of 2914.38 x 1942.92 um in the present
-floorplan (the outline is fixed at RTL freeze). It runs on two related clocks,
-has two asynchronous resets and full scan on twelve chains. These notes give
-what the chip must provide so that the block's sign-off holds in place. Port
-functions and reset behaviour are in the interface specification.
+SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and, in the
+routed database of run route-1, 58,418 standard cells on a die of
+2914.38 x 1942.92 um (the outline is fixed at RTL freeze). It runs on two
+related clocks, has two asynchronous resets and full scan on twelve chains.
+These notes give what the chip must provide so that the block's sign-off holds
+in place, and what the hand-off views contain. Port functions and reset
+behaviour are in the interface specification.
+
+The block is not signed off yet. The open items at the end list what this
+means for the chip.
 
 
 Clocks
@@ -29,10 +33,13 @@ and a clock that drifts in phase would break them.
 
 The block's constraints carry 0.3 ns of setup and 0.05 ns of hold uncertainty
 on every clock. Jitter and any other uncertainty of the chip's clocks must fit
-within these. Each clock pin is assumed to be driven by a cell as strong as
-``sg13g2_buf_8``.
+within these. The block was timed with each clock pin driven by a cell as
+strong as ``sg13g2_buf_8``.
 
 In shift both pins run at 40 ns with their rising edges aligned.
+
+Both clock pins are on Metal2 on the north edge, 2.4 um apart: ``clk`` at
+x = 2123.52 um and ``s_axil_aclk`` at x = 2125.92 um in block coordinates.
 
 
 Skew between the clock pins
@@ -67,17 +74,19 @@ constraints and sign-off to be redone.
 
 The skew inside the block is not part of this figure. The block builds its
 ``axil_clk`` tree to the mean insertion delay of the core registers, and its
-sign-off times both trees as built, with propagated clocks.
+sign-off times both trees as built, with propagated clocks. After routing the
+two trees no longer end level (see Clock latency).
 
 
 Port timing
 -----------
 
 Each budget is the time that the chip may use outside the block, the same for
-inputs and outputs, counted from the mean clock arrival at the block's
-registers. An input may arrive up to the budget after the clock edge, and the
-chip's path from an output pin may take up to the budget before the next edge.
-The minimum is 0 ns in every case, so the chip may change an input at the edge
+inputs and outputs, counted from the clock arrival at the block's reference
+register, the one nearest the mean arrival of its clock (see Clock latency).
+An input may arrive up to the budget after that clock edge, and the chip's
+path from an output pin may take up to the budget before the next edge. The
+minimum is 0 ns in every case, so the chip may change an input at the edge
 itself.
 
 =================  =====================================  ==============  ==================  ================
@@ -100,6 +109,30 @@ Every chain stays within one clock domain, and its two ports are timed against
 that domain's clock. During layout ``scan_en`` is left free and timed with
 half the core period, so that the shift paths are repaired with the rest.
 ``test_mode`` is static and is not timed.
+
+
+Clock latency
+-------------
+
+The latency of each clock's reference register from its clock pin, with the
+corner's extracted parasitics and no derates, is:
+
+=======  ========================  ========================
+corner   ``core_clk`` early, late  ``axil_clk`` early, late
+=======  ========================  ========================
+slow     3.454, 3.534 ns           3.901, 3.978 ns
+typ      2.189, 2.259 ns           2.418, 2.476 ns
+fast     1.483, 1.536 ns           1.608, 1.652 ns
+=======  ========================  ========================
+
+A chip register that talks to a block port sees the full budget when its clock
+arrives this much later than the block's clock pin. The chip SDC of the views
+(below) carries these figures, so the chip's own timing needs no inner names
+of the block.
+
+Note that the ``axil_clk`` reference register is clocked about 0.45 ns after
+the ``core_clk`` one at the slow corner. This lies inside the block and is
+part of its own timing of the paths between the clocks.
 
 
 Resets
@@ -142,9 +175,29 @@ shift runs with:
 - ``scan_en`` high, which opens every clock gate through its test input,
 - ``rst_n`` and ``s_axil_aresetn`` held high, because with the synchronizers
   bypassed either pin clears every flop of its domain at once,
-- both clocks at 40 ns with aligned rising edges.
+- both clocks at 40 ns (25 MHz) with aligned rising edges.
 
 ``test_mode`` is set before the first scan clock and held for the whole test.
+
+Every flop is on one of twelve chains, and each chain stays in one clock
+domain. The chains of the routed database are:
+
+=========  ===============  ================  ================  ===============
+chains     input            output            clock pin         length (flops)
+=========  ===============  ================  ================  ===============
+0 to 9     ``scan_in[n]``   ``scan_out[n]``   ``clk``           545 each
+10, 11     ``scan_in[n]``   ``scan_out[n]``   ``s_axil_aclk``   589 each
+=========  ===============  ================  ================  ===============
+
+A full load or unload therefore takes 589 shift cycles, 23.56 us at 40 ns. The
+flop order of each chain follows placement and changes with every layout run.
+The flow writes the first and last flop of each chain to ``scan_chains.txt``,
+and the final netlist holds the whole order. The scan ports sit on Metal2 at
+the north-east corner of the block.
+
+The SRAMs are disabled in test mode, so the flops behind their data outputs
+capture values that no scan load sets. Pattern generation must treat the
+SRAM data outputs as unknown.
 
 
 Power feed
@@ -168,8 +221,146 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. The chip's own drop down to its TopMetal2 straps comes on top and
-belongs to the chip's budget.
+feed points. With this feed, sign-off of run route-1 found 0.23% on ``VDD``
+and 0.12% on ``VSS`` at the workload's power. The chip's own drop down to its
+TopMetal2 straps comes on top and belongs to the chip's budget.
+
+
+Power
+-----
+
+Power of the routed netlist with its extracted parasitics, from the
+workload's full-load and idle windows (each 24.8 us of the bench's workload
+run), at 103 MHz:
+
+============================================  ==================  ==================
+figure (mW)                                   typ (1.20 V, 25 C)  slow (1.08 V, 125 C)
+============================================  ==================  ==================
+standard cells, full load                     54.56               45.07
+SRAMs, full load                              19.34               14.59
+standard cells, idle                          2.716               2.327
+SRAMs, idle                                   0.007               0.047
+SRAM data nets, full load (estimate)          0.24                0.22
+idle share of standard-cell power             4.98%               5.16%
+============================================  ==================  ==================
+
+The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
+groups on its pins, with the access energy on ``A_CLK`` by the state of
+``A_MEN``, ``A_WEN`` and ``A_REN``, and a ``cell_leakage_power``. The timer
+weights each state by the duty of those pins in the dump, taken as
+independent. In the idle window the SRAMs see no access, so their figure is
+their leakage.
+
+The timer gives no activity to the SRAM data outputs, nor to the 216
+buffers behind them, so the switching of those 792 nets is not in the table's
+other rows. The estimate row gives it from each output bit's toggles in the
+dump and the nets' extracted capacitance. The internal power of those buffers
+and of the capture flops' data pins is in no row. The estimate is zero in the
+idle window, so it could only lower the idle share. ``make power_figures``
+repeats the table.
+
+
+Views
+-----
+
+``make views`` writes the views of the final database to ``build/views``. The
+LEF and the three Liberty models are also committed under ``views/``, and
+sign-off checks that they equal the rebuilt ones.
+
+=======================  ======================================================  ===================================
+view                     contents                                                corner
+=======================  ======================================================  ===================================
+``efw.gds``              the block's layout                                      all
+``efw.v``                netlist of the final database, fill cells left out,     all
+                         no supply ports
+``efw.lef``              abstract: signal pins on Metal2 and Metal3 at the       all
+                         edges, ``VDD`` and ``VSS`` as the TopMetal1 straps,
+                         Metal1 to TopMetal1 obstructed from y = 10.71 um up
+``efw_slow.lib``         timing model, functional mode                           slow, 1.08 V, 125 C (setup)
+``efw_typ.lib``          timing model, functional mode                           typical, 1.20 V, 25 C
+``efw_fast.lib``         timing model, functional mode                           fast, 1.32 V, -40 C (hold)
+``efw_{corner}.spef``    parasitics, extracted once and scaled in capacitance    1.12 slow, 1.0 typical, 0.88 fast
+``efw_func.sdc``         chip constraints in functional mode                     all, by ``efw_corner``
+``efw_shift.sdc``        chip constraints in shift                               all, by ``efw_corner``
+=======================  ======================================================  ===================================
+
+The fast model uses the SRAM's fast Liberty, which the kit gives at -55 C
+rather than at the cells' -40 C.
+
+Each model is written in an OpenROAD session with only its corner loaded,
+from the block's functional SDC read without its driving cells, since
+``write_timing_model`` would add a port driver's delay to every arc that the
+chip then adds again. Each input is given the slope of its assumed driver
+instead. The models have these properties:
+
+- Their arcs carry no derates. The chip applies its own, and in the block's
+  own timing the 5% derates take up to 0.98 ns of port slack at the slow
+  corner.
+- Each clock-to-output arc has a twin with the earliest arrival, which hold
+  checks take. The twin carries an ``sdf_cond`` only to keep OpenSTA from
+  merging it with the latest arc.
+- An input pin's capacitance is the whole port net as the block sees it, up
+  to 0.38 pF on ``m_axis_tready`` at the slow corner.
+- The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+  arcs with the block's insertion delay.
+- ``scan_en`` and ``test_mode`` have no arcs, since functional mode holds
+  them at 0.
+
+The chip SDC is the block's own SDC with each port delay moved from the
+reference register to the clock pin, so it names only the block's ports. The
+chip sets ``efw_corner`` to ``slow``, ``typ`` or ``fast`` before reading it,
+and the file picks the latencies of that corner. It keeps the block's clocks,
+uncertainty, pin skew, case analysis and reset bounds, and lists the drivers
+and loads that the block was timed with. The reset bounds are cut by the
+synchronizer's latency, because the model folds that latency into the reset's
+check.
+
+``make model_check`` times each model with the chip SDC in a wrapper of one
+instance, and compares every port's setup and hold slack with the flat block
+(netlist and SPEF, without derates on either side). The tolerance is the
+0.05 ns hold uncertainty. On run route-1 the check fails:
+
+=======  =====================  =====================  ==========================
+corner   worst difference,      worst difference,      port checks over 0.05 ns
+         other ports            long inputs
+=======  =====================  =====================  ==========================
+slow     0.040 ns               0.168 ns               15, on all nine
+typ      0.027 ns               0.117 ns               12, on seven
+fast     0.021 ns               0.089 ns               10, on six
+=======  =====================  =====================  ==========================
+
+The long inputs are ``m_axis_tready``, ``scan_in[0]`` and ``scan_in[2]`` to
+``scan_in[8]``. Each runs unbuffered across the block, with 0.13 to 0.38 pF
+on its net at the slow corner, and every port over the tolerance is one of
+them. The chip's driver sees the whole net as one lumped load in the model, so
+on those inputs the model gives up to 0.13 ns less setup slack and up to
+0.17 ns more hold slack than the block's own timing. Every other port agrees
+within 0.04 ns. ``make model_check_bad`` moves one setup arc of
+``s_axil_wdata[0]`` by 0.2 ns, and the check then fails at that port.
+
+``make views VARIANT=eco RCX_RULES=...`` writes the same views of the ECO
+database to ``build/views-eco``.
+
+
+Frozen and ECO databases
+------------------------
+
+The views in ``views/`` and the figures in these notes come from the routed
+database of run route-1 (flow of commit a9f0867 on the RTL frozen at
+2c1379d). That database is the frozen one.
+
+The ECO database applies the announced kit update. The update bans the
+lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
+three delay cells of drive 1 (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+and ``sg13g2_dlygate4sd3_1``), and it raises the capacitance of Metal2 to
+Metal5 by 8%. The flow has kept the
+banned cells out from synthesis on, and the final netlist of route-1 holds
+none of them. The capacitance change needs extraction rules of its own, which
+the ECO's views take through ``RCX_RULES``.
+
+The ECO database, its extraction rules and its views are not built yet, so
+nothing is known yet of how its timing, power or pins differ from the frozen
+database.
 
 
 What the chip provides
@@ -181,11 +372,35 @@ What the chip provides
 - Clocks that run through every reset, and resets held for at least 5 edges of
   their own clock.
 - Port timing within the budgets above, with drivers and loads no worse than
-  assumed.
+  assumed, against the block's reference registers at the latencies given.
+- 0.17 ns of extra hold margin at the nine long inputs (``m_axis_tready``,
+  ``scan_in[0]`` and ``scan_in[2]`` to ``scan_in[8]``) when the chip times
+  them with the models, until those inputs are buffered inside the block.
 - TopMetal2 ``VDD`` and ``VSS`` straps over the block at a pitch of 200 um or
   less for each net, with a via to each TopMetal1 strap of the same net that
   they cross.
 - ``scan_en`` and ``test_mode`` low in operation, and the shift conditions
-  above in test.
+  above in test, with the SRAM data outputs unknown to pattern generation.
+- An antenna check on the chip's merged GDS, since the LEF abstract carries
+  no antenna data for the block's pins.
 - A blender and an interconnect that are reset with the block, or that handle
   a stream or transfer cut short by a reset.
+
+
+Open items
+----------
+
+- The block is not signed off. The misses of route-1 stand in the sign-off's
+  pending list. The models carry the port side of them as it is: at the slow
+  corner ``s_axil_araddr`` misses setup by 1.98 ns without derates (2.85 ns
+  with them), and with derates ``s_axis_tuser``, ``s_axis_tvalid`` and the
+  core scan inputs miss hold by up to 0.28 ns. Misses between registers do
+  not show in the models.
+- The model check fails on the nine long inputs. Port buffers inside the
+  block would shorten those nets, and their absence is also a miss of the
+  electrical check.
+- No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
+  Sign-off covers functional operation and shift.
+- The power figures leave out the internal power of the SRAM data-path
+  buffers and of the capture flops' data pins.
+- The ECO database and its views are not built.
