@@ -173,6 +173,7 @@ timing_table: $(FINAL_DIR)/efw.odb
 PYTHON_EXE ?= python3
 signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	@mkdir -p build/signoff; failed=""; \
+	scripts/views.sh $(FINAL_DIR) build/views > build/signoff/views.log 2>&1 || failed="$$failed views"; \
 	signoff run signoff/efw.toml --out build/signoff/full -j 8 || failed="$$failed signoff"; \
 	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/full/report.json"))["verdict"] != "PASS")' \
 	  || failed="$$failed signoff-verdict"; \
@@ -185,6 +186,49 @@ signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	tail -n 1 build/signoff/*.log; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
+
+# HAND-OFF VIEWS
+# VARIANT=eco reads the ECO database, whose parasitics come from the kit update's extraction rules.
+VARIANT ?= base
+ifeq ($(VARIANT),eco)
+VIEWS_SOURCE := build/eco
+VIEWS_DIR    := build/views-eco
+else ifeq ($(VARIANT),base)
+VIEWS_SOURCE := $(FINAL_DIR)
+VIEWS_DIR    := build/views
+else
+$(error VARIANT is base or eco)
+endif
+RCX_RULES ?=
+THREADS ?= 3
+
+.PHONY: views model_check model_check_bad
+views:
+ifeq ($(VARIANT),eco)
+	@[ -n "$(RCX_RULES)" ] || { echo "VIEWS FAIL the eco variant needs RCX_RULES, the rules with the update's capacitance"; exit 1; }
+endif
+	RCX_RULES=$(RCX_RULES) THREADS=$(THREADS) scripts/views.sh $(VIEWS_SOURCE) $(VIEWS_DIR)
+
+# Port slacks of the typical, slow and fast models in a wrapper against the flat block.
+model_check:
+	THREADS=$(THREADS) scripts/model_check.sh $(VIEWS_DIR)
+
+# The same check on a typical model whose setup arc at s_axil_wdata[0] is 0.2 ns longer must
+# fail at that port.
+model_check_bad:
+	@rm -rf build/model_check_bad && mkdir -p build/model_check_bad/model
+	python3 scripts/change_arc.py $(VIEWS_DIR)/efw_typ.lib build/model_check_bad/model/efw_typ.lib \
+	  "s_axil_wdata[0]" setup_rising 0.2
+	@if CORNERS=typ OUT_DIR=build/model_check_bad/run scripts/model_check.sh $(VIEWS_DIR) build/model_check_bad/model \
+	  > build/model_check_bad/check.log 2>&1; then echo "MODEL CHECK passed a changed arc"; exit 1; fi
+	grep -E '^s_axil_wdata\[0\] +setup .* over ' build/model_check_bad/check.log
+	@echo "MODEL CHECK caught the changed arc"
+
+# POWER FIGURES
+# Full-load and idle power at the typical and slow corners, from the views' parasitics.
+.PHONY: power_figures
+power_figures:
+	THREADS=$(THREADS) scripts/power_figures.sh $(VIEWS_SOURCE)/efw.v $(VIEWS_DIR)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci test
