@@ -35,7 +35,7 @@ define hash_stamp
 endef
 
 .PHONY: flow synth floorplan place_global place reports check_floorplan FORCE
-.PHONY: scan cts clock_skew global_route route final gds signoff
+.PHONY: scan cts clock_skew global_route route eco_route final gds signoff
 
 flow: reports check_floorplan
 
@@ -137,14 +137,23 @@ $(FLOW_DIR)/stamps/route.sha: FORCE | $(FLOW_DIR)/6_global_route.odb
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log
 
+# TIMING ECO ON THE ROUTED DATABASE
+eco_route: $(FLOW_DIR)/7_eco.odb
+
+$(FLOW_DIR)/stamps/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(SDC_INPUTS))
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.sha
+	$(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
+
 # FINAL DATABASE, NETLIST AND GDS
 FINAL_DIR ?= build/final
 export FINAL_DIR
 
 final: $(FINAL_DIR)/efw.odb
 
-$(FLOW_DIR)/stamps/final.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/final.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+$(FLOW_DIR)/stamps/final.sha: FORCE | $(FLOW_DIR)/7_eco.odb
+	$(call hash_stamp,$(FLOW_DIR)/7_eco.odb $(SDC_INPUTS) flow/final.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FINAL_DIR)/efw.odb: $(FLOW_DIR)/stamps/final.sha
 	@mkdir -p $(FINAL_DIR)

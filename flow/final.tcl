@@ -1,7 +1,7 @@
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $flow_dir/7_route.odb
+read_db $flow_dir/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
 source [file join [file dirname [info script]] wire_rc.tcl]
