@@ -207,3 +207,10 @@ feed_points: $(FLOW_DIR)/2_floorplan.odb
 .PHONY: idle_power
 idle_power: $(FINAL_DIR)/efw.odb
 	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef
+
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(FINAL_DIR)/efw.odb
+	@mkdir -p build/picture
+	ODB=$< OUT=build/picture/efw.boxes $(OPENROAD) scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/efw.boxes build/picture/efw-units.png --source $<
