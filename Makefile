@@ -176,6 +176,7 @@ signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	NETLIST=$(FINAL_DIR)/efw.v $(OPENROAD) scripts/gated_flops.tcl > build/signoff/gated_flops.log 2>&1 || failed="$$failed gated_flops"; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_DIR)/efw.gds efw > build/signoff/topmetal2.log 2>&1 || failed="$$failed topmetal2"; \
 	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef > build/signoff/idle_power.log 2>&1 || failed="$$failed idle_power"; \
+	scripts/antenna_strict.sh $(FINAL_DIR)/efw.gds efw > build/signoff/antenna_strict.log 2>&1 || failed="$$failed antenna_strict"; \
 	tail -n 1 build/signoff/*.log; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
