@@ -42,10 +42,11 @@ grep -q "^script_dir = '$decks'" "$deck" || fail "strict deck: the rule value fo
 # DECK RUN
 start=$(date +%s)
 status=0
-timeout "${time_limit_min}m" klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top_cell" \
+timeout -k 60 "${time_limit_min}m" klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top_cell" \
   -rd report="$report" -rd log=/dev/null -rd threads="$threads" >"$log" 2>&1 || status=$?
 echo "ANTENNA_STRICT klayout $(( $(date +%s) - start )) s, $threads threads, exit $status"
-[ "$status" -ne 124 ] || fail "klayout stopped after $time_limit_min minutes (log $log)"
+# klayout can ignore the first signal while it computes, hence the kill a minute later (137).
+[ "$status" -ne 124 ] && [ "$status" -ne 137 ] || fail "klayout stopped after $time_limit_min minutes (log $log)"
 [ "$status" -eq 0 ] || { tail -n 20 "$log"; fail "klayout exit $status (log $log)"; }
 grep -q "Executing rule Ant.i" "$log" || fail "the deck did not reach its last rule (log $log)"
 [ -s "$report" ] || fail "no report $report"
