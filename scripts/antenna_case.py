@@ -65,7 +65,7 @@ def draw_net(cell, layout, net, x):
         diode_x = x + 2.5
         diode(cell, layout, diode_x, pad_y)
         box(cell, layout, "Metal1", x + 0.5, pad_y - PAD_UM / 2, diode_x, pad_y + PAD_UM / 2)
-        metal1_um2 += (diode_x - x) * PAD_UM
+        metal1_um2 = (diode_x - x - 0.5 + PAD_UM) * PAD_UM
     elif net["diode"] == "Metal3":
         diode_x = x + 5.0
         diode(cell, layout, diode_x, top)
