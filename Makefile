@@ -192,6 +192,7 @@ signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	NETLIST=$(FINAL_DIR)/efw.v $(OPENROAD) scripts/gated_flops.tcl > build/signoff/gated_flops.log 2>&1 || failed="$$failed gated_flops"; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_DIR)/efw.gds efw > build/signoff/topmetal2.log 2>&1 || failed="$$failed topmetal2"; \
 	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef > build/signoff/idle_power.log 2>&1 || failed="$$failed idle_power"; \
+	scripts/antenna_strict.sh $(FINAL_DIR)/efw.gds efw > build/signoff/antenna_strict.log 2>&1 || failed="$$failed antenna_strict"; \
 	tail -n 1 build/signoff/*.log; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
@@ -269,3 +270,10 @@ feed_points: $(FLOW_DIR)/2_floorplan.odb
 .PHONY: idle_power
 idle_power: $(FINAL_DIR)/efw.odb
 	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef
+
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(FINAL_DIR)/efw.odb
+	@mkdir -p build/picture
+	ODB=$< OUT=build/picture/efw.boxes $(OPENROAD) scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/efw.boxes build/picture/efw-units.png --source $<
