@@ -80,6 +80,7 @@ step scan_shift scripts/scan_shift.sh build/flow/4_scan.odb build/flow/scan_chai
 # CLOCK GATING
 step gated_flops env NETLIST=build/synth/efw.v openroad -no_init -no_splash -exit scripts/gated_flops.tcl
 step gate_idle scripts/gate_idle.sh
+step antenna_strict_cases scripts/antenna_strict_test.sh
 
 # OWN CHECKS ON BAD INPUTS
 gate_tied_low() {
