@@ -61,11 +61,6 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the register port answers only OKAY (0) or SLVERR (2), so the low bit of each response is always 0"
 
-# REGISTERS THAT SYNTHESIS TIES OFF
-[[retimed]]
-registers = ["u_recombine.sum_coarse*", "u_align.target_w0_address_b*", "u_align.w1_word_address*"]
-reason = "these registers have a load enable and no reset, and their D input is constant in some bits at two pyramid levels (sum_coarse always loads 32 since the level-2 product is 0, target_w0_address_b[0] is always 1 since every base is even, w1_word_address[9:8] is always 11 since the address stays within 800 to 1007), so synthesis ties those bits to the constant and removes the bits of sum_fine that no longer reach the weight; the RTL keeps them free, so they differ only in states that no load reaches"
-
 # DRC DECKS
 # The extra rules are left out, as a release of over 10,000 cells leaves them out. On this die
 # two of their parts do not finish: the Activ of the filler cells merges into rails thousands of
