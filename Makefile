@@ -183,7 +183,7 @@ PYTHON_EXE ?= python3
 signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	@mkdir -p build/signoff; failed=""; \
 	scripts/views.sh $(FINAL_DIR) build/views > build/signoff/views.log 2>&1 || failed="$$failed views"; \
-	signoff run signoff/efw.toml --out build/signoff/full -j 8 || failed="$$failed signoff"; \
+	signoff run signoff/efw.toml --record --out build/signoff/full -j 8 || failed="$$failed signoff"; \
 	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/full/report.json"))["verdict"] != "PASS")' \
 	  || failed="$$failed signoff-verdict"; \
 	ODB=$(FLOW_DIR)/5_cts.odb $(OPENROAD) scripts/clock_skew.tcl > build/signoff/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
@@ -193,6 +193,7 @@ signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_DIR)/efw.gds efw > build/signoff/topmetal2.log 2>&1 || failed="$$failed topmetal2"; \
 	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef > build/signoff/idle_power.log 2>&1 || failed="$$failed idle_power"; \
 	scripts/antenna_strict.sh $(FINAL_DIR)/efw.gds efw > build/signoff/antenna_strict.log 2>&1 || failed="$$failed antenna_strict"; \
+	scripts/gate_idle.sh > build/signoff/gate_idle.log 2>&1 || failed="$$failed gate_idle"; \
 	tail -n 1 build/signoff/*.log; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
