@@ -34,15 +34,86 @@ proc layout_state {} {
   return $state
 }
 set before [layout_state]
+set eco_hold_margin  0.03                  ;# ns, on extracted parasitics
+set eco_slew_buffer  sg13g2_buf_4
+set eco_hold_buffer  sg13g2_buf_2
+set dbu [$block getDbUnitsPerMicron]
+
+# LONG NETS OVER THE SLEW LIMIT
+# Repair below estimates every net that it touches from placement, and read some detoured nets
+# at half their extracted load (u_recombine.u1_sum[8]: 218 fF extracted, 100 fF estimated), so
+# they kept their slew misses. Each net that extraction shows over the limit first gets a buffer
+# halfway to its farthest load.
+tee -variable slew_log -quiet {report_check_types -max_slew -violators}
+set slew_nets [dict create]
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_log] {
+  set sta_net [get_nets -of_objects [get_pins $pin]]
+  dict set slew_nets [get_full_name $sta_net] $sta_net
+}
+set inserted 0
+dict for {name sta_net} $slew_nets {
+  set net [sta::sta_to_db_net $sta_net]
+  set driver ""
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] ok x0 y0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $far_distance} { set far_distance $distance; lassign [list $x $y] x1 y1 }
+  }
+  if {$far_distance < 0} continue
+  incr inserted
+  insert_buffer -net $sta_net -buffer_cell $eco_slew_buffer \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
+}
+puts "ECO $inserted buffers halfway along nets over the slew limit"
+
+# HOLD ON EXTRACTED PARASITICS
+# For the same reason, each endpoint that extraction shows under the hold margin at either
+# corner gets a buffer beside it, where setup has room for one.
+# Paths are read in full before the first edit, which invalidates them. An endpoint that one
+# buffer leaves short takes another in the next round.
+set held 0
+for {set round 1} {$round <= 3} {incr round} {
+  set held_pins [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] eq "input"} { dict set held_pins [get_full_name $pin] 1 }
+    }
+  }
+  set added 0
+  foreach name [dict keys $held_pins] {
+    set pin [get_pins $name]
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes slow] 0]
+    if {$setup ne "" && [get_property $setup slack] < 1.0} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    incr held
+    incr added
+    insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_$held -net_name eco_hold_${held}_net
+  }
+  puts "ECO hold round $round: $added buffers"
+  if {$added == 0} break
+}
+puts "ECO $held hold buffers beside endpoints under the margin"
 
 # REPAIR
 # The misses left after routing are few, so the routed database is repaired in place. Every
 # unchanged cell is locked while the new and resized cells are legalized.
 set eco_setup_margin 0.05                  ;# ns, on extracted parasitics
-set eco_hold_margin  0.03
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $route_hold_buffer_percent
 
 set locked {}
