@@ -34,7 +34,7 @@ proc layout_state {} {
   return $state
 }
 set before [layout_state]
-set eco_hold_margin  0.03                  ;# ns, on extracted parasitics
+set eco_hold_margin  0.08                  ;# ns, on extracted parasitics; covers the estimate of the new wires
 set eco_slew_buffer  sg13g2_buf_4
 set eco_hold_buffer  sg13g2_buf_2
 set dbu [$block getDbUnitsPerMicron]
@@ -193,5 +193,7 @@ write_db $flow_dir/7_eco.odb
 # TIMING
 extract_and_read $flow_dir/7_eco.spef
 report_route_timing 7_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/7_eco_electrical.rpt
+puts "ECO [regexp -all -line {\(VIOLATED\)} [exec cat $flow_dir/7_eco_electrical.rpt]] electrical violations after the ECO"
 stage_summary eco - 0
 write_summary

@@ -88,7 +88,10 @@ dump() {
   local log=$out_dir/$window.log
   "$out_dir/obj/bench" +test=workload +dump_file="$out_dir/$window.vcd" +dump_start_ns="$2" +dump_end_ns="$3" \
     >"$log" 2>&1 || return 1
-  grep -q "^DUMP END" "$log" && ! grep -q "^BENCH FAIL\|^ERROR\|^DUMP FAIL\|%Error" "$log"
+  grep -q "^DUMP END" "$log" && ! grep -q "^BENCH FAIL\|^ERROR\|^DUMP FAIL\|%Error" "$log" || return 1
+  # The simulator traces the bench's real variables with the design, and the timer's VCD reader
+  # stops on a real value, so those value changes are dropped.
+  sed -i '/^r/d' "$out_dir/$window.vcd"
 }
 
 dump full "$full_start" "$full_end" &
