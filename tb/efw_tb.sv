@@ -1440,6 +1440,52 @@ module efw_tb;
   endtask
 
   // TEST: REGISTERS
+  // A write with one handshake far ahead of the other leaves the held index
+  // of one request beside the held data of another. The register read back
+  // in that gap must still hold its old value.
+  task automatic split_write(input logic [11:0] address, input logic [31:0] data, input bit data_first,
+                             input logic [11:0] probe, input string what);
+    logic [31:0] value;
+    logic [31:0] old_value = shadow[probe[6:2]];
+    logic [1:0]  response;
+    int unsigned first_before = data_first ? w_total : aw_total;
+    int unsigned writes_before = write_total;
+    fork
+      axil_write_full(address, data, 4'hF, data_first ? 6 : 0, data_first ? 0 : 6, 0, response);
+      begin
+        while ((data_first ? w_total : aw_total) == first_before)
+          astep();
+        reg_read(probe, value);
+        check(write_total == writes_before, $sformatf("%s: the read of 0x%03h ended after the write completed", what, probe));
+        check(value == old_value, $sformatf("%s: 0x%03h read 0x%08h before the write completed, expected 0x%08h", what,
+                                         probe, value, old_value));
+      end
+    join
+    check(response == OKAY, $sformatf("%s: write response %0d", what, response));
+    expect_register(address, shadow[address[6:2]], 32'hFFFF_FFFF, {what, ", after the write"});
+    expect_register(probe, shadow[probe[6:2]], 32'hFFFF_FFFF, {what, ", probe after the write"});
+  endtask
+
+  // The read data must hold while rready is low, also when a write lands on
+  // the register behind it.
+  task automatic stalled_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] old_value,
+                              input string what);
+    logic [31:0] value;
+    logic [1:0]  response;
+    fork
+      axil_read_full(address, 8, value, response);
+      begin
+        while (!s_axil_rvalid)
+          astep();
+        reg_write(address, data);
+        check(s_axil_rvalid && !s_axil_rready, {what, ": the write did not complete inside the stalled read"});
+      end
+    join
+    check(response == OKAY && value == old_value,
+          $sformatf("%s: stalled read of 0x%03h returned 0x%08h response %0d, expected 0x%08h", what, address, value,
+                    response, old_value));
+  endtask
+
   task automatic run_regs();
     bit          loaded;
     logic [31:0] value;
@@ -1579,6 +1625,25 @@ module efw_tb;
     s_axil_araddr = ADDR_LINES;
     axil_write_full(ADDR_GAINS, 32'h0077_0F0C, 4'hF, 4, 0, 0, response);
     read_all_registers();
+
+    // held index and held data from different writes
+    expect_register(ADDR_CTRL, 0, 32'hFFFF_FFFF, "CTRL before the split writes");
+    for (int word = 0; word < SET_WORDS; word++) begin
+      logic [11:0] target = set_address(word);
+      logic [11:0] other = set_address((word + 1) % SET_WORDS);
+      reg_write(other, ~shadow[target[6:2]]);
+      split_write(target, next_random(test_random), 0, target, $sformatf("address ahead of the data to 0x%03h", target));
+      split_write(other, ~shadow[target[6:2]], 1, target, $sformatf("data ahead of the address after 0x%03h", target));
+    end
+    reg_write(ADDR_GAINS, 32'h1);
+    split_write(ADDR_CTRL, 32'h0, 0, ADDR_CTRL, "address ahead of the data to CTRL");
+
+    // register writes under a stalled read
+    stalled_read(ADDR_LINES, ~shadow[3], shadow[3], "FRAME_LINES");
+    stalled_read(ADDR_GAINS, ~shadow[4], shadow[4], "GAINS");
+    stalled_read(ADDR_CURVE + 12'h14, ~shadow[21], shadow[21], "CURVE5");
+    stalled_read(ADDR_CTRL, 32'h1, 32'h0, "CTRL with a commit");
+    expect_register(ADDR_CTRL, 1, 32'hFFFF_FFFF, "CTRL after the commit under a stalled read");
 
     // read and write of one register on one edge
     for (int offset = -2; offset <= 2; offset++) begin
