@@ -34,7 +34,8 @@ proc layout_state {} {
   return $state
 }
 set before [layout_state]
-set eco_hold_margin  0.08                  ;# ns, on extracted parasitics; covers the estimate of the new wires
+set eco_hold_margin  0.05                  ;# ns, on extracted parasitics
+set eco_hold_step    0.06                  ;# ns that one buffer adds at the fast corner, at least
 set eco_slew_buffer  sg13g2_buf_4
 set eco_hold_buffer  sg13g2_buf_2
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +44,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Repair below estimates every net that it touches from placement, and read some detoured nets
 # at half their extracted load (u_recombine.u1_sum[8]: 218 fF extracted, 100 fF estimated), so
 # they kept their slew misses. Each net that extraction shows over the limit first gets a buffer
-# halfway to its farthest load.
+# a quarter of the way to its farthest load, so that the weak driver sees a short wire. Halfway,
+# the driver still read 2.68 ns against 2.51.
 tee -variable slew_log -quiet {report_check_types -max_slew -violators}
 set slew_nets [dict create]
 foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_log] {
@@ -69,40 +71,42 @@ dict for {name sta_net} $slew_nets {
   if {$far_distance < 0} continue
   incr inserted
   insert_buffer -net $sta_net -buffer_cell $eco_slew_buffer \
-    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -location [list [expr {($x0 + 0.25 * ($x1 - $x0)) / $dbu}] [expr {($y0 + 0.25 * ($y1 - $y0)) / $dbu}]] \
     -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
 }
-puts "ECO $inserted buffers halfway along nets over the slew limit"
+puts "ECO $inserted buffers along nets over the slew limit"
 
 # HOLD ON EXTRACTED PARASITICS
 # For the same reason, each endpoint that extraction shows under the hold margin at either
-# corner gets a buffer beside it, where setup has room for one.
-# Paths are read in full before the first edit, which invalidates them. An endpoint that one
-# buffer leaves short takes another in the next round.
-set held 0
-for {set round 1} {$round <= 3} {incr round} {
-  set held_pins [dict create]
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_hold_margin] {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin direction] eq "input"} { dict set held_pins [get_full_name $pin] 1 }
+# corner gets buffers beside it, where setup has room for them: one for every hold_step of
+# shortfall, since a single buffer whose wires were estimated left 13 ps open at the fast corner.
+# Paths are read in full before the first edit, which invalidates them.
+set shortfall [dict create]
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    set name [get_full_name $pin]
+    set missing [expr {$eco_hold_margin - [get_property $path slack]}]
+    if {![dict exists $shortfall $name] || [dict get $shortfall $name] < $missing} {
+      dict set shortfall $name $missing
     }
   }
-  set added 0
-  foreach name [dict keys $held_pins] {
-    set pin [get_pins $name]
-    set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes slow] 0]
-    if {$setup ne "" && [get_property $setup slack] < 1.0} continue
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+}
+set held 0
+dict for {name missing} $shortfall {
+  set pin [get_pins $name]
+  set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes slow] 0]
+  if {$setup ne "" && [get_property $setup slack] < 1.0} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  set count [expr {min(4, int(ceil($missing / $eco_hold_step)))}]
+  for {set k 0} {$k < $count} {incr k} {
     incr held
-    incr added
     insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_buffer \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_hold_$held -net_name eco_hold_${held}_net
   }
-  puts "ECO hold round $round: $added buffers"
-  if {$added == 0} break
 }
 puts "ECO $held hold buffers beside endpoints under the margin"
 
