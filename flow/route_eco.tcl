@@ -40,6 +40,10 @@ set eco_slew_buffer  sg13g2_buf_4
 set eco_hold_buffer  sg13g2_buf_2
 set dbu [$block getDbUnitsPerMicron]
 
+# The router's incremental mode starts ahead of every edit, so that it sees each new net. Nets
+# made before it started got no guide, and detailed routing left 58 of them without a wire.
+global_route -start_incremental
+
 # LONG NETS OVER THE SLEW LIMIT
 # Repair below estimates every net that it touches from placement, and read some detoured nets
 # at half their extracted load (u_recombine.u1_sum[8]: 218 fF extracted, 100 fF estimated), so
@@ -114,7 +118,6 @@ puts "ECO $held hold buffers beside endpoints under the margin"
 # The misses left after routing are few, so the routed database is repaired in place. Every
 # unchanged cell is locked while the new and resized cells are legalized.
 set eco_setup_margin 0.05                  ;# ns, on extracted parasitics
-global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
   -skip_buffer_removal
@@ -177,7 +180,24 @@ proc route_and_count {} {
     exit 1
   }
 }
+# Every signal net with a driver and a load must have a wire, since the router counts a net that
+# it never routed as no violation.
+proc unrouted_check {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+  }
+  if {[llength $unrouted] > 0} {
+    write_db $::flow_dir/7_eco_failed.odb
+    puts stderr "ECO [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+    exit 1
+  }
+  puts "ECO every signal net has a wire"
+}
 route_and_count
+unrouted_check
 tee -variable antenna_log {check_antennas -verbose}
 if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
   puts stderr "ECO no antenna figure from check_antennas"
@@ -188,6 +208,7 @@ if {$antenna_nets > 0} {
   detailed_placement
   check_placement -verbose
   route_and_count
+  unrouted_check
 }
 
 global_connect
