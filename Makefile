@@ -123,7 +123,7 @@ $(FLOW_DIR)/clock_skew.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_skew.tcl
 # ROUTING
 global_route: $(FLOW_DIR)/6_global_route.odb
 
-$(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_skew.rpt
+$(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/5_cts.odb
 	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
