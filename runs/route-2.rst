@@ -24,7 +24,7 @@ place         35,231  55.5%  +0.140 / 0             +6.326 / 0             not t
 cts           43,752  58.0%  +0.189 / 0             +5.563 / 0             +0.046 / +0.055    n/a       n/a
 global route  44,130  58.0%  +0.101 / 0             +5.751 / 0             +0.030 / +0.034    0         n/a
 route         44,197  58.1%  +0.415 / 0             +5.802 / 0             -0.080 / +0.018    n/a       0
-ECO, final    see the closing table below
+ECO, final    44,612  58.1%  +0.439 / 0             +5.818 / 0             +0.029 / +0.050    n/a       0
 ============  ======  =====  =====================  =====================  =================  ========  ===
 
 Registering the AXI4-Lite address and write channels at the port took the
@@ -70,6 +70,56 @@ the router's incremental mode started, so they got no guide, and detailed
 routing counts an unrouted net as no violation. The incremental mode now
 starts before the first edit, and the stage fails on any signal net without
 a wire (seen failing on that database with 58 nets).
+
+Closing sign-off
+----------------
+
+``signoff run signoff/efw.toml --record`` at commit 634e93b
+(build/signoff/closing), on the final database that the flow of 9ade755
+built: SIGNOFF OPEN, 28 checks pass, mutants (24 of 30 over all modules, 20
+of 20 in control logic) and rtl (13 registers that read registers tied to
+constants) open. Among its figures: setup +0.439 ns and hold +0.029 ns,
+IR drop 0.27% (3.29 mV), no DRC marker in the main rules, LVS clean, 65.73
+mW on the workload (typical), register clock slew 138 ps at typical.
+
+Worst slack in ns of each clock, mode and corner on that database: the
+flow's ``make timing_table`` against the closing run's reports (setup.rpt
+and hold.rpt by path group). They differ by at most 1 ps of rounding.
+
+=====  ======  ========  =====  =======  ========
+mode   corner  clock     check  flow     sign-off
+=====  ======  ========  =====  =======  ========
+func   slow    core_clk  setup   +0.439    +0.439
+func   slow    core_clk  hold    +0.037    +0.037
+func   slow    axil_clk  setup   +5.818    +5.818
+func   slow    axil_clk  hold    +0.184    +0.184
+func   typ     core_clk  setup   +2.543    +2.543
+func   typ     core_clk  hold    +0.041    +0.041
+func   typ     axil_clk  setup   +7.287    +7.287
+func   typ     axil_clk  hold    +0.097    +0.097
+func   fast    core_clk  setup   +3.465    +3.465
+func   fast    core_clk  hold    +0.029    +0.029
+func   fast    axil_clk  setup   +7.712    +7.712
+func   fast    axil_clk  hold    +0.054    +0.054
+shift  slow    core_clk  setup  +15.084   +15.084
+shift  slow    core_clk  hold    +0.119    +0.119
+shift  slow    axil_clk  setup  +17.927   +17.927
+shift  slow    axil_clk  hold    +0.184    +0.184
+shift  typ     core_clk  setup  +16.876   +16.875
+shift  typ     core_clk  hold    +0.073    +0.073
+shift  typ     axil_clk  setup  +18.626   +18.626
+shift  typ     axil_clk  hold    +0.097    +0.097
+shift  fast    core_clk  setup  +17.883   +17.883
+shift  fast    core_clk  hold    +0.044    +0.044
+shift  fast    axil_clk  setup  +18.996   +18.996
+shift  fast    axil_clk  hold    +0.054    +0.054
+=====  ======  ========  =====  =======  ========
+
+The project's own checks on the same database, from ``make signoff``:
+scan shift, four-state reset, gated flops (6,624 of 6,639), TopMetal2 and
+the idle clock-gate check pass, and the idle power share is 2.42% at the
+typical corner (``make power_figures``). The clock report fails (see
+below), and so does the stricter antenna reading.
 
 Left open
 ---------

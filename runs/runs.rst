@@ -25,4 +25,6 @@ timing-1   84858a1  2       route        -2.969 (flow)          -5.035 (flow)   
 cts-4      66fb119  2       clock tree   +0.568 / 0             +0.128 / 0             +0.034        n/a       n/a  903,386     cts-4.rst
 place-4    d094ffb  2       placement    +0.476 / 0             -0.357 / -1.106        n/a           0         n/a  703,436     place-4.rst
 place-4    d094ffb  2       clock tree   +0.189 / 0             -0.933 / -4.826        +0.034        n/a       n/a  910,878     place-4.rst
+route-2    1da3745  2       route        +0.415 (sign-off)      +5.802 (sign-off)      -0.217        0         n/a  850,371     route-2.rst
+route-2    9ade755  2       timing ECO   +0.439 (sign-off)      +5.818 (sign-off)      +0.029        0         0    854,292     route-2.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

@@ -2,46 +2,65 @@
 
 Ternopil-EFW is an exposure-fusion weight generator for a dual-exposure
 security camera. It takes one pixel of both exposures per clock on a 64-bit
-AXI4-Stream, builds a luma and saturation pyramid, weights each level by
+AXI4-Stream, filters a luma and saturation pyramid, weights each level by
 contrast, saturation and well-exposedness (a programmable 64-point curve),
 normalizes the long exposure against both, and recombines the levels into a
 10-bit weight per pixel on a 16-bit AXI4-Stream. Registers sit behind a
-32-bit AXI4-Lite port. The block is one flat level in IHP SG13G2 at 103 MHz
-with nine 1024x64 SRAMs at the chosen pyramid depth of two levels.
+32-bit AXI4-Lite port. The block is one flat level in IHP SG13G2 at 103 MHz,
+built with two pyramid levels (the input and one filtered level) and nine
+1024x64 SRAMs.
 
-![Routed layout, run route-1: SRAMs, rows and wiring as streamed to GDS](runs/route-1.png)
+![Final layout of run route-2: SRAMs with their pin edge in bold, standard cells coloured by unit, power straps](runs/route-2.png)
 
-The design is **not signed off**. It has been routed and streamed to GDS, and
-a full `signoff` run has been made on the result (run route-1, flow of commit
-a9f0867 on the RTL frozen at 2c1379d, folder build/signoff/full-2); its
-verdict is not PASS, and every miss is listed in `signoff/pending` and below.
-The figures in the table come from the runs named in the last column
-(records in `runs/`); "sign-off" means that run.
+The design is **not signed off**. The closing sign-off run (run route-2,
+build/signoff/closing, `signoff run --record` at commit 634e93b on the
+database that the flow of commit 9ade755 built from the RTL of 03f79cd)
+passes every timing, layout, DRC (main rules) and LVS check; its verdict is
+SIGNOFF OPEN (28 checks pass), with mutants and the RTL comparison open, and two of the project's own
+checks fail (clock skew and the stricter antenna reading). Each miss is
+listed in `signoff/pending` and below. The kit-update ECO has its scripts
+and sign-off configuration but no signed-off ECO database yet.
 
 ## Targets and results
 
-| target | required | measured | run |
+Figures are from run route-2 (records in `runs/`): "sign-off" is the
+closing `signoff` run, the others are the project's own scripts on the same
+final database.
+
+| target | required | measured | source |
 |---|---|---|---|
-| core clock, setup | 9.708 ns, slack >= 0 at every corner and mode | -2.969 ns at the slow corner (the curve lookup in `u_weight0`, weak gates on long wires) | route-1 (sign-off) |
-| AXI4-Lite clock, setup | 19.416 ns, slack >= 0 | -5.035 ns on 27 endpoints, all the read decode from `s_axil_araddr` to `s_axil_rdata` (slow corner) | route-1 (sign-off) |
-| hold | slack >= 0 at every corner and mode | -0.189 ns slow, -0.113 ns typical, -0.099 ns fast, on 82 to 132 endpoints, mostly scan inputs | route-1 (sign-off) |
-| electrical | Liberty slew, capacitance, fanout | 42 slew misses at the slow corner, SRAM data outputs up to 88 fF (limit 64), 107 ports without a buffer | route-1 (sign-off) |
-| clock tree | root gates two levels from the pin, fanout 8, SRAM clocks 0.5 to 0.8 ns early, axil_clk mean within 150 ps | met by the flow's checks: two levels, no clock net over 8 loads, SRAM leads 0.682 to 0.784 ns, axil_clk mean 31 ps from the core's (slow corner); sign-off finds 4 register clock pins over 150 ps slew at the typical corner | cts-3, route-1 |
-| scan | full scan, chains of about 800 at most | 10 chains of 545 and 2 of 589; shift simulation passes on the final database | route-1 |
+| core clock, setup | 9.708 ns, slack >= 0 at every corner and mode | +0.439 ns (slow corner, func) | sign-off |
+| AXI4-Lite clock, setup | 19.416 ns, slack >= 0 | +5.818 ns (slow corner, func) | sign-off |
+| hold | slack >= 0 at every corner and mode | +0.029 ns (fast corner, func) | sign-off |
+| electrical | Liberty and SDC slew, capacitance, fanout; a buffer at every switching port | no miss | sign-off |
+| clock tree | root gates two levels from the pin, fanout 8, SRAM clocks 0.5 to 0.8 ns early, axil_clk mean within 150 ps, clock pin slew 150 ps at typical | root gates one buffer below the pin, no clock net over 8 loads, SRAM leads 0.668 to 0.771 ns, axil_clk mean 22 ps from the core's, worst register clock slew 138 ps at typical | sign-off, scripts/clock_skew.tcl |
+| clock tree target (plan) | register mean about 2.5 ns, spread under 0.25 ns at slow | mean 2.850 ns, spread 0.513 ns, of which the four core reset synchronizer flops take 0.26 ns (all other registers 2.761 to 3.013 ns) | scripts/clock_skew.tcl (fails) |
+| scan | full scan, chains of about 800 at most | 10 chains of 545 and 2 of 589, ordered by clock leaf; shift simulation passes on the final database | scripts/scan_shift.sh |
 | throughput | 1000 pixels per 1000 clocks | 1000 | bench, workload run |
-| cells | about 31,000 as synthesized | 31,225 at RTL freeze (9 SRAMs, ABC buffers and ties not counted); 58,418 placed and routed, of which about 12,970 hold buffers and 7,267 tie cells | freeze, route-1 |
-| outline | rectangle 1.5:1, 53% | die 2914.38 x 1942.92 um, core 2894.22 x 1920.24 um, sized at 52.8%; 60.3% after routing | freeze, route-1 |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape in the GDS | route-1 |
-| global route | no overflow | 0 | route-1 |
-| detailed route | no violation | 0 from the router; sign-off finds one VDD to VSS short (routing and LVS) | route-1 (sign-off) |
-| antennas | no violation | one net, ratio 292.9 against 200 | route-1 (sign-off) |
-| static IR drop | 3% per rail | 0.23% on VDD, 0.12% on VSS | route-1 (sign-off) |
-| idle power | at most 15% of full load | 4.98% (2.716 of 54.559 mW standard-cell power, typical corner) | route-1 |
-| gated flops | at least 92% | 99.8% (6,614 of 6,628, final netlist) | route-1 |
-| coverage | 90% of lines and branches | PASS | route-1 (sign-off) |
-| mutants | 85% over all modules | 80% (24 of 30); 20 of 20 in control logic | route-1 (sign-off) |
-| DRC, LVS | no marker, no error | DRC: no marker in the front-end, back-end and well rule sets nor in four of the six parts of the extra rules; the other two parts had run 70 minutes without a result when this was written; LVS: one VDD to VSS short | route-1 (sign-off) |
-| kit-update ECO | no banned cell, limits unchanged | not started | |
+| cells | about 31,000 | 31,198 synthesized (9 SRAMs, ABC buffers and ties not counted); 44,612 placed: 31,348 logic and flops, 5,626 clock tree, 4,109 repair buffers, 2,201 hold buffers, 980 tie cells, 173 port buffers, 173 diodes | route-2 |
+| outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um (5,662,400 um2), core 52.8% at the floorplan, 58.1% routed | sign-off goal, route-2 |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape in the GDS | scripts/check_topmetal2.py |
+| routing | no overflow, no violation, no short | 0 overflow, 0 router violations, routing check passes | route-2, sign-off |
+| antennas | no violation | none (sign-off); the stricter reading flags 7 SRAM inputs over 220, worst 234.1 | sign-off, scripts/antenna_strict.sh (fails) |
+| static IR drop | 3% per rail | 0.27% (3.29 mV) on the worse rail | sign-off |
+| DRC, LVS | no marker, no error | DRC: no marker in the main, back-end and well rules (the extra rules are left out, see Use); LVS: no error | sign-off |
+| idle power | standard cells at most 15% of full load | 2.42% at typical (1.418 of 58.679 mW), 2.51% at slow (1.220 of 48.634 mW) | scripts/power_figures.sh |
+| gated flops | at least 92% | 99.8% (6,624 of 6,639) | scripts/gated_flops.tcl |
+| coverage | 90% of lines and branches | passes | sign-off |
+| mutants | 85% over all modules | 80% (24 of 30); 20 of 20 in control logic | sign-off (open) |
+| RTL against the final netlist | every register matches | 13 registers read registers that synthesis ties to constants | sign-off (open) |
+| kit-update ECO | no banned cell, limits unchanged | scripts and configuration in `eco/` and `signoff/efw.eco.toml`; not run on this database | |
+
+Power of the final database (mW, routed netlist with extracted parasitics,
+workload windows of the bench, `make power_figures`). SRAM figures come from
+the SRAM's own Liberty internal power and leakage; the SRAM read-data nets
+are an estimate from simulated toggles and extracted capacitance, since the
+timer gives no activity behind a macro output.
+
+| corner | cells, full load | cells, idle | SRAMs, full load | SRAMs, idle | read-data nets (estimate) |
+|---|---|---|---|---|---|
+| typical | 58.679 | 1.418 | 19.335 | 0.007 | 0.053 |
+| slow | 48.634 | 1.220 | 14.584 | 0.047 | 0.045 |
 
 The design is flat, so the sign-off run times it whole and there is no
 hierarchy for a flat-timing check to join.
@@ -60,9 +79,11 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, and every own check on a bad input |
 | `make test` | the bench alone through `signoff` |
 | `make flow` | synthesis, floorplan, placement, reports, scan chains and the floorplan check |
-| `make cts clock_skew` | the clock tree and the skew report between the clocks (fails on an SRAM clock lead outside 0.5 to 0.8 ns) |
-| `make global_route route final gds` | global route with timing repair, detailed route with antenna repair, fill, and the final database, netlist, SPEF and GDS in `build/final` |
-| `make signoff` | all of the above from a clean checkout, the hand-off views, the full `signoff` run, then the project's own checks on the final results: clock skew, scan shift, four-state reset, gated flops, TopMetal2 and the idle power share |
+| `make cts clock_skew` | the clock tree and the clock report (fails on a register spread over 0.25 ns, a register mean over 2.6 ns or an SRAM clock lead outside 0.5 to 0.8 ns at the slow corner) |
+| `make global_route route eco_route final gds` | one global route repaired in place, detailed route with antenna repair, the timing ECO on extracted parasitics, fill, and the final database, netlist, SPEF and GDS in `build/final` |
+| `make timing_table` | the flow's worst setup and hold of each clock, mode and corner on the final database, one session each, as sign-off times them |
+| `make signoff` | all of the above from a clean checkout, the hand-off views, the full `signoff` run (`--record`), then the project's own checks on the final results: clock report, scan shift, four-state reset, gated flops, TopMetal2, idle power share, the stricter antenna reading and the idle clock-gate check |
+| `make picture` | the final database drawn by unit into `build/picture` |
 | `make xcheck`, `make scan_shift`, `make idle_power` | the four-state reset check, the scan shift simulation and the idle power share |
 | `make views` | hand-off views of the final database in `build/views`: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (`VARIANT=eco` for the ECO database) |
 | `make model_check`, `make model_check_bad` | the Liberty models' port slacks against the flat block, and the same check on a model with one arc moved |
@@ -70,8 +91,16 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make synth LEVELS=3` | the depth study at three levels, in a folder of its own |
 | `python3 model/gen_vectors.py tests/cases/NAME.json` | regenerates a case's vectors from the reference model |
 
-`make ci` stops after placement and scan; routing takes about 40 minutes on
-8 threads and is not part of it. The idle power script needs Verilator.
+`make ci` stops after placement and scan. From synthesis to GDS the flow
+takes about 75 minutes with 4 and 8 threads, and `make signoff` about 45
+minutes more. The idle power script needs Verilator.
+
+Sign-off leaves out the IHP extra DRC rules (`[decks] extra_rules = false` in
+`signoff/efw.toml`), as its release does for designs over 10,000 cells. On
+this die two parts of them did not finish within 90 minutes: the Activ of the
+filler cells merges into rails thousands of micrometres long, and Act.c and
+LU.c spend their time there. On route-1 the other four parts found no
+marker. The main, back-end and well rules run in full.
 
 ## Layout of the repository
 
@@ -89,41 +118,36 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Closed and open
 
-The figures below come from commit a9f0867 (flow) on the RTL frozen at
-2c1379d (run route-1).
+The figures come from run route-2: the flow of commit 9ade755 on the RTL of
+03f79cd, signed off at commit 634e93b.
 
 Closed:
-- Specification with the review findings R1 to R15, reference model and
-  vectors, full RTL at both depths, bench of nine runs (all pass, also on the
-  final netlist).
-- RTL freeze at 2c1379d (runs/freeze.rst).
-- Scan chains, a clock tree within the fanout limit of 8 with the root gates
-  two levels below the pin, global route without overflow, detailed route
-  without router violations, fill, final database, netlist, SPEF and GDS.
-- Sign-off checks that pass on the routed design: lock, design, size,
-  bench, coverage, gate-level simulation, equivalence of the final netlist
-  with synthesis, crossings, constraints and exceptions, placement, macros,
-  power grid, power and static IR drop.
-- Own checks on the final results: scan shift, four-state reset, gated flops
-  99.8%, no TopMetal2, idle power 4.98% of full load (5.16% at the slow
-  corner).
-- Hand-off views of route-1 and the integration notes that describe them.
+- The flow times what sign-off times: the SPEF is read back for each corner
+  with sign-off's capacitance scale, and the standard cells are timed with
+  the Liberty files that sign-off reads. On one database the flow's 24 worst
+  slacks equal sign-off's (runs/timing-1.rst).
+- Setup, hold and electrical limits at every corner and mode: the AXI4-Lite
+  requests are registered at the port, global routing is repaired in place,
+  and a timing ECO on the extracted database mends what routing leaves.
+- The power grid short of route-1 (logic Metal5 straps over VSS via stacks),
+  SRAM read-data loads (capture flops in front of the pins), port buffers,
+  shared tie cells (980), a clock tree of 2.85 ns with scan chains ordered by
+  clock leaf, and 2,201 hold buffers against about 13,000 before.
+- Routing, antennas, DRC (main rules), LVS and static IR drop pass sign-off.
+- Own checks that pass: scan shift, four-state reset, gated flops 99.8%,
+  no TopMetal2, idle power share 2.42%, the idle clock-gate check.
 
 Open (each listed in `signoff/pending`):
-- Setup: -5.035 ns on the AXI4-Lite read decode and -2.969 ns on a curve
-  lookup, from weak gates on wires that the last global route lengthened.
-- Hold: up to 0.189 ns on 82 to 132 endpoints. The timing ECO on the routed
-  database did not finish (runs/route-1.rst), so the flow has no post-route
-  hold repair.
-- Electrical: slew and SRAM output load misses, ports without buffers; four
-  register clock pins over 150 ps slew at the typical corner.
-- One VDD to VSS short (routing and LVS), one antenna net. DRC had not
-  finished two parts of the extra rules when route-1 was recorded, so the
-  run has no verdict yet.
-- RTL against the final netlist: 13 registers unmatched.
-- Mutants over all modules: 24 of 30 caught against a bar of 26.
-- The eco variant and the kit-update ECO; the SRAM pin diodes that the kit's
-  strict antenna reading wants.
-- The model check, which is not a sign-off item: nine long unbuffered inputs
-  differ from the block's own port slack by up to 0.17 ns against a tolerance
-  of 0.05 ns (integration notes, Views).
+- Mutants over all modules: 24 of 30 caught against a bar of 26. The six
+  survivors change nothing at the pins as far as each was worked through.
+- RTL against the final netlist: 13 registers read registers that synthesis
+  ties to constants (no reset, constant data); removing those registers needs
+  an RTL change and a new layout.
+- Clock report: the core reset synchronizer is clocked 0.42 ns after the
+  register mean, and the mean is 2.85 ns against the plan's 2.6 ns.
+- The stricter antenna reading: 7 SRAM inputs over a ratio of 220 (worst
+  234.1); no diodes have been placed for them.
+- The kit-update ECO has not been run on this database, so the eco variant
+  has no verdict.
+- The model check, which is not a sign-off item, was last run on route-1's
+  views (integration notes, Views).
