@@ -157,5 +157,10 @@ PY
 }
 step bad_gated_flops expect_failure "GATED FLOPS FAIL" gates_bypassed
 
+# KIT-UPDATE ECO
+# The banned list and raised rules from the installed kit, their check, and each ECO check on a bad input.
+step eco_rules make eco_rules
+step eco_bad_inputs make eco_bad_inputs
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
