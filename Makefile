@@ -207,3 +207,49 @@ feed_points: $(FLOW_DIR)/2_floorplan.odb
 .PHONY: idle_power
 idle_power: $(FINAL_DIR)/efw.odb
 	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef
+
+# KIT-UPDATE ECO
+# The kit update is applied to the kit's own views at build time, and the frozen database is closed
+# under it by ECO. ECO_START is that database, which make rebuilds like any other target. Pass an
+# absolute path to start from a copy that make must not rebuild. ECO_KIND=timing runs the same stage
+# as the flow's timing ECO, with the kit's rules and no banned cell, into a folder of its own.
+ECO_KIND  ?= kit
+ECO_DIR   ?= build/eco$(if $(filter timing,$(ECO_KIND)),-timing)
+ECO_START ?= $(FINAL_DIR)/efw.odb
+KIT_DIR   := $(PDK_ROOT)/ihp-sg13g2
+KIT_RULES := $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_TECH_LEF := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_LIBERTY  := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_FLOW  := eco/eco.tcl eco/extract.tcl flow/load.tcl flow/settings.tcl flow/route_setup.tcl flow/wire_rc.tcl
+ECO_UPDATE := $(if $(filter kit,$(ECO_KIND)),$(addprefix $(ECO_DIR)/,rcx_raised.rules cell_swaps.txt wire_rc.tcl))
+export ECO_DIR ECO_KIND ECO_START
+
+.PHONY: eco_rules eco eco_check eco_bad_inputs
+
+eco_rules: $(ECO_DIR)/rcx_raised.rules
+
+$(ECO_DIR)/stamps/eco_rules.sha: FORCE
+	$(call hash_stamp,eco/kit_update.py eco/check_rules.py flow/wire_rc.tcl $(KIT_LIBERTY) $(KIT_RULES) $(KIT_TECH_LEF))
+
+$(ECO_DIR)/rcx_raised.rules: $(ECO_DIR)/stamps/eco_rules.sha
+	$(PYTHON_EXE) eco/kit_update.py --out $(ECO_DIR) | tee $(ECO_DIR)/kit_update.log
+	$(PYTHON_EXE) eco/check_rules.py $(KIT_RULES) $@ $(KIT_TECH_LEF)
+
+eco: $(ECO_DIR)/efw.odb $(ECO_DIR)/efw.gds $(if $(ECO_UPDATE),eco_check)
+
+$(ECO_DIR)/stamps/eco.sha: FORCE | $(ECO_START) $(firstword $(ECO_UPDATE))
+	$(call hash_stamp,$(ECO_START) $(ECO_UPDATE) $(SDC_INPUTS) $(ECO_FLOW),ECO_KIND=$(ECO_KIND))
+
+$(ECO_DIR)/efw.odb: $(ECO_DIR)/stamps/eco.sha
+	$(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/efw.gds: $(ECO_DIR)/efw.odb flow/gds.py flow/gds.tcl flow/settings.tcl
+	FINAL_DIR=$(ECO_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(ECO_DIR)/gds.log
+
+eco_check: $(ECO_DIR)/efw.odb
+	$(PYTHON_EXE) eco/check_banned.py $(ECO_DIR)/efw.v $(ECO_DIR)/banned_cells.txt
+
+# Each ECO check on a bad input of its own, which it must fail.
+eco_bad_inputs: $(ECO_DIR)/rcx_raised.rules $(SYNTH_DIR)/efw.v
+	KIT_RULES=$(KIT_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) NETLIST=$(SYNTH_DIR)/efw.v PYTHON=$(PYTHON_EXE) \
+	  bash eco/bad_inputs.sh

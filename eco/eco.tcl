@@ -1,0 +1,394 @@
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+# ECO KIND
+# kit: the kit update, with the raised rules, wire values and banned list that eco/kit_update.py
+# wrote into ECO_DIR. timing: the flow's own timing ECO, with the kit's rules and no banned cell.
+set eco_kind  [expr {[info exists ::env(ECO_KIND)] ? $::env(ECO_KIND) : "kit"}]
+set eco_dir   [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco"}]
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "build/final/efw.odb"}]
+if {[info exists ::env(ECO_THREADS)]} {
+  set thread_count $::env(ECO_THREADS)
+}
+set_thread_count $thread_count
+file mkdir $eco_dir
+
+if {$eco_kind eq "kit"} {
+  set eco_rules   $eco_dir/rcx_raised.rules
+  set eco_wire_rc $eco_dir/wire_rc.tcl
+  set swap_file   $eco_dir/cell_swaps.txt
+  foreach file [list $eco_rules $eco_wire_rc $swap_file] {
+    if {![file exists $file]} {
+      puts stderr "ECO $file missing, run eco/kit_update.py first"
+      exit 1
+    }
+  }
+} elseif {$eco_kind eq "timing"} {
+  if {![info exists rcx_rules]} {
+    set rcx_rules $pdk_dir/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  }
+  set eco_rules   $rcx_rules
+  set eco_wire_rc [file join [file dirname [info script]] .. flow wire_rc.tcl]
+  set swap_file   ""
+} else {
+  puts stderr "ECO unknown ECO_KIND $eco_kind, kit or timing expected"
+  exit 1
+}
+puts "ECO $eco_kind from $eco_start into $eco_dir, rules $eco_rules"
+
+# Cell swaps, one banned cell and its replacement a line.
+set swaps [dict create]
+if {$swap_file ne ""} {
+  foreach line [split [string trim [exec cat $swap_file]] "\n"] {
+    dict set swaps [lindex $line 0] [lindex $line 1]
+  }
+  if {[dict size $swaps] == 0} {
+    puts stderr "ECO $swap_file names no banned cell"
+    exit 1
+  }
+}
+
+# DATABASE
+set start_time [clock seconds]
+read_db $eco_start
+set ::clock_tree_built 1
+read_constraints
+apply_dont_use
+foreach cell [dict keys $swaps] {
+  set_dont_use [get_lib_cells */$cell]
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $eco_wire_rc
+source [file join [file dirname [info script]] .. flow route_setup.tcl]
+set_route_adjustments
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Instance places and net pins before the change, to count what moved and to find the
+# nets that need new wires.
+proc instance_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set places_before [instance_places]
+set pins_before [net_pins]
+
+# PARASITICS
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, as
+# the C_UNIT of its SPEF. The timer reads copies with the same units, so repair sees sign-off's loads.
+set corner_scales {slow 1.12 fast 0.88}
+
+proc read_corner_spef {spef} {
+  global corner_scales
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $corner_scales {
+    set copy [file rootname $spef].$corner.spef
+    if {[regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF" scaled] != 1} {
+      puts stderr "ECO no C_UNIT line in $spef"
+      exit 1
+    }
+    set file [open $copy w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $copy
+  }
+}
+
+# Worst setup and hold slack of each clock at both corners, in ns.
+proc report_slack {label} {
+  global eco_dir
+  set file [open $eco_dir/timing_$label.rpt w]
+  foreach clock {core_clk axil_clk} {
+    foreach corner {slow fast} {
+      lassign [clock_slack $clock max $corner] setup setup_tns
+      lassign [clock_slack $clock min $corner] hold hold_tns
+      set line [format "%-8s %-9s %-5s setup %7.3f tns %9.3f  hold %7.3f tns %8.3f" \
+        $label $clock $corner $setup $setup_tns $hold $hold_tns]
+      puts "ECO TIMING $line"
+      puts $file $line
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical_$label.rpt
+  set violators [regexp -all -line {\(VIOLATED\)} [exec cat $eco_dir/electrical_$label.rpt]]
+  puts "ECO TIMING $label electrical violators $violators"
+  puts $file "$label electrical violators $violators"
+  close $file
+}
+
+# Extraction re-encodes the wires that it reads, in a form that the detailed router then misreads
+# as diagonal (DRT-1010, 1,796 nets of route-1). The start is therefore extracted in a session of its own.
+set ::env(EXTRACT_ODB) $eco_start
+set ::env(EXTRACT_RULES) $eco_rules
+set ::env(EXTRACT_SPEF) $eco_dir/start.spef
+if {[catch {exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] \
+      >@ stdout 2>@ stderr} message]} {
+  puts stderr "ECO extraction of $eco_start failed: $message"
+  exit 1
+}
+remove_fillers
+
+# The router's incremental mode gives every net a global route, so the resizer estimates the nets
+# that it changes from those. The extracted parasitics then replace the estimates of all others.
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_corner_spef $eco_dir/start.spef
+report_slack before
+
+# BANNED CELLS
+# Each banned cell takes the next allowed drive of its function. Delay cells become the weakest
+# allowed buffer, and hold repair below adds buffers where their delay was needed.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $swaps $master]} {
+    $inst swapMaster [$db findMaster [dict get $swaps $master]]
+    incr swapped
+  }
+}
+puts "ECO $swapped banned cells replaced"
+
+# REPAIR
+# Buffer removal is left out, since most buffers on the failing paths hold other paths' hold.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_buffer_removal
+
+# LEGALIZATION
+# Only new and resized cells may move. The rest are locked for the detailed placer.
+proc legalize {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+    if {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize $places_before
+
+# CHANGED NETS
+# A net whose pins changed, or that meets a new, resized or moved cell, loses its wires and is
+# routed again. Every other wire stays.
+proc changed_nets {places pins} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach {name pin_list} [net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $pin_list} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller]} continue
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+set rerouted [dict create]
+proc destroy_wires {names} {
+  global rerouted
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted $name 1
+  }
+  return [llength $names]
+}
+
+puts "ECO [destroy_wires [changed_nets $places_before $pins_before]] nets to route again"
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+
+# DETAILED ROUTE
+# The router stops on a wire that it reads as diagonal (DRT-1010): a turn followed by a point with
+# its own extension. Each wire is read here as the router reads it, and such a net is routed again.
+proc unreadable_wires {} {
+  set names {}
+  set point_codes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set via_codes [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set op [$decoder next]
+    set turn 0
+    set last {0 0}
+    while {$op != $odb::dbWireDecoder_END_DECODE} {
+      # One segment as the router gathers it. A plain point after a turn ends it, and the next
+      # one starts at the turn.
+      set has_begin $turn
+      if {$turn} { set begin $end }
+      set has_end 0
+      set turn 0
+      while {1} {
+        if {$op in $point_codes} {
+          set point [lrange [$decoder getPoint] 0 1]
+          if {$has_begin} {
+            set end $point
+            set has_end 1
+          } else {
+            set begin $point
+            set has_begin 1
+          }
+        } elseif {$op in $via_codes && !$has_begin} {
+          set begin $last
+          set has_begin 1
+        }
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_POINT && $has_end} {
+          lassign $begin x0 y0
+          lassign $end x1 y1
+          lassign [$decoder getPoint] x2
+          set turn [expr {($x0 == $x1) != ($x1 == $x2)}]
+        }
+        if {$op <= 3 || $op in $via_codes || $op == $odb::dbWireDecoder_END_DECODE || $turn} {
+          set last [expr {$has_end ? $end : $begin}]
+          break
+        }
+      }
+      if {$has_end} {
+        lassign $begin x0 y0
+        lassign $end x1 y1
+        if {$x0 != $x1 && $y0 != $y1} {
+          lappend names [$net getName]
+          break
+        }
+      }
+    }
+  }
+  return $names
+}
+
+set drc_report $eco_dir/route_drc.rpt
+proc route_and_count {} {
+  global drc_report route_max_iterations
+  set unreadable [unreadable_wires]
+  puts "ECO [destroy_wires $unreadable] nets with wires that the router cannot read: [lrange $unreadable 0 9]"
+  detailed_route -output_drc $drc_report -droute_end_iter $route_max_iterations -verbose 1
+  if {![file exists $drc_report]} {
+    puts stderr "ECO no violation report from the router"
+    exit 1
+  }
+  return [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+}
+set violations [route_and_count]
+puts "ECO $violations violations after detailed routing"
+
+# ANTENNAS
+# Rerouted nets can break the ratio again. Nets over it get diodes and are routed again, at most twice.
+for {set round 0} {$violations == 0} {incr round} {
+  tee -variable antenna_log {check_antennas -verbose}
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    puts stderr "ECO no antenna figure from check_antennas"
+    exit 1
+  }
+  puts "ECO antenna violations on $antenna_nets nets after round $round"
+  if {$antenna_nets == 0 || $round == 2} break
+  set places [instance_places]
+  set pins [net_pins]
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  legalize $places
+  destroy_wires [changed_nets $places $pins]
+  set violations [route_and_count]
+  puts "ECO $violations violations after antenna round [expr {$round + 1}]"
+}
+if {$violations > 0} {
+  write_db $eco_dir/efw_failed.odb
+  puts stderr "ECO $violations routing violations left, see $drc_report"
+  exit 1
+}
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# CHANGE COUNTS
+set places_after [instance_places]
+set added 0
+set resized 0
+set moved 0
+foreach {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    incr added
+    continue
+  }
+  set before [dict get $places_before $name]
+  if {[lindex $before 0] ne [lindex $place 0]} { incr resized }
+  if {[lrange $before 1 end] ne [lrange $place 1 end]} { incr moved }
+}
+set removed 0
+foreach name [dict keys $places_before] {
+  if {![dict exists $places_after $name]} { incr removed }
+}
+set changes [format "cells added %d removed %d resized %d moved %d (banned swaps %d), nets routed again %d" \
+  $added $removed $resized $moved $swapped [dict size $rerouted]]
+puts "ECO CHANGES $changes"
+
+# DATABASE, DEF AND NETLIST
+# All three are written before extraction, which drops the router's patches.
+write_db $eco_dir/efw.odb
+write_def $eco_dir/efw.def
+write_verilog -remove_cells $fill_cells $eco_dir/efw.v
+
+# TIMING
+extract_parasitics -ext_model_file $eco_rules
+write_spef $eco_dir/efw.spef
+read_corner_spef $eco_dir/efw.spef
+report_slack after
+foreach clock {core_clk axil_clk} {
+  report_checks -path_delay max -path_group $clock -scenes slow -group_path_count 5 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $eco_dir/setup_$clock.rpt
+  report_checks -path_delay min -path_group $clock -scenes fast -group_path_count 5 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $eco_dir/hold_$clock.rpt
+}
+
+set file [open $eco_dir/summary.txt w]
+puts $file "kind $eco_kind, start $eco_start, rules $eco_rules"
+puts $file [exec cat $eco_dir/timing_before.rpt]
+puts $file [exec cat $eco_dir/timing_after.rpt]
+puts $file $changes
+puts $file "run time [expr {[clock seconds] - $start_time}] s"
+close $file
+puts [exec cat $eco_dir/summary.txt]
