@@ -171,10 +171,25 @@ foreach inst [$block getInsts] {
 puts "ECO $swapped banned cells replaced"
 
 # REPAIR
-# Buffer removal is left out, since most buffers on the failing paths hold other paths' hold.
+# repair_design legalizes its buffers among the other cells and moves some of those, so every placed
+# cell is locked through repair. Sizing still works on locked cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 repair_design
+# Buffer removal is left out, since most buffers on the failing paths hold other paths' hold.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_buffer_removal
+# Hold is repaired to zero slack, without the flow's margin. On extracted parasitics this session
+# reads hold about 80 ps worse than sign-off at the slow corner (route-1), and the margin doubled
+# the hold buffers, each a net for the detailed router to fit in.
+repair_timing -hold -hold_margin 0.0 -max_buffer_percent 5 -skip_buffer_removal
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # LEGALIZATION
 # Only new and resized cells may move. The rest are locked for the detailed placer.
