@@ -94,7 +94,9 @@ test or run that covers it. Bench runs are named by their plusargs.
        the kit's own.
      - minor
      - The ``eco`` variant gives the new rules as ``rcx`` at all corners.
-     - the ECO sign-off run (not built yet)
+     - sign-off timing of the ``eco`` variant, whose ``corners`` check names
+       the raised rules at all three corners (run eco-1); the rules check
+       against the kit's own in CI
    * - R10
      - The throughput figure counted only cycles with ``tvalid`` high under
        the block's own blanking, and a bench that raised ``tvalid`` during

@@ -6,7 +6,8 @@ with 0.3 ns uncertainty and 5% derates, placement parasitics, and ideal clocks
 up to placement; hold is at the fast corner. Area is standard-cell area after
 the stage, SRAMs excluded. From route-1 on, the routed figures are sign-off's
 (extracted parasitics, every corner and mode); the flow's own post-route
-reading disagrees with it and is given in the record.
+reading disagrees with it and is given in the record. From eco-1 on, sign-off
+extracts with the kit update's rules, Metal2 to Metal5 capacitance +8%.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -21,4 +22,5 @@ cts-1      ee46e4b  2       clock tree   -2.697 / -19.473       -1.624 / -12.832
 cts-2/10   ee46e4b  2       clock tree   -0.909 / -4.08         -0.366 / -1.13         +0.020        n/a       n/a  n/a         cts-2.rst
 cts-3      2c1379d  2       clock tree   -0.097 / -0.097        -0.707 / -7.220        +0.031        n/a       n/a  976,330     cts-3.rst
 route-1    a9f0867  2       route        -2.969 (sign-off)      -5.035 (sign-off)      -0.189        0         0    978,020     route-1.rst
+eco-1      72fa36c  2       kit ECO      +0.312 (sign-off)      -0.580 (sign-off)      -0.056        n/a       0    983,154     eco-1.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

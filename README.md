@@ -41,7 +41,7 @@ The figures in the table come from the runs named in the last column
 | coverage | 90% of lines and branches | PASS | route-1 (sign-off) |
 | mutants | 85% over all modules | 80% (24 of 30); 20 of 20 in control logic | route-1 (sign-off) |
 | DRC, LVS | no marker, no error | DRC: no marker in the front-end, back-end and well rule sets nor in four of the six parts of the extra rules; the other two parts had run 70 minutes without a result when this was written; LVS: one VDD to VSS short | route-1 (sign-off) |
-| kit-update ECO | no banned cell, limits unchanged | not started | |
+| kit-update ECO | no banned cell, limits unchanged | no banned cell in the ECO netlist; with Metal2 to Metal5 capacitance +8%, setup -0.580 ns on 10 read-decode endpoints (axil_clk), core_clk +0.312 ns, hold -0.056 ns on one scan input; full sign-off not run | eco-1 (sign-off timing) |
 
 The design is flat, so the sign-off run times it whole and there is no
 hierarchy for a flat-timing check to join.
@@ -66,9 +66,15 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make xcheck`, `make scan_shift`, `make idle_power` | the four-state reset check, the scan shift simulation and the idle power share |
 | `make synth LEVELS=3` | the depth study at three levels, in a folder of its own |
 | `python3 model/gen_vectors.py tests/cases/NAME.json` | regenerates a case's vectors from the reference model |
+| `make eco_rules` | the kit update from the installed kit into `build/eco`: banned cells, extraction rules and wire values with Metal2 to Metal5 capacitance +8%, and the check of the rules against the kit's |
+| `make eco` | the kit-update ECO from `build/final/efw.odb` into `build/eco` (database, netlist, SPEF, DEF, GDS), then the banned-cell check on its netlist; `ECO_START=/absolute/path.odb` starts from a copy that make must not rebuild |
+| `make eco ECO_KIND=timing` | the same stage as the flow's timing ECO, with the kit's own rules and no banned cell, into `build/eco-timing` |
+| `make eco_bad_inputs` | the rules check and the banned-cell check, each on a bad input that it must fail |
+| `signoff run signoff/efw.toml -D variant=eco` | sign-off of the ECO database, extracted with the raised rules at every corner |
 
 `make ci` stops after placement and scan; routing takes about 40 minutes on
-8 threads and is not part of it. The idle power script needs Verilator.
+8 threads and is not part of it, and the ECO about 110 minutes on 4. The idle
+power script needs Verilator.
 
 ## Layout of the repository
 
@@ -80,6 +86,7 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tb/`, `tests/` | testbench, scenario files and generated vectors, model self-checks |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
 | `flow/`, `scripts/` | one Tcl script per flow stage, project checks |
+| `eco/` | the kit update, the ECO stage and its checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 
@@ -116,5 +123,8 @@ Open (each listed in `signoff/pending`):
   run has no verdict yet.
 - RTL against the final netlist: 13 registers unmatched.
 - Mutants over all modules: 24 of 30 caught against a bar of 26.
-- The eco variant and the kit-update ECO; the SRAM pin diodes that the kit's
-  strict antenna reading wants.
+- Kit-update ECO (runs/eco-1.rst): setup -0.580 ns on the read decode, one
+  hold miss of 0.056 ns, three SRAM outputs over 64 fF and eight register
+  clock pins over 150 ps at the typical corner under the raised capacitance.
+  Only the timing part of sign-off has run on the ECO database.
+- The SRAM pin diodes that the kit's strict antenna reading wants.
