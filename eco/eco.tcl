@@ -183,9 +183,9 @@ foreach inst [$block getInsts] {
 repair_design
 # Buffer removal is left out, since most buffers on the failing paths hold other paths' hold.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-# Hold is repaired to zero slack, without the flow's margin. On extracted parasitics this session
-# reads hold about 80 ps worse than sign-off at the slow corner (route-1), and the margin doubled
-# the hold buffers, each a net for the detailed router to fit in.
+# Hold is repaired to zero slack, without the flow's margin. On route-1 this session read hold at
+# the slow corner 0.27 ns worse than sign-off (-0.459 against -0.189 ns, kit rules), and the margin
+# doubled the hold buffers, each a net for the detailed router to fit in.
 repair_timing -hold -hold_margin 0.0 -max_buffer_percent 5 -skip_buffer_removal
 foreach inst $locked {
   $inst setPlacementStatus PLACED

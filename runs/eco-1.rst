@@ -136,7 +136,8 @@ Traps met on the way
   stopped.
 - With the flow's hold margin of 0.05 ns hold repair needed about 960
   buffers, and without it about 440. The stage repairs hold to zero slack,
-  since its session reads hold about 80 ps worse than sign-off.
+  since its session read route-1's hold at the slow corner 0.27 ns worse
+  than sign-off (-0.459 against -0.189 ns, kit rules).
 
 A second round from eco-1's database (``ECO_DIR=build/eco-2``) stopped in
 ``repair_design`` with RSZ-0074 on ``net1668``, whose global route reached
