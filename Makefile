@@ -251,5 +251,5 @@ eco_check: $(ECO_DIR)/efw.odb
 
 # Each ECO check on a bad input of its own, which it must fail.
 eco_bad_inputs: $(ECO_DIR)/rcx_raised.rules $(SYNTH_DIR)/efw.v
-	KIT_RULES=$(KIT_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) NETLIST=$(SYNTH_DIR)/efw.v PYTHON=$(PYTHON_EXE) \
-	  bash eco/bad_inputs.sh
+	KIT_RULES=$(KIT_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_LIBERTY=$(KIT_LIBERTY) NETLIST=$(SYNTH_DIR)/efw.v \
+	  PYTHON=$(PYTHON_EXE) bash eco/bad_inputs.sh

@@ -40,6 +40,24 @@ open(target, "w").write(text)
 PY
 }
 
+# KIT UPDATE
+# The kit's Liberty with every delay cell taken out, so that one class has nothing to ban.
+"$PYTHON" - "$KIT_LIBERTY" "$BAD_DIR/no_delay_cells.lib" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^  cell \(sg13g2_dlygate\w+\) \{.*?^  \}\n", "", text, flags=re.M | re.S)
+if count == 0:
+    sys.exit("no delay cell to take out")
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure update_no_delay "no banned cell of class delay cell" \
+  "$PYTHON" eco/kit_update.py --liberty "$BAD_DIR/no_delay_cells.lib" --out "$BAD_DIR/update"
+
+# The kit's rules with every Metal3 table heading renamed, so that Metal3 has nothing to raise.
+sed -e 's/^Metal 3 /Metal 9 /' "$KIT_RULES" >"$BAD_DIR/no_metal3.rules"
+expect_failure update_no_metal3 "no capacitance table for Metal3" \
+  "$PYTHON" eco/kit_update.py --rules "$BAD_DIR/no_metal3.rules" --out "$BAD_DIR/update"
+
 # RULES
 # A TopMetal1 coupling value raised with the rest, outside Metal2 to Metal5.
 edit_copy "$ECO_DIR/rcx_raised.rules" "$BAD_DIR/topmetal1.rules" \

@@ -111,7 +111,7 @@ def classify(cells):
     # The buffer family is the identity family with the shortest unloaded delay.
     identity = [key for key in families if key[0] == "identity"]
     if not identity:
-        raise SystemExit("KIT UPDATE FAIL: no buffer in " + str(LIBERTY))
+        raise SystemExit("KIT UPDATE FAIL: no buffer in the Liberty file")
     buffer_key = min(identity, key=lambda key: min(cells[n]["intrinsic"] for n in families[key]))
     buffers = families[buffer_key]
 
@@ -216,16 +216,18 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the kit update's banned cells, extraction rules "
                                      "and wire values from the installed kit.")
     parser.add_argument("--out", default="build/eco", help="folder for the banned list and raised views")
+    parser.add_argument("--liberty", type=Path, default=LIBERTY)
+    parser.add_argument("--rules", type=Path, default=RCX_RULES)
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    for path in (LIBERTY, TECH_LEF, RCX_RULES, WIRE_RC):
+    for path in (args.liberty, TECH_LEF, args.rules, WIRE_RC):
         if not path.is_file():
             raise SystemExit(f"KIT UPDATE FAIL: {path} not found")
 
     # BANNED CELLS
-    cells = read_cells(LIBERTY)
+    cells = read_cells(args.liberty)
     banned = banned_cells(cells)
     with open(out / "banned_cells.txt", "w") as file:
         for name in sorted(banned):
@@ -244,14 +246,14 @@ def main():
     if missing:
         raise SystemExit("KIT UPDATE FAIL: no routing layer " + " ".join(missing) + " in " + str(TECH_LEF))
     raised_numbers = {numbers[layer] for layer in RAISED_LAYERS}
-    rules, scaled = raise_rules(RCX_RULES.read_text(), raised_numbers, CAP_SCALE)
+    rules, scaled = raise_rules(args.rules.read_text(), raised_numbers, CAP_SCALE)
     (out / "rcx_raised.rules").write_text(rules)
     names = {number: layer for layer, number in numbers.items()}
     for (metal, heading), rows in sorted(scaled.items()):
         print(f"RULES {names[metal]:7s} {heading:32s} {rows:3d} rows x{CAP_SCALE}")
     for number in sorted(raised_numbers):
         if not any(metal == number for metal, _ in scaled):
-            raise SystemExit(f"KIT UPDATE FAIL: no capacitance table for {names[number]} in {RCX_RULES}")
+            raise SystemExit(f"KIT UPDATE FAIL: no capacitance table for {names[number]} in {args.rules}")
 
     # FLOW WIRE VALUES
     wire_rc, changed = raise_wire_rc(WIRE_RC.read_text(), RAISED_LAYERS, CAP_SCALE)
