@@ -6,7 +6,8 @@ with 0.3 ns uncertainty and 5% derates, placement parasitics, and ideal clocks
 up to placement; hold is at the fast corner. Area is standard-cell area after
 the stage, SRAMs excluded. From route-1 on, the routed figures are sign-off's
 (extracted parasitics, every corner and mode); the flow's own post-route
-reading disagrees with it and is given in the record.
+reading disagrees with it and is given in the record. From eco-1 on, sign-off
+extracts with the kit update's rules, Metal2 to Metal5 capacitance +8%.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -27,4 +28,5 @@ place-4    d094ffb  2       placement    +0.476 / 0             -0.357 / -1.106 
 place-4    d094ffb  2       clock tree   +0.189 / 0             -0.933 / -4.826        +0.034        n/a       n/a  910,878     place-4.rst
 route-2    1da3745  2       route        +0.415 (sign-off)      +5.802 (sign-off)      -0.217        0         n/a  850,371     route-2.rst
 route-2    9ade755  2       timing ECO   +0.439 (sign-off)      +5.818 (sign-off)      +0.029        0         0    854,292     route-2.rst
+eco-1      72fa36c  2       kit ECO      +0.312 (sign-off)      -0.580 (sign-off)      -0.056        n/a       0    983,154     eco-1.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

@@ -219,6 +219,10 @@ PY
   OUT_DIR=$CI_DIR/gate_idle_bad scripts/gate_idle.sh "$root"
 }
 step bad_gate_idle expect_failure "GATE_IDLE FAIL" gate_left_open
+# KIT-UPDATE ECO
+# The banned list and raised rules from the installed kit, their check, and each ECO check on a bad input.
+step eco_rules make eco_rules
+step eco_bad_inputs make eco_bad_inputs
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
