@@ -197,16 +197,20 @@ def raise_rules(source, layers, factor):
 
 # FLOW WIRE VALUES
 def raise_wire_rc(source, layers, factor):
-    # The average signal and clock values stand for Metal2 to Metal5, the routing layers,
-    # so they scale with them.
+    # flow/wire_rc.tcl lists each layer as "LAYER resistance capacitance" inside wire_layers, and
+    # the average signal and clock values as {resistance capacitance}. The averages stand for
+    # Metal2 to Metal5, the routing layers, so they scale with them.
     out = []
     changed = []
     for line in source.splitlines(keepends=True):
-        layer = re.search(r"-layer\s+(\S+)", line)
-        average = re.match(r"\s*set_wire_rc\s", line)
-        if (layer and layer.group(1) in layers) or average:
-            match = re.search(r"(-capacitance\s+)(\S+)", line)
-            line = line[:match.start(2)] + "%.6E" % (float(match.group(2)) * factor) + line[match.end(2):]
+        row = re.match(r"(\s*)(\S+)(\s+)(\S+)(\s+)(\S+)(\s*)$", line)
+        average = re.match(r"(\s*set\s+wire_(?:signal|clock)\s+\{\s*\S+\s+)(\S+)(\s*\}.*)$", line, re.S)
+        if row and row.group(2) in layers:
+            line = row.group(1) + row.group(2) + row.group(3) + row.group(4) + row.group(5) \
+                + "%.6E" % (float(row.group(6)) * factor) + row.group(7)
+            changed.append(line.strip())
+        elif average:
+            line = average.group(1) + "%.6E" % (float(average.group(2)) * factor) + average.group(3)
             changed.append(line.strip())
         out.append(line)
     return "".join(out), changed
@@ -261,7 +265,7 @@ def main():
     (out / "wire_rc.tcl").write_text(header + wire_rc)
     for line in changed:
         print("WIRE RC " + line)
-    if len(changed) < len(RAISED_LAYERS):
+    if len(changed) < len(RAISED_LAYERS) + 2:
         raise SystemExit(f"KIT UPDATE FAIL: {WIRE_RC} sets {len(changed)} of the wire values to raise")
 
     print(f"KIT UPDATE {len(banned)} cells banned, {sum(scaled.values())} capacitance rows in "
