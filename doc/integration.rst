@@ -390,17 +390,14 @@ What the chip provides
 Open items
 ----------
 
-- The block is not signed off. The misses of route-1 stand in the sign-off's
-  pending list. The models carry the port side of them as it is: at the slow
-  corner ``s_axil_araddr`` misses setup by 1.98 ns without derates (2.85 ns
-  with them), and with derates ``s_axis_tuser``, ``s_axis_tvalid`` and the
-  core scan inputs miss hold by up to 0.28 ns. Misses between registers do
-  not show in the models.
-- The model check fails on the nine long inputs. Port buffers inside the
-  block would shorten those nets, and their absence is also a miss of the
-  electrical check.
+- The block is not signed off. Setup, hold and the electrical limits pass at
+  every corner and mode on the final database, and mutants and the RTL
+  comparison stay open in the sign-off's pending list.
+- The model check passes on the final views: 390 port checks at each corner,
+  worst difference 2.9 ps against a tolerance of 50 ps. On route-1's views it
+  failed on nine long unbuffered inputs, which now have port buffers.
 - No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
   Sign-off covers functional operation and shift.
 - The power figures leave out the internal power of the SRAM data-path
   buffers and of the capture flops' data pins.
-- The ECO database and its views are not built.
+- The ECO database and its views are not built for the final database.
