@@ -3,7 +3,7 @@ Ternopil-EFW integration notes
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
 SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and, in the
-routed database of run route-1, 58,418 standard cells on a die of
+routed database of run route-2, 44,612 standard cells on a die of
 2914.38 x 1942.92 um (the outline is fixed at RTL freeze). It runs on two
 related clocks, has two asynchronous resets and full scan on twelve chains.
 These notes give what the chip must provide so that the block's sign-off holds
@@ -120,9 +120,9 @@ corner's extracted parasitics and no derates, is:
 =======  ========================  ========================
 corner   ``core_clk`` early, late  ``axil_clk`` early, late
 =======  ========================  ========================
-slow     3.454, 3.534 ns           3.901, 3.978 ns
-typ      2.189, 2.259 ns           2.418, 2.476 ns
-fast     1.483, 1.536 ns           1.608, 1.652 ns
+slow     2.742, 2.742 ns           2.878, 2.878 ns
+typ      1.720, 1.720 ns           1.793, 1.793 ns
+fast     1.149, 1.149 ns           1.200, 1.200 ns
 =======  ========================  ========================
 
 A chip register that talks to a block port sees the full budget when its clock
@@ -221,8 +221,8 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. With this feed, sign-off of run route-1 found 0.23% on ``VDD``
-and 0.12% on ``VSS`` at the workload's power. The chip's own drop down to its
+feed points. With this feed, sign-off of run route-2 found 0.27% (3.29 mV)
+on the worse rail at the workload's power. The chip's own drop down to its
 TopMetal2 straps comes on top and belongs to the chip's budget.
 
 
@@ -236,12 +236,12 @@ run), at 103 MHz:
 ============================================  ==================  ==================
 figure (mW)                                   typ (1.20 V, 25 C)  slow (1.08 V, 125 C)
 ============================================  ==================  ==================
-standard cells, full load                     54.56               45.07
-SRAMs, full load                              19.34               14.59
-standard cells, idle                          2.716               2.327
+standard cells, full load                     58.68               48.63
+SRAMs, full load                              19.34               14.58
+standard cells, idle                          1.418               1.220
 SRAMs, idle                                   0.007               0.047
-SRAM data nets, full load (estimate)          0.24                0.22
-idle share of standard-cell power             4.98%               5.16%
+SRAM data nets, full load (estimate)          0.05                0.05
+idle share of standard-cell power             2.42%               2.51%
 ============================================  ==================  ==================
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
@@ -318,16 +318,10 @@ check.
 ``make model_check`` times each model with the chip SDC in a wrapper of one
 instance, and compares every port's setup and hold slack with the flat block
 (netlist and SPEF, without derates on either side). The tolerance is the
-0.05 ns hold uncertainty. On run route-1 the check fails:
-
-=======  =====================  =====================  ==========================
-corner   worst difference,      worst difference,      port checks over 0.05 ns
-         other ports            long inputs
-=======  =====================  =====================  ==========================
-slow     0.040 ns               0.168 ns               15, on all nine
-typ      0.027 ns               0.117 ns               12, on seven
-fast     0.021 ns               0.089 ns               10, on six
-=======  =====================  =====================  ==========================
+0.05 ns hold uncertainty. On the views of run route-2 the check passes at
+every corner: of 390 port checks at each, the worst difference is 2.9 ps at
+the slow corner, 2.1 ps at typical and 1.5 ps at fast. On route-1's views it
+failed by up to 0.168 ns on nine long inputs that had no port buffer.
 
 The long inputs are ``m_axis_tready``, ``scan_in[0]`` and ``scan_in[2]`` to
 ``scan_in[8]``. Each runs unbuffered across the block, with 0.13 to 0.38 pF
@@ -345,22 +339,26 @@ database to ``build/views-eco``.
 Frozen and ECO databases
 ------------------------
 
-The views in ``views/`` and the figures in these notes come from the routed
-database of run route-1 (flow of commit a9f0867 on the RTL frozen at
-2c1379d). That database is the frozen one.
+The views in ``views/`` and the figures in these notes come from the final
+database of run route-2 (flow of commit 9ade755 on the RTL of commit
+03f79cd, after the flow's timing ECO). That database is the frozen one.
 
 The ECO database applies the announced kit update. The update bans the
 lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
 three delay cells of drive 1 (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
 and ``sg13g2_dlygate4sd3_1``), and it raises the capacitance of Metal2 to
 Metal5 by 8%. The flow has kept the
-banned cells out from synthesis on, and the final netlist of route-1 holds
+banned cells out from synthesis on, and the final netlist of route-2 holds
 none of them. The capacitance change needs extraction rules of its own, which
 the ECO's views take through ``RCX_RULES``.
 
-The ECO database, its extraction rules and its views are not built yet, so
-nothing is known yet of how its timing, power or pins differ from the frozen
-database.
+``make eco_rules`` writes the banned list and the raised extraction rules,
+and ``make eco`` closes the frozen database under them. That stage has run
+once, on route-1's database (run eco-1): no banned cell was left to swap, and
+under the raised capacitance it added 491 cells, resized 39, moved 42 and
+rerouted 955 nets, leaving setup -0.580 ns on route-1's unregistered read
+decode and a hold miss of 0.056 ns. It has not run on route-2's database, so
+the ECO database of this frozen one and its views are not built.
 
 
 What the chip provides
