@@ -77,7 +77,7 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, and every own check on a bad input |
+| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, the idle clock-gate check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
 | `make test` | the bench alone through `signoff` |
 | `make flow` | synthesis, floorplan, placement, reports, scan chains and the floorplan check |
 | `make cts clock_skew` | the clock tree and the clock report (fails on a register spread over 0.25 ns, a register mean over 2.6 ns or an SRAM clock lead outside 0.5 to 0.8 ns at the slow corner) |
