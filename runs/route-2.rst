@@ -39,7 +39,7 @@ against 58,418. Cells of the final database, by the names the flow gives them:
 =================================  ======
 logic and flops (synthesis)        31,348
 clock tree (2,917 delay buffers)    5,626
-repair buffers (fanout, wire)       4,109
+repair buffers (fanout, wire)       4,111
 hold buffers (tree stage, ECO)      2,201
 tie cells                             980
 port buffers                          173

@@ -38,7 +38,7 @@ final database.
 | clock tree target (plan) | register mean about 2.5 ns, spread under 0.25 ns at slow | mean 2.850 ns, spread 0.513 ns, of which the four core reset synchronizer flops take 0.26 ns (all other registers 2.761 to 3.013 ns) | scripts/clock_skew.tcl (fails) |
 | scan | full scan, chains of about 800 at most | 10 chains of 545 and 2 of 589, ordered by clock leaf; shift simulation passes on the final database | scripts/scan_shift.sh |
 | throughput | 1000 pixels per 1000 clocks | 1000 | bench, workload run |
-| cells | about 31,000 | 31,198 synthesized (9 SRAMs, ABC buffers and ties not counted); 44,612 placed: 31,348 logic and flops, 5,626 clock tree, 4,109 repair buffers, 2,201 hold buffers, 980 tie cells, 173 port buffers, 173 diodes | route-2 |
+| cells | about 31,000 | 31,198 synthesized (9 SRAMs, ABC buffers and ties not counted); 44,612 placed: 31,348 logic and flops, 5,626 clock tree, 4,111 repair buffers, 2,201 hold buffers, 980 tie cells, 173 port buffers, 173 diodes | route-2 |
 | outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um (5,662,400 um2), core 52.8% at the floorplan, 58.1% routed | sign-off goal, route-2 |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape in the GDS | scripts/check_topmetal2.py |
 | routing | no overflow, no violation, no short | 0 overflow, 0 router violations, routing check passes | route-2, sign-off |
