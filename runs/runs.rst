@@ -5,9 +5,10 @@ Each row is one run of the flow. Setup is at the slow corner (1.08 V, 125 C)
 with 0.3 ns uncertainty and 5% derates, placement parasitics, and ideal clocks
 up to placement; hold is at the fast corner. Area is standard-cell area after
 the stage, SRAMs excluded. From route-1 on, the routed figures are sign-off's
-(extracted parasitics, every corner and mode); the flow's own post-route
-reading disagrees with it and is given in the record. From eco-1 on, sign-off
-extracts with the kit update's rules, Metal2 to Metal5 capacitance +8%.
+(extracted parasitics, every corner and mode). Until timing-1 the flow's own
+post-route reading disagreed with sign-off's; from route-2 on the two are
+equal. The eco-1 row is extracted with the kit update's rules, Metal2 to
+Metal5 capacitance +8%.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
