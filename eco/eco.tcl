@@ -328,24 +328,34 @@ proc route_and_count {} {
 }
 set violations [route_and_count]
 puts "ECO $violations violations after detailed routing"
+if {$violations == 0} {
+  write_db $eco_dir/routed.odb
+}
 
 # ANTENNAS
 # Rerouted nets can break the ratio again. Nets over it get diodes and are routed again, at most twice.
-for {set round 0} {$violations == 0} {incr round} {
-  tee -variable antenna_log {check_antennas -verbose}
-  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-    puts stderr "ECO no antenna figure from check_antennas"
-    exit 1
+# The timing ECO of route-1 once stopped here on a Tcl error without a trace, so a failure now prints
+# its trace and keeps the database.
+if {[catch {
+  for {set round 0} {$violations == 0} {incr round} {
+    tee -variable antenna_log {check_antennas -verbose}
+    if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+      error "no antenna figure from check_antennas"
+    }
+    puts "ECO antenna violations on $antenna_nets nets after round $round"
+    if {$antenna_nets == 0 || $round == 2} break
+    set places [instance_places]
+    set pins [net_pins]
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    legalize $places
+    destroy_wires [changed_nets $places $pins]
+    set violations [route_and_count]
+    puts "ECO $violations violations after antenna round [expr {$round + 1}]"
   }
-  puts "ECO antenna violations on $antenna_nets nets after round $round"
-  if {$antenna_nets == 0 || $round == 2} break
-  set places [instance_places]
-  set pins [net_pins]
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-  legalize $places
-  destroy_wires [changed_nets $places $pins]
-  set violations [route_and_count]
-  puts "ECO $violations violations after antenna round [expr {$round + 1}]"
+} message]} {
+  puts stderr "ECO antenna repair failed: $message\n$::errorInfo"
+  write_db $eco_dir/efw_failed.odb
+  exit 1
 }
 if {$violations > 0} {
   write_db $eco_dir/efw_failed.odb

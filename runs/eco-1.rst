@@ -147,6 +147,46 @@ detailed router took its wires, since the router does not write its guide
 updates back. The detailed wires do reach the cell. A second round needs
 fresh global routes for such nets first.
 
+Banned-cell swaps
+-----------------
+
+Since route-1 has no banned cell, the swap step was run on its own on a copy
+of route-1's database into which three ``sg13g2_buf_2``, two
+``sg13g2_inv_2`` and one more ``sg13g2_buf_2`` had been turned into
+``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_dlygate4sd3_1``. The
+banned-cell check failed on the netlist written from that copy ("6 of
+517795 instances ... are banned cells", fill included), the swap loop
+returned all six to ``buf_2`` and ``inv_2``, and the check then passed.
+Routing and timing after swaps were not exercised.
+
+The timing ECO
+--------------
+
+The same stage, as of commit b4d968a, ran on route-1 with
+``ECO_KIND=timing``, the kit's own rules and no banned list
+(``make eco ECO_KIND=timing``, 5,072 s including the GDS). Its own figures, WNS / TNS in ns:
+
+=========  ======  ===============  ================  ===============  ================
+clock      corner  setup before     setup after       hold before      hold after
+=========  ======  ===============  ================  ===============  ================
+core_clk   slow    -3.064 / -7.415  +0.319            -0.459 / -18.19  -0.475 / -0.719
+core_clk   fast    +3.459           +3.326            -0.179 / -17.96  -0.159 / -1.701
+axil_clk   slow    -5.295 / -64.20  -1.211 / -10.43   +0.199           +0.166
+axil_clk   fast    +3.625           +4.968            -0.008           +0.007
+=========  ======  ===============  ================  ===============  ================
+
+It added 494 cells, resized 27, moved 25 and routed 931 nets again. The
+router reached zero violations in ten passes, one antenna round of 10
+diodes left no antenna violation, and electrical violators fell from 65 to
+17. Sign-off was not run on this database.
+
+A first run of the same kind had stopped in its antenna round on a Tcl
+error (``Ambiguous command name "e"``) after inserting the same 10 diodes,
+with no trace and no database. The second run passed that step with the
+same router results, so the error was not reproduced. The stage now keeps
+the routed database before antenna repair and prints the trace of any
+failure there.
+
 Open after eco-1
 ----------------
 
