@@ -26,6 +26,9 @@ module efw_align
   localparam int W0_WORDS = LINE_WIDTH / 8;
   localparam int W1_WORDS = LINE_WIDTH / 16;
   localparam int W1_BASE  = 5 * W0_WORDS;
+  localparam int W1_TOP   = 768;           // W1 slots lie in the top quarter of each SRAM
+
+  localparam logic [1:0] W1_QUARTER = 2'(W1_TOP / 256);
 
   // Access phases by pos_col[3:0]. A read lands in its register three advances after its phase.
   localparam logic [3:0] PHASE_W0_WRITE_A = 4'd0;
@@ -64,6 +67,15 @@ module efw_align
     place.base = 10'(W1_BASE) + 10'(W1_WORDS) * 10'(slot / 3'd3);
     return place;
   endfunction
+
+  // W1 addresses are carried as offsets into the top quarter, and W0 reads as word pairs, so no
+  // register holds an address bit that the slot mapping fixes.
+  function automatic logic [7:0] w1_offset(input logic [2:0] slot);
+    return 8'(W1_BASE - W1_TOP) + 8'(W1_WORDS) * 8'(slot / 3'd3);
+  endfunction
+
+  if (W1_BASE < W1_TOP || W1_BASE + W1_WORDS * (W1_LINES / 3 - 1) + 127 >= W1_TOP + 256 || W0_WORDS % 2 != 0)
+    $error("efw_align: the slot mapping does not fit the address split");
 
   // Octal digit sums, because 8 = 1 mod 7.
   function automatic logic [2:0] mod7(input logic [9:0] value);
@@ -149,7 +161,7 @@ module efw_align
   logic [6:0][7:0] w1_pack;
   logic [63:0]     w1_word;
   place_t          w1_word_place;
-  logic [9:0]      w1_word_address;
+  logic [7:0]      w1_word_offset;
   logic            w1_word_pending;
   logic            w1_word_done;
   logic            w1_issue;
@@ -172,7 +184,7 @@ module efw_align
     if (w1_word_done) begin
       w1_word <= {w1_weight, w1_pack};
       w1_word_place <= w1_done_place;
-      w1_word_address <= w1_done_place.base + 10'(w1_col[9:3]);
+      w1_word_offset <= w1_offset(mod6(w1_row[9:0])) + 8'(w1_col[9:3]);
     end
   end
 
@@ -233,12 +245,11 @@ module efw_align
   // The read places and addresses are registered ahead of the reads, so the
   // request mux only selects; the reads come at phases 4 and later.
   place_t     target_w0_place;
-  logic [9:0] target_w0_address_a;
-  logic [9:0] target_w0_address_b;
+  logic [8:0] target_w0_pair;
   place_t     target_w1_place_0;
-  logic [9:0] target_w1_address_0;
+  logic [7:0] target_w1_offset_0;
   place_t     target_w1_place_1;
-  logic [9:0] target_w1_address_1;
+  logic [7:0] target_w1_offset_1;
 
   place_t w0_read_place;
   place_t w1_read_place_0;
@@ -251,12 +262,11 @@ module efw_align
   always_ff @(posedge clk) begin
     if (phase == 4'd2) begin
       target_w0_place <= w0_read_place;
-      target_w0_address_a <= w0_read_place.base + {2'b00, target_group, 1'b0};
-      target_w0_address_b <= w0_read_place.base + {2'b00, target_group, 1'b1};
+      target_w0_pair <= w0_read_place.base[9:1] + 9'(target_group);
       target_w1_place_0 <= w1_read_place_0;
-      target_w1_address_0 <= w1_read_place_0.base + 10'(target_group);
+      target_w1_offset_0 <= w1_offset(target_w1_slot) + 8'(target_group);
       target_w1_place_1 <= w1_read_place_1;
-      target_w1_address_1 <= w1_read_place_1.base + 10'(target_group);
+      target_w1_offset_1 <= w1_offset(target_w1_slot_next) + 8'(target_group);
     end
   end
 
@@ -280,29 +290,29 @@ module efw_align
       PHASE_W1_WRITE: begin
         request_write = w1_word_pending;
         request_place = w1_word_place;
-        request_address = w1_word_address;
+        request_address = {W1_QUARTER, w1_word_offset};
       end
       PHASE_W0_READ_A: begin
         request_read = target_valid;
         request_place = target_w0_place;
-        request_address = target_w0_address_a;
+        request_address = {target_w0_pair, 1'b0};
       end
       PHASE_W0_READ_B: begin
         request_read = target_valid;
         request_place = target_w0_place;
-        request_address = target_w0_address_b;
+        request_address = {target_w0_pair, 1'b1};
         request_kind = READ_W0_B;
       end
       PHASE_W1_READ_0: begin
         request_read = target_valid;
         request_place = target_w1_place_0;
-        request_address = target_w1_address_0;
+        request_address = {W1_QUARTER, target_w1_offset_0};
         request_kind = READ_W1_0;
       end
       PHASE_W1_READ_1: begin
         request_read = target_valid;
         request_place = target_w1_place_1;
-        request_address = target_w1_address_1;
+        request_address = {W1_QUARTER, target_w1_offset_1};
         request_kind = READ_W1_1;
       end
       default: ;

@@ -181,10 +181,18 @@ module efw_recombine
   logic [16:0] sum_coarse;
 
   always_ff @(posedge clk) begin
-    if (valid[4]) begin
+    if (valid[4])
       sum_fine <= 17'(product[0]) + 17'(product[1]);
-      sum_coarse <= 17'(product[2]) + 17'd32;
+  end
+
+  // Without the second level the coarse sum is the rounding term alone, so it is no register.
+  if (LEVEL2) begin : g_coarse
+    always_ff @(posedge clk) begin
+      if (valid[4])
+        sum_coarse <= 17'(product[2]) + 17'd32;
     end
+  end else begin : g_no_coarse
+    assign sum_coarse = 17'd32;
   end
 
   // STAGE 6: TOTAL AND CLAMP
