@@ -177,26 +177,32 @@ timing_table: $(FINAL_DIR)/efw.odb
 	test $$(wc -l < $(FLOW_DIR)/timing_table.txt) -eq 24
 
 # SIGN-OFF
-# The sign-off run, then the project's own checks on the final database, netlist and GDS.
-# Every step runs, and the target fails at the end if any of them failed.
+# The frozen database and its kit-update ECO are built to GDS, sign-off judges each with its own
+# configuration, and the project's own checks run on each. Every step runs, and a target fails at
+# its end if any step failed. The two recording runs take turns, since both write runs/signoff.csv.
 PYTHON_EXE ?= python3
-signoff: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
-	@mkdir -p build/signoff; failed=""; \
-	scripts/views.sh $(FINAL_DIR) build/views > build/signoff/views.log 2>&1 || failed="$$failed views"; \
-	signoff run signoff/efw.toml --record --out build/signoff/full -j 8 || failed="$$failed signoff"; \
-	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/full/report.json"))["verdict"] != "PASS")' \
-	  || failed="$$failed signoff-verdict"; \
-	ODB=$(FLOW_DIR)/5_cts.odb $(OPENROAD) scripts/clock_skew.tcl > build/signoff/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
-	scripts/scan_shift.sh $(FINAL_DIR)/efw.odb $(FLOW_DIR)/scan_chains.txt > build/signoff/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	scripts/xcheck.sh netlist $(FINAL_DIR)/efw.v > build/signoff/xcheck.log 2>&1 || failed="$$failed xcheck"; \
-	NETLIST=$(FINAL_DIR)/efw.v $(OPENROAD) scripts/gated_flops.tcl > build/signoff/gated_flops.log 2>&1 || failed="$$failed gated_flops"; \
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_DIR)/efw.gds efw > build/signoff/topmetal2.log 2>&1 || failed="$$failed topmetal2"; \
-	scripts/idle_power.sh $(FINAL_DIR)/efw.v $(FINAL_DIR)/efw.spef > build/signoff/idle_power.log 2>&1 || failed="$$failed idle_power"; \
-	scripts/antenna_strict.sh $(FINAL_DIR)/efw.gds efw > build/signoff/antenna_strict.log 2>&1 || failed="$$failed antenna_strict"; \
-	scripts/gate_idle.sh > build/signoff/gate_idle.log 2>&1 || failed="$$failed gate_idle"; \
-	tail -n 1 build/signoff/*.log; \
-	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
-	echo "MAKE SIGNOFF PASS"
+.PHONY: signoff signoff_base signoff_eco
+signoff:
+	$(MAKE) -j 2 signoff_base signoff_eco
+
+define signoff_steps
+@mkdir -p build/signoff; failed=""; \
+RCX_RULES=$(3) scripts/views.sh $(1) $(2) > build/signoff/views-$(4).log 2>&1 || failed="$$failed views"; \
+flock build/signoff/record.lock signoff run signoff/efw.toml -D variant=$(4) --record --out build/signoff/$(4) -j 4 \
+  > build/signoff/signoff-$(4).log 2>&1 || failed="$$failed signoff"; \
+tail -n 1 build/signoff/signoff-$(4).log; \
+python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/$(4)/report.json"))["verdict"] != "PASS")' \
+  || failed="$$failed signoff-verdict"; \
+scripts/project_checks.sh $(4) $(1) build/signoff/checks-$(4) || failed="$$failed project-checks"; \
+if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL ($(4)):$$failed"; exit 1; fi; \
+echo "MAKE SIGNOFF PASS ($(4))"
+endef
+
+signoff_base: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
+	$(call signoff_steps,$(FINAL_DIR),build/views,,base)
+
+signoff_eco: eco
+	$(call signoff_steps,$(ECO_DIR),build/views-eco,$(ECO_DIR)/rcx_raised.rules,eco)
 
 # HAND-OFF VIEWS
 # VARIANT=eco reads the ECO database, whose parasitics come from the kit update's extraction rules.

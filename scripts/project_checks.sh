@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+[ $# -eq 3 ] || { echo "PROJECT CHECKS FAIL usage: $0 base|eco SOURCE_DIR LOG_DIR"; exit 1; }
+variant=$1
+source_dir=$2
+log_dir=$3
+failed=""
+mkdir -p "$log_dir"
+
+check() {
+  local name=$1
+  shift
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "PASS $name: $(tail -n 1 "$log_dir/$name.log")"
+  else
+    echo "FAIL $name: $(tail -n 1 "$log_dir/$name.log")"
+    failed="$failed $name"
+  fi
+}
+
+# CLOCK TREE AND SCAN
+check clock_skew env ODB="$source_dir/efw.odb" SPEF="$source_dir/efw.spef" \
+  openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+check scan_shift env OUT_DIR="build/sim/scan_shift-$variant" \
+  scripts/scan_shift.sh "$source_dir/efw.odb" "${FLOW_DIR:-build/flow}/scan_chains.txt"
+
+# NETLIST
+check xcheck env OUT_DIR="build/sim/xcheck-$variant" scripts/xcheck.sh netlist "$source_dir/efw.v"
+check gated_flops env NETLIST="$source_dir/efw.v" openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+
+# LAYOUT
+check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$source_dir/efw.gds" efw
+check antenna_strict env OUT_DIR="build/signoff/antenna_strict-$variant" \
+  scripts/antenna_strict.sh "$source_dir/efw.gds" efw
+
+# POWER
+check idle_power env OUT_DIR="build/power/idle-$variant" \
+  scripts/idle_power.sh "$source_dir/efw.v" "$source_dir/efw.spef"
+
+# The ECO changes no RTL, so the RTL's own gate check runs with the frozen design only.
+if [ "$variant" = base ]; then
+  check gate_idle scripts/gate_idle.sh
+fi
+
+if [ -n "$failed" ]; then
+  echo "PROJECT CHECKS FAIL ($variant):$failed"
+  exit 1
+fi
+echo "PROJECT CHECKS PASS ($variant)"
