@@ -425,8 +425,80 @@ proc parent_of {node} {
   return ""
 }
 
+# FREE SITES FOR DELAY CHAINS
+# A chain is placed on free sites near its pin, up to eight buffers abreast in one row. Left on
+# top of the crowded rows under the clk pin, the chain buffers were spread by legalization over
+# up to 100 um, and each then added 0.15 to 0.18 ns in place of 0.10 ns, so that the chains in
+# front of the root gates' buffers overshot by up to 0.35 ns.
+proc row_occupancy {} {
+  global block rows bottoms occupied
+  set rows {}
+  set occupied {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    dict set occupied [$box yMin] {}
+  }
+  set bottoms [lsort -integer [dict keys $rows]]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    set first [lsearch -integer -sorted -bisect $bottoms [$box yMin]]
+    for {set k [expr {max($first, 0)}]} {$k < [llength $bottoms]} {incr k} {
+      set bottom [lindex $bottoms $k]
+      if {$bottom >= [$box yMax]} break
+      dict lappend occupied $bottom [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach bottom $bottoms {
+    dict set occupied $bottom [lsort -integer -index 0 [dict get $occupied $bottom]]
+  }
+}
+
+# Nearest free run of a given width, in DBU, as its lower left corner and orientation
+proc free_run {x y width} {
+  global rows bottoms occupied dbu
+  set reach [expr {150 * $dbu}]
+  set best ""
+  set best_cost inf
+  set nearest [expr {max(0, [lsearch -integer -sorted -bisect $bottoms $y])}]
+  for {set step 0} {$step < 2 * [llength $bottoms]} {incr step} {
+    set index [expr {$nearest + ($step % 2 == 0 ? $step / 2 : -($step + 1) / 2)}]
+    if {$index < 0 || $index >= [llength $bottoms]} continue
+    set bottom [lindex $bottoms $index]
+    if {abs($bottom - $y) > $reach} break
+    if {abs($bottom - $y) >= $best_cost} continue
+    lassign [dict get $rows $bottom] row_min row_max orient site
+    set intervals [dict get $occupied $bottom]
+    set start [lsearch -integer -sorted -index 0 -bisect $intervals [expr {$x - $reach}]]
+    set edge [expr {max($row_min, $x - $reach)}]
+    if {$start > 0} { set edge [expr {max($edge, [lindex $intervals [expr {$start - 1}] 1])}] }
+    foreach interval [concat [lrange $intervals [expr {max($start, 0)}] end] [list [list $row_max $row_max]]] {
+      lassign $interval left right
+      set gap_start [expr {$row_min + int(ceil(double($edge - $row_min) / $site)) * $site}]
+      if {$left - $gap_start >= $width} {
+        set at [expr {min(max($x, $gap_start), $left - $width)}]
+        set at [expr {$row_min + (($at - $row_min) / $site) * $site}]
+        set cost [expr {abs($at - $x) + abs($bottom - $y)}]
+        if {$cost < $best_cost && abs($at - $x) <= $reach} {
+          set best_cost $cost
+          set best [list $at $bottom $orient]
+        }
+      }
+      set edge [expr {max($edge, $right)}]
+      if {$left > $x + $reach} break
+    }
+  }
+  return $best
+}
+
+proc occupy {x y width} {
+  global occupied
+  dict set occupied $y [lsort -integer -index 0 [concat [dict get $occupied $y] [list [list $x [expr {$x + $width}]]]]]
+}
+
 proc delay_chain {node count} {
-  global clock_delay_buffer dbu row_height
+  global clock_delay_buffer dbu
   if {[string match *dbBTerm $node]} {
     set net [$node getNet]
     set loads [input_pins $net]
@@ -438,10 +510,22 @@ proc delay_chain {node count} {
     set loads [list $node]
     lassign [[$node getInst] getLocation] x y
   }
+  set width [[[ord::get_db] findMaster $clock_delay_buffer] getWidth]
   foreach iterm $loads { $iterm disconnect }
   for {set k 0} {$k < $count} {incr k} {
-    set buffer [clock_buffer clock_delay $clock_delay_buffer [expr {$x + ($k % 4) * 3 * $dbu}] \
-      [expr {$y + ($k / 4) * round($row_height * $dbu)}]]
+    if {$k % 8 == 0} {
+      set run [free_run $x $y [expr {min(8, $count - $k) * $width}]]
+    }
+    set buffer [clock_buffer clock_delay $clock_delay_buffer $x $y]
+    if {$run ne ""} {
+      lassign $run run_x run_y orient
+      $buffer setOrient $orient
+      $buffer setLocation $run_x $run_y
+      occupy $run_x $run_y $width
+      set x [expr {$run_x + $width}]
+      set y $run_y
+      lset run 0 $x
+    }
     [$buffer findITerm A] connect $net
     set net [output_net $buffer]
   }
@@ -466,6 +550,7 @@ proc latest_register {} {
 
 proc balance_round {latest} {
   global srams cts_sram_lead cts_delay_step cts_delay_first
+  row_occupancy
   set times [register_times]
   set slack {}
   dict for {clock pins} $times {
@@ -500,6 +585,8 @@ proc balance_round {latest} {
   # Chains from the top down
   # A chain aims 8% short of the gap, since long chains came out slower than their buffer
   # count times cts_delay_step, and a chain cannot be taken back. The next round tops it up.
+  # The pins below a chain count it as closing its whole gap. Counted at its nominal delay, the
+  # held-back 8% went into a second chain one level down in the same round.
   set applied {}
   set added 0
   foreach item [lsort -integer -index 0 $depth] {
@@ -512,7 +599,7 @@ proc balance_round {latest} {
     }
     if {$count > 0} {
       delay_chain $node $count
-      set above [expr {$above + $cts_delay_first + $count * $cts_delay_step}]
+      set above [dict get $least $node]
       incr added $count
     }
     dict set applied $node $above
