@@ -120,6 +120,11 @@ $(FLOW_DIR)/clock_skew.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_skew.tcl
 	ODB=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $@.log
 	grep -v "^\[INFO\|^CONSTRAINTS" $@.log > $@
 
+# Stage delays of the clock buffers over a wire, at the slow corner
+.PHONY: buffer_delays
+buffer_delays:
+	$(OPENROAD) scripts/buffer_delays.tcl 2>&1 | grep -v "^\[INFO"
+
 # ROUTING
 global_route: $(FLOW_DIR)/6_global_route.odb
 
