@@ -570,7 +570,10 @@ first beside the driver and no stretch over 600 um.
 Chains of ``sg13g2_buf_2`` then bring every register up to the latest
 register's arrival at the slow corner, and every SRAM clock pin to 0.62 ns
 ahead of the core register mean. A chain goes in front of the highest pin
-whose whole subtree is early, and never above a root gate. The ``axil_clk``
+whose whole subtree is early, and never above a root gate. Its buffers are
+placed on free sites within 150 um of that pin, because a chain left for
+legalization in the crowded rows under the pin is spread out and runs up to
+80% slower than its count. The ``axil_clk``
 tree is balanced to the same arrival through a chain at its pin. The tree's
 cells are then fixed in place, so that hold repair and later stages do not
 move them.
@@ -584,8 +587,7 @@ Targets, all at the slow corner unless stated:
 =====================================  ===================  ===================
 figure                                 target               checked by
 =====================================  ===================  ===================
-register mean insertion, each clock    about 2.5 ns,        clock skew report
-                                       at most 2.6 ns
+register mean insertion, each clock    at most 2.6 ns       clock skew report
 register spread in a clock             at most 0.25 ns      clock skew report
 SRAM clock lead on the core mean       0.5 to 0.8 ns        clock skew report
 ``axil_clk`` mean on the core mean     within 0.15 ns       clock skew report
@@ -594,38 +596,40 @@ fanout of a clock net                  at most 8            cts stage, sign-off
 root gate depth below the pin          at most two buffers  cts stage
 =====================================  ===================  ===================
 
-Stage delays were measured with OpenSTA on the kit's slow Liberty
-(1.08 V, 125 C), with the flow's clock wire of 2.49 ohm and 0.145 fF per um,
-each buffer driving one of its kind at the end of the wire:
+Stage delays were measured at the slow corner with the Liberty files that
+sign-off reads, the flow's clock wire of 2.49 ohm and 0.145 fF per um, and
+sign-off's capacitance scale of 1.12 for that corner, each buffer driving one
+of its kind at the end of the wire (``make buffer_delays``):
 
 ==================  ======  ======  ======  ============
 buffer              300 um  500 um  700 um  best, per mm
 ==================  ======  ======  ======  ============
-``sg13g2_buf_4``    229 ps  315 ps  405 ps  0.58 ns
-``sg13g2_buf_8``    159 ps  221 ps  297 ps  0.42 ns
-``sg13g2_buf_16``   146 ps  204 ps  277 ps  0.40 ns
+``sg13g2_buf_4``    240 ps  330 ps  424 ps  0.61 ns
+``sg13g2_buf_8``    166 ps  230 ps  312 ps  0.45 ns
+``sg13g2_buf_16``   154 ps  214 ps  293 ps  0.42 ns
 ==================  ======  ======  ======  ============
 
-So the trunk uses ``sg13g2_buf_16`` every 500 to 600 um at 0.40 ns per mm.
-The fixed stages measure:
+So the trunk uses ``sg13g2_buf_16`` every 500 to 600 um at 0.42 ns per mm.
+The fixed stages, as read on the built tree before balancing, measure:
 
 - the pin net and a root buffer driving four root gates: 0.16 ns,
-- a clock gate driving its ``sg13g2_buf_8``: 0.20 ns,
-- an ``sg13g2_buf_16`` node driving eight ``sg13g2_buf_8`` across 200 um:
-  0.18 ns,
-- a leaf ``sg13g2_buf_8`` driving eight registers across 60 to 120 um:
-  0.15 to 0.16 ns, with a clock pin slew of 47 to 55 ps (33 to 40 ps at the
-  typical corner).
+- a clock gate driving its ``sg13g2_buf_8``: 0.18 to 0.19 ns,
+- that ``sg13g2_buf_8`` driving its eight loads: 0.21 to 0.25 ns,
+- a repeater beside its driver: 0.16 to 0.19 ns,
+- an ``sg13g2_buf_16`` node: 0.14 to 0.16 ns,
+- a leaf ``sg13g2_buf_8``: 0.11 to 0.16 ns.
 
-The ``clk`` pin is at (2123, 1942) um on the north edge. The farthest
-register, at the west end of band B (311, 410 um), is 3.34 mm away, and 90%
-of the registers are within 2.38 mm. Its path has the root, its root gate, a
-nested gate, two fan-out nodes and a leaf, 0.16 + 0.20 + 0.20 + 2 x 0.18 +
-0.16 = 1.08 ns, plus 3.34 mm of repeated wire at 0.40 ns per mm, 1.34 ns:
-2.42 ns. Repeaters on stretches shorter than the best spacing and the moves
-of legalization add 0.1 to 0.2 ns, so the latest register comes at 2.5 to
-2.6 ns. Every other register is delayed up to it, and the mean ends about
-0.1 ns below the latest, at about 2.5 ns. The check allows 2.6 ns.
+The ``clk`` pin is at (2124, 1943) um on the north edge. The farthest
+register, at the west end of band B (23, 390 um), is 3.65 mm away, and 90%
+of the registers are within 2.46 mm. Its path has the root, its root gate and
+a nested gate, each gate with its buffer, and a leaf, 0.16 + 2 x 0.19 + 0.21
++ 0.25 + 0.11 = 1.11 ns, plus 3.65 mm of repeated wire at 0.42 ns per mm,
+1.53 ns: 2.64 ns. The two repeaters beside the gate buffers on that path, a
+fan-out node and the stretches shorter than the best spacing bring the
+latest register to 2.92 ns as built. Every other register is delayed up to
+it, and the mean ends about 0.1 ns below the latest, at 2.82 ns. The check
+allows 2.6 ns, which the tree misses until the far paths lose about 0.3 ns,
+for example the repeaters beside the gate buffers.
 
 The smallest delay that a chain adds is one ``sg13g2_buf_2``, 0.10 ns within
 a chain and about 0.17 ns for the first one in front of a buffer, so a
