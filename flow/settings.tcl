@@ -106,7 +106,7 @@ set root_gates {
 set root_gate_levels     2
 set cts_root_gate_pitch  12.0               ;# um between the root gates in their row under the pin
 set cts_trunk_buffer     sg13g2_buf_16      ;# root, node and repeater buffers
-set cts_gate_buffer      sg13g2_buf_8       ;# one beside each clock gate
+set cts_gate_buffer      sg13g2_buf_16      ;# one beside each clock gate
 set cts_leaf_buffer      sg13g2_buf_8
 set cts_cluster_size     8                  ;# the kit's fanout limit of 8 holds on clock nets
 set cts_cluster_diameter 80                 ;# um, half perimeter of a leaf's registers
