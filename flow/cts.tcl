@@ -622,6 +622,86 @@ proc domain_report {} {
   return [join $lines "\n"]
 }
 
+# SHORTER LATE PATHS
+# The repeater beside a driver keeps long stubs off it, but on the path to the latest register
+# it costs a stage of 0.07 to 0.09 ns. Such repeaters are taken out of the latest path one at
+# a time, and each stays out only if the latest arrival falls by at least 5 ps. Its driver
+# then takes the first stretch itself.
+proc latest_clock_pin {} {
+  set latest ""
+  set time -inf
+  dict for {clock pins} [register_times] {
+    dict for {iterm value} $pins {
+      if {$value > $time} {
+        set time $value
+        set latest $iterm
+      }
+    }
+  }
+  return [list $latest $time]
+}
+
+proc beside_repeaters {iterm} {
+  global dbu
+  set found {}
+  for {set node [parent_of $iterm]} {$node ne "" && ![string match *dbBTerm $node]} {set node [parent_of $node]} {
+    set inst [$node getInst]
+    if {![string match clock_repeater_* [$inst getName]]} continue
+    set up [parent_of $node]
+    if {$up eq "" || [string match *dbBTerm $up]} continue
+    lassign [$inst getLocation] x y
+    lassign [[$up getInst] getLocation] up_x up_y
+    if {abs($x - $up_x) + abs($y - $up_y) <= 30 * $dbu} { lappend found $inst }
+  }
+  return $found
+}
+
+# Repeater out of its path, its loads on its input net
+proc bypass {repeater} {
+  set input [$repeater findITerm A]
+  set net [$input getNet]
+  set loads [input_pins [output_net $repeater]]
+  $input disconnect
+  foreach iterm $loads { move_to $iterm $net }
+  return [list $net $loads]
+}
+
+proc restore {repeater net loads} {
+  set output [output_net $repeater]
+  foreach iterm $loads { move_to $iterm $output }
+  [$repeater findITerm A] connect $net
+}
+
+lassign [latest_clock_pin] latest_pin latest
+set first_latest $latest
+set tried {}
+set dropped {}
+for {set round 1} {$round <= $cts_shorten_rounds} {incr round} {
+  set candidates [lmap inst [beside_repeaters $latest_pin] {expr {$inst in $tried ? [continue] : $inst}}]
+  if {[llength $candidates] == 0} break
+  set repeater [lindex $candidates 0]
+  lappend tried $repeater
+  lassign [bypass $repeater] net loads
+  estimate_parasitics -placement
+  lassign [latest_clock_pin] pin time
+  if {$time < $latest - 0.005} {
+    lappend dropped $repeater
+    set latest_pin $pin
+    set latest $time
+  } else {
+    restore $repeater $net $loads
+    estimate_parasitics -placement
+  }
+}
+foreach repeater $dropped {
+  set net [output_net $repeater]
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $net
+}
+estimate_parasitics -placement
+puts [format "CTS %d of %d repeaters beside their driver dropped from late paths, latest register %.3f to %.3f ns" \
+  [llength $dropped] [llength $tried] $first_latest $latest]
+
 puts [domain_report]
 set target [latest_register]
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
