@@ -553,7 +553,7 @@ Clock tree
 
 Each clock has its own tree, built by the flow from the clock pin down. The
 eight root gates sit in a row just under the ``clk`` pin, one buffer below
-it. Every clock gate, at the root or nested, drives an ``sg13g2_buf_8``
+it. Every clock gate, at the root or nested, drives an ``sg13g2_buf_16``
 beside it, and its own tree hangs on that buffer, because a gate's output is
 too weak for any length of wire. Nested gates are moved to the point of
 their loads' box nearest to the pin.
@@ -565,7 +565,12 @@ are then cut into eight parts from the top down, and each part gets an
 ``sg13g2_buf_16`` at the point of its box nearest to the driver, so that the
 path to every register is no longer than its Manhattan distance from the
 pin. A connection longer than 450 um gets ``sg13g2_buf_16`` repeaters, the
-first beside the driver and no stretch over 600 um.
+first beside the driver and no stretch over 600 um. The repeater beside the
+driver keeps the long stubs off it, but costs a stage on the way to the far
+registers. Before balancing, such repeaters are therefore taken out of the path
+to the latest register one at a time, and each stays out only if the latest
+arrival falls by at least 5 ps. The driver then takes the first stretch
+itself.
 
 Chains of ``sg13g2_buf_2`` then bring every register up to the latest
 register's arrival at the slow corner, and every SRAM clock pin to 0.62 ns
@@ -612,24 +617,41 @@ buffer              300 um  500 um  700 um  best, per mm
 So the trunk uses ``sg13g2_buf_16`` every 500 to 600 um at 0.42 ns per mm.
 The fixed stages, as read on the built tree before balancing, measure:
 
-- the pin net and a root buffer driving four root gates: 0.16 ns,
-- a clock gate driving its ``sg13g2_buf_8``: 0.18 to 0.19 ns,
-- that ``sg13g2_buf_8`` driving its eight loads: 0.21 to 0.25 ns,
+- the pin net and a root buffer driving four root gates: 0.17 ns,
+- a clock gate driving its ``sg13g2_buf_16``: 0.20 to 0.21 ns,
+- that buffer driving eight loads, one of them a first stretch of 400 to
+  520 um: 0.26 to 0.28 ns,
 - a repeater beside its driver: 0.16 to 0.19 ns,
-- an ``sg13g2_buf_16`` node: 0.14 to 0.16 ns,
+- an ``sg13g2_buf_16`` node: 0.14 to 0.18 ns,
 - a leaf ``sg13g2_buf_8``: 0.11 to 0.16 ns.
 
 The ``clk`` pin is at (2124, 1943) um on the north edge. The farthest
 register, at the west end of band B (23, 390 um), is 3.65 mm away, and 90%
-of the registers are within 2.46 mm. Its path has the root, its root gate and
-a nested gate, each gate with its buffer, and a leaf, 0.16 + 2 x 0.19 + 0.21
-+ 0.25 + 0.11 = 1.11 ns, plus 3.65 mm of repeated wire at 0.42 ns per mm,
-1.53 ns: 2.64 ns. The two repeaters beside the gate buffers on that path, a
-fan-out node and the stretches shorter than the best spacing bring the
-latest register to 2.92 ns as built. Every other register is delayed up to
-it, and the mean ends about 0.1 ns below the latest, at 2.82 ns. The check
-allows 2.6 ns, which the tree misses until the far paths lose about 0.3 ns,
-for example the repeaters beside the gate buffers.
+of the registers are within 2.46 mm. Its path has the root, the coarse root
+gate and a nested gate, each gate with its buffer, two nodes and a leaf. The
+stages read on the built tree are:
+
+=====================================================  ========
+stage                                                  ns
+=====================================================  ========
+pin, root buffer                                       0.166
+root gate and its buffer, first 520 um stretch         0.461
+four repeaters, 2.0 mm                                 0.890
+node beside the nested gate                            0.175
+nested gate and its buffer, first 400 um stretch       0.493
+repeater, 400 um to the far node                       0.231
+node and leaf                                          0.255
+=====================================================  ========
+
+The sum is 2.671 ns, of which the 3.65 mm of wire accounts for about 1.5 ns
+at 0.42 ns per mm. With ``sg13g2_buf_8`` beside the gates and a repeater
+beside each gate buffer the same register was at 2.92 ns. The stronger gate
+buffer took 0.11 ns off. Three repeaters beside the two gate buffers were
+dropped, two of them on this path, and took another 0.14 ns. Every other
+register is delayed up to the latest one, and the mean ends about 0.1 ns
+below it, at 2.57 ns against the 2.6 ns limit. The next latest groups sit under nested
+gates of the coarse and front trees at 2.57 and 2.55 ns, so the margin is set
+by the one far group at present.
 
 The smallest delay that a chain adds is one ``sg13g2_buf_2``, 0.10 ns within
 a chain and about 0.17 ns for the first one in front of a buffer, so a
