@@ -31,4 +31,5 @@ route-2    1da3745  2       route        +0.415 (sign-off)      +5.802 (sign-off
 route-2    9ade755  2       timing ECO   +0.439 (sign-off)      +5.818 (sign-off)      +0.029        0         0    854,292     route-2.rst
 eco-1      72fa36c  2       kit ECO      +0.312 (sign-off)      -0.580 (sign-off)      -0.056        n/a       0    983,154     eco-1.rst
 cts-5      b2cf56d  2       clock tree   +0.152 / 0             +5.608 / 0             +0.042        n/a       n/a  849,183     cts-5.rst
+cts-6      e298da8  2       clock tree   +0.283 / 0             +5.861 / 0             +0.046        n/a       n/a  845,971     cts-6.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
