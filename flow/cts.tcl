@@ -624,7 +624,7 @@ proc domain_report {} {
 
 # SHORTER LATE PATHS
 # The repeater beside a driver keeps long stubs off it, but on the path to the latest register
-# it costs a stage of 0.07 to 0.09 ns. Such repeaters are taken out of the latest path one at
+# it costs up to 0.09 ns. Such repeaters are taken out of the latest path one at
 # a time, and each stays out only if the latest arrival falls by at least 5 ps. Its driver
 # then takes the first stretch itself.
 proc latest_clock_pin {} {
