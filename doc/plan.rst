@@ -572,9 +572,10 @@ to the latest register one at a time, and each stays out only if the latest
 arrival falls by at least 5 ps. The driver then takes the first stretch
 itself.
 
-Chains of ``sg13g2_buf_2`` then bring every register up to the latest
-register's arrival at the slow corner, and every SRAM clock pin to 0.62 ns
-ahead of the core register mean. A chain goes in front of the highest pin
+Chains of ``sg13g2_buf_2`` then bring every register up to a target 0.04 ns
+below the latest register's arrival at the slow corner, and every SRAM clock
+pin to 0.62 ns ahead of the core register mean. The few registers above the
+target stay that much late, which the spread limit allows. A chain goes in front of the highest pin
 whose whole subtree is early, and never above a root gate. Its buffers are
 placed on free sites within 150 um of that pin, because a chain left for
 legalization in the crowded rows under the pin is spread out and runs up to
@@ -648,10 +649,14 @@ at 0.42 ns per mm. With ``sg13g2_buf_8`` beside the gates and a repeater
 beside each gate buffer the same register was at 2.92 ns. The stronger gate
 buffer took 0.11 ns off. Three repeaters beside the two gate buffers were
 dropped, two of them on this path, and took another 0.14 ns. Every other
-register is delayed up to the latest one, and the mean ends about 0.1 ns
-below it, at 2.57 ns against the 2.6 ns limit. The next latest groups sit under nested
-gates of the coarse and front trees at 2.57 and 2.55 ns, so the margin is set
-by the one far group at present.
+register is delayed up to the balance target, and the mean ends about 0.1 ns
+below that. Balanced up to the latest register itself, the RTL with the
+registered W0 word-pair address gave a latest register of 2.697 ns and a mean
+of 2.602 ns, over the limit by 2 ps, so the target was set 0.04 ns lower. The
+same tree then read a mean of 2.564 ns (``axil_clk`` 2.563 ns) and a spread
+of 0.213 ns at the slow corner. The next latest groups sit under nested gates
+of the coarse and front trees, so the margin is set by the one far group at
+present.
 
 The smallest delay that a chain adds is one ``sg13g2_buf_2``, 0.10 ns within
 a chain and about 0.17 ns for the first one in front of a buffer, so a

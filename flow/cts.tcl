@@ -384,7 +384,7 @@ set worst_slew [tcl::mathfunc::max {*}[dict values [leaf_slews]]]
 puts [format "CTS %d leaves upsized, worst register clock slew %.3f ns at the slow corner" $upsized $worst_slew]
 
 # BALANCE
-# Every register is brought up to the latest one at the slow corner, and every SRAM clock pin
+# Every register is brought up to the balance target at the slow corner, and every SRAM clock pin
 # to cts_sram_lead ahead of the core register mean. A delay chain goes in front of the highest
 # pin whose whole subtree is early. The root gates and the buffers above them take none, which
 # would put a root gate deeper than root_gate_levels.
@@ -702,8 +702,11 @@ estimate_parasitics -placement
 puts [format "CTS %d of %d repeaters beside their driver dropped from late paths, latest register %.3f to %.3f ns" \
   [llength $dropped] [llength $tried] $first_latest $latest]
 
+# The target sits cts_balance_margin below the latest register. Those few registers stay that
+# much late, inside the spread limit, and every other branch takes that much less delay, which
+# keeps the mean insertion under tree_insertion_max.
 puts [domain_report]
-set target [latest_register]
+set target [expr {[latest_register] - $cts_balance_margin}]
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
   set added [balance_round $target]
   puts [format "CTS balance round %d: %d delay buffers towards %.3f ns" $round $added $target]

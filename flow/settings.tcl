@@ -113,6 +113,7 @@ set cts_cluster_diameter 80                 ;# um, half perimeter of a leaf's re
 set cts_buffer_distance  600                ;# um, longest stretch between repeaters
 set cts_stub_length      450                ;# um that a node drives without a repeater
 set cts_shorten_rounds   60                 ;# tries at dropping a repeater from the latest path
+set cts_balance_margin   0.04               ;# ns that the latest registers may stay above the balance target
 set cts_macro_clearance  5.0                ;# um between a tree buffer and an SRAM
 set cts_leaf_slew        0.12               ;# ns at the slow corner, for 150 ps at typical
 set cts_sram_lead        0.62               ;# ns ahead of the core register mean
