@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] wire_rc.tcl]
 check_net_names
 
+# SRAM INPUT DIODES
+source [file join [file dirname [info script]] sram_diodes.tcl]
+
 # GLOBAL ROUTE
 source [file join [file dirname [info script]] route_setup.tcl]
 set_route_adjustments

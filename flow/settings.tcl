@@ -134,6 +134,8 @@ set hold_buffer_percent  45                 ;# 40 stopped at 18,400 buffers with
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     30                   ;# percent below the kit's ratio limit
+set sram_diode_depth   8.0                  ;# um past the first row on an SRAM's pin edge
+set sram_diode_shift   10.0                 ;# um along the row from the pin
 
 # DETAILED ROUTE AND FILL
 set route_max_iterations 40
