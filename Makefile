@@ -215,6 +215,7 @@ VARIANT ?= base
 ifeq ($(VARIANT),eco)
 VIEWS_SOURCE := build/eco
 VIEWS_DIR    := build/views-eco
+RCX_RULES    ?= build/eco/rcx_raised.rules
 else ifeq ($(VARIANT),base)
 VIEWS_SOURCE := $(FINAL_DIR)
 VIEWS_DIR    := build/views

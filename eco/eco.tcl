@@ -170,6 +170,37 @@ foreach inst [$block getInsts] {
 }
 puts "ECO $swapped banned cells replaced"
 
+# DRIVERS OVER THE SLEW OR CAPACITANCE LIMIT
+# repair_design estimates the nets that it touches from their global routes, which can read a
+# detoured net well under its extracted load, so it left a flop driving 338 fF against 300 on
+# route-3's database. Each driver that the extracted parasitics show over a limit first takes the
+# next stronger drive of its own cell. A buffer inserted here stopped the session (SIGFPE in the
+# detailed placer's legalCellPos, called by insert_buffer), so the driver is sized instead.
+tee -variable electrical_log -quiet {report_check_types -max_slew -max_capacitance -violators}
+set drivers [dict create]
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical_log] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  if {[$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+  }
+}
+set upsized 0
+dict for {name inst} $drivers {
+  if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} continue
+  foreach factor {2 4 8} {
+    set stronger $stem[expr {$drive * $factor}]
+    set master [$db findMaster $stronger]
+    if {$master eq "NULL" || [dict exists $swaps $stronger]} continue
+    if {[llength [lmap pattern $dont_use_cells {expr {[string match $pattern $stronger] ? 1 : [continue]}}]] > 0} continue
+    $inst swapMaster $master
+    incr upsized
+    puts "ECO $name sized from ${stem}$drive to $stronger"
+    break
+  }
+}
+puts "ECO $upsized drivers over the slew or capacitance limit sized up"
+
 # REPAIR
 # repair_design legalizes its buffers among the other cells and moves some of those, so every placed
 # cell is locked through repair. Sizing still works on locked cells.
@@ -180,7 +211,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 # Buffer removal is left out, since most buffers on the failing paths hold other paths' hold.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 # Hold is repaired to zero slack, without the flow's margin. On route-1 this session read hold at

@@ -29,3 +29,13 @@ rcx = "build/eco/rcx_raised.rules"
 start = "build/final/efw.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the kit update is closed on the signed-off layout by cell swaps, sizing and buffering only, so the ports, the logic, the pin shapes and their order, and the die and core stay as they were"
+
+# HAND-OFF VIEWS
+# make views VARIANT=eco writes them from the ECO database, and the LEF and the Liberty models are committed.
+[[rebuilt]]
+committed = "views/eco/efw.lef"
+built = "build/views-eco/efw.lef"
+
+[[rebuilt]]
+committed = "views/eco/efw_*.lib"
+built = "build/views-eco/efw_*.lib"
