@@ -184,7 +184,8 @@ timing_table: $(FINAL_DIR)/efw.odb
 # SIGN-OFF
 # The frozen database and its kit-update ECO are built to GDS, sign-off judges each with its own
 # configuration, and the project's own checks run on each. Every step runs, and a target fails at
-# its end if any step failed. The two recording runs take turns, since both write runs/signoff.csv.
+# its end if any step failed. Each recording run rewrites only its own variant's rows of
+# runs/signoff.csv.
 PYTHON_EXE ?= python3
 .PHONY: signoff signoff_base signoff_eco
 signoff:
@@ -193,7 +194,7 @@ signoff:
 define signoff_steps
 @mkdir -p build/signoff; failed=""; \
 RCX_RULES=$(3) scripts/views.sh $(1) $(2) > build/signoff/views-$(4).log 2>&1 || failed="$$failed views"; \
-flock build/signoff/record.lock signoff run signoff/efw.toml -D variant=$(4) --record --out build/signoff/$(4) -j 4 \
+signoff run signoff/efw.toml -D variant=$(4) --record --out build/signoff/$(4) -j 4 \
   > build/signoff/signoff-$(4).log 2>&1 || failed="$$failed signoff"; \
 tail -n 1 build/signoff/signoff-$(4).log; \
 python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/$(4)/report.json"))["verdict"] != "PASS")' \
