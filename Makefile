@@ -187,6 +187,7 @@ timing_table: $(FINAL_DIR)/efw.odb
 # its end if any step failed. Each recording run rewrites only its own variant's rows of
 # runs/signoff.csv.
 PYTHON_EXE ?= python3
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff_base signoff_eco
 signoff:
 	$(MAKE) -j 2 signoff_base signoff_eco
@@ -194,7 +195,7 @@ signoff:
 define signoff_steps
 @mkdir -p build/signoff; failed=""; \
 RCX_RULES=$(3) scripts/views.sh $(1) $(2) > build/signoff/views-$(4).log 2>&1 || failed="$$failed views"; \
-signoff run signoff/efw.toml -D variant=$(4) --record --out build/signoff/$(4) -j 4 \
+signoff run signoff/efw.toml -D variant=$(4) --record --out build/signoff/$(4) -j $(SIGNOFF_JOBS) \
   > build/signoff/signoff-$(4).log 2>&1 || failed="$$failed signoff"; \
 tail -n 1 build/signoff/signoff-$(4).log; \
 python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/$(4)/report.json"))["verdict"] != "PASS")' \
