@@ -32,4 +32,5 @@ route-2    9ade755  2       timing ECO   +0.439 (sign-off)      +5.818 (sign-off
 eco-1      72fa36c  2       kit ECO      +0.312 (sign-off)      -0.580 (sign-off)      -0.056        n/a       0    983,154     eco-1.rst
 cts-5      b2cf56d  2       clock tree   +0.152 / 0             +5.608 / 0             +0.042        n/a       n/a  849,183     cts-5.rst
 cts-6      e298da8  2       clock tree   +0.283 / 0             +5.861 / 0             +0.046        n/a       n/a  845,971     cts-6.rst
+route-3    c7a2c60  2       timing ECO   +0.298 (flow)          +5.826 (flow)          +0.036        0         0    857,694     route-3.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
