@@ -150,10 +150,11 @@ if {[catch {exec openroad -no_init -no_splash -exit [file join [file dirname [in
 }
 remove_fillers
 
-# The router's incremental mode gives every net a global route, so the resizer estimates the nets
-# that it changes from those. The extracted parasitics then replace the estimates of all others.
+# The router's incremental mode starts ahead of every edit, so that it sees each new net. The
+# resizer estimates the nets that it changes from placement, as the flow's timing ECO does. The
+# extracted parasitics then replace the estimates of all other nets.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_corner_spef $eco_dir/start.spef
 report_slack before
 
@@ -164,7 +165,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $swaps $master]} {
-    $inst swapMaster [$db findMaster [dict get $swaps $master]]
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex [get_lib_cells */[dict get $swaps $master]] 0]
     incr swapped
   }
 }
@@ -175,7 +176,8 @@ puts "ECO $swapped banned cells replaced"
 # detoured net well under its extracted load, so it left a flop driving 338 fF against 300 on
 # route-3's database. Each driver that the extracted parasitics show over a limit first takes the
 # next stronger drive of its own cell. A buffer inserted here stopped the session (SIGFPE in the
-# detailed placer's legalCellPos, called by insert_buffer), so the driver is sized instead.
+# detailed placer's legalCellPos, called by insert_buffer), so the driver is sized instead. Cells
+# are swapped through the timer (replace_cell).
 tee -variable electrical_log -quiet {report_check_types -max_slew -max_capacitance -violators}
 set drivers [dict create]
 foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical_log] {
@@ -193,13 +195,20 @@ dict for {name inst} $drivers {
     set master [$db findMaster $stronger]
     if {$master eq "NULL" || [dict exists $swaps $stronger]} continue
     if {[llength [lmap pattern $dont_use_cells {expr {[string match $pattern $stronger] ? 1 : [continue]}}]] > 0} continue
-    $inst swapMaster $master
+    replace_cell [get_cells [string map {\\ {}} $name]] [lindex [get_lib_cells */$stronger] 0]
     incr upsized
     puts "ECO $name sized from ${stem}$drive to $stronger"
     break
   }
 }
 puts "ECO $upsized drivers over the slew or capacitance limit sized up"
+
+# A swap leaves its nets' parasitics invalid outside repair's own bookkeeping, and repair_design
+# then stops (EST-0104), so the estimates and the extracted parasitics are read again.
+if {$swapped + $upsized > 0} {
+  estimate_parasitics -placement
+  read_corner_spef $eco_dir/start.spef
+}
 
 # REPAIR
 # repair_design legalizes its buffers among the other cells and moves some of those, so every placed

@@ -44,13 +44,14 @@ set dbu [$block getDbUnitsPerMicron]
 # made before it started got no guide, and detailed routing left 58 of them without a wire.
 global_route -start_incremental
 
-# LONG NETS OVER THE SLEW LIMIT
+# LONG NETS OVER THE SLEW OR CAPACITANCE LIMIT
 # Repair below estimates every net that it touches from placement, and read some detoured nets
 # at half their extracted load (u_recombine.u1_sum[8]: 218 fF extracted, 100 fF estimated), so
-# they kept their slew misses. Each net that extraction shows over the limit first gets a buffer
-# a quarter of the way to its farthest load, so that the weak driver sees a short wire. Halfway,
-# the driver still read 2.68 ns against 2.51.
-tee -variable slew_log -quiet {report_check_types -max_slew -violators}
+# they kept their slew misses, and a net that it never touched kept a load of 334 fF against
+# 300. Each net that extraction shows over a limit first gets a buffer a quarter of the way to
+# its farthest load, so that the weak driver sees a short wire. Halfway, the driver still read
+# 2.68 ns against 2.51.
+tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
 set slew_nets [dict create]
 foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_log] {
   set sta_net [get_nets -of_objects [get_pins $pin]]
@@ -59,6 +60,7 @@ foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
 set inserted 0
 dict for {name sta_net} $slew_nets {
   set net [sta::sta_to_db_net $sta_net]
+  if {[$net getSigType] eq "CLOCK"} continue
   set driver ""
   set far_distance -1
   foreach iterm [$net getITerms] {
@@ -78,7 +80,7 @@ dict for {name sta_net} $slew_nets {
     -location [list [expr {($x0 + 0.25 * ($x1 - $x0)) / $dbu}] [expr {($y0 + 0.25 * ($y1 - $y0)) / $dbu}]] \
     -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
 }
-puts "ECO $inserted buffers along nets over the slew limit"
+puts "ECO $inserted buffers along nets over the slew or capacitance limit"
 
 # HOLD ON EXTRACTED PARASITICS
 # For the same reason, each endpoint that extraction shows under the hold margin at either
