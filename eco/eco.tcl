@@ -148,7 +148,11 @@ if {[catch {exec openroad -no_init -no_splash -exit [file join [file dirname [in
   puts stderr "ECO extraction of $eco_start failed: $message"
   exit 1
 }
-remove_fillers
+# Fillers are deleted from the database directly. remove_fillers leaves the detailed placer's
+# grid half built, and insert_buffer later stopped in it (SIGFPE in legalCellPos).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} { odb::dbInst_destroy $inst }
+}
 
 # The router's incremental mode starts ahead of every edit, so that it sees each new net. The
 # resizer estimates the nets that it changes from placement, as the flow's timing ECO does. The
@@ -172,33 +176,43 @@ foreach inst [$block getInsts] {
 puts "ECO $swapped banned cells replaced"
 
 # DRIVERS OVER THE SLEW OR CAPACITANCE LIMIT
-# repair_design estimates the nets that it touches from their global routes, which can read a
-# detoured net well under its extracted load, so it left a flop driving 338 fF against 300 on
-# route-3's database. Each driver that the extracted parasitics show over a limit first takes the
-# next stronger drive of its own cell. A buffer inserted here stopped the session (SIGFPE in the
-# detailed placer's legalCellPos, called by insert_buffer), so the driver is sized instead. Cells
-# are swapped through the timer (replace_cell).
+# repair_design estimates the nets that it touches, which can read a detoured net well under its
+# extracted load, so it left a flop driving 338 fF against 300 on route-3's database. Each driver
+# that the extracted parasitics show over a limit first takes the next stronger drive of its own
+# cell, through the timer (replace_cell). A driver with no stronger drive gets a buffer a quarter
+# of the way to its farthest load, as in the flow's timing ECO.
 tee -variable electrical_log -quiet {report_check_types -max_slew -max_capacitance -violators}
 set drivers [dict create]
 foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical_log] {
   set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
   if {[$net getSigType] eq "CLOCK"} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] $iterm }
   }
 }
+set eco_slew_buffer sg13g2_buf_4
+set dbu [$block getDbUnitsPerMicron]
 set upsized 0
-dict for {name inst} $drivers {
-  if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} continue
-  foreach factor {2 4 8} {
-    set stronger $stem[expr {$drive * $factor}]
-    set master [$db findMaster $stronger]
-    if {$master eq "NULL" || [dict exists $swaps $stronger]} continue
-    if {[llength [lmap pattern $dont_use_cells {expr {[string match $pattern $stronger] ? 1 : [continue]}}]] > 0} continue
+set buffered 0
+set pending_buffers {}
+dict for {name driver} $drivers {
+  set inst [$driver getInst]
+  set stronger ""
+  if {[regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} {
+    foreach factor {2 4 8} {
+      set candidate $stem[expr {$drive * $factor}]
+      if {[$db findMaster $candidate] eq "NULL" || [dict exists $swaps $candidate]} continue
+      if {[llength [lmap pattern $dont_use_cells {expr {[string match $pattern $candidate] ? 1 : [continue]}}]] > 0} continue
+      set stronger $candidate
+      break
+    }
+  }
+  if {$stronger ne ""} {
+    puts "ECO $name sized from [[$inst getMaster] getName] to $stronger"
     replace_cell [get_cells [string map {\\ {}} $name]] [lindex [get_lib_cells */$stronger] 0]
     incr upsized
-    puts "ECO $name sized from ${stem}$drive to $stronger"
-    break
+  } else {
+    lappend pending_buffers $driver
   }
 }
 puts "ECO $upsized drivers over the slew or capacitance limit sized up"
@@ -209,6 +223,24 @@ if {$swapped + $upsized > 0} {
   estimate_parasitics -placement
   read_corner_spef $eco_dir/start.spef
 }
+
+foreach driver $pending_buffers {
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] ok x0 y0
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $far_distance} { lassign [list $distance $x $y] far_distance x1 y1 }
+  }
+  if {$far_distance < 0} continue
+  incr buffered
+  insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -buffer_cell $eco_slew_buffer \
+    -location [list [expr {($x0 + 0.25 * ($x1 - $x0)) / $dbu}] [expr {($y0 + 0.25 * ($y1 - $y0)) / $dbu}]] \
+    -buffer_name eco_electrical_$buffered -net_name eco_electrical_${buffered}_net
+}
+puts "ECO $buffered buffers along nets whose driver has no stronger drive"
 
 # REPAIR
 # repair_design legalizes its buffers among the other cells and moves some of those, so every placed
