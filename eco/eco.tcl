@@ -217,6 +217,55 @@ dict for {name driver} $drivers {
 }
 puts "ECO $upsized drivers over the slew or capacitance limit sized up"
 
+# REGISTER CLOCK PINS OVER THE SLEW TARGET
+# Sign-off holds register clock pins to 150 ps at the typical corner, which this session does not
+# time. Route-4's frozen database read at most 0.161 ns at the slow corner for 140.6 ps at the
+# typical one, and the raised capacitance took one pin to 151.6 ps there. Each leaf buffer that
+# drives a register clock pin over 0.16 ns at the slow corner takes the next stronger drive.
+set eco_clock_slew 0.160                   ;# ns at the slow corner
+set leaves [dict create]
+set slow_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [[$inst getMaster] getName] eq $clock_gate_cell} continue
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set text [$vertex slew_scenes_string $edge [list [sta::find_scene slow]] max 0 4]
+    if {[string is double -strict $text]} { set slew [expr {max($slew, $text)}] }
+  }
+  if {$slew <= $eco_clock_slew} continue
+  foreach iterm [[$clock_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+      dict lappend slow_clock_pins [[$iterm getInst] getName] $clock_iterm
+    }
+  }
+}
+set eco_clock_buffer sg13g2_buf_8
+set leaf_upsized 0
+set pending_clock {}
+dict for {name inst} $leaves {
+  if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} continue
+  set stronger $stem[expr {$drive * 2}]
+  if {[$db findMaster $stronger] eq "NULL"} {
+    # A driver of the strongest drive gets a buffer halfway to each slow pin instead, which
+    # halves the wire that it drives (a lone register 484 um from its repeater on route-4).
+    foreach clock_iterm [dict get $slow_clock_pins $name] {
+      lappend pending_clock [list [$inst findITerm X] $clock_iterm]
+    }
+    continue
+  }
+  puts "ECO clock leaf $name sized from [[$inst getMaster] getName] to $stronger"
+  replace_cell [get_cells [string map {\\ {}} $name]] [lindex [get_lib_cells */$stronger] 0]
+  # The tree is FIRM, so the wider cell is released for legalization.
+  $inst setPlacementStatus PLACED
+  incr leaf_upsized
+}
+incr upsized $leaf_upsized
+puts "ECO $leaf_upsized clock leaf buffers sized up"
+
 # A swap leaves its nets' parasitics invalid outside repair's own bookkeeping, and repair_design
 # then stops (EST-0104), so the estimates and the extracted parasitics are read again.
 if {$swapped + $upsized > 0} {
@@ -241,6 +290,20 @@ foreach driver $pending_buffers {
     -buffer_name eco_electrical_$buffered -net_name eco_electrical_${buffered}_net
 }
 puts "ECO $buffered buffers along nets whose driver has no stronger drive"
+
+set leaf_buffered 0
+foreach item $pending_clock {
+  lassign $item driver clock_iterm
+  lassign [$driver getAvgXY] ok x0 y0
+  lassign [$clock_iterm getAvgXY] ok x1 y1
+  incr leaf_buffered
+  set pin [get_pins [string map {\\ {}} [[$clock_iterm getInst] getName]]/CLK]
+  insert_buffer -load_pins [list $pin] -buffer_cell $eco_clock_buffer \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name eco_clock_$leaf_buffered -net_name eco_clock_${leaf_buffered}_net
+  puts "ECO [[$clock_iterm getInst] getName] clocked through eco_clock_$leaf_buffered"
+}
+puts "ECO $leaf_buffered clock buffers halfway to register clock pins over the slew target"
 
 # REPAIR
 # repair_design legalizes its buffers among the other cells and moves some of those, so every placed
