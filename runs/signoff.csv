@@ -5,16 +5,16 @@ efw-base,bench_full_start_ns,946098
 efw-base,bench_idle_end_ns,1.18227e+06
 efw-base,bench_idle_start_ns,1.1574e+06
 efw-base,bench_pixels_per_kcycle,1000
-efw-base,cell_area_um2,854292
+efw-base,cell_area_um2,861176
 efw-base,core_area_um2,5.55702e+06
 efw-base,die_area_um2,5.66241e+06
 efw-base,excepted_endpoints,8
 efw-base,exceptions,9
-efw-base,hold_slack_ns,0.028856
+efw-base,hold_slack_ns,0.034956
 efw-base,max_delays_ns,29.124
 efw-base,period_ns,9.708
-efw-base,power_mw,65.7309
-efw-base,setup_slack_ns,0.438948
-efw-base,synth_cells,38029
-efw-base,timed_endpoints,28976
-efw-base,wire_length_um,3.20246e+06
+efw-base,power_mw,65.8642
+efw-base,setup_slack_ns,0.266008
+efw-base,synth_cells,37889
+efw-base,timed_endpoints,28968
+efw-base,wire_length_um,3.22054e+06
