@@ -6,6 +6,10 @@ import sys
 from pathlib import Path
 
 CAP_SCALE = 1.08
+# Sign-off scales the capacitance of the kit's rules by these at its slow (max RC) and fast
+# (min RC) corners, but reads a corner's own rules as given, so the raised rules are written
+# once more for each of those corners with the same scale on every layer.
+CORNER_SCALES = {"max": 1.12, "min": 0.88}
 RAISED_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
@@ -258,6 +262,16 @@ def main():
     for number in sorted(raised_numbers):
         if not any(metal == number for metal, _ in scaled):
             raise SystemExit(f"KIT UPDATE FAIL: no capacitance table for {names[number]} in {args.rules}")
+
+    # CORNER RULES
+    every_metal = set(numbers.values())
+    for corner, factor in CORNER_SCALES.items():
+        corner_rules, corner_scaled = raise_rules(rules, every_metal, factor)
+        if not corner_scaled:
+            raise SystemExit(f"KIT UPDATE FAIL: no capacitance table scaled for the {corner} corner")
+        (out / f"rcx_raised_{corner}.rules").write_text(corner_rules)
+        print(f"RULES {corner} RC corner: {sum(corner_scaled.values())} rows in {len(corner_scaled)} tables "
+              f"x{factor} on the raised rules, into rcx_raised_{corner}.rules")
 
     # FLOW WIRE VALUES
     wire_rc, changed = raise_wire_rc(WIRE_RC.read_text(), RAISED_LAYERS, CAP_SCALE)

@@ -6,11 +6,13 @@ gds = "build/eco/efw.gds"
 # CORNERS
 # The kit update raises the wire capacitance of Metal2 to Metal5 by 8%. eco/kit_update.py writes
 # those rules from the kit's own at build time (make eco_rules), and every corner extracts with them.
+# Rules given to a corner are read as given, so the slow and fast corners take copies with the
+# capacitance scale that sign-off applies to the kit's rules there (1.12 and 0.88).
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
 rc = "max"
-rcx = "build/eco/rcx_raised.rules"
+rcx = "build/eco/rcx_raised_max.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -22,7 +24,7 @@ rcx = "build/eco/rcx_raised.rules"
 name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
-rcx = "build/eco/rcx_raised.rules"
+rcx = "build/eco/rcx_raised_min.rules"
 
 # FROZEN DESIGN
 [frozen]
