@@ -3,7 +3,7 @@ Ternopil-EFW integration notes
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
 SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and, in the
-routed database of run route-2, 44,612 standard cells on a die of
+routed database of run route-4, 44,907 standard cells on a die of
 2914.38 x 1942.92 um (the outline is fixed at RTL freeze). It runs on two
 related clocks, has two asynchronous resets and full scan on twelve chains.
 These notes give what the chip must provide so that the block's sign-off holds
@@ -115,22 +115,24 @@ Clock latency
 -------------
 
 The latency of each clock's reference register from its clock pin, with the
-corner's extracted parasitics and no derates, is:
+corner's extracted parasitics and no derates, is below. Early and late
+latencies are equal, and the ECO's figures are its own, under the raised
+capacitance.
 
-=======  ========================  ========================
-corner   ``core_clk`` early, late  ``axil_clk`` early, late
-=======  ========================  ========================
-slow     2.742, 2.742 ns           2.878, 2.878 ns
-typ      1.720, 1.720 ns           1.793, 1.793 ns
-fast     1.149, 1.149 ns           1.200, 1.200 ns
-=======  ========================  ========================
+=======  ========================  ========================  ========================  ========================
+corner   frozen ``core_clk``       frozen ``axil_clk``       ECO ``core_clk``          ECO ``axil_clk``
+=======  ========================  ========================  ========================  ========================
+slow     2.415 ns                  2.554 ns                  2.448 ns                  2.581 ns
+typ      1.532 ns                  1.603 ns                  1.552 ns                  1.618 ns
+fast     1.035 ns                  1.079 ns                  1.047 ns                  1.088 ns
+=======  ========================  ========================  ========================  ========================
 
 A chip register that talks to a block port sees the full budget when its clock
 arrives this much later than the block's clock pin. The chip SDC of the views
 (below) carries these figures, so the chip's own timing needs no inner names
 of the block.
 
-Note that the ``axil_clk`` reference register is clocked about 0.45 ns after
+Note that the ``axil_clk`` reference register is clocked about 0.14 ns after
 the ``core_clk`` one at the slow corner. This lies inside the block and is
 part of its own timing of the paths between the clocks.
 
@@ -221,7 +223,7 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. With this feed, sign-off of run route-2 found 0.27% (3.29 mV)
+feed points. With this feed, sign-off of run route-4 found 0.21% (2.47 mV)
 on the worse rail at the workload's power. The chip's own drop down to its
 TopMetal2 straps comes on top and belongs to the chip's budget.
 
@@ -233,16 +235,20 @@ Power of the routed netlist with its extracted parasitics, from the
 workload's full-load and idle windows (each 24.8 us of the bench's workload
 run), at 103 MHz:
 
-============================================  ==================  ==================
-figure (mW)                                   typ (1.20 V, 25 C)  slow (1.08 V, 125 C)
-============================================  ==================  ==================
-standard cells, full load                     58.68               48.63
-SRAMs, full load                              19.34               14.58
-standard cells, idle                          1.418               1.220
-SRAMs, idle                                   0.007               0.047
-SRAM data nets, full load (estimate)          0.05                0.05
-idle share of standard-cell power             2.42%               2.51%
-============================================  ==================  ==================
+========================================  ============  ============  ============  ============
+figure (mW)                               frozen typ    frozen slow   ECO typ       ECO slow
+========================================  ============  ============  ============  ============
+standard cells, full load                 58.602        48.529        59.553        49.384
+SRAMs, full load                          19.335        14.584        19.335        14.584
+standard cells, idle                      1.492         1.278         1.514         1.298
+SRAMs, idle                               0.007         0.047         0.007         0.047
+SRAM data nets, full load (estimate)      0.054         0.046         0.057         0.049
+idle share of standard-cell power         2.55%         2.63%         2.54%         2.63%
+========================================  ============  ============  ============  ============
+
+The typical corner is 1.20 V and 25 C, the slow one 1.08 V and 125 C. The
+figures are from run route-4 (``make power_figures``, and ``VARIANT=eco`` for
+the ECO, whose parasitics come from the raised rules).
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
 groups on its pins, with the access energy on ``A_CLK`` by the state of
@@ -318,48 +324,51 @@ check.
 ``make model_check`` times each model with the chip SDC in a wrapper of one
 instance, and compares every port's setup and hold slack with the flat block
 (netlist and SPEF, without derates on either side). The tolerance is the
-0.05 ns hold uncertainty. On the views of run route-2 the check passes at
-every corner: of 390 port checks at each, the worst difference is 2.9 ps at
-the slow corner, 2.1 ps at typical and 1.5 ps at fast. On route-1's views it
-failed by up to 0.168 ns on nine long inputs that had no port buffer.
+0.05 ns hold uncertainty. On the views of run route-4 the check passes at
+every corner for both databases: of 390 port checks at each, the worst
+difference is 2.0 ps at the slow corner, 1.6 ps at typical and 1.0 ps at
+fast for the frozen views, and 1.7, 1.3 and 1.0 ps for the ECO's. On
+route-1's views it failed by up to 0.168 ns on nine long inputs that had no
+port buffer, which every switching port has had since route-2.
+``make model_check_bad`` moves one setup arc of ``s_axil_wdata[0]`` by
+0.2 ns, and the check then fails at that port.
 
-The long inputs are ``m_axis_tready``, ``scan_in[0]`` and ``scan_in[2]`` to
-``scan_in[8]``. Each runs unbuffered across the block, with 0.13 to 0.38 pF
-on its net at the slow corner, and every port over the tolerance is one of
-them. The chip's driver sees the whole net as one lumped load in the model, so
-on those inputs the model gives up to 0.13 ns less setup slack and up to
-0.17 ns more hold slack than the block's own timing. Every other port agrees
-within 0.04 ns. ``make model_check_bad`` moves one setup arc of
-``s_axil_wdata[0]`` by 0.2 ns, and the check then fails at that port.
-
-``make views VARIANT=eco RCX_RULES=...`` writes the same views of the ECO
-database to ``build/views-eco``.
+``make views VARIANT=eco`` writes the same views of the ECO database to
+``build/views-eco``, extracted with the raised capacitance, and its LEF and
+models are committed under ``views/eco/``. The ECO's LEF equals the frozen
+one.
 
 
 Frozen and ECO databases
 ------------------------
 
 The views in ``views/`` and the figures in these notes come from the final
-database of run route-2 (flow of commit 9ade755 on the RTL of commit
-03f79cd, after the flow's timing ECO). That database is the frozen one.
+database of run route-4 (flow of commit 8f77f13 on the RTL of commit
+1970707, after the flow's timing ECO). That database is the frozen one.
 
-The ECO database applies the announced kit update. The update bans the
+The ECO database applies the announced kit update to it. The update bans the
 lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
 three delay cells of drive 1 (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
 and ``sg13g2_dlygate4sd3_1``), and it raises the capacitance of Metal2 to
-Metal5 by 8%. The flow has kept the
-banned cells out from synthesis on, and the final netlist of route-2 holds
-none of them. The capacitance change needs extraction rules of its own, which
-the ECO's views take through ``RCX_RULES``.
+Metal5 by 8%. The flow has kept the banned cells out from synthesis on, so
+the frozen netlist holds none of them and the ECO swaps none. What the ECO
+changes answers the raised capacitance:
 
-``make eco_rules`` writes the banned list and the raised extraction rules,
-and ``make eco`` closes the frozen database under them. That stage has run
-once, on route-1's database (run eco-1): no banned cell was left to swap, and
-under the raised capacitance it added 491 cells, resized 39, moved 42 and
-rerouted 955 nets, leaving setup -0.580 ns on route-1's unregistered read
-decode and a hold miss of 0.056 ns. It has not run on route-2's database, so
-the ECO database of this frozen one and its views are not built.
+- one register (``u_linebuf0.request_row[0]``) sized from
+  ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2`` for its load,
+- one ``sg13g2_buf_4`` on a net whose ``sg13g2_xor2_1`` driver was over the
+  slew limit,
+- two ``sg13g2_buf_8`` in the clock tree, halfway to two registers that hang
+  alone on long repeater stubs, for the register clock slew limit,
+- in all, by sign-off's frozen check, 5 cells added, none removed, 2 resized,
+  1 moved and 17 nets routed again.
 
+The ports, pins, outline, logic and clock structure are as frozen (sign-off's
+frozen check), and the LEF of both databases is the same. The ECO's Liberty
+models differ from the frozen ones by the slightly longer clock latency
+(Clock latency) and port timing under the raised capacitance, so a chip that
+takes the ECO database must take its models and SDC from ``views/eco/`` and
+``build/views-eco``.
 
 What the chip provides
 ----------------------
@@ -371,9 +380,6 @@ What the chip provides
   their own clock.
 - Port timing within the budgets above, with drivers and loads no worse than
   assumed, against the block's reference registers at the latencies given.
-- 0.17 ns of extra hold margin at the nine long inputs (``m_axis_tready``,
-  ``scan_in[0]`` and ``scan_in[2]`` to ``scan_in[8]``) when the chip times
-  them with the models, until those inputs are buffered inside the block.
 - TopMetal2 ``VDD`` and ``VSS`` straps over the block at a pitch of 200 um or
   less for each net, with a via to each TopMetal1 strap of the same net that
   they cross.
@@ -388,14 +394,17 @@ What the chip provides
 Open items
 ----------
 
-- The block is not signed off. Setup, hold and the electrical limits pass at
-  every corner and mode on the final database, and mutants and the RTL
-  comparison stay open in the sign-off's pending list.
-- The model check passes on the final views: 390 port checks at each corner,
-  worst difference 2.9 ps against a tolerance of 50 ps. On route-1's views it
-  failed on nine long unbuffered inputs, which now have port buffers.
+- Neither database is signed off. Both give SIGNOFF OPEN with mutants as the
+  one open check (24 of 30 against a bar of 26, same RTL), and
+  ``signoff run --release`` fails on that check. Setup, hold, the electrical
+  and clock limits, DRC, LVS and IR drop pass on both.
+- After routing the core clock tree spreads 0.600 ns (frozen) and 0.611 ns
+  (ECO) at the slow corner, against the 0.25 ns that the plan builds to. The
+  46 pixel input registers arrive about 0.4 ns early, and three SRAM clock
+  pins lead the core mean by up to 1.04 ns. Sign-off's timing and port skew
+  checks pass with this tree, so the chip sees it only through the latencies
+  and models above.
 - No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
   Sign-off covers functional operation and shift.
 - The power figures leave out the internal power of the SRAM data-path
   buffers and of the capture flops' data pins.
-- The ECO database and its views are not built for the final database.

@@ -107,3 +107,70 @@ DRC, LVS, routing, antenna   pass (main, back-end and well rules)
 rtl                          7 of 7 items (before: 13 registers unmatched)
 mutants                      24 of 30 (open), 20 of 20 in control logic
 ===========================  ==================================================
+
+The project's own checks on the frozen database (``scripts/project_checks.sh``
+from ``make signoff_base``): scan shift (12 chains), four-state reset, gated
+flops (6,622 of 6,637), TopMetal2, idle power share (2.55%), the idle
+clock-gate check and the stricter antenna reading (2 gates at 201.3, none
+over 220; route-2: 14 over 220) pass. The clock report fails, as above.
+
+The kit-update ECO
+------------------
+
+``make eco`` on the frozen database, 4 threads, about 12 minutes. The kit
+update banned ``sg13g2_buf_1``, ``sg13g2_inv_1`` and the three
+``sg13g2_dlygate4sd*_1`` cells, none of which the frozen netlist holds, and
+raised Metal2 to Metal5 capacitance by 8% (865 rows, rules check passes).
+Under the raised capacitance the frozen database read 4 electrical misses in
+the ECO's own session, and the stage fixed them::
+
+    ECO u_linebuf0.request_row\[0\]$_DFF_P_ sized from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    ECO 1 buffers along nets whose driver has no stronger drive
+    ECO u_linebuf0.capture_col\[0\]$_DFF_P_ clocked through eco_clock_1
+    ECO u_weight0.row\[8\]$_DFF_P_ clocked through eco_clock_2
+    ECO CHANGES cells added 5 removed 0 resized 2 moved 1 (banned swaps 0), nets routed again 18
+
+The stage needed several tries to get there, on route-3's and route-4's
+databases. A buffer inserted after ``remove_fillers`` stopped the session
+with SIGFPE in the detailed placer's ``legalCellPos``, so fillers are now
+deleted in the database. A sized cell then stopped repair_design with
+EST-0104 (inconsistent parasitics state), whether swapped in the database or
+through the timer, with estimates from global routes or from placement, and
+with the global-route estimates read again. It passed once repair estimates
+from placement, as the flow's timing ECO does, and the estimates and
+extracted parasitics are read again after the swaps. The first
+complete ECO left one register clock pin at 151.6 ps against 150 ps at the
+typical corner (sign-off clocks check), a lone register on a 484 um repeater
+stub, which the clock step now buffers halfway.
+
+The first ECO sign-off then read the raised rules as given at every corner,
+553.7 pF of wire at both the slow and the fast corner, against 574.8 pF at
+the frozen run's slow corner. The kit update now writes slow and fast copies
+scaled by sign-off's 1.12 and 0.88 (620.2 and 487.3 pF), and the run was
+repeated. ``signoff run signoff/efw.toml -D variant=eco --record`` at
+1e61909::
+
+    SIGNOFF OPEN efw-eco (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+===========================  ==========================  ==========================
+figure                       frozen                      ECO
+===========================  ==========================  ==========================
+setup core_clk, slow         +0.266 ns                   +0.733 ns
+setup axil_clk, slow         +6.399 ns                   +6.291 ns
+hold, fast                   +0.035 ns                   +0.038 ns
+worst register clock slew    140.6 ps                    91.7 ps
+port register skew, slow     0.379 ns                    0.387 ns
+IR drop                      2.47 mV                     2.57 mV
+power, typical, workload     65.86 mW                    66.70 mW
+frozen check                 n/a                         ports, logic, pins, pin
+                                                         order, outline unchanged;
+                                                         5 added, 2 resized,
+                                                         1 moved, 17 nets rerouted
+===========================  ==========================  ==========================
+
+The worst core path of the frozen run (``m_axis_tready`` into a clock gate)
+gains under the raised capacitance, since the clock reaches the gate later,
+so the ECO's worst core slack is higher. The project's own checks on the ECO
+database pass but for the clock report (routed spread 0.611 ns, the same
+three SRAM leads): scan shift, four-state reset, gated flops, TopMetal2,
+stricter antenna reading (2 gates at 201.3), idle power share 2.54%.

@@ -7,7 +7,7 @@ up to placement; hold is at the fast corner. Area is standard-cell area after
 the stage, SRAMs excluded. From route-1 on, the routed figures are sign-off's
 (extracted parasitics, every corner and mode). Until timing-1 the flow's own
 post-route reading disagreed with sign-off's; from route-2 on the two are
-equal. The eco-1 row is extracted with the kit update's rules, Metal2 to
+equal. The eco-1 row and route-4's kit ECO row are extracted with the kit update's rules, Metal2 to
 Metal5 capacitance +8%.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
@@ -33,4 +33,6 @@ eco-1      72fa36c  2       kit ECO      +0.312 (sign-off)      -0.580 (sign-off
 cts-5      b2cf56d  2       clock tree   +0.152 / 0             +5.608 / 0             +0.042        n/a       n/a  849,183     cts-5.rst
 cts-6      e298da8  2       clock tree   +0.283 / 0             +5.861 / 0             +0.046        n/a       n/a  845,971     cts-6.rst
 route-3    c7a2c60  2       timing ECO   +0.298 (flow)          +5.826 (flow)          +0.036        0         0    857,694     route-3.rst
+route-4    8f77f13  2       timing ECO   +0.266 (sign-off)      +6.399 (sign-off)      +0.035        0         0    861,176     route-4.rst
+route-4    1e61909  2       kit ECO      +0.733 (sign-off)      +6.291 (sign-off)      +0.038        n/a       0    861,336     route-4.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
