@@ -88,7 +88,7 @@ would be the fix, and was not done.
 Sign-off of the frozen database
 -------------------------------
 
-``make signoff_base`` (build/signoff/base, ``--record``)::
+``make signoff_base`` at commit b581a01 (build/signoff/base, ``--record``)::
 
     SIGNOFF OPEN efw-base (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
 
