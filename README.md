@@ -12,8 +12,8 @@ built with two pyramid levels (the input and one filtered level) and nine
 
 ![Final layout of run route-4: SRAMs with their pin edge in bold, standard cells coloured by unit, power straps](runs/route-4.png)
 
-**Release 1.0** is the commit that brings this paragraph, tagged `v1.0`; its
-figures come from run route-4 (runs/route-4.rst, runs/release-1.0.rst).
+**Release 1.0** is tagged `v1.0`. Its figures come from run route-4
+(runs/route-4.rst, runs/release-1.0.rst).
 Neither database is signed off:
 
 - The frozen database (flow of commit 8f77f13 on the RTL of 1970707, run
