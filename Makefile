@@ -146,7 +146,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
 eco_route: $(FLOW_DIR)/7_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(SDC_INPUTS))
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(SDC_INPUTS))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	$(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log

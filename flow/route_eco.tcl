@@ -43,6 +43,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The router's incremental mode starts ahead of every edit, so that it sees each new net. Nets
 # made before it started got no guide, and detailed routing left 58 of them without a wire.
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_trim.tcl]
 
 # LONG NETS OVER THE SLEW OR CAPACITANCE LIMIT
 # Repair below estimates every net that it touches from placement, and read some detoured nets

@@ -10,7 +10,12 @@ set wire_layers {
   Metal5 6.84051E-04 8.57431E-05
 }
 set wire_signal {2.07259E-03 1.73072E-04}
-set wire_clock  {2.48603E-03 1.44812E-04}
+
+# The clock value comes from the long clock nets of run route-4, which route on Metal4 and
+# Metal5 at 0.73 to 0.75 ohm/um. An average over every clock net gave 2.49 ohm/um, set by the
+# vias of short leaf nets, where resistance hardly moves the delay. With it, 600 um repeater
+# hops read up to 0.14 ns slow each, and the west pixel input registers came out 0.38 ns early.
+set wire_clock  {7.5E-04 1.7E-04}
 
 foreach scene [sta::scenes] {
   set scale [expr {[dict exists $spef_cap_scale $scene] ? [dict get $spef_cap_scale $scene] : [dict get $spef_cap_scale slow]}]

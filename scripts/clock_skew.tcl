@@ -8,9 +8,7 @@ read_constraints
 source [file join [file dirname [info script]] .. flow wire_rc.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  foreach corner $flow_corners {
-    read_spef -corner $corner $::env(SPEF)
-  }
+  read_corner_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
