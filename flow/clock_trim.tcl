@@ -104,11 +104,11 @@ proc trim_parasitics {} {
   puts $file [join [lsort -unique $trim_nets] "\n"]
   close $file
   exec awk -v list=$list {
-    BEGIN { while ((getline name < list) > 0) drop[name] = 1 }
+    BEGIN { while ((getline name < list) > 0) { gsub(/\\/, "", name); drop[name] = 1 } }
     /^\*NAME_MAP/ { names = 1 }
     /^\*PORTS/ || /^\*D_NET/ { names = 0 }
-    names && NF == 2 && ($2 in drop) { index_of[$1] = 1 }
-    /^\*D_NET/ { skip = ($2 in index_of) || ($2 in drop) }
+    names && NF == 2 { name = $2; gsub(/\\/, "", name); if (name in drop) index_of[$1] = 1 }
+    /^\*D_NET/ { name = $2; gsub(/\\/, "", name); skip = ($2 in index_of) || (name in drop) }
     !skip { print }
     skip && /^\*END/ { skip = 0 }
   } $flow_dir/7_route.spef > $kept
@@ -122,6 +122,106 @@ proc trim_parasitics {} {
   }
 }
 set trim_nets {}
+
+# REGISTER CLOCK PINS OVER THE SLEW TARGET
+# Sign-off holds register clock pins to 150 ps at the typical corner, which this stage does not
+# time, and 0.16 ns at the slow corner stands in for it (route-4 read 0.161 ns there for 140.6 ps
+# typical). Route-5's first pass left a lone register 450 um from its repeater at 168 ps
+# typical. Such a pin moves to the nearest leaf buffer within reach that has a free load, the
+# same clock gates above it and an arrival close to the pin's own. Failing that, its driver takes
+# the next drive up, or, at the strongest drive, a buffer beside the register. A buffer set
+# halfway on route-5 lay on an SRAM and was legalized beside the register, 0.22 ns later than
+# the trim had timed it.
+set trim_clock_slew   0.160                ;# ns at the slow corner
+set trim_leaf_reach   150.0                ;# um from a leaf buffer to the register
+set trim_clock_buffer sg13g2_buf_8
+
+proc gate_path {iterm} {
+  global clock_gate_cell
+  set gates {}
+  for {set node [trim_parent $iterm]} {$node ne ""} {set node [trim_parent $node]} {
+    set inst [$node getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} { lappend gates [$inst getName] }
+  }
+  return $gates
+}
+
+proc pin_slew {iterm} {
+  set vertex [lindex [[get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] vertices] 0]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set text [$vertex slew_scenes_string $edge [list [sta::find_scene slow]] max 0 4]
+    if {[string is double -strict $text]} { set slew [expr {max($slew, $text)}] }
+  }
+  return $slew
+}
+
+# Leaf buffer for a register clock pin, or "" where none qualifies
+proc nearby_leaf {clock_iterm} {
+  global block dbu trim_leaf_reach cts_cluster_size
+  lassign [$clock_iterm getAvgXY] ok x y
+  set own [$clock_iterm getNet]
+  set time [trim_arrival $clock_iterm]
+  set gates [gate_path $clock_iterm]
+  set best ""
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {![string match clock_leaf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq $own || [llength [input_pins $net]] >= $cts_cluster_size} continue
+    lassign [$output getAvgXY] ok x0 y0
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance > $trim_leaf_reach || $distance >= $best_distance} continue
+    set load [lindex [input_pins $net] 0]
+    set load_time [trim_arrival $load]
+    if {$load_time eq "" || $load_time > $time + 0.05 || $load_time < $time - 0.15} continue
+    if {[gate_path $load] ne $gates} continue
+    set best $net
+    set best_distance $distance
+  }
+  return $best
+}
+
+set slow_pins {}
+foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [[$inst getMaster] getName] eq $clock_gate_cell} continue
+  if {[pin_slew $clock_iterm] > $trim_clock_slew} { lappend slow_pins $clock_iterm }
+}
+set moved 0
+set upsized 0
+set beside 0
+foreach clock_iterm $slow_pins {
+  set leaf_net [nearby_leaf $clock_iterm]
+  if {$leaf_net ne ""} {
+    lappend trim_nets [[$clock_iterm getNet] getName] [$leaf_net getName]
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf_net
+    puts "TRIM [[$clock_iterm getInst] getName] clocked from [[[$leaf_net getFirstOutput] getInst] getName]"
+    incr moved
+    continue
+  }
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  set inst [$driver getInst]
+  regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive
+  set stronger [[ord::get_db] findMaster $stem[expr {$drive * 2}]]
+  if {$stronger ne "NULL"} {
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex [get_lib_cells */[$stronger getName]] 0]
+    $inst setPlacementStatus PLACED
+    incr upsized
+    continue
+  }
+  lassign [$clock_iterm getAvgXY] ok x y
+  incr beside
+  lappend trim_nets [[$clock_iterm getNet] getName] clock_slew_${beside}_net
+  insert_buffer -load_pins [list [get_pins [string map {\\ {}} [[$clock_iterm getInst] getName]]/CLK]] \
+    -buffer_cell $trim_clock_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_slew_$beside -net_name clock_slew_${beside}_net
+}
+puts "TRIM [llength $slow_pins] register clock pins over $trim_clock_slew ns: $moved moved to a nearby leaf,\
+  $upsized drivers sized up, $beside buffers beside the register"
+if {[llength $slow_pins] > 0} { trim_parasitics }
 
 # LATE BRANCHES
 # Each pin carries the shift applied above it. A delay buffer goes where its whole branch

@@ -45,43 +45,55 @@ set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_trim.tcl]
 
-# LONG NETS OVER THE SLEW OR CAPACITANCE LIMIT
+# LONG NETS NEAR THE SLEW OR CAPACITANCE LIMIT
 # Repair below estimates every net that it touches from placement, and read some detoured nets
 # at half their extracted load (u_recombine.u1_sum[8]: 218 fF extracted, 100 fF estimated), so
 # they kept their slew misses, and a net that it never touched kept a load of 334 fF against
-# 300. Each net that extraction shows over a limit first gets a buffer a quarter of the way to
-# its farthest load, so that the weak driver sees a short wire. Halfway, the driver still read
-# 2.68 ns against 2.51.
-tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
-set slew_nets [dict create]
-foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_log] {
-  set sta_net [get_nets -of_objects [get_pins $pin]]
-  dict set slew_nets [get_full_name $sta_net] $sta_net
-}
-set inserted 0
-dict for {name sta_net} $slew_nets {
-  set net [sta::sta_to_db_net $sta_net]
-  if {[$net getSigType] eq "CLOCK"} continue
-  set driver ""
-  set far_distance -1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+# 300. Each net that extraction shows within eco_electrical_margin of a limit first gets a
+# buffer a quarter of the way to its farthest load, so that the weak driver sees a short wire.
+# Halfway, the driver still read 2.68 ns against 2.51. The margin covers the ECO's own reroute,
+# which took the flop of m_axis_tdata[8] from just under 300 fF to 310 fF on route-5.
+set eco_electrical_margin 5                ;# percent of the limit
+proc long_nets {} {
+  global eco_electrical_margin
+  tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4}
+  set nets [dict create]
+  foreach {line pin limit value} [regexp -all -line -inline {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)} $slew_log] {
+    if {$value < (1.0 - $eco_electrical_margin / 100.0) * $limit} continue
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    if {[[sta::sta_to_db_net $sta_net] getSigType] eq "CLOCK"} continue
+    dict set nets [get_full_name $sta_net] $sta_net
   }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] ok x0 y0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    lassign [$iterm getAvgXY] ok x y
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$distance > $far_distance} { set far_distance $distance; lassign [list $x $y] x1 y1 }
-  }
-  if {$far_distance < 0} continue
-  incr inserted
-  insert_buffer -net $sta_net -buffer_cell $eco_slew_buffer \
-    -location [list [expr {($x0 + 0.25 * ($x1 - $x0)) / $dbu}] [expr {($y0 + 0.25 * ($y1 - $y0)) / $dbu}]] \
-    -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
+  return [dict values $nets]
 }
-puts "ECO $inserted buffers along nets over the slew or capacitance limit"
+
+proc buffer_nets {nets} {
+  global eco_slew_buffer dbu
+  set inserted 0
+  foreach sta_net $nets {
+    set net [sta::sta_to_db_net $sta_net]
+    set driver ""
+    set far_distance -1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok x0 y0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $far_distance} { set far_distance $distance; lassign [list $x $y] x1 y1 }
+    }
+    if {$far_distance < 0} continue
+    incr inserted
+    insert_buffer -net $sta_net -buffer_cell $eco_slew_buffer \
+      -location [list [expr {($x0 + 0.25 * ($x1 - $x0)) / $dbu}] [expr {($y0 + 0.25 * ($y1 - $y0)) / $dbu}]] \
+      -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
+  }
+  puts "ECO $inserted buffers along nets near the slew or capacitance limit"
+}
+buffer_nets [long_nets]
 
 # HOLD ON EXTRACTED PARASITICS
 # For the same reason, each endpoint that extraction shows under the hold margin at either
@@ -118,55 +130,14 @@ dict for {name missing} $shortfall {
 puts "ECO $held hold buffers beside endpoints under the margin"
 
 # REPAIR
-# The misses left after routing are few, so the routed database is repaired in place. Every
-# unchanged cell is locked while the new and resized cells are legalized.
+# The misses left after routing are few, so the routed database is repaired in place.
 set eco_setup_margin 0.05                  ;# ns, on extracted parasitics
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $route_hold_buffer_percent
 
-set locked {}
-foreach inst [$block getInsts] {
-  set key inst:[$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $key]} continue
-  if {[lindex [dict get $before $key] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGED NETS
-# A net whose pins changed, or that meets a new, resized or moved cell, loses its wires.
-set after [layout_state]
-set changed [dict create]
-set changed_cells 0
-dict for {key value} $after {
-  if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
-  if {[string match net:* $key]} {
-    dict set changed [string range $key 4 end] 1
-    continue
-  }
-  incr changed_cells
-  foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
-  }
-}
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO [dict size $changed] nets to route again, $changed_cells cells new, resized or moved"
-route_and_check eco -end_incremental
-
-# DETAILED ROUTE AND ANTENNAS
+# LEGALIZE AND ROUTE THE CHANGES
 set drc_report $flow_dir/7_eco_drc.rpt
 proc route_and_count {} {
   global drc_report route_max_iterations
@@ -183,6 +154,7 @@ proc route_and_count {} {
     exit 1
   }
 }
+
 # Every signal net with a driver and a load must have a wire, since the router counts a net that
 # it never routed as no violation.
 proc unrouted_check {} {
@@ -199,26 +171,72 @@ proc unrouted_check {} {
   }
   puts "ECO every signal net has a wire"
 }
-route_and_count
-unrouted_check
-tee -variable antenna_log {check_antennas -verbose}
-if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-  puts stderr "ECO no antenna figure from check_antennas"
-  exit 1
-}
-if {$antenna_nets > 0} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+
+# Every unchanged cell is locked while the new and resized cells are legalized. A net whose pins
+# changed, or that meets a new, resized or moved cell, then loses its wires and is routed again.
+proc route_changes {before} {
+  global block antenna_diode antenna_margin
+  set locked {}
+  foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $key]} continue
+    if {[lindex [dict get $before $key] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
+
+  set after [layout_state]
+  set changed [dict create]
+  set changed_cells 0
+  dict for {key value} $after {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+    if {[string match net:* $key]} {
+      dict set changed [string range $key 4 end] 1
+      continue
+    }
+    incr changed_cells
+    foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+    }
+  }
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO [dict size $changed] nets to route again, $changed_cells cells new, resized or moved"
+  route_and_check eco -end_incremental
+
   route_and_count
   unrouted_check
+  tee -variable antenna_log {check_antennas -verbose}
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    puts stderr "ECO no antenna figure from check_antennas"
+    exit 1
+  }
+  if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+    detailed_placement
+    check_placement -verbose
+    route_and_count
+    unrouted_check
+  }
 }
-
+route_changes $before
 global_connect
 check_supplies
 write_db $flow_dir/7_eco.odb
 
 # TIMING
+# Extraction drops the wires' patches and leaves some wires in a form that the router misreads,
+# so it comes after the database is written.
 extract_and_read $flow_dir/7_eco.spef
 report_route_timing 7_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/7_eco_electrical.rpt
