@@ -216,12 +216,17 @@ proc route_changes {before} {
 
   route_and_count
   unrouted_check
-  tee -variable antenna_log {check_antennas -verbose}
-  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-    puts stderr "ECO no antenna figure from check_antennas"
-    exit 1
-  }
-  if {$antenna_nets > 0} {
+
+  # A round of diodes and rerouting can leave a net over the ratio (route-5: 9 nets, then one
+  # at 216.9 against 200), so the check runs again after each round.
+  for {set round 0} {1} {incr round} {
+    tee -variable antenna_log {check_antennas -verbose}
+    if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+      puts stderr "ECO no antenna figure from check_antennas"
+      exit 1
+    }
+    puts "ECO antenna violations on $antenna_nets nets after round $round"
+    if {$antenna_nets == 0 || $round == $antenna_iterations} break
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
     detailed_placement
     check_placement -verbose
