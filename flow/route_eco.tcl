@@ -175,7 +175,7 @@ proc unrouted_check {} {
 # Every unchanged cell is locked while the new and resized cells are legalized. A net whose pins
 # changed, or that meets a new, resized or moved cell, then loses its wires and is routed again.
 proc route_changes {before} {
-  global block antenna_diode antenna_margin
+  global block antenna_diode antenna_margin antenna_iterations
   set locked {}
   foreach inst [$block getInsts] {
     set key inst:[$inst getName]
