@@ -3,7 +3,7 @@ Ternopil-EFW integration notes
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
 SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and, in the
-routed database of run route-4, 44,907 standard cells on a die of
+routed database of run route-5, 45,180 standard cells on a die of
 2914.38 x 1942.92 um (the outline is fixed at RTL freeze). It runs on two
 related clocks, has two asynchronous resets and full scan on twelve chains.
 These notes give what the chip must provide so that the block's sign-off holds
@@ -122,9 +122,9 @@ capacitance.
 =======  ========================  ========================  ========================  ========================
 corner   frozen ``core_clk``       frozen ``axil_clk``       ECO ``core_clk``          ECO ``axil_clk``
 =======  ========================  ========================  ========================  ========================
-slow     2.415 ns                  2.554 ns                  2.448 ns                  2.581 ns
-typ      1.532 ns                  1.603 ns                  1.552 ns                  1.618 ns
-fast     1.035 ns                  1.079 ns                  1.047 ns                  1.088 ns
+slow     2.354 ns                  2.395 ns                  2.387 ns                  2.420 ns
+typ      1.493 ns                  1.506 ns                  1.513 ns                  1.521 ns
+fast     1.009 ns                  1.015 ns                  1.021 ns                  1.024 ns
 =======  ========================  ========================  ========================  ========================
 
 A chip register that talks to a block port sees the full budget when its clock
@@ -132,7 +132,7 @@ arrives this much later than the block's clock pin. The chip SDC of the views
 (below) carries these figures, so the chip's own timing needs no inner names
 of the block.
 
-Note that the ``axil_clk`` reference register is clocked about 0.14 ns after
+Note that the ``axil_clk`` reference register is clocked about 0.04 ns after
 the ``core_clk`` one at the slow corner. This lies inside the block and is
 part of its own timing of the paths between the clocks.
 
@@ -223,8 +223,8 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. With this feed, sign-off of run route-4 found 0.21% (2.47 mV)
-on the worse rail at the workload's power. The chip's own drop down to its
+feed points. With this feed, sign-off of run route-5 found 0.24% (2.86 mV)
+on the worse rail at the workload's power (ECO: 0.25% (2.98 mV)). The chip's own drop down to its
 TopMetal2 straps comes on top and belongs to the chip's budget.
 
 
@@ -238,16 +238,16 @@ run), at 103 MHz:
 ========================================  ============  ============  ============  ============
 figure (mW)                               frozen typ    frozen slow   ECO typ       ECO slow
 ========================================  ============  ============  ============  ============
-standard cells, full load                 58.602        48.529        59.553        49.384
+standard cells, full load                 58.887        48.750        59.834        49.603
 SRAMs, full load                          19.335        14.584        19.335        14.584
-standard cells, idle                      1.492         1.278         1.514         1.298
+standard cells, idle                      1.415         1.216         1.435         1.234
 SRAMs, idle                               0.007         0.047         0.007         0.047
 SRAM data nets, full load (estimate)      0.054         0.046         0.057         0.049
-idle share of standard-cell power         2.55%         2.63%         2.54%         2.63%
+idle share of standard-cell power         2.40%         2.49%         2.40%         2.49%
 ========================================  ============  ============  ============  ============
 
 The typical corner is 1.20 V and 25 C, the slow one 1.08 V and 125 C. The
-figures are from run route-4 (``make power_figures``, and ``VARIANT=eco`` for
+figures are from run route-5 (``make power_figures``, and ``VARIANT=eco`` for
 the ECO, whose parasitics come from the raised rules).
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
@@ -324,10 +324,10 @@ check.
 ``make model_check`` times each model with the chip SDC in a wrapper of one
 instance, and compares every port's setup and hold slack with the flat block
 (netlist and SPEF, without derates on either side). The tolerance is the
-0.05 ns hold uncertainty. On the views of run route-4 the check passes at
+0.05 ns hold uncertainty. On the views of run route-5 the check passes at
 every corner for both databases: of 390 port checks at each, the worst
-difference is 2.0 ps at the slow corner, 1.6 ps at typical and 1.0 ps at
-fast for the frozen views, and 1.7, 1.3 and 1.0 ps for the ECO's. On
+difference is 1.7 ps at the slow corner, 1.3 ps at typical and 1.1 ps at
+fast for the frozen views, and 1.5, 1.7 and 0.8 ps for the ECO's. On
 route-1's views it failed by up to 0.168 ns on nine long inputs that had no
 port buffer, which every switching port has had since route-2.
 ``make model_check_bad`` moves one setup arc of ``s_axil_wdata[0]`` by
@@ -343,7 +343,7 @@ Frozen and ECO databases
 ------------------------
 
 The views in ``views/`` and the figures in these notes come from the final
-database of run route-4 (flow of commit 8f77f13 on the RTL of commit
+database of run route-5 (flow of commit afe38c6 on the RTL of commit
 1970707, after the flow's timing ECO). That database is the frozen one.
 
 The ECO database applies the announced kit update to it. The update bans the
@@ -354,14 +354,11 @@ Metal5 by 8%. The flow has kept the banned cells out from synthesis on, so
 the frozen netlist holds none of them and the ECO swaps none. What the ECO
 changes answers the raised capacitance:
 
-- one register (``u_linebuf0.request_row[0]``) sized from
-  ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2`` for its load,
-- one ``sg13g2_buf_4`` on a net whose ``sg13g2_xor2_1`` driver was over the
-  slew limit,
-- two ``sg13g2_buf_8`` in the clock tree, halfway to two registers that hang
-  alone on long repeater stubs, for the register clock slew limit,
-- in all, by sign-off's frozen check, 5 cells added, none removed, 2 resized,
-  1 moved and 17 nets routed again.
+- two buffers from repair on nets that the raised capacitance took over the
+  slew and capacitance limits,
+- six antenna diodes, in two repair rounds, on a net that it routed again,
+- in all, by sign-off's frozen check, 2 cells added, none removed, resized
+  or moved, and 7 nets routed again (that count leaves the diodes out).
 
 The ports, pins, outline, logic and clock structure are as frozen (sign-off's
 frozen check), and the LEF of both databases is the same. The ECO's Liberty
@@ -395,15 +392,10 @@ Open items
 ----------
 
 - Neither database is signed off. Both give SIGNOFF OPEN with mutants as the
-  one open check (24 of 30 against a bar of 26, same RTL), and
-  ``signoff run --release`` fails on that check. Setup, hold, the electrical
-  and clock limits, DRC, LVS and IR drop pass on both.
-- After routing the core clock tree spreads 0.600 ns (frozen) and 0.611 ns
-  (ECO) at the slow corner, against the 0.25 ns that the plan builds to. The
-  46 pixel input registers arrive about 0.4 ns early, and three SRAM clock
-  pins lead the core mean by up to 1.04 ns. Sign-off's timing and port skew
-  checks pass with this tree, so the chip sees it only through the latencies
-  and models above.
+  one open check (24 of 30 against a bar of 26, same RTL). Setup, hold, the
+  electrical and clock limits, antennas, DRC, LVS and IR drop pass on both.
+  ``signoff run --release`` was run on release 1.0 (run route-4), where it
+  failed on that check, and has not been run on route-5.
 - No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
   Sign-off covers functional operation and shift.
 - The power figures leave out the internal power of the SRAM data-path

@@ -603,20 +603,25 @@ root gate depth below the pin          at most two buffers  cts stage
 =====================================  ===================  ===================
 
 Stage delays were measured at the slow corner with the Liberty files that
-sign-off reads, the flow's clock wire of 2.49 ohm and 0.145 fF per um, and
+sign-off reads, the flow's clock wire of 0.75 ohm and 0.17 fF per um, and
 sign-off's capacitance scale of 1.12 for that corner, each buffer driving one
 of its kind at the end of the wire (``make buffer_delays``):
 
 ==================  ======  ======  ======  ============
 buffer              300 um  500 um  700 um  best, per mm
 ==================  ======  ======  ======  ============
-``sg13g2_buf_4``    240 ps  330 ps  424 ps  0.61 ns
-``sg13g2_buf_8``    166 ps  230 ps  312 ps  0.45 ns
-``sg13g2_buf_16``   154 ps  214 ps  293 ps  0.42 ns
+``sg13g2_buf_4``    246 ps  329 ps  407 ps  0.58 ns
+``sg13g2_buf_8``    159 ps  203 ps  255 ps  0.36 ns
+``sg13g2_buf_16``   136 ps  165 ps  201 ps  0.29 ns
 ==================  ======  ======  ======  ============
 
-So the trunk uses ``sg13g2_buf_16`` every 500 to 600 um at 0.42 ns per mm.
-The fixed stages, as read on the built tree before balancing, measure:
+So the trunk uses ``sg13g2_buf_16`` every 500 to 600 um at 0.29 ns per mm.
+The wire value is that of the long clock nets after routing, which run on
+Metal4 and Metal5 at 0.73 to 0.75 ohm per um (run route-5). Up to run route-4
+the flow used 2.49 ohm per um, an average over all clock nets that the vias of
+the short leaf nets set. The stage figures below were read on route-4's tree
+with that value, so its long stretches read up to 0.14 ns slow each. The
+fixed stages, as read on that tree before balancing, measure:
 
 - the pin net and a root buffer driving four root gates: 0.17 ns,
 - a clock gate driving its ``sg13g2_buf_16``: 0.20 to 0.21 ns,
@@ -656,7 +661,9 @@ of 2.602 ns, over the limit by 2 ps, so the target was set 0.04 ns lower. The
 same tree then read a mean of 2.564 ns (``axil_clk`` 2.563 ns) and a spread
 of 0.213 ns at the slow corner. The next latest groups sit under nested gates
 of the coarse and front trees, so the margin is set by the one far group at
-present.
+present. With the measured wire value (route-5) the tree as built reads a
+mean of 2.333 ns (``axil_clk`` 2.326 ns), a spread of 0.194 ns and SRAM leads
+of 0.627 to 0.771 ns, with 2,706 delay buffers against route-4's 2,983.
 
 The smallest delay that a chain adds is one ``sg13g2_buf_2``, 0.10 ns within
 a chain and about 0.17 ns for the first one in front of a buffer, so a
@@ -670,6 +677,46 @@ and they hardly fall from the slow corner to the typical one (the worst
 register clock pin of the earlier tree read 521 ps at the slow corner and
 506 ps at the typical one). A leaf whose pins pass 0.12 ns at the slow corner
 therefore gets a stronger buffer.
+
+Clock trim after routing
+------------------------
+
+The tree is balanced on placement estimates, and extraction still moves
+whole branches against each other. On route-4's database the west pixel input
+registers arrived 0.38 ns before the core mean after routing, and three SRAM
+clock pins led by up to 1.03 ns. With the measured wire value the error of a
+register's arrival against extraction falls from 0.084 to 0.040 ns (standard
+deviation), but its tails still reach 0.1 to 0.18 ns, more than the spread
+limit leaves.
+
+The flow's route ECO therefore trims the tree on the route's extracted
+parasitics, ahead of its other repairs:
+
+- A register clock pin over 0.16 ns of slew at the slow corner, which stands
+  in for 150 ps at the typical one, moves to the nearest leaf buffer within
+  150 um that has a free load, the same clock gates above it and an arrival
+  within 0.15 ns below or 0.05 ns above its own. Failing that, its driver
+  takes the next drive up, or, at the strongest drive, a buffer beside the
+  register.
+- Delay buffers come out of branches whose latest register is over the
+  register median plus 0.08 ns, where every register of the branch then
+  stays above the median less 0.08 ns. Each counts at the delay that it
+  measures, and no removal takes a driver past the fanout limit of 8.
+- The latest register then sets the top of a 0.17 ns window. A chain of
+  ``sg13g2_buf_2`` goes in front of the highest pin whose whole branch is
+  under the window and fits in it with the chain, in up to three rounds that
+  time the chains already placed. An SRAM clock pin counts as a register
+  0.66 ns later, which puts it near the middle of its lead window.
+
+Between rounds the changed clock nets are estimated from placement and every
+other net keeps its extracted values. The 0.08 ns left under the spread limit
+covers the error of those estimates, which measured 0.02 ns on route-4's
+database.
+
+On route-5 the trim took 85 delay buffers out and put 779 in, and the final
+database reads a core register spread of 0.209 ns at the slow corner
+(``axil_clk`` 0.194 ns), means within 0.01 ns of each other at 2.39 ns, and
+SRAM leads of 0.625 to 0.696 ns.
 
 
 Budgets

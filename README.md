@@ -10,59 +10,60 @@ normalizes the long exposure against both, and recombines the levels into a
 built with two pyramid levels (the input and one filtered level) and nine
 1024x64 SRAMs.
 
-![Final layout of run route-4: SRAMs with their pin edge in bold, standard cells coloured by unit, power straps](runs/route-4.png)
+![Final layout of run route-5: SRAMs with their pin edge in bold, standard cells coloured by unit, power straps](runs/route-5.png)
 
-**Release 1.0** is tagged `v1.0`. Its figures come from run route-4
-(runs/route-4.rst, runs/release-1.0.rst).
+The figures below come from run route-5 (runs/route-5.rst): the flow of
+commit afe38c6 on the RTL of commit 1970707, and one `make signoff` at that
+commit on its final database and kit-update ECO. Release 1.0 (tag `v1.0`,
+run route-4, runs/release-1.0.rst) is the previous state.
 Neither database is signed off:
 
-- The frozen database (flow of commit 8f77f13 on the RTL of 1970707, run
-  route-4) gives **SIGNOFF OPEN**: 29 checks pass and mutants stay open
-  (24 of 30 caught against a bar of 26). Every timing, electrical, clock,
-  layout, DRC (main rules), LVS and IR check passes.
-- The kit-update ECO of that database (commit 1e61909, run route-4) gives
-  **SIGNOFF OPEN**: 30 checks pass, with its frozen check, and mutants stay
-  open. Its change count is 5 cells added, 0 removed, 2 resized, 1 moved and
-  17 nets rerouted, and no banned cell remains.
-- `signoff run --release` gives **SIGNOFF FAIL** on the frozen database (30
-  checks pass, mutants fail) and **SIGNOFF FAIL** on the ECO (31 checks pass, mutants fail).
-- The project's own clock report fails on the final database: the tree
-  spreads 0.600 ns after routing against 0.25 ns, and three SRAM clock pins
-  lead by more than 0.8 ns. Every other project check passes.
+- The frozen database gives **SIGNOFF OPEN**: 29 checks pass and
+  mutants stay open (24 of 30 caught against a bar of 26). Every timing,
+  electrical, clock, layout, antenna, DRC (main rules), LVS and IR check
+  passes.
+- Its kit-update ECO gives **SIGNOFF OPEN**: 30 checks pass, with its
+  frozen check, and mutants stay open. By the frozen check it adds 2 cells
+  and removes, resizes and moves none, and routes 7 nets again. It also
+  places 6 antenna diodes, which that count leaves out. No banned cell
+  remains.
+- Every project check passes on both final databases, the clock report
+  included (core register spread 0.209 ns at the slow corner after routing,
+  route-4: 0.600 ns).
 
-Each miss is listed in `signoff/pending` and under "Closed and open" below.
+The miss is listed in `signoff/pending` and under "Closed and open" below.
 
 ## Targets and results
 
-"Frozen" is run route-4's final database, "ECO" its kit-update ECO. Sign-off
-figures come from `make signoff_base` (commit b581a01) and from the ECO's
-`signoff run -D variant=eco --record` at commit 1e61909 (build/signoff/base
-and build/signoff/eco, `runs/signoff.csv`), the others from the project's own
-scripts on the same databases (`scripts/project_checks.sh`).
+"Frozen" is run route-5's final database, "ECO" its kit-update ECO. Sign-off
+figures come from `make signoff` at commit afe38c6 (build/signoff/base and
+build/signoff/eco, `--record` into `runs/signoff.csv`), the others from the
+project's own scripts on the same databases (`scripts/project_checks.sh`,
+`make power_figures`, `make model_check`).
 
 | target | required | frozen | ECO | source |
 |---|---|---|---|---|
-| core clock, setup | 9.708 ns, slack >= 0 at every corner and mode | +0.266 ns (slow, func) | +0.733 ns (slow, func) | sign-off |
-| AXI4-Lite clock, setup | 19.416 ns, slack >= 0 | +6.399 ns (slow, func) | +6.291 ns (slow, func) | sign-off (path group axil_clk) |
-| hold | slack >= 0 at every corner and mode | +0.035 ns (fast, func) | +0.038 ns (fast, func) | sign-off |
-| electrical | Liberty and SDC slew, capacitance, fanout | no miss (worst slew 2.491 of 2.507 ns, load 281 of 300 fF) | no miss (worst slew 0.518 of 0.595 ns at an SRAM enable, load 289 of 300 fF) | sign-off |
-| clock pins | register clock slew 150 ps at typical, port register skew 0.5 ns | 140.6 ps, 0.379 ns | 91.7 ps, 0.387 ns | sign-off |
-| clock tree (plan) | register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early, at slow | as built: mean 2.564 ns, spread 0.213 ns, leads 0.541 to 0.775 ns; routed: mean 2.405 ns, spread 0.600 ns, leads 0.612 to 1.034 ns | two clock buffers added; routed: mean 2.436 ns, spread 0.611 ns, three leads over 0.8 ns | scripts/clock_skew.tcl (fails on the routed figures) |
+| core clock, setup | 9.708 ns, slack >= 0 at every corner and mode | +0.850 ns (slow, func) | +0.680 ns (slow, func) | sign-off |
+| AXI4-Lite clock, setup | 19.416 ns, slack >= 0 | +6.034 ns (slow, func) | +5.887 ns (slow, func) | sign-off (path group axil_clk) |
+| hold | slack >= 0 at every corner and mode | +0.026 ns (fast, func) | +0.030 ns (fast, func) | sign-off |
+| electrical | Liberty and SDC slew, capacitance, fanout | no miss (worst slew 0.5119 of 0.5952 ns at an SRAM enable, load 254 of 300 fF) | no miss (worst slew 0.5432 of 0.5952 ns at an SRAM enable, load 273 of 300 fF) | sign-off |
+| clock pins | register clock slew 150 ps at typical, port register skew 0.5 ns | 96.1 ps, 0.091 ns | 103.2 ps, 0.089 ns | sign-off |
+| clock tree (plan) | register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early, at slow | routed: mean 2.391 ns, spread 0.209 ns (axil_clk 0.194 ns), leads 0.625 to 0.696 ns | routed: mean 2.425 ns, spread 0.213 ns (axil_clk 0.205 ns), leads 0.625 to 0.704 ns | scripts/clock_skew.tcl |
 | scan | full scan, 12 chains | shift simulation of 12 chains passes | passes on the ECO database | scripts/scan_shift.sh |
 | throughput | 1000 pixels per 1000 clocks | 1000 | same RTL | bench, workload run |
-| cells | about 31,000 | 31,180 logic and flops; 44,907 placed (5,736 clock tree, 4,273 repair, 1,772 hold, 983 ties, 774 diodes, 197 port buffers) | 44,912 placed | route-4 |
-| outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um, 58.2% routed | unchanged | sign-off goal |
+| cells | about 31,000 | 31,180 logic and flops; 45,180 placed (6,155 clock tree, 4,275 repair, 1,584 hold, 983 ties, 806 diodes, 197 port buffers) | 45,188 placed (2 repair buffers and 6 antenna diodes added) | route-5 |
+| outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um, 58.3% routed | unchanged | sign-off goal |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | scripts/check_topmetal2.py |
-| routing, antennas | no overflow, violation, short or antenna net | none | none | route-4, sign-off |
-| stricter antenna reading | ratio at most 220 | passes: 2 gates at 201.3, none over 220 (route-2: 14 over 220, worst 234.1) | passes: 2 gates at 201.3 | scripts/antenna_strict.sh |
-| static IR drop | 3% per rail | 0.21% (2.47 mV, VDD) | 0.21% (2.57 mV, VDD) | sign-off |
+| routing, antennas | no overflow, violation, short or antenna net | none | none | route-5, sign-off |
+| stricter antenna reading | ratio at most 220 | passes: no marker (route-4: 2 gates at 201.3, route-2: 14 over 220) | passes: no marker | scripts/antenna_strict.sh |
+| static IR drop | 3% per rail | 0.24% (2.86 mV, VDD) | 0.25% (2.98 mV, VDD) | sign-off |
 | DRC, LVS | no marker, no error | none (main, back-end and well rules; extra rules left out, see Use) | none | sign-off |
-| idle power | standard cells at most 15% of full load | 2.55% typical, 2.63% slow | 2.54% typical, 2.63% slow | scripts/power_figures.sh |
+| idle power | standard cells at most 15% of full load | 2.40% typical, 2.49% slow | 2.40% typical, 2.49% slow | scripts/power_figures.sh |
 | gated flops | at least 92% | 99.8% (6,622 of 6,637) | 99.8% | scripts/gated_flops.tcl |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | same RTL | sign-off |
 | mutants | 85% over all modules | 80% (24 of 30); 20 of 20 in control logic | same RTL | sign-off (open) |
 | RTL against the final netlist | every register matches | passes | passes | sign-off |
-| kit-update ECO | no banned cell, every limit unchanged | | no banned cell; 5 cells added, 0 removed, 2 resized, 1 moved, 17 nets rerouted; ports, logic, pins, pin order and outline unchanged | eco/check_banned.py, sign-off frozen check |
+| kit-update ECO | no banned cell, every limit unchanged | | no banned cell; 2 cells added, 0 removed, 0 resized, 0 moved, 7 nets rerouted (and 6 antenna diodes, which the count leaves out); ports, logic, pins, pin order and outline unchanged | eco/check_banned.py, sign-off frozen check |
 
 Power (mW, routed netlists with extracted parasitics, workload windows of
 the bench, `make power_figures` and `make power_figures VARIANT=eco`). The
@@ -72,14 +73,14 @@ capacitance, since the timer gives no activity behind a macro output.
 
 | database | corner | cells, full load | cells, idle | idle share | SRAMs, full load | SRAMs, idle | read-data nets (estimate) |
 |---|---|---|---|---|---|---|---|
-| frozen | typical | 58.602 | 1.492 | 2.55% | 19.335 | 0.007 | 0.054 |
-| frozen | slow | 48.529 | 1.278 | 2.63% | 14.584 | 0.047 | 0.046 |
-| ECO | typical | 59.553 | 1.514 | 2.54% | 19.335 | 0.007 | 0.057 |
-| ECO | slow | 49.384 | 1.298 | 2.63% | 14.584 | 0.047 | 0.049 |
+| frozen | typical | 58.887 | 1.415 | 2.40% | 19.335 | 0.007 | 0.054 |
+| frozen | slow | 48.750 | 1.216 | 2.49% | 14.584 | 0.047 | 0.046 |
+| ECO | typical | 59.834 | 1.435 | 2.40% | 19.335 | 0.007 | 0.057 |
+| ECO | slow | 49.603 | 1.234 | 2.49% | 14.584 | 0.047 | 0.049 |
 
-Sign-off's own power figure is 65.86 mW for the frozen database and 66.70 mW
-for the ECO, at the typical corner over the workload (clock network 25.9 and
-26.4 mW).
+Sign-off's own power figure is 66.12 mW for the frozen database and
+66.95 mW for the ECO, at the typical corner over the workload (clock network
+26.2 and 26.7 mW).
 
 The design is flat, so the sign-off run times it whole and there is no
 hierarchy for a flat-timing check to join.
@@ -114,11 +115,13 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco ECO_KIND=timing` | the same stage with the kit's own rules and no banned cell, into `build/eco-timing` |
 | `make eco_bad_inputs` | the rules check and the banned-cell check, each on a bad input that it must fail |
 
-`make ci` stops after placement and scan. From synthesis to GDS the flow
-took about 45 minutes in route-4 with 4 and 8 threads, the kit-update ECO
-about 12 minutes with 4 threads, and each side of `make signoff` about
-an hour with `SIGNOFF_JOBS=6` (views 7 minutes, sign-off 20 to 30 minutes,
-the project's own checks about 25 minutes). The idle power script needs Verilator.
+`make ci` stops after placement and scan. In route-5, with 4 and 8 threads,
+the flow took about 25 minutes from the floorplan to detailed routing and
+about 25 minutes for the route ECO (the clock trim, its repairs and their
+detailed routing), the kit-update ECO about 15 minutes with 4 threads, and
+each side of `make signoff` about an hour with `SIGNOFF_JOBS=6` (views 8
+minutes, sign-off about 40 minutes, the project's own checks about 20
+minutes). The idle power script needs Verilator.
 
 Sign-off leaves out the IHP extra DRC rules (`[decks] extra_rules = false` in
 `signoff/efw.toml`), as its release does for designs over 10,000 cells. On
@@ -151,41 +154,35 @@ the router's own check leaves out (run route-3).
 
 ## Closed and open
 
-The figures come from run route-4 (runs/route-4.rst): the flow of commit
-8f77f13 on the RTL of 1970707, signed off at commit b581a01 (frozen) and
-1e61909 (ECO).
+The figures come from run route-5 (runs/route-5.rst): the flow of commit
+afe38c6 on the RTL of 1970707, and `make signoff` at that commit.
 
 Closed:
 - Setup, hold, electrical, clock pin slew and port skew at every corner and
-  mode of both databases (frozen: core +0.266 ns, hold +0.035 ns).
-- The RTL comparison: no register is tied to a constant by the slot mapping
-  or the level count any more, and sign-off's rtl check passes.
+  mode of both databases (frozen: core +0.850 ns, hold +0.026 ns).
+- The clock tree after routing. The flow's clock wire now has the resistance
+  of the long routed clock nets (0.75 ohm per um, where 2.49 came from the
+  vias of short ones), and the route ECO trims the tree on the extracted
+  parasitics. The core register spread at the slow corner went from 0.600 ns
+  (route-4) to 0.209 ns, the SRAM leads from up to 1.034 ns to 0.625 to
+  0.696 ns, and the port register skew in sign-off from 0.379 to 0.067 ns.
 - Routing, antennas, DRC (main rules), LVS and static IR drop pass sign-off.
-- The stricter antenna reading: a diode at every SRAM input on logic takes
-  the worst ratio from 234.1 to 201.3.
-- The clock tree as built meets the plan: mean 2.564 ns and spread 0.213 ns
-  at the slow corner, SRAM leads 0.541 to 0.775 ns.
-- Own checks that pass: scan shift, four-state reset, gated flops 99.8%, no
-  TopMetal2, idle power share, the idle clock-gate check, the model check
-  (worst difference 2.0 ps against 50 ps on the frozen views).
+- The stricter antenna reading, the RTL comparison, and every own check:
+  scan shift, four-state reset, gated flops 99.8%, no TopMetal2, idle power
+  share, the idle clock-gate check, the clock report, and the model check
+  (worst difference 1.7 ps against 50 ps on either database).
 
-Open (each listed in `signoff/pending`):
-- Mutants over all modules: 24 of 30 caught against a bar of 26. The six
-  survivors change nothing at the pins as far as each was worked through; the
-  arguments are in the pending row.
-- Clock report on the final database: after routing the 46 pixel input
-  registers at the west edge arrive 0.4 ns before the rest, so the core
-  spread is 0.600 ns at the slow corner against 0.25 ns, and three SRAM clock
-  pins lead the core mean by 0.836 to 1.034 ns against at most 0.8 ns. The
-  tree was balanced on placement estimates; balancing it on routed
-  parasitics was not done. Sign-off's clock checks pass.
-- The ECO database carries the same two open items: mutants (same RTL) and
-  the clock report (routed spread 0.611 ns, the same three SRAM leads).
+Open (listed in `signoff/pending`):
+- Mutants over all modules: 24 of 30 caught against a bar of 26. Four of the
+  six survivors change nothing at the pins as far as each was worked through,
+  and the other two are of the kinds that sign-off sets aside (an SRAM address
+  bit inverted at every access, a clock gate's test pin stuck at 1), but its
+  set-aside proof stops after 14 s of CPU on this design. A larger `patience`
+  does not lengthen that proof. The arguments are in the pending row.
 
-How the release figures were made: the flow was rebuilt from synthesis
-(route-4), then `make signoff_base` and `make signoff_eco` ran, the two sides
-of `make signoff`. After the ECO side, the eco variant's slow and fast corners
-were given rules with sign-off's own corner scale (commit 1e61909), and its
-sign-off run was repeated on the same ECO database with `--record`; its
-project checks did not depend on that change and were not repeated. One
-`make signoff` from a clean checkout has not run end to end in this form.
+How the figures were made: the flow was rebuilt from the floorplan at commit
+6807cb3 (synthesis unchanged), the route ECO was corrected and run three more
+times on the same route (runs/route-5.rst), and `make gds`, `make eco`,
+`make views` for both databases and `make signoff` then ran at commit
+afe38c6. One `make signoff` from a clean checkout has not run end to end,
+and `signoff run --release` was not run on route-5.
