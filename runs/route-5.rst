@@ -200,3 +200,31 @@ clock-gate check. ``make signoff`` ends in ``MAKE SIGNOFF FAIL`` on both
 sides only because the verdict is OPEN rather than PASS. ``make model_check``
 passes on both sets of views (worst difference 1.7 ps against 50 ps).
 ``signoff run --release`` was not run on this route.
+
+Flow against sign-off
+---------------------
+
+``make timing_table`` ran after the sign-off on the same frozen database and
+SPEF, one OpenROAD session for each mode and corner with 2 threads. Sign-off
+reports one worst slack for each mode and corner, which is compared with the
+lower of the flow's two clocks. Slacks are in ns. The flow prints three
+decimals, and that rounding is the whole difference (at most 0.5 ps, against
+2% of the core period, 194 ps).
+
+======  ======  =======  ==========  ==========  ==========  ==========
+mode    check   corner   flow        flow        sign-off    difference
+                         core_clk    axil_clk
+======  ======  =======  ==========  ==========  ==========  ==========
+func    setup   slow     +0.850      +6.034      +0.850      -0.5 ps
+func    setup   typ      +2.497      +7.429      +2.497      +0.1 ps
+func    setup   fast     +3.419      +7.798      +3.419      -0.1 ps
+func    hold    slow     +0.094      +0.139      +0.094      -0.4 ps
+func    hold    typ      +0.056      +0.077      +0.056      +0.3 ps
+func    hold    fast     +0.026      +0.041      +0.026      +0.4 ps
+shift   setup   slow     +15.542     +18.175     +15.542     0.0 ps
+shift   setup   typ      +17.113     +18.766     +17.113     0.0 ps
+shift   setup   fast     +17.991     +19.082     +17.991     0.0 ps
+shift   hold    slow     +0.203      +0.139      +0.139      -0.2 ps
+shift   hold    typ      +0.102      +0.077      +0.077      +0.5 ps
+shift   hold    fast     +0.040      +0.041      +0.040      +0.2 ps
+======  ======  =======  ==========  ==========  ==========  ==========
