@@ -394,8 +394,9 @@ Open items
 - Neither database is signed off. Both give SIGNOFF OPEN with mutants as the
   one open check (24 of 30 against a bar of 26, same RTL). Setup, hold, the
   electrical and clock limits, antennas, DRC, LVS and IR drop pass on both.
-  ``signoff run --release`` was run on release 1.0 (run route-4), where it
-  failed on that check, and has not been run on route-5.
+  ``signoff run --release`` fails on that check alone, on release 1.0 (run
+  route-4) and on release 1.1 (run route-5, rebuilt from a clean checkout as
+  run clean-1).
 - No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
   Sign-off covers functional operation and shift.
 - The power figures leave out the internal power of the SRAM data-path

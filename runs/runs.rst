@@ -7,8 +7,9 @@ up to placement; hold is at the fast corner. Area is standard-cell area after
 the stage, SRAMs excluded. From route-1 on, the routed figures are sign-off's
 (extracted parasitics, every corner and mode). Until timing-1 the flow's own
 post-route reading disagreed with sign-off's; from route-2 on the two are
-equal. The eco-1 row and the kit ECO rows of route-4 and route-5 are extracted with the kit update's
-rules, Metal2 to Metal5 capacitance +8%.
+equal. The eco-1 row and the kit ECO rows from route-4 on are extracted with the
+kit update's rules, Metal2 to Metal5 capacitance +8%. Run clean-1 is one
+``make signoff`` from a clean checkout, which repeated route-5 exactly.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -38,4 +39,6 @@ route-4    1e61909  2       kit ECO      +0.733 (sign-off)      +6.291 (sign-off
 route-5    6807cb3  2       clock tree   +0.108 / 0             +5.670 / 0             +0.046        n/a       n/a  846,572     route-5.rst
 route-5    afe38c6  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off)      +0.026        0         0    863,462     route-5.rst
 route-5    afe38c6  2       kit ECO      +0.680 (sign-off)      +5.887 (sign-off)      +0.030        n/a       0    863,513     route-5.rst
+clean-1    436fffd  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off)      +0.026        0         0    863,462     release-1.1.rst
+clean-1    436fffd  2       kit ECO      +0.680 (sign-off)      +5.887 (sign-off)      +0.030        n/a       0    863,513     release-1.1.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

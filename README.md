@@ -12,18 +12,21 @@ built with two pyramid levels (the input and one filtered level) and nine
 
 ![Final layout of run route-5: SRAMs with their pin edge in bold, standard cells coloured by unit, power straps](runs/route-5.png)
 
-The figures below come from run route-5 (runs/route-5.rst): the flow of
-commit afe38c6 on the RTL of commit 1970707, and one `make signoff` at that
-commit on its final database and kit-update ECO. Release 1.0 (tag `v1.0`,
-run route-4, runs/release-1.0.rst) is the previous state.
-Neither database is signed off:
+This is release 1.1 (runs/release-1.1.rst): run route-5 (runs/route-5.rst),
+the flow of commit afe38c6 on the RTL of commit 1970707, rebuilt and judged
+by one `make signoff` from a clean checkout of commit 436fffd (run clean-1),
+which repeated route-5's netlists, DEF, SPEF, views and sign-off figures
+exactly. Release 1.0 (run route-4, runs/release-1.0.rst) is the previous
+state. Neither database is signed off:
 
 - The frozen database gives **SIGNOFF OPEN**: 29 checks pass and
-  mutants stay open (24 of 30 caught against a bar of 26). Every timing,
+  mutants stay open (24 of 30 caught against a bar of 26), and
+  `signoff run --release` gives SIGNOFF FAIL on mutants alone. Every timing,
   electrical, clock, layout, antenna, DRC (main rules), LVS and IR check
   passes.
 - Its kit-update ECO gives **SIGNOFF OPEN**: 30 checks pass, with its
-  frozen check, and mutants stay open. By the frozen check it adds 2 cells
+  frozen check, and mutants stay open (`--release`: SIGNOFF FAIL on mutants
+  alone). By the frozen check it adds 2 cells
   and removes, resizes and moves none, and routes 7 nets again. It also
   places 6 antenna diodes, which that count leaves out. No banned cell
   remains.
@@ -39,7 +42,8 @@ The miss is listed in `signoff/pending` and under "Closed and open" below.
 figures come from `make signoff` at commit afe38c6 (build/signoff/base and
 build/signoff/eco, `--record` into `runs/signoff.csv`), the others from the
 project's own scripts on the same databases (`scripts/project_checks.sh`,
-`make power_figures`, `make model_check`).
+`make power_figures`, `make model_check`). Run clean-1 at commit 436fffd
+gave the same figures from a clean checkout.
 
 | target | required | frozen | ECO | source |
 |---|---|---|---|---|
@@ -165,7 +169,7 @@ Closed:
   vias of short ones), and the route ECO trims the tree on the extracted
   parasitics. The core register spread at the slow corner went from 0.600 ns
   (route-4) to 0.209 ns, the SRAM leads from up to 1.034 ns to 0.625 to
-  0.696 ns, and the port register skew in sign-off from 0.379 to 0.067 ns.
+  0.696 ns, and the port register skew in sign-off from 0.379 to 0.091 ns.
 - Routing, antennas, DRC (main rules), LVS and static IR drop pass sign-off.
 - The stricter antenna reading, the RTL comparison, and every own check:
   scan shift, four-state reset, gated flops 99.8%, no TopMetal2, idle power
@@ -184,5 +188,9 @@ How the figures were made: the flow was rebuilt from the floorplan at commit
 6807cb3 (synthesis unchanged), the route ECO was corrected and run three more
 times on the same route (runs/route-5.rst), and `make gds`, `make eco`,
 `make views` for both databases and `make signoff` then ran at commit
-afe38c6. One `make signoff` from a clean checkout has not run end to end,
-and `signoff run --release` was not run on route-5.
+afe38c6. One `make signoff` from a clean checkout of commit 436fffd, with an
+empty `HOME`, then rebuilt everything from synthesis in 2 hours 21 minutes
+and gave the same databases, views and figures (run clean-1,
+runs/release-1.1.rst). `signoff run --release` on both databases fails on
+mutants alone. `make timing_table` on the frozen database agrees with
+sign-off within 0.5 ps at every mode and corner (runs/route-5.rst).
