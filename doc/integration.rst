@@ -396,7 +396,9 @@ Open items
   electrical and clock limits, antennas, DRC, LVS and IR drop pass on both.
   ``signoff run --release`` fails on that check alone, on release 1.0 (run
   route-4) and on release 1.1 (run route-5, rebuilt from a clean checkout as
-  run clean-1).
+  run clean-1). The check is listed as a fault of the sign-off command,
+  whose set-aside proof stops after a fixed CPU time that its ``patience``
+  does not lengthen (runs/mutants-1.rst).
 - No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
   Sign-off covers functional operation and shift.
 - The power figures leave out the internal power of the SRAM data-path

@@ -177,12 +177,19 @@ Closed:
   (worst difference 1.7 ps against 50 ps on either database).
 
 Open (listed in `signoff/pending`):
-- Mutants over all modules: 24 of 30 caught against a bar of 26. Four of the
-  six survivors change nothing at the pins as far as each was worked through,
-  and the other two are of the kinds that sign-off sets aside (an SRAM address
-  bit inverted at every access, a clock gate's test pin stuck at 1), but its
-  set-aside proof stops after 14 s of CPU on this design. A larger `patience`
-  does not lengthen that proof. The arguments are in the pending row.
+- Mutants over all modules: 24 of 30 caught against a bar of 26, listed as
+  a fault of the sign-off command (`tool:`). Two of the six survivors are of
+  the kinds that sign-off sets aside (an SRAM address bit inverted at every
+  access, a clock gate's test pin stuck at 1), but its set-aside proof stops
+  after a fixed 14 s of CPU on this design, and a `patience` of 10, which its
+  help says multiplies every time-out, leaves that limit unchanged
+  (runs/mutants-1.rst). The idle clock-gate check stands in for the clock
+  gate mutant; nothing of ours stands in for the address bit. The other four
+  survivors change nothing at the pins as far as each was worked through,
+  which the bar allows for. Of the next mutants in the draw, one changes only
+  dropped bits and the two after it are caught, so with both set aside the
+  score would probably reach the bar (an estimate, not a sign-off figure).
+  The arguments are in the pending row.
 
 How the figures were made: the flow was rebuilt from the floorplan at commit
 6807cb3 (synthesis unchanged), the route ECO was corrected and run three more
