@@ -76,7 +76,11 @@ that we did not run, so it is an estimate and not a result.
 
 The mutants check starts every flop at 1 (``+verilator+rand+reset+1`` in its
 command lines), not at random states as the pending row said before. The row
-now says so, which does not change the argument for survivor 12.
+now says so, which does not change the argument for survivor 12. From an
+all-zeros start (``+verilator+rand+reset+0``) the same bench build fails
+mutant 12 in the workload and register runs, and passes both with no mutant::
+
+    ERROR 237.8 ns, cycle 25: s_axis_tready low on edge 5 after the core reset released (tvalid 0), expected high
 
 What was not done
 -----------------
