@@ -6,7 +6,7 @@ module efw_tb;
   // SIZES AND TIMES
   localparam int WIDTH       = 1280;
   localparam int CHAINS      = 12;
-  localparam int MAX_BEATS   = 1024 * WIDTH;  // one frame of the largest height
+  localparam int MAX_BEATS   = 2 * 1024 * WIDTH;  // two frames of the largest height
   localparam int MAX_FRAMES  = 64;
   localparam int SET_WORDS   = 18;          // FRAME_LINES, GAINS, CURVE0 to CURVE15
   localparam int BLANKING    = 19216;       // minimum vertical blanking in clocks
@@ -1353,6 +1353,8 @@ module efw_tb;
   endtask
 
   // TEST: WORKLOAD
+  bit idle_window = 0;  // the register port alone is busy
+
   // No horizontal blanking, exactly the minimum vertical blanking and an
   // always ready sink, then an idle stretch with the register port busy.
   task automatic run_workload(input string name, input bit figures);
@@ -1392,10 +1394,12 @@ module efw_tb;
 
     idle_start_ns = $realtime;
     idle_end = cycle + IDLE_CYCLES;
+    idle_window = 1;
     while (cycle < idle_end) begin
       reg_read(word == 0 ? ADDR_STATUS : word == 1 ? ADDR_ID : set_address(word - 2), value);
       word = (word + 1) % (SET_WORDS + 2);
     end
+    idle_window = 0;
     idle_end_ns = $realtime;
 
     expect_status(32'(status_expected), STATUS_BITS, "STATUS after the workload");
