@@ -273,8 +273,9 @@ xcheck: $(SYNTH_DIR)/efw.v
 scan_shift: $(FLOW_DIR)/4_scan.odb
 	scripts/scan_shift.sh $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/scan_chains.txt
 
-gate_idle:
-	scripts/gate_idle.sh
+gate_idle: $(SYNTH_DIR)/efw.v
+	scripts/gate_idle.sh rtl
+	scripts/gate_idle.sh netlist $(SYNTH_DIR)/efw.v
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
 .PHONY: feed_points

@@ -335,6 +335,20 @@ FIFO drains while the datapath stands, and the flush always runs to its end.
 With the stream stalled and the FIFO empty, only the reset synchronizers, the
 gate enables and the register port see the clock.
 
+We call a core cycle quiet when both resets have been released for at least
+eight edges of their clocks, no beat is offered, ``s_axis_tready`` is high,
+the output FIFO is empty and no register write is under way. Because
+``s_axis_tready`` stays low from a frame's last beat to the end of its flush,
+a quiet run never starts inside a flush. A root gate may still pass the fifth
+rising edge of a quiet run, and from the sixth edge on no root gate output and
+no SRAM clock pin rises until the run ends. The interface gate reopens in the
+cycle in which ``s_axis_tvalid`` rises. The idle gate check runs the
+testbench with a probe on every gate cell's output and every SRAM's clock
+pin, on the RTL and on the synthesized and final netlists, and fails on any
+such edge, and on any edge of a root gate or SRAM in the workload run's idle
+window. Gates that Yosys places below the root gates on the register port's
+clock are left out, since the register port stays live.
+
 Register banks with their own enables get gates from Yosys ``clockgate``
 below the root gates. The SRAM clocks hang on their group's gate, and an SRAM
 whose group is idle sees no clock; ``A_MEN`` is high only in cycles with an

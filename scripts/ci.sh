@@ -79,7 +79,8 @@ step scan_shift scripts/scan_shift.sh build/flow/4_scan.odb build/flow/scan_chai
 
 # CLOCK GATING
 step gated_flops env NETLIST=build/synth/efw.v openroad -no_init -no_splash -exit scripts/gated_flops.tcl
-step gate_idle scripts/gate_idle.sh
+step gate_idle_rtl scripts/gate_idle.sh rtl
+step gate_idle_synth scripts/gate_idle.sh netlist build/synth/efw.v
 step antenna_strict_cases scripts/antenna_strict_test.sh
 
 # OWN CHECKS ON BAD INPUTS
@@ -216,9 +217,9 @@ bad, count = re.subn(pattern, r"\g<1>1'b1\g<2>", text, count=1, flags=re.S)
 assert count == 1, "no test pin on u_gate_out_mem to tie high"
 open(sys.argv[1], "w").write(bad)
 PY
-  OUT_DIR=$CI_DIR/gate_idle_bad scripts/gate_idle.sh "$root"
+  OUT_DIR=$CI_DIR/gate_idle_bad scripts/gate_idle.sh rtl "$root"
 }
-step bad_gate_idle expect_failure "GATE_IDLE FAIL" gate_left_open
+step bad_gate_idle expect_failure "u_gate_out_mem rose" gate_left_open
 # KIT-UPDATE ECO
 # The banned list and raised rules from the installed kit, their check, and each ECO check on a bad input.
 step eco_rules make eco_rules

@@ -7,18 +7,35 @@ fail() {
   exit 1
 }
 
-[ $# -le 1 ] || fail "usage: $0 [SOURCE_ROOT]"
-source_root=$(realpath -m "${1:-.}")
-out_dir=${OUT_DIR:-build/sim/gate_idle}
+usage="usage: $0 rtl [SOURCE_ROOT] | $0 netlist NETLIST"
+[ $# -ge 1 ] && [ $# -le 2 ] || fail "$usage"
+mode=$1
+out_dir=${OUT_DIR:-build/sim/gate_idle-$mode}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
-threads=3
+threads=${THREADS:-4}
 
-sources=()
-for source in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
-  sources+=("$source_root/$source")
-done
-for input in "${sources[@]}" tb/efw_tb.sv tests/clock_gate_idle.sv tests/cases/workload/beats.hex \
+read -r -a bench < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+case $mode in
+  rtl)
+    source_root=$(realpath -m "${2:-.}")
+    read -r -a design < <(python3 -c 'import json, sys
+print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' "$source_root")
+    tests=("workload" "stalls +seed=1" "stalls +seed=2" "stalls +seed=3" "regs" "framing" "config" "resets +seed=1")
+    ;;
+  netlist)
+    [ $# -eq 2 ] || fail "$usage"
+    design=("$(realpath -m "$2")")
+    grep -q "^module efw" "${design[0]}" || fail "${design[0]} has no module efw"
+    tests=("workload" "regs")
+    ;;
+  *)
+    fail "$usage"
+    ;;
+esac
+
+for input in "${design[@]}" "${bench[@]}" tests/clock_gate_idle.sv tests/cases/workload/beats.hex \
+  "$library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
   "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -s "$input" ] || fail "missing or empty $input"
 done
@@ -26,7 +43,10 @@ done
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
 
-# CLOCK GATE MODEL
+# CELL MODELS
+# Yosys writes the netlist's cells from the typical Liberty but leaves out the clock gate, which
+# gets its own model. The RTL instantiates only the clock gate and the SRAM.
+models=("$out_dir/clock_gate.v")
 cat >"$out_dir/clock_gate.v" <<'VERILOG'
 module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
   output GCLK;
@@ -38,52 +58,88 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
   assign GCLK = CLK & enable_latched;
 endmodule
 VERILOG
+if [ "$mode" = netlist ]; then
+  yosys -q -l "$out_dir/cells.log" -p "
+    read_liberty -ignore_miss_func $library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    write_verilog -noattr $out_dir/cells.v" || fail "cell models (log $out_dir/cells.log)"
+  models+=("$out_dir/cells.v")
+fi
 
 # BUILD
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
   --top-module efw_tb --Mdir "$out_dir/obj" -o bench \
-  "${sources[@]}" tb/efw_tb.sv tests/clock_gate_idle.sv "$out_dir/clock_gate.v" \
-  "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  >"$out_dir/build.log" 2>&1 || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }
+  "${models[@]}" "$library/sg13g2_sram/verilog/$sram.v" \
+  "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${design[@]}" "${bench[@]}" \
+  tests/clock_gate_idle.sv >"$out_dir/build.log" 2>&1 \
+  || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }
 
-# WORKLOAD RUNS
-# The first run gives the idle window, and the second counts the gated clock edges inside it.
-# The bench's generators are seeded, so both runs are the same up to the window's end.
-passed() {
-  grep -q "^BENCH PASS$" "$1" && ! grep -q "^BENCH FAIL\|^ERROR\|%Error\|Assertion failed" "$1"
+# RUNS
+run() {
+  local log=$out_dir/$(tr ' +=' '_' <<<"$1").log
+  # shellcheck disable=SC2086
+  "$out_dir/obj/bench" +test=$1 >"$log" 2>&1 || { echo "exit $? (log $log)"; return 1; }
+  grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL\|^ERROR\|%Error\|Assertion failed" "$log" \
+    || { echo "the bench failed (log $log)"; return 1; }
 }
 
-figure() {
-  awk -v name="$1" '$1 == "FIGURE" && $2 == name && $3 ~ /^[0-9]+$/ { value = $3 } END { if (value == "") exit 1; print value }' \
-    "$2"
-}
-
-"$out_dir/obj/bench" +test=workload >"$out_dir/workload.log" 2>&1 || fail "workload run exit $? (log $out_dir/workload.log)"
-passed "$out_dir/workload.log" || fail "workload run did not pass (log $out_dir/workload.log)"
-idle_start=$(figure idle_start_ns "$out_dir/workload.log") || fail "no FIGURE idle_start_ns in $out_dir/workload.log"
-idle_end=$(figure idle_end_ns "$out_dir/workload.log") || fail "no FIGURE idle_end_ns in $out_dir/workload.log"
-[ "$idle_start" -lt "$idle_end" ] || fail "empty idle window $idle_start to $idle_end ns"
-
-"$out_dir/obj/bench" +test=workload +gate_start_ns="$idle_start" +gate_end_ns="$idle_end" >"$out_dir/window.log" 2>&1 \
-  || fail "window run exit $? (log $out_dir/window.log)"
-passed "$out_dir/window.log" || fail "window run did not pass (log $out_dir/window.log)"
-[ "$(figure idle_start_ns "$out_dir/window.log")" = "$idle_start" ] \
-  && [ "$(figure idle_end_ns "$out_dir/window.log")" = "$idle_end" ] \
-  || fail "the window run moved the idle window (logs $out_dir/workload.log and $out_dir/window.log)"
+pids=()
+for test in "${tests[@]}"; do
+  run "$test" &
+  pids+=($!)
+done
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+[ "$status" -eq 0 ] || fail "a run failed"
 
 # VERDICT
-# The plan closes every root gate with the stream stalled and the output FIFO empty. A gate
-# that never ticked in the whole run means that the probe watches the wrong net.
-grep "^GATE " "$out_dir/window.log" || true
-awk -v start="$idle_start" -v end="$idle_end" '
-  $1 == "GATE" && NF == 9 && $3 == "edges" && $5 == "window_edges" && $8 == start && $9 == end {
-    gates++
-    if ($4 == 0) { print "GATE_IDLE " $2 " never ticked in the run"; bad++ }
-    if ($6 != 0) { print "GATE_IDLE " $2 " ticked " $6 " times in the idle window"; bad++ }
-    next
-  }
-  $1 == "GATE" { print "GATE_IDLE unreadable line: " $0; bad++ }
-  END { if (gates != 8) { print "GATE_IDLE " gates + 0 " of 8 gates reported"; bad++ } exit bad > 0 }
-' "$out_dir/window.log" || fail "a root gate is open in the idle window $idle_start to $idle_end ns (log $out_dir/window.log)"
-echo "GATE_IDLE idle window $idle_start to $idle_end ns, every root gate closed"
-echo "GATE_IDLE PASS"
+# The plan closes every root gate and every SRAM clock from the sixth quiet edge on, and through
+# the whole idle window of the workload run. Leaf gates on an ungated clock (the register port)
+# may still open, and those below a closed root gate see no clock. A named gate or SRAM that
+# never rose in a run means that its probe watches the wrong net.
+verdict() {
+  local log=$1
+  awk -v mode="$mode" -v log_name="$log" '
+    BEGIN {
+      split("u_gate_if u_gate_front u_gate_front_mem u_gate_coarse u_gate_coarse_mem u_gate_weight u_gate_out u_gate_out_mem", roots, " ")
+      for (i in roots) want[roots[i]] = 1
+      want["sram_front_mem"] = 4
+      want["sram_coarse_mem"] = 2
+      want["sram_out_mem"] = 3
+    }
+    $1 == "GATE_WATCH" && NF == 13 && $2 == "gate_cells" && $6 == "srams" && $8 == "closed_cycles" && $10 == "idle_cycles" {
+      watch++; gates = $3; srams = $7; closed = $9; idle = $11
+      next
+    }
+    $1 == "GATE" && NF == 12 && $3 == "cells" && $5 == "edges" && $7 == "closed_edges" && $11 == "idle_edges" {
+      seen[$2] = 1
+      if ($2 == "leaf") next
+      if (!($2 in want)) { print "GATE_IDLE " log_name ": unexpected group " $2; bad++; next }
+      if ($4 != want[$2]) { print "GATE_IDLE " log_name ": " $2 " has " $4 " cells, expected " want[$2]; bad++ }
+      if ($6 == 0) { print "GATE_IDLE " log_name ": " $2 " never rose in the run"; bad++ }
+      if ($8 != 0) { print "GATE_IDLE " log_name ": " $2 " rose " $8 " times with every root gate due closed"; bad++ }
+      if ($12 != 0) { print "GATE_IDLE " log_name ": " $2 " rose " $12 " times in the idle window"; bad++ }
+      next
+    }
+    $1 == "GATE" { print "GATE_IDLE " log_name ": unreadable line: " $0; bad++ }
+    END {
+      if (watch != 1) { print "GATE_IDLE " log_name ": no GATE_WATCH line"; exit 1 }
+      for (name in want) if (!(name in seen)) { print "GATE_IDLE " log_name ": no line for " name; bad++ }
+      if (mode == "rtl" && (gates != 8 || ("leaf" in seen))) { print "GATE_IDLE " log_name ": " gates " gate cells in the RTL, expected 8"; bad++ }
+      if (mode == "netlist" && !("leaf" in seen)) { print "GATE_IDLE " log_name ": no leaf gate in the netlist"; bad++ }
+      if (srams != 9) { print "GATE_IDLE " log_name ": " srams " SRAMs, expected 9"; bad++ }
+      if (closed == 0) { print "GATE_IDLE " log_name ": no closed cycle in the run"; bad++ }
+      if (log_name ~ /workload/ && idle == 0) { print "GATE_IDLE " log_name ": no idle window in the workload run"; bad++ }
+      exit bad > 0
+    }
+  ' "$log"
+}
+
+for test in "${tests[@]}"; do
+  log=$out_dir/$(tr ' +=' '_' <<<"$test").log
+  grep "^GATE" "$log" || true
+  verdict "$log" || status=1
+done
+[ "$status" -eq 0 ] || fail "a root gate or SRAM clock ran while the plan has it closed, or a probe is missing"
+echo "GATE_IDLE PASS $mode: every root gate and SRAM clock closed from the sixth quiet edge on and through the idle window"

@@ -39,9 +39,13 @@ check antenna_strict env OUT_DIR="build/signoff/antenna_strict-$variant" \
 check idle_power env OUT_DIR="build/power/idle-$variant" \
   scripts/idle_power.sh "$source_dir/efw.v" "$source_dir/efw.spef"
 
-# The ECO changes no RTL, so the RTL's own gate check runs with the frozen design only.
+# CLOCK GATING
+# The ECO changes no RTL, so the RTL and the synthesized netlist are checked with the frozen design only.
+check gate_idle env OUT_DIR="build/sim/gate_idle-$variant" scripts/gate_idle.sh netlist "$source_dir/efw.v"
 if [ "$variant" = base ]; then
-  check gate_idle scripts/gate_idle.sh
+  check gate_idle_rtl env OUT_DIR=build/sim/gate_idle-rtl scripts/gate_idle.sh rtl
+  check gate_idle_synth env OUT_DIR=build/sim/gate_idle-synth \
+    scripts/gate_idle.sh netlist "${SYNTH_DIR:-build/synth}/efw.v"
 fi
 
 if [ -n "$failed" ]; then
