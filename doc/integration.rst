@@ -392,13 +392,16 @@ Open items
 ----------
 
 - Neither database is signed off. Both give SIGNOFF OPEN with mutants as the
-  one open check (24 of 30 against a bar of 26, same RTL). Setup, hold, the
+  one open check (25 of 30 against a bar of 26, same RTL). Setup, hold, the
   electrical and clock limits, antennas, DRC, LVS and IR drop pass on both.
-  ``signoff run --release`` fails on that check alone, on release 1.0 (run
-  route-4) and on release 1.1 (run route-5, rebuilt from a clean checkout as
-  run clean-1). The check is listed as a fault of the sign-off command,
-  whose set-aside proof stops after a fixed CPU time that its ``patience``
-  does not lengthen (runs/mutants-1.rst).
+  ``signoff run --release`` fails on that check alone. The check is listed as
+  a fault of the sign-off command, whose set-aside analysis stops undecided
+  on two survivors of the kinds that it sets aside, after a fixed CPU time
+  that its ``patience`` does not lengthen (runs/mutants-1.rst,
+  runs/mutants-2.rst).
+- The idle gating of the root gates and SRAM clocks is checked by the
+  project's idle gate check on the RTL and on both netlists, not by the
+  sign-off bench, which may not reach inside the design.
 - No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
   Sign-off covers functional operation and shift.
 - The power figures leave out the internal power of the SRAM data-path
