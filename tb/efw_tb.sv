@@ -6,7 +6,7 @@ module efw_tb;
   // SIZES AND TIMES
   localparam int WIDTH       = 1280;
   localparam int CHAINS      = 12;
-  localparam int MAX_BEATS   = 2 * 1024 * WIDTH;  // two frames of the largest height
+  localparam int MAX_BEATS   = 1024 * WIDTH;  // one frame of the largest height
   localparam int MAX_FRAMES  = 64;
   localparam int SET_WORDS   = 18;          // FRAME_LINES, GAINS, CURVE0 to CURVE15
   localparam int BLANKING    = 19216;       // minimum vertical blanking in clocks
