@@ -120,10 +120,13 @@ still read::
     ERROR 41153935.2 ns, cycle 4239178: frame 0 output beat 1304320 (row 1019, column 0): expected tuser 0 tlast 0 data 0x0125, seen tuser 0 tlast 0 data 0x00e4
 
 The argument in the row was wrong for the largest height, which no run used.
-A frame of the largest height is a case worth running for its own sake, so
-the stream run now sends a 1024-line frame after its 960-line frame (the
-bench holds two frames of 1024 lines). The stream run takes about 11 s on
-RTL instead of 6 s.
+A frame of the largest height is a case worth running for its own sake. We
+first added a 1024-line frame after the stream run's 960-line frame, which
+took the RTL run from 6 s to 11 s, but the gate-level run of the final
+netlist then had no verdict within sign-off's 20 minutes (first attempt of
+release 1.2, runs/release-1.2.rst). The stream run now sends one 1024-line
+frame in place of the 960-line one, which runs about as long as before and
+catches mutant 18 in the same way.
 
 Survivor 30 changes the commit count only in a commit that finds the count
 one below the load count with the load count odd, which takes a load at an
@@ -145,7 +148,7 @@ Result
 ------
 
 ``signoff run signoff/efw.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants-2 -j 8``
-at commit 1889eb2::
+at commit 1889eb2 (stream run with both frames)::
 
     PASS  design       14 of 14 items passed, 1 s
     PASS  bench        13 of 13 items passed, 42 s

@@ -8,8 +8,10 @@ the stage, SRAMs excluded. From route-1 on, the routed figures are sign-off's
 (extracted parasitics, every corner and mode). Until timing-1 the flow's own
 post-route reading disagreed with sign-off's; from route-2 on the two are
 equal. The eco-1 row and the kit ECO rows from route-4 on are extracted with the
-kit update's rules, Metal2 to Metal5 capacitance +8%. Run clean-1 is one
-``make signoff`` from a clean checkout, which repeated route-5 exactly.
+kit update's rules, Metal2 to Metal5 capacitance +8%. Runs clean-1 and clean-3
+are each one ``make signoff`` from a clean checkout, which repeated route-5
+exactly. Run clean-2 was stopped after the frozen database's sign-off failed
+on a gate-level run's time limit.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -41,4 +43,7 @@ route-5    afe38c6  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off
 route-5    afe38c6  2       kit ECO      +0.680 (sign-off)      +5.887 (sign-off)      +0.030        n/a       0    863,513     route-5.rst
 clean-1    436fffd  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off)      +0.026        0         0    863,462     release-1.1.rst
 clean-1    436fffd  2       kit ECO      +0.680 (sign-off)      +5.887 (sign-off)      +0.030        n/a       0    863,513     release-1.1.rst
+clean-2    1889eb2  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off)      +0.026        0         0    863,462     release-1.2.rst
+clean-3    7f2d171  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off)      +0.026        0         0    863,462     release-1.2.rst
+clean-3    7f2d171  2       kit ECO      +0.680 (sign-off)      +5.887 (sign-off)      +0.030        n/a       0    863,513     release-1.2.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

@@ -12,38 +12,42 @@ built with two pyramid levels (the input and one filtered level) and nine
 
 ![Final layout of run route-5: SRAMs with their pin edge in bold, standard cells coloured by unit, power straps](runs/route-5.png)
 
-This is release 1.1 (runs/release-1.1.rst): run route-5 (runs/route-5.rst),
+This is release 1.2 (runs/release-1.2.rst): run route-5 (runs/route-5.rst),
 the flow of commit afe38c6 on the RTL of commit 1970707, rebuilt and judged
-by one `make signoff` from a clean checkout of commit 436fffd (run clean-1),
+by one `make signoff` from a clean checkout of commit 7f2d171 (run clean-3),
 which repeated route-5's netlists, DEF, SPEF, views and sign-off figures
-exactly. Release 1.0 (run route-4, runs/release-1.0.rst) is the previous
-state. Neither database is signed off:
+exactly, apart from the bench's own and the mutant score.
+Release 1.2 differs from release 1.1 (run clean-1, runs/release-1.1.rst) in
+its testbench and its own checks, not in the design: the stream run's frame
+has the largest height (1024 lines, before 960), and the idle gate check runs
+on the RTL and on both netlists (runs/mutants-2.rst). Neither database is
+signed off:
 
-- The frozen database gives **SIGNOFF OPEN**: 29 checks pass and
-  mutants stay open (24 of 30 caught against a bar of 26), and
+- The frozen database gives **SIGNOFF OPEN**: 28 checks pass in the clean
+  checkout (where lock and record have nothing to compare) and
+  mutants stay open (25 of 30 caught against a bar of 26), and
   `signoff run --release` gives SIGNOFF FAIL on mutants alone. Every timing,
   electrical, clock, layout, antenna, DRC (main rules), LVS and IR check
   passes.
-- Its kit-update ECO gives **SIGNOFF OPEN**: 30 checks pass, with its
+- Its kit-update ECO gives **SIGNOFF OPEN**: 29 checks pass, with its
   frozen check, and mutants stay open (`--release`: SIGNOFF FAIL on mutants
   alone). By the frozen check it adds 2 cells
   and removes, resizes and moves none, and routes 7 nets again. It also
   places 6 antenna diodes, which that count leaves out. No banned cell
   remains.
-- Every project check passes on both final databases, the clock report
-  included (core register spread 0.209 ns at the slow corner after routing,
-  route-4: 0.600 ns).
+- Every project check passes on both final databases, the clock report and
+  the idle gate check included.
 
 The miss is listed in `signoff/pending` and under "Closed and open" below.
 
 ## Targets and results
 
 "Frozen" is run route-5's final database, "ECO" its kit-update ECO. Sign-off
-figures come from `make signoff` at commit afe38c6 (build/signoff/base and
-build/signoff/eco, `--record` into `runs/signoff.csv`), the others from the
-project's own scripts on the same databases (`scripts/project_checks.sh`,
-`make power_figures`, `make model_check`). Run clean-1 at commit 436fffd
-gave the same figures from a clean checkout.
+figures come from one `make signoff` from a clean checkout of commit 7f2d171
+(run clean-3, `--record` into `runs/signoff.csv`), the others from the
+project's own scripts on the same databases (`scripts/project_checks.sh` in
+that run, `make power_figures` and `make model_check` on route-5's databases,
+which clean-3 repeated exactly).
 
 | target | required | frozen | ECO | source |
 |---|---|---|---|---|
@@ -65,7 +69,8 @@ gave the same figures from a clean checkout.
 | idle power | standard cells at most 15% of full load | 2.40% typical, 2.49% slow | 2.40% typical, 2.49% slow | scripts/power_figures.sh |
 | gated flops | at least 92% | 99.8% (6,622 of 6,637) | 99.8% | scripts/gated_flops.tcl |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | same RTL | sign-off |
-| mutants | 85% over all modules | 80% (24 of 30); 20 of 20 in control logic | same RTL | sign-off (open) |
+| mutants | 85% over all modules | 83.3% (25 of 30); 20 of 20 in control logic | same RTL | sign-off (open) |
+| idle gating | root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window | passes on the final netlist (and on the RTL and synthesized netlist) | passes on the final netlist | scripts/gate_idle.sh |
 | RTL against the final netlist | every register matches | passes | passes | sign-off |
 | kit-update ECO | no banned cell, every limit unchanged | | no banned cell; 2 cells added, 0 removed, 0 resized, 0 moved, 7 nets rerouted (and 6 antenna diodes, which the count leaves out); ports, logic, pins, pin order and outline unchanged | eco/check_banned.py, sign-off frozen check |
 
@@ -100,15 +105,16 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, the idle clock-gate check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
+| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
 | `make test` | the bench alone through `signoff` |
 | `make flow` | synthesis, floorplan, placement, reports, scan chains and the floorplan check |
 | `make cts clock_skew` | the clock tree and the clock report on the tree database |
 | `make global_route route eco_route final gds` | diodes at the SRAM inputs, one global route repaired in place, detailed route with antenna repair, the timing ECO on extracted parasitics, fill, and the final database, netlist, SPEF and GDS in `build/final` |
 | `make timing_table` | the flow's worst setup and hold of each clock, mode and corner on the final database, one session each, as sign-off times them |
-| `make signoff` | both databases from a clean checkout: the flow to GDS and the kit-update ECO, the hand-off views of each, `signoff` on each variant (`--record`), and the project's own checks on each final database (`scripts/project_checks.sh`: clock report, scan shift, four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share, and on the frozen RTL the idle clock-gate check); `make signoff_base` and `make signoff_eco` run one side |
+| `make signoff` | both databases from a clean checkout: the flow to GDS and the kit-update ECO, the hand-off views of each, `signoff` on each variant (`--record`), and the project's own checks on each final database (`scripts/project_checks.sh`: clock report, scan shift, four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share, the idle gate check on the final netlist, and on the frozen design also on its RTL and synthesized netlist); `make signoff_base` and `make signoff_eco` run one side |
 | `make picture` | the final database drawn by unit into `build/picture` |
 | `make xcheck`, `make scan_shift`, `make idle_power` | the four-state reset check, the scan shift simulation and the idle power share |
+| `make gate_idle` | the idle gate check on the RTL and the synthesized netlist: a probe on every gate cell output and SRAM clock pin, in eight runs of the testbench on RTL and two on the netlist |
 | `make views` | hand-off views of the final database in `build/views`: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (`VARIANT=eco` for the ECO database, into `build/views-eco`) |
 | `make model_check`, `make model_check_bad` | the Liberty models' port slacks against the flat block, and the same check on a model with one arc moved |
 | `make power_figures` | full-load and idle power at the typical and slow corners, standard cells and SRAMs apart (`VARIANT=eco` for the ECO database) |
@@ -158,46 +164,54 @@ the router's own check leaves out (run route-3).
 
 ## Closed and open
 
-The figures come from run route-5 (runs/route-5.rst): the flow of commit
-afe38c6 on the RTL of 1970707, and `make signoff` at that commit.
+The figures come from run route-5 (runs/route-5.rst), the flow of commit
+afe38c6 on the RTL of 1970707, as rebuilt by one `make signoff` from a clean
+checkout of commit 7f2d171 (run clean-3, runs/release-1.2.rst).
 
 Closed:
 - Setup, hold, electrical, clock pin slew and port skew at every corner and
   mode of both databases (frozen: core +0.850 ns, hold +0.026 ns).
-- The clock tree after routing. The flow's clock wire now has the resistance
-  of the long routed clock nets (0.75 ohm per um, where 2.49 came from the
-  vias of short ones), and the route ECO trims the tree on the extracted
-  parasitics. The core register spread at the slow corner went from 0.600 ns
-  (route-4) to 0.209 ns, the SRAM leads from up to 1.034 ns to 0.625 to
-  0.696 ns, and the port register skew in sign-off from 0.379 to 0.091 ns.
+- The clock tree after routing. The flow's clock wire has the resistance of
+  the long routed clock nets (0.75 ohm per um), and the route ECO trims the
+  tree on the extracted parasitics. The core register spread at the slow
+  corner is 0.209 ns (route-4: 0.600 ns), the SRAM leads 0.625 to
+  0.696 ns, and the port register skew in sign-off 0.091 ns.
 - Routing, antennas, DRC (main rules), LVS and static IR drop pass sign-off.
 - The stricter antenna reading, the RTL comparison, and every own check:
   scan shift, four-state reset, gated flops 99.8%, no TopMetal2, idle power
-  share, the idle clock-gate check, the clock report, and the model check
+  share, the idle gate check, the clock report, and the model check
   (worst difference 1.7 ps against 50 ps on either database).
+- Idle gating is stated in the plan (Clocks, gating and scan) with the time
+  by which the root gates close, and the idle gate check holds every root
+  gate and SRAM clock to it in eight testbench runs on the RTL and two on
+  each netlist, the final netlists of both databases included. It fails on a
+  root gate's test pin tied high, on the RTL and on the routed netlist.
 
 Open (listed in `signoff/pending`):
-- Mutants over all modules: 24 of 30 caught against a bar of 26, listed as
-  a fault of the sign-off command (`tool:`). Two of the six survivors are of
-  the kinds that sign-off sets aside (an SRAM address bit inverted at every
-  access, a clock gate's test pin stuck at 1), but its set-aside proof stops
-  after a fixed 14 s of CPU on this design, and a `patience` of 10, which its
-  help says multiplies every time-out, leaves that limit unchanged
-  (runs/mutants-1.rst). The idle clock-gate check stands in for the clock
-  gate mutant; nothing of ours stands in for the address bit. The other four
-  survivors change nothing at the pins as far as each was worked through,
-  which the bar allows for. Of the next mutants in the draw, one changes only
-  dropped bits and the two after it are caught, so with both set aside the
-  score would probably reach the bar (an estimate, not a sign-off figure).
-  The arguments are in the pending row.
+- Mutants over all modules: 25 of 30 caught against a bar of 26, listed as
+  a fault of the sign-off command (`tool:`). Survivor 18 is now caught by a
+  frame of the largest height (1024 lines), which no run used before. Two of
+  the five survivors are of the kinds that sign-off sets aside (an SRAM
+  address bit inverted at every access, a clock gate's test pin stuck at 1),
+  but its set-aside analysis stops after a fixed 14 s of CPU on this design,
+  and a `patience` of 10, which its help says multiplies every time-out,
+  leaves that limit unchanged (runs/mutants-1.rst). The idle gate check
+  stands in for the clock gate mutant. The sign-off bench cannot carry its
+  probes, because a bench may not reach inside the design
+  (runs/mutants-2.rst). Nothing of ours stands in for the address bit. The
+  other three survivors change nothing at the pins as far as each was worked
+  through, which the bar allows for. If both were set aside, the next
+  mutants of the draw would give 26 or 27 of 30 (an estimate from the draw's
+  numbering, not a sign-off figure). The arguments are in the pending row.
 
 How the figures were made: the flow was rebuilt from the floorplan at commit
 6807cb3 (synthesis unchanged), the route ECO was corrected and run three more
 times on the same route (runs/route-5.rst), and `make gds`, `make eco`,
 `make views` for both databases and `make signoff` then ran at commit
-afe38c6. One `make signoff` from a clean checkout of commit 436fffd, with an
-empty `HOME`, then rebuilt everything from synthesis in 2 hours 21 minutes
-and gave the same databases, views and figures (run clean-1,
-runs/release-1.1.rst). `signoff run --release` on both databases fails on
-mutants alone. `make timing_table` on the frozen database agrees with
+afe38c6. One `make signoff` from a clean checkout of commit 7f2d171, with an
+empty `HOME`, then rebuilt everything from synthesis and gave the same
+databases and figures (run clean-3, runs/release-1.2.rst), as run clean-1 had
+at commit 436fffd. `signoff run --release`, run on route-5's identical
+databases at the same commit, fails on mutants alone on both (frozen 24 of
+30, where a proof stopped under load, ECO 25 of 30). `make timing_table` on the frozen database agrees with
 sign-off within 0.5 ps at every mode and corner (runs/route-5.rst).
