@@ -127,3 +127,7 @@ idle gate check                        frozen RTL          RTL, synthesized
 Release 1.2 is handed off with both databases built, viewed and judged from
 one clean ``make signoff``, and signed off by neither. The one open check is
 mutants, a 'tool:' row in ``signoff/pending``.
+
+CI (``.ci/run``) on a fresh clone of commit 7f2d171 with an empty ``HOME``
+passed 24 of 24 steps in 17 minutes, the idle gate check on the RTL, on the
+synthesized netlist and on the bad RTL copy included.
