@@ -151,13 +151,13 @@ proc is_register_clock {iterm} {
 # Each SRAM clock pin gets a buffer of its own, so that a delay chain never has to drive the
 # macro pin itself.
 proc build_tree {net x y sinks} {
-  global cts_cluster_size cts_cluster_diameter cts_leaf_buffer cts_trunk_buffer dbu
+  global cts_cluster_size cts_cluster_diameter cts_leaf_buffer cts_sram_buffer cts_trunk_buffer cts_region_span cts_stub_length dbu
   if {[llength $sinks] == 0} return
   set registers [lmap iterm $sinks {expr {[is_register_clock $iterm] ? $iterm : [continue]}}]
   set taps [lmap iterm $sinks {expr {[is_register_clock $iterm] ? [continue] : $iterm}}]
   foreach iterm $taps {
     if {![[[$iterm getInst] getMaster] isBlock]} continue
-    set leaf [clock_buffer clock_leaf $cts_leaf_buffer {*}[pin_xy $iterm]]
+    set leaf [clock_buffer clock_leaf $cts_sram_buffer {*}[pin_xy $iterm]]
     move_to $iterm [output_net $leaf]
     lset taps [lsearch -exact $taps $iterm] [$leaf findITerm A]
   }
@@ -170,31 +170,92 @@ proc build_tree {net x y sinks} {
       return
     }
   }
-  foreach part $parts {
-    if {[llength $part] == 1} {
-      lappend taps [lindex $part 0]
-      continue
+  # A lone register joins the nearest leaf with room within twice the leaf size, so that it
+  # does not hang a stage above its neighbours and take a delay chain of its own.
+  set lone [lmap part $parts {expr {[llength $part] == 1 ? [lindex $part 0] : [continue]}}]
+  set parts [lmap part $parts {expr {[llength $part] > 1 ? $part : [continue]}}]
+  set middles [lmap part $parts {centroid $part}]
+  foreach iterm $lone {
+    lassign [pin_xy $iterm] pin_x pin_y
+    set best -1
+    set best_distance [expr {2 * $span}]
+    for {set k 0} {$k < [llength $parts]} {incr k} {
+      if {[llength [lindex $parts $k]] >= $cts_cluster_size} continue
+      lassign [lindex $middles $k] middle_x middle_y
+      set distance [expr {abs($middle_x - $pin_x) + abs($middle_y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
     }
+    if {$best < 0} {
+      lappend parts [list $iterm]
+      lappend middles [list $pin_x $pin_y]
+    } else {
+      lset parts $best [concat [lindex $parts $best] [list $iterm]]
+    }
+  }
+  foreach part $parts {
     set leaf [clock_buffer clock_leaf $cts_leaf_buffer {*}[centroid $part]]
     foreach iterm $part { move_to $iterm [output_net $leaf] }
     lappend taps [$leaf findITerm A]
   }
-  grow_tree $net $x $y $taps
+
+  # Regions, each with a tree of its own from its middle, and the regions' roots joined
+  # by the shortest paths from the driver
+  set regions [split_regions $taps [expr {round($cts_region_span * $dbu)}]]
+  lassign [box_middle $taps] to_x to_y
+  if {[llength $regions] == 1 && abs($to_x - $x) + abs($to_y - $y) <= $cts_stub_length * $dbu} {
+    region_tree $net $x $y $taps
+    return
+  }
+  set heads {}
+  foreach region $regions {
+    if {[llength $region] == 1} {
+      lappend heads [lindex $region 0]
+      continue
+    }
+    set node [clock_buffer clock_node $cts_trunk_buffer {*}[box_middle $region]]
+    region_tree [output_net $node] {*}[pin_xy [$node findITerm A]] $region
+    lappend heads [$node findITerm A]
+  }
+  grow_tree $net $x $y $heads
 }
 
 # Parts by repeated halving
 proc halve_pins {iterms levels} {
   if {$levels == 0 || [llength $iterms] <= 1} { return [list $iterms] }
-  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
-  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  lassign [pin_box $iterms] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
   set keyed [lmap iterm $iterms {list [lindex [pin_xy $iterm] $axis] $iterm}]
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
   incr levels -1
   return [concat [halve_pins [lrange $sorted 0 [expr {$half - 1}]] $levels] \
     [halve_pins [lrange $sorted $half end] $levels]]
+}
+
+proc pin_box {iterms} {
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc box_middle {iterms} {
+  lassign [pin_box $iterms] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+proc box_span {iterms} {
+  lassign [pin_box $iterms] x0 y0 x1 y1
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+# Halvings that leave parts of about eight taps, at most three
+proc part_levels {count} {
+  set levels 1
+  while {$levels < 3 && $count > 8 * (1 << $levels)} { incr levels }
+  return $levels
 }
 
 # Nodes from the top down
@@ -208,7 +269,7 @@ proc grow_tree {net x y taps} {
     return
   }
   set heads {}
-  foreach part [halve_pins $taps 3] {
+  foreach part [halve_pins $taps [part_levels [llength $taps]]] {
     if {[llength $part] == 1} {
       lappend heads [lindex $part 0]
       continue
@@ -222,6 +283,62 @@ proc grow_tree {net x y taps} {
     lappend heads [$node findITerm A]
   }
   attach $net $x $y $heads
+}
+
+# Region trees
+# Inside a region every node sits at the middle of its part's box, so that the paths to the
+# far edges of sibling parts are of nearly equal length and the leaves of a region arrive
+# together. Delay that a region still needs is then added once, in front of its root.
+proc grow_middle {net x y taps} {
+  global cts_node_buffer
+  if {[llength $taps] <= 8} {
+    attach $net $x $y $taps
+    return
+  }
+  set heads {}
+  foreach part [halve_pins $taps [part_levels [llength $taps]]] {
+    if {[llength $part] == 1} {
+      lappend heads [lindex $part 0]
+      continue
+    }
+    set node [clock_buffer clock_node $cts_node_buffer {*}[box_middle $part]]
+    grow_middle [output_net $node] {*}[pin_xy [$node findITerm A]] $part
+    lappend heads [$node findITerm A]
+  }
+  attach $net $x $y $heads
+}
+
+proc is_gate_input {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell}]
+}
+
+# Nested gates hang on the region's root beside the head of the leaves' tree, since a gate and
+# its buffer take about as long as that head and one node. The balance then delays whichever
+# side is early. Eight or more gates get a tree of their own.
+proc region_tree {net x y taps} {
+  global cts_trunk_buffer
+  set gate_taps [lmap iterm $taps {expr {[is_gate_input $iterm] ? $iterm : [continue]}}]
+  set leaf_taps [lmap iterm $taps {expr {[is_gate_input $iterm] ? [continue] : $iterm}}]
+  if {[llength $gate_taps] == 0 || [llength $leaf_taps] == 0} {
+    grow_middle $net $x $y $taps
+    return
+  }
+  set node [clock_buffer clock_node $cts_trunk_buffer $x $y]
+  [$node findITerm A] connect $net
+  grow_middle [output_net $node] $x $y $leaf_taps
+  if {[llength $gate_taps] < 8} {
+    attach $net $x $y $gate_taps
+    return
+  }
+  set node [clock_buffer clock_node $cts_trunk_buffer $x $y]
+  [$node findITerm A] connect $net
+  grow_middle [output_net $node] $x $y $gate_taps
+}
+
+# Regions by halving
+proc split_regions {iterms span} {
+  if {[llength $iterms] <= 1 || [box_span $iterms] <= $span} { return [list $iterms] }
+  return [concat {*}[lmap part [halve_pins $iterms 1] {split_regions $part $span}]]
 }
 
 proc input_pins {net} {
@@ -281,17 +398,13 @@ foreach port {clk s_axil_aclk} {
     }
   }
 }
-# Each gate below the root moves to the point of its sinks' box nearest to the clk pin.
-# Placement had left some beside a few of their registers, with the rest up to 1.5 mm away
-# towards the pin.
+# Each gate below the root moves to the middle of its sinks' box, where its own tree starts.
+# Placement had left some beside a few of their registers, with the rest up to 1.5 mm away.
 foreach gate $gates {
   if {[$gate getName] in $root_gates} continue
   set sinks [input_pins [[$gate findITerm GCLK] getNet]]
   if {[llength $sinks] == 0} continue
-  set xs [lmap iterm $sinks {lindex [pin_xy $iterm] 0}]
-  set ys [lmap iterm $sinks {lindex [pin_xy $iterm] 1}]
-  $gate setLocation {*}[open_point [expr {min(max($pin_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
-    [expr {min(max($pin_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+  $gate setLocation {*}[open_point {*}[box_middle $sinks]]
 }
 
 # A gate's output is too weak for any length of net, so each gate drives one buffer beside
@@ -301,7 +414,8 @@ foreach gate $gates {
   set sinks [input_pins $net]
   foreach iterm $sinks { $iterm disconnect }
   lassign [$gate getLocation] x y
-  set buffer [clock_buffer clock_gate $cts_gate_buffer $x $y]
+  set master [expr {[$gate getName] in $root_gates ? $cts_gate_buffer : $cts_nested_buffer}]
+  set buffer [clock_buffer clock_gate $master $x $y]
   [$buffer findITerm A] connect $net
   build_tree [output_net $buffer] $x $y $sinks
 }
@@ -316,6 +430,19 @@ foreach iterm $axil_sinks { $iterm disconnect }
 set node [clock_buffer clock_root $cts_trunk_buffer [$axil_box xMin] $pin_y]
 [$node findITerm A] connect $axil_net
 build_tree [output_net $node] [$axil_box xMin] $pin_y $axil_sinks
+
+# SHORT NODES
+# A node whose loads lie within cts_short_node of each other needs no more than the smaller
+# buffer.
+set smaller 0
+foreach inst [$block getInsts] {
+  if {![string match clock_node_* [$inst getName]] || [[$inst getMaster] getName] ne $cts_trunk_buffer} continue
+  set loads [input_pins [output_net $inst]]
+  if {[box_span [concat $loads [list [$inst findITerm X]]]] > $cts_short_node * $dbu} continue
+  $inst swapMaster [[ord::get_db] findMaster $cts_node_buffer]
+  incr smaller
+}
+puts "CTS $smaller nodes take $cts_node_buffer"
 
 # CLOCK NET TYPE
 # The fanout check below reads the net type, so every net of the tree is marked.
@@ -367,16 +494,19 @@ proc leaf_slews {} {
 
 sta::worst_slack_cmd max
 set upsized 0
-dict for {name slew} [leaf_slews] {
-  if {$slew <= $cts_leaf_slew} continue
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  set stronger [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 {}} $master]
-  if {$stronger eq ""} continue
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  incr upsized
-}
-if {$upsized > 0} {
+foreach round {1 2} {
+  set count 0
+  dict for {name slew} [leaf_slews] {
+    if {$slew <= $cts_leaf_slew} continue
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set stronger [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 {}} $master]
+    if {$stronger eq ""} continue
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr count
+  }
+  if {$count == 0} break
+  incr upsized $count
   detailed_placement
   estimate_parasitics -placement
 }
@@ -622,6 +752,42 @@ proc domain_report {} {
   return [join $lines "\n"]
 }
 
+# Arrivals under each root gate, and the stages to the latest register
+proc gate_report {} {
+  global root_gates
+  set times [register_times]
+  set lines {}
+  set groups {}
+  set latest_time -inf
+  dict for {clock pins} $times {
+    dict for {iterm time} $pins {
+      set group $clock
+      for {set node [parent_of $iterm]} {$node ne "" && ![string match *dbBTerm $node]} {set node [parent_of $node]} {
+        if {[[$node getInst] getName] in $root_gates} {
+          set group [[$node getInst] getName]
+          break
+        }
+      }
+      dict lappend groups $group $time
+      if {$time > $latest_time} {
+        set latest_time $time
+        set latest $iterm
+      }
+    }
+  }
+  dict for {group values} $groups {
+    lappend lines [format "CTS %-22s registers %5d  min %.3f  mean %.3f  max %.3f ns" $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  }
+  for {set node $latest} {$node ne "" && ![string match *dbBTerm $node]} {set node [parent_of $node]} {
+    set inst [$node getInst]
+    lassign [$inst getLocation] x y
+    lappend lines [format "CTS   %-40s %-16s %8.1f %8.1f  %.3f ns" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [arrival $node]]
+  }
+  return [join $lines "\n"]
+}
+
 # SHORTER LATE PATHS
 # The repeater beside a driver keeps long stubs off it, but on the path to the latest register
 # it costs up to 0.09 ns. Such repeaters are taken out of the latest path one at
@@ -706,6 +872,7 @@ puts [format "CTS %d of %d repeaters beside their driver dropped from late paths
 # much late, inside the spread limit, and every other branch takes that much less delay, which
 # keeps the mean insertion under tree_insertion_max.
 puts [domain_report]
+puts [gate_report]
 set target [expr {[latest_register] - $cts_balance_margin}]
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
   set added [balance_round $target]

@@ -106,12 +106,17 @@ set root_gates {
 set root_gate_levels     2
 set cts_root_gate_pitch  12.0               ;# um between the root gates in their row under the pin
 set cts_trunk_buffer     sg13g2_buf_16      ;# root, node and repeater buffers
-set cts_gate_buffer      sg13g2_buf_16      ;# one beside each clock gate
-set cts_leaf_buffer      sg13g2_buf_8
+set cts_gate_buffer      sg13g2_buf_16      ;# one beside each root gate
+set cts_nested_buffer    sg13g2_buf_8       ;# one beside each gate below the root
+set cts_node_buffer      sg13g2_buf_8       ;# nodes inside a region
+set cts_leaf_buffer      sg13g2_buf_4       ;# taken up a size where its slew is over cts_leaf_slew
+set cts_sram_buffer      sg13g2_buf_8
 set cts_cluster_size     8                  ;# the kit's fanout limit of 8 holds on clock nets
-set cts_cluster_diameter 80                 ;# um, half perimeter of a leaf's registers
+set cts_cluster_diameter 100                ;# um, half perimeter of a leaf's registers
 set cts_buffer_distance  600                ;# um, longest stretch between repeaters
 set cts_stub_length      450                ;# um that a node drives without a repeater
+set cts_short_node       200                ;# um, half perimeter of a node net that the smaller buffer drives
+set cts_region_span      1000               ;# um, half perimeter of a region whose tree spreads from its middle
 set cts_shorten_rounds   60                 ;# tries at dropping a repeater from the latest path
 set cts_balance_margin   0.04               ;# ns that the latest registers may stay above the balance target
 set cts_macro_clearance  5.0                ;# um between a tree buffer and an SRAM
