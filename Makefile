@@ -265,7 +265,7 @@ test:
 	signoff run signoff/efw.toml --only lock,design,bench --out build/signoff/test -j 4
 
 # SIMULATION CHECKS
-.PHONY: xcheck scan_shift gate_idle
+.PHONY: xcheck scan_shift gate_idle long_stalls
 xcheck: $(SYNTH_DIR)/efw.v
 	scripts/xcheck.sh rtl
 	scripts/xcheck.sh netlist $(SYNTH_DIR)/efw.v
@@ -276,6 +276,9 @@ scan_shift: $(FLOW_DIR)/4_scan.odb
 gate_idle: $(SYNTH_DIR)/efw.v
 	scripts/gate_idle.sh rtl
 	scripts/gate_idle.sh netlist $(SYNTH_DIR)/efw.v
+
+long_stalls:
+	scripts/long_stalls.sh
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
 .PHONY: feed_points

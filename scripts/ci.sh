@@ -76,6 +76,7 @@ step feed_points feed_points_fresh
 step xcheck_rtl scripts/xcheck.sh rtl
 step xcheck_netlist scripts/xcheck.sh netlist build/synth/efw.v
 step scan_shift scripts/scan_shift.sh build/flow/4_scan.odb build/flow/scan_chains.txt
+step long_stalls scripts/long_stalls.sh
 
 # CLOCK GATING
 step gated_flops env NETLIST=build/synth/efw.v openroad -no_init -no_splash -exit scripts/gated_flops.tcl
@@ -220,6 +221,13 @@ PY
   OUT_DIR=$CI_DIR/gate_idle_bad scripts/gate_idle.sh rtl "$root"
 }
 step bad_gate_idle expect_failure "u_gate_out_mem rose" gate_left_open
+
+# The locked bench, whose sink never stalls longer than 8 cycles, is the bad input of the long stall check.
+sink_stalls_short() {
+  OUT_DIR=$CI_DIR/long_stalls_locked scripts/long_stalls.sh --as-locked
+}
+step bad_long_stalls expect_failure "no stall longer than 200 cycles" sink_stalls_short
+
 # KIT-UPDATE ECO
 # The banned list and raised rules from the installed kit, their check, and each ECO check on a bad input.
 step eco_rules make eco_rules

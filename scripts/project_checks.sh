@@ -44,6 +44,7 @@ check idle_power env OUT_DIR="build/power/idle-$variant" \
 check gate_idle env OUT_DIR="build/sim/gate_idle-$variant" scripts/gate_idle.sh netlist "$source_dir/efw.v"
 if [ "$variant" = base ]; then
   check gate_idle_rtl env OUT_DIR=build/sim/gate_idle-rtl scripts/gate_idle.sh rtl
+  check long_stalls env OUT_DIR=build/sim/long_stalls scripts/long_stalls.sh
   check gate_idle_synth env OUT_DIR=build/sim/gate_idle-synth \
     scripts/gate_idle.sh netlist "${SYNTH_DIR:-build/synth}/efw.v"
 fi
