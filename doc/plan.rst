@@ -567,36 +567,64 @@ Clock tree
 
 Each clock has its own tree, built by the flow from the clock pin down. The
 eight root gates sit in a row just under the ``clk`` pin, one buffer below
-it. Every clock gate, at the root or nested, drives an ``sg13g2_buf_16``
-beside it, and its own tree hangs on that buffer, because a gate's output is
-too weak for any length of wire. Nested gates are moved to the point of
-their loads' box nearest to the pin.
+it: two root buffers drive four gates each, and a third drives the ungated
+registers (the reset synchronizers). A gate's output is too weak for any length of wire, so every root gate
+drives an ``sg13g2_buf_16`` beside it and every nested gate an
+``sg13g2_buf_8``, and the gate's own tree hangs on that buffer. A nested gate
+is moved to the middle of its loads' box.
 
 Below a gate, registers are clustered into leaves of at most eight within a
-half perimeter of 80 um, each driven by an ``sg13g2_buf_8``. Each SRAM clock
-pin gets a leaf buffer of its own. The leaves, nested gates and SRAM buffers
-are then cut into eight parts from the top down, and each part gets an
-``sg13g2_buf_16`` at the point of its box nearest to the driver, so that the
-path to every register is no longer than its Manhattan distance from the
-pin. A connection longer than 450 um gets ``sg13g2_buf_16`` repeaters, the
-first beside the driver and no stretch over 600 um. The repeater beside the
-driver keeps the long stubs off it, but costs a stage on the way to the far
-registers. Before balancing, such repeaters are therefore taken out of the path
-to the latest register one at a time, and each stays out only if the latest
-arrival falls by at least 5 ps. The driver then takes the first stretch
-itself.
+half perimeter of 100 um, each driven by an ``sg13g2_buf_4``. A register left
+alone joins the nearest leaf with room within 200 um, so that it does not
+hang a stage higher than its neighbours. Each SRAM clock pin gets an
+``sg13g2_buf_8`` of its own.
+
+The leaves, SRAM buffers and nested gates under a gate are then halved into
+regions of at most 1 mm half perimeter. Each region has a root
+``sg13g2_buf_16`` at the middle of its box, and its tree grows from there.
+The leaves are halved into parts of about eight, and each node sits at the
+middle of its part's box, as in an H-tree, so that the paths to the far
+edges of sibling parts are of about equal length. A node whose loads lie
+within 200 um of each other is an ``sg13g2_buf_8``, any other an
+``sg13g2_buf_16``. Up to seven nested gates of a region hang on the
+region's root beside the head of the leaves' tree, and eight or more get a
+tree of their own beside it. A gate and its buffer take about 0.45 ns and
+the head and one node 0.30 to 0.35 ns, so the balance delays the leaves'
+head, once for the region.
+
+The region roots are joined to the gate's buffer by the shortest paths: a
+node sits at the point of its part's box nearest to the driver, so that no
+path turns back. A connection longer than 450 um gets ``sg13g2_buf_16``
+repeaters, the first beside the driver and no stretch over 600 um. The
+repeater beside the driver keeps the long stubs off it, but costs a stage on
+the way to the far registers, so before balancing such repeaters are taken
+out of the path to the latest register one at a time, and each stays out
+only if the latest arrival falls by at least 5 ps. A gate whose loads make a
+single region near it drives that region's tree directly.
+
+The split between the two kinds of tree follows from where the delay goes.
+Release 1.2 placed every node at the point nearest to its driver, down to
+the leaves. Every register's path was then about as long as its Manhattan
+distance from the pin, so every leaf needed a delay of its own up to the
+farthest register's arrival. That tree had 3,400 delay buffers (1,108 of
+them in front of single register clock pins and 830 in front of leaf
+buffers), 480 mm of clock wire, 216 mm of it on 442 repeaters, and took
+26.2 of the 66.1 mW at sign-off (run power-1). Inside a region the middle
+placement costs a detour of at most half the region, about 0.2 ns, and in
+exchange the registers of a region arrive within about 0.15 ns of each other.
+The delay that a region still needs is then added once, in front of its
+root, where one buffer serves a few hundred registers.
 
 Chains of ``sg13g2_buf_2`` then bring every register up to a target 0.04 ns
 below the latest register's arrival at the slow corner, and every SRAM clock
 pin to 0.62 ns ahead of the core register mean. The few registers above the
-target stay that much late, which the spread limit allows. A chain goes in front of the highest pin
-whose whole subtree is early, and never above a root gate. Its buffers are
-placed on free sites within 150 um of that pin, because a chain left for
-legalization in the crowded rows under the pin is spread out and runs up to
-80% slower than its count. The ``axil_clk``
-tree is balanced to the same arrival through a chain at its pin. The tree's
-cells are then fixed in place, so that hold repair and later stages do not
-move them.
+target stay that much late, which the spread limit allows. A chain goes in
+front of the highest pin whose whole subtree is early, and never above a root
+gate. Its buffers are placed on free sites within 150 um of that pin, because
+a chain left for legalization in the crowded rows under the pin is spread out
+and runs up to 80% slower than its count. The ``axil_clk`` tree is built and
+balanced to the same arrival in the same way. The tree's cells are then fixed
+in place, so that hold repair and later stages do not move them.
 
 After the tree is built, the scan chains are stitched again in tree order,
 leaf by leaf, with their counts and lengths unchanged. Most scan hops then
@@ -629,55 +657,41 @@ buffer              300 um  500 um  700 um  best, per mm
 ``sg13g2_buf_16``   136 ps  165 ps  201 ps  0.29 ns
 ==================  ======  ======  ======  ============
 
-So the trunk uses ``sg13g2_buf_16`` every 500 to 600 um at 0.29 ns per mm.
-The wire value is that of the long clock nets after routing, which run on
-Metal4 and Metal5 at 0.73 to 0.75 ohm per um (run route-5). Up to run route-4
-the flow used 2.49 ohm per um, an average over all clock nets that the vias of
-the short leaf nets set. The stage figures below were read on route-4's tree
-with that value, so its long stretches read up to 0.14 ns slow each. The
-fixed stages, as read on that tree before balancing, measure:
+So long stretches use ``sg13g2_buf_16`` every 500 to 600 um at 0.29 ns per
+mm. The wire value is that of the long clock nets after routing, which run
+on Metal4 and Metal5 at 0.73 to 0.75 ohm per um (run route-5).
 
-- the pin net and a root buffer driving four root gates: 0.17 ns,
-- a clock gate driving its ``sg13g2_buf_16``: 0.20 to 0.21 ns,
-- that buffer driving eight loads, one of them a first stretch of 400 to
-  520 um: 0.26 to 0.28 ns,
-- a repeater beside its driver: 0.16 to 0.19 ns,
-- an ``sg13g2_buf_16`` node: 0.14 to 0.18 ns,
-- a leaf ``sg13g2_buf_8``: 0.11 to 0.16 ns.
-
-The ``clk`` pin is at (2124, 1943) um on the north edge. The farthest
-register, at the west end of band B (23, 390 um), is 3.65 mm away, and 90%
-of the registers are within 2.46 mm. Its path has the root, the coarse root
-gate and a nested gate, each gate with its buffer, two nodes and a leaf. The
-stages read on the built tree are:
+The ``clk`` pin is at (2124, 1943) um on the north edge. Before balancing,
+the latest register of the region tree is a curve copy register at (2818,
+1576) um under the interface gate. Its path runs through a nested gate whose
+loads spread over 1.3 mm, so it has two regions' trees and two gates on the
+way. The stages read at the clock tree stage are:
 
 =====================================================  ========
 stage                                                  ns
 =====================================================  ========
-pin, root buffer                                       0.166
-root gate and its buffer, first 520 um stretch         0.461
-four repeaters, 2.0 mm                                 0.890
-node beside the nested gate                            0.175
-nested gate and its buffer, first 400 um stretch       0.493
-repeater, 400 um to the far node                       0.231
-node and leaf                                          0.255
+pin, root buffer                                       0.159
+root gate and its buffer                               0.411
+two repeaters, 0.9 mm, to the region's root            0.309
+region root, head of the gates' tree and a node        0.457
+nested gate and its ``sg13g2_buf_8``                   0.448
+repeater beside it and its region's root               0.360
+node                                                   0.166
+leaf                                                   0.214
 =====================================================  ========
 
-The sum is 2.671 ns, of which the 3.65 mm of wire accounts for about 1.5 ns
-at 0.42 ns per mm. With ``sg13g2_buf_8`` beside the gates and a repeater
-beside each gate buffer the same register was at 2.92 ns. The stronger gate
-buffer took 0.11 ns off. Three repeaters beside the two gate buffers were
-dropped, two of them on this path, and took another 0.14 ns. Every other
-register is delayed up to the balance target, and the mean ends about 0.1 ns
-below that. Balanced up to the latest register itself, the RTL with the
-registered W0 word-pair address gave a latest register of 2.697 ns and a mean
-of 2.602 ns, over the limit by 2 ps, so the target was set 0.04 ns lower. The
-same tree then read a mean of 2.564 ns (``axil_clk`` 2.563 ns) and a spread
-of 0.213 ns at the slow corner. The next latest groups sit under nested gates
-of the coarse and front trees, so the margin is set by the one far group at
-present. With the measured wire value (route-5) the tree as built reads a
-mean of 2.333 ns (``axil_clk`` 2.326 ns), a spread of 0.194 ns and SRAM leads
-of 0.627 to 0.771 ns, with 2,706 delay buffers against route-4's 2,983.
+The sum is 2.524 ns, after one repeater beside a driver was taken out of the
+path (2.616 ns before, run cts-7). The balance target sat 0.04 ns below it, and the tree
+as built read a mean of 2.386 ns (``axil_clk`` 2.391 ns), a spread of
+0.152 ns and SRAM leads of 0.632 to 0.769 ns at the slow corner, with 910
+delay buffers.
+
+Before balancing, the registers arrive between 0.55 and 2.52 ns, so the near
+regions need up to about 1.9 ns. Half of the 910 delay buffers (454) sit in
+chains in front of the root, nodes, nested gates and repeaters, each serving a
+region or more. The rest are mostly single buffers in front of 349 leaves and
+84 registers, which close gaps of 0.15 to 0.3 ns between siblings of unequal
+load or distance (run cts-7).
 
 The smallest delay that a chain adds is one ``sg13g2_buf_2``, 0.10 ns within
 a chain and about 0.17 ns for the first one in front of a buffer, so a
@@ -752,3 +766,9 @@ Budgets
 - IR drop: 3% of the supply per rail at the typical corner.
 - Idle: standard-cell power at most 15% of full load, and at least 92% of
   flops behind clock gates.
+- Power and area, from release 1.3 on: at most 60.0 mW in sign-off's power
+  check and at most 845,000 um2 of placed cell area, on both the frozen and
+  the ECO database. Release 1.2 read 66.12 and 66.95 mW and 863,462 and
+  863,513 um2. Both are goals of the project's sign-off configuration.
+- Timing margin of the power work: core setup at least +0.30 ns at the slow
+  corner on the frozen database, and hold at least 0 at every corner and mode.

@@ -68,3 +68,12 @@ reason = "the register port answers only OKAY (0) or SLVERR (2), so the low bit 
 # rules take minutes. The main, back-end and well rules run in full.
 [decks]
 extra_rules = false
+
+# POWER AND AREA TARGETS OF RELEASE 1.3
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 845000
