@@ -149,7 +149,9 @@ $(FLOW_DIR)/stamps/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
 	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(SDC_INPUTS))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.sha
-	$(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
+	ECO_PASS=1 $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco1.log
+	ECO_PASS=2 $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco2.log
+	ECO_PASS=3 $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
 
 # FINAL DATABASE, NETLIST AND GDS
 FINAL_DIR ?= build/final

@@ -157,3 +157,80 @@ test or run that covers it. Bench runs are named by their plusargs.
      - ``test=workload`` (exact minimum blanking after each flush),
        ``test=resets`` (ready on the fifth edge after every core reset with
        the stream idle)
+
+Clock tree change
+-----------------
+
+The region clock tree of release 1.3 changed the architecture of the clock
+network, so its plan went to one more independent read with only the
+requirements and the revised plan. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The trim moves a register clock pin only above 0.16 ns of slew at the
+       slow corner, which at the measured typical-to-slow ratio of 0.971 is
+       155 ps at the typical corner, over the 150 ps limit, and the kit
+       update adds 8% of wire capacitance. No rule bounds the slew at chain,
+       gate or SRAM pins.
+     - minor
+     - None in the tree. The requirement to measure every clock pin's slew
+       at each corner applies where the SDC limits clock-path slew, and ours
+       sets no such limit, so every pin is held to the Liberty slew limits
+       and register clock pins to 150 ps at the typical corner by sign-off.
+       The tree is built to 0.12 ns at the slow corner at its leaves.
+     - sign-off electrical and clocks checks on both databases; the clock
+       skew report's worst register clock slew at each corner
+   * - C2
+     - The power and area targets rested on no figure of the new tree, and
+       the ECO database needs its own margin (release 1.2's ECO added
+       0.83 mW).
+     - serious
+     - The plan gives the built tree's stage delays and delay buffer count,
+       run cts-7 its power estimate and area, and sign-off judges both
+       targets as goals on each database.
+     - sign-off ``power_mw`` and ``cell_area_um2`` goals on the frozen and
+       ECO databases
+   * - C3
+     - Every clock figure is at the slow corner, while the near regions take
+       up to 1.9 ns of chain and the latest register none, so the two ends
+       of the tree can scale differently to the fast corner, where hold is
+       signed off with 50 ps of uncertainty.
+     - medium
+     - No new limit. Hold is repaired by the flow at the fast and slow
+       corners and signed off at every corner and mode, and the clock skew
+       report gives the spread and the ``axil_clk`` alignment at all three
+       corners.
+     - clock skew report at the fast corner; sign-off hold slack on both
+       databases
+   * - C4
+     - The ECO's 8% capacitance moves the far branches by 0.03 to 0.04 ns
+       against the spread limit of 0.25 ns, and the ECO does not trim again.
+     - medium
+     - None while the margin holds (release 1.2's ECO moved the core spread
+       from 0.209 to 0.213 ns). A miss would be a failing clock skew report
+       on the ECO database.
+     - clock skew report on the ECO database
+   * - C5
+     - The worked latest path ran through a head of the gates' tree and a
+       node before its nested gate, against the text that hung nested gates
+       on the region's root.
+     - minor
+     - The text now states that eight or more gates in a region get a tree
+       of their own, which is the case on that path (17 nested gates under
+       the interface gate), and why the leaves' head takes the chain.
+     - run cts-7 (latest path)
+   * - C6
+     - One root buffer seemed to drive the eight root gates and the ungated
+       registers, which would be nine loads.
+     - minor
+     - The text now states the three root buffers: four gates each on two,
+       the reset synchronizers on the third.
+     - cts stage fanout check

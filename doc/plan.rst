@@ -741,6 +741,16 @@ other net keeps its extracted values. The 0.08 ns left under the spread limit
 covers the error of those estimates, which measured 0.02 ns on route-4's
 database.
 
+On the region tree the trim changes longer nets inside regions, whose
+estimates miss by up to 0.17 ns. After one pass the trim read its registers
+between 2.291 and 2.465 ns, and the extraction after the ECO between 2.254
+and 2.606 ns, a spread of 0.352 ns (run route-6). The route ECO therefore
+runs three times. Each later pass reads the database and extraction of the
+pass before afresh, trims again with the same windows (its removals may take
+out earlier chains), and repeats the slew, hold and timing repairs that
+follow, so that hold is repaired against the trimmed tree. The spread after
+the three passes was 0.352, 0.274 and 0.191 ns.
+
 On route-5 the trim took 85 delay buffers out and put 779 in, and the final
 database reads a core register spread of 0.209 ns at the slow corner
 (``axil_clk`` 0.194 ns), means within 0.01 ns of each other at 2.39 ns, and

@@ -97,9 +97,9 @@ proc trim_tree {} {
 # values. A changed net read from the old SPEF would keep its old pins, and reading the SPEF
 # drops every estimate, so the changed nets are estimated one by one after it.
 proc trim_parasitics {} {
-  global flow_dir trim_nets
-  set list $flow_dir/7_route_changed.[pid].txt
-  set kept $flow_dir/7_route_kept.[pid].spef
+  global flow_dir trim_nets eco_input
+  set list $flow_dir/${eco_input}_changed.[pid].txt
+  set kept $flow_dir/${eco_input}_kept.[pid].spef
   set file [open $list w]
   puts $file [join [lsort -unique $trim_nets] "\n"]
   close $file
@@ -111,7 +111,7 @@ proc trim_parasitics {} {
     /^\*D_NET/ { name = $2; gsub(/\\/, "", name); skip = ($2 in index_of) || (name in drop) }
     !skip { print }
     skip && /^\*END/ { skip = 0 }
-  } $flow_dir/7_route.spef > $kept
+  } $flow_dir/$eco_input.spef > $kept
   file delete $list
   estimate_parasitics -placement
   read_corner_spef $kept
@@ -214,10 +214,10 @@ foreach clock_iterm $slow_pins {
   }
   lassign [$clock_iterm getAvgXY] ok x y
   incr beside
-  lappend trim_nets [[$clock_iterm getNet] getName] clock_slew_${beside}_net
+  lappend trim_nets [[$clock_iterm getNet] getName] clock_slew_${eco_tag}${beside}_net
   insert_buffer -load_pins [list [get_pins [string map {\\ {}} [[$clock_iterm getInst] getName]]/CLK]] \
     -buffer_cell $trim_clock_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_slew_$beside -net_name clock_slew_${beside}_net
+    -buffer_name clock_slew_${eco_tag}$beside -net_name clock_slew_${eco_tag}${beside}_net
 }
 puts "TRIM [llength $slow_pins] register clock pins over $trim_clock_slew ns: $moved moved to a nearby leaf,\
   $upsized drivers sized up, $beside buffers beside the register"
@@ -239,10 +239,11 @@ foreach node $trim(order) {
   set above [expr {$up eq "" ? 0.0 : [dict get $shift $up]}]
   set inst [$node getInst]
   set fanout [expr {[llength [input_pins [$node getNet]]] - 1}]
-  if {[string match clock_delay_* [$inst getName]]} {
+  set delay_buffer [regexp {^clock_(delay|trim)_} [$inst getName]]
+  if {$delay_buffer} {
     set fanout [expr {$fanout + [llength [input_pins [[$inst findITerm X] getNet]]]}]
   }
-  if {[string match clock_delay_* [$inst getName]] && $fanout <= $cts_cluster_size} {
+  if {$delay_buffer && $fanout <= $cts_cluster_size} {
     set saving [expr {[trim_arrival [$inst findITerm X]] - [trim_arrival $node]}]
     if {[dict get $trim(max) $node] + $above > $high && [dict get $trim(min) $node] + $above - $saving >= $low} {
       lappend removed $inst
@@ -296,7 +297,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
       set net [$node getNet]
       $node disconnect
       for {set k 0} {$k < $count} {incr k} {
-        set name clock_trim_[incr added]
+        set name clock_trim_${eco_tag}[incr added]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
         set output [odb::dbNet_create $block ${name}_out]
         $output setSigType CLOCK

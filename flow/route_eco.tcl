@@ -2,7 +2,17 @@ set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 set_thread_count $route_thread_count
 
-read_db $flow_dir/7_route.odb
+# PASSES
+# The ECO runs three times. Each later pass trims the tree again on the extraction of the pass
+# before, because the estimates of the clock nets that a pass changes missed by up to 0.17 ns
+# on the region tree (run route-6), and only an extraction written from a database read afresh
+# can be trusted.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_input [dict get {1 7_route 2 7_eco1 3 7_eco2} $eco_pass]
+set eco_output [dict get {1 7_eco1 2 7_eco2 3 7_eco} $eco_pass]
+set eco_tag [dict get {1 {} 2 p2_ 3 p3_} $eco_pass]
+
+read_db $flow_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 apply_dont_use
@@ -16,8 +26,8 @@ set block [ord::get_db_block]
 # Nets that repair changes are estimated from placement: the global routes stored with the
 # database miss the antenna diodes that detailed routing added, and repair cannot rebuild them.
 estimate_parasitics -placement
-read_corner_spef $flow_dir/7_route.spef
-report_route_timing 7_eco_before
+read_corner_spef $flow_dir/$eco_input.spef
+report_route_timing ${eco_output}_before
 
 # Cells, places and net pins before the change, to find the nets that need new wires.
 proc layout_state {} {
@@ -68,7 +78,7 @@ proc long_nets {} {
 }
 
 proc buffer_nets {nets} {
-  global eco_slew_buffer dbu
+  global eco_slew_buffer dbu eco_tag
   set inserted 0
   foreach sta_net $nets {
     set net [sta::sta_to_db_net $sta_net]
@@ -89,7 +99,7 @@ proc buffer_nets {nets} {
     incr inserted
     insert_buffer -net $sta_net -buffer_cell $eco_slew_buffer \
       -location [list [expr {($x0 + 0.25 * ($x1 - $x0)) / $dbu}] [expr {($y0 + 0.25 * ($y1 - $y0)) / $dbu}]] \
-      -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
+      -buffer_name eco_slew_${eco_tag}$inserted -net_name eco_slew_${eco_tag}${inserted}_net
   }
   puts "ECO $inserted buffers along nets near the slew or capacitance limit"
 }
@@ -124,7 +134,7 @@ dict for {name missing} $shortfall {
     incr held
     insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_buffer \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_hold_$held -net_name eco_hold_${held}_net
+      -buffer_name eco_hold_${eco_tag}$held -net_name eco_hold_${eco_tag}${held}_net
   }
 }
 puts "ECO $held hold buffers beside endpoints under the margin"
@@ -138,7 +148,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $route_hold_buffer_percent
 
 # LEGALIZE AND ROUTE THE CHANGES
-set drc_report $flow_dir/7_eco_drc.rpt
+set drc_report $flow_dir/${eco_output}_drc.rpt
 proc route_and_count {} {
   global drc_report route_max_iterations
   detailed_route -output_drc $drc_report -droute_end_iter $route_max_iterations -verbose 1
@@ -149,7 +159,7 @@ proc route_and_count {} {
   set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
   puts "ECO $violations violations after detailed routing"
   if {$violations > 0} {
-    write_db $::flow_dir/7_eco_failed.odb
+    write_db $::flow_dir/${::eco_output}_failed.odb
     puts stderr "ECO $violations violations left, see $drc_report"
     exit 1
   }
@@ -165,7 +175,7 @@ proc unrouted_check {} {
     if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
   }
   if {[llength $unrouted] > 0} {
-    write_db $::flow_dir/7_eco_failed.odb
+    write_db $::flow_dir/${::eco_output}_failed.odb
     puts stderr "ECO [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
     exit 1
   }
@@ -237,14 +247,14 @@ proc route_changes {before} {
 route_changes $before
 global_connect
 check_supplies
-write_db $flow_dir/7_eco.odb
+write_db $flow_dir/$eco_output.odb
 
 # TIMING
 # Extraction drops the wires' patches and leaves some wires in a form that the router misreads,
 # so it comes after the database is written.
-extract_and_read $flow_dir/7_eco.spef
-report_route_timing 7_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/7_eco_electrical.rpt
-puts "ECO [regexp -all -line {\(VIOLATED\)} [exec cat $flow_dir/7_eco_electrical.rpt]] electrical violations after the ECO"
-stage_summary eco - 0
+extract_and_read $flow_dir/$eco_output.spef
+report_route_timing $eco_output
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/${eco_output}_electrical.rpt
+puts "ECO [regexp -all -line {\(VIOLATED\)} [exec cat $flow_dir/${eco_output}_electrical.rpt]] electrical violations after the ECO"
+stage_summary [dict get {1 eco1 2 eco2 3 eco} $eco_pass] - 0
 write_summary
