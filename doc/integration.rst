@@ -3,7 +3,7 @@ Ternopil-EFW integration notes
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
 SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and, in the
-routed database of run route-5, 45,180 standard cells on a die of
+routed database of run route-6, 43,214 standard cells on a die of
 2914.38 x 1942.92 um (the outline is fixed at RTL freeze). It runs on two
 related clocks, has two asynchronous resets and full scan on twelve chains.
 These notes give what the chip must provide so that the block's sign-off holds
@@ -122,9 +122,9 @@ capacitance.
 =======  ========================  ========================  ========================  ========================
 corner   frozen ``core_clk``       frozen ``axil_clk``       ECO ``core_clk``          ECO ``axil_clk``
 =======  ========================  ========================  ========================  ========================
-slow     2.354 ns                  2.395 ns                  2.387 ns                  2.420 ns
-typ      1.493 ns                  1.506 ns                  1.513 ns                  1.521 ns
-fast     1.009 ns                  1.015 ns                  1.021 ns                  1.024 ns
+slow     2.334 ns                  2.375 ns                  2.375 ns                  2.410 ns
+typ      1.477 ns                  1.482 ns                  1.502 ns                  1.502 ns
+fast     0.996 ns                  0.993 ns                  1.011 ns                  1.004 ns
 =======  ========================  ========================  ========================  ========================
 
 A chip register that talks to a block port sees the full budget when its clock
@@ -223,8 +223,8 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. With this feed, sign-off of run route-5 found 0.24% (2.86 mV)
-on the worse rail at the workload's power (ECO: 0.25% (2.98 mV)). The chip's own drop down to its
+feed points. With this feed, sign-off of run route-6 found 0.15% (1.80 mV)
+on the worse rail at the workload's power (ECO: 0.16% (1.87 mV)). The chip's own drop down to its
 TopMetal2 straps comes on top and belongs to the chip's budget.
 
 
@@ -238,16 +238,16 @@ run), at 103 MHz:
 ========================================  ============  ============  ============  ============
 figure (mW)                               frozen typ    frozen slow   ECO typ       ECO slow
 ========================================  ============  ============  ============  ============
-standard cells, full load                 58.887        48.750        59.834        49.603
+standard cells, full load                 44.594        37.222        45.348        37.901
 SRAMs, full load                          19.335        14.584        19.335        14.584
-standard cells, idle                      1.415         1.216         1.435         1.234
+standard cells, idle                      1.117         0.970         1.136         0.987
 SRAMs, idle                               0.007         0.047         0.007         0.047
-SRAM data nets, full load (estimate)      0.054         0.046         0.057         0.049
-idle share of standard-cell power         2.40%         2.49%         2.40%         2.49%
+SRAM data nets, full load (estimate)      0.053         0.046         0.056         0.048
+idle share of standard-cell power         2.50%         2.61%         2.50%         2.60%
 ========================================  ============  ============  ============  ============
 
 The typical corner is 1.20 V and 25 C, the slow one 1.08 V and 125 C. The
-figures are from run route-5 (``make power_figures``, and ``VARIANT=eco`` for
+figures are from run route-6 (``make power_figures``, and ``VARIANT=eco`` for
 the ECO, whose parasitics come from the raised rules).
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
@@ -324,10 +324,10 @@ check.
 ``make model_check`` times each model with the chip SDC in a wrapper of one
 instance, and compares every port's setup and hold slack with the flat block
 (netlist and SPEF, without derates on either side). The tolerance is the
-0.05 ns hold uncertainty. On the views of run route-5 the check passes at
+0.05 ns hold uncertainty. On the views of run route-6 the check passes at
 every corner for both databases: of 390 port checks at each, the worst
-difference is 1.7 ps at the slow corner, 1.3 ps at typical and 1.1 ps at
-fast for the frozen views, and 1.5, 1.7 and 0.8 ps for the ECO's. On
+difference is 1.5 ps at the slow corner, 1.1 ps at typical and 1.2 ps at
+fast for the frozen views, and 1.9, 1.2 and 0.8 ps for the ECO's. On
 route-1's views it failed by up to 0.168 ns on nine long inputs that had no
 port buffer, which every switching port has had since route-2.
 ``make model_check_bad`` moves one setup arc of ``s_axil_wdata[0]`` by
@@ -343,8 +343,9 @@ Frozen and ECO databases
 ------------------------
 
 The views in ``views/`` and the figures in these notes come from the final
-database of run route-5 (flow of commit afe38c6 on the RTL of commit
-1970707, after the flow's timing ECO). That database is the frozen one.
+database of run route-6 (flow of commit b1ed12c on the RTL of commit
+1970707, after the flow's timing ECO), as run clean-4 rebuilt it. That
+database is the frozen one.
 
 The ECO database applies the announced kit update to it. The update bans the
 lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
@@ -354,11 +355,10 @@ Metal5 by 8%. The flow has kept the banned cells out from synthesis on, so
 the frozen netlist holds none of them and the ECO swaps none. What the ECO
 changes answers the raised capacitance:
 
-- two buffers from repair on nets that the raised capacitance took over the
-  slew and capacitance limits,
-- six antenna diodes, in two repair rounds, on a net that it routed again,
-- in all, by sign-off's frozen check, 2 cells added, none removed, resized
-  or moved, and 7 nets routed again (that count leaves the diodes out).
+- one buffer from repair, which found four nets over the capacitance limit
+  under the raised capacitance,
+- in all, by sign-off's frozen check, 1 cell added, none removed, resized
+  or moved, and 2 nets routed again.
 
 The ports, pins, outline, logic and clock structure are as frozen (sign-off's
 frozen check), and the LEF of both databases is the same. The ECO's Liberty
@@ -394,7 +394,8 @@ Open items
 - Neither database is signed off. Both give SIGNOFF OPEN with mutants as the
   one open check (25 of 30 against a bar of 26, same RTL). Setup, hold, the
   electrical and clock limits, antennas, DRC, LVS and IR drop pass on both.
-  ``signoff run --release`` fails on that check alone. The check is listed as
+  ``signoff run --release`` fails on that check alone (release 1.3, run
+  clean-4). The check is listed as
   a fault of the sign-off command, whose set-aside analysis stops undecided
   on two survivors of the kinds that it sets aside, after a fixed CPU time
   that its ``patience`` does not lengthen (runs/mutants-1.rst,

@@ -568,9 +568,10 @@ Clock tree
 Each clock has its own tree, built by the flow from the clock pin down. The
 eight root gates sit in a row just under the ``clk`` pin, one buffer below
 it: two root buffers drive four gates each, and a third drives the ungated
-registers (the reset synchronizers). A gate's output is too weak for any length of wire, so every root gate
-drives an ``sg13g2_buf_16`` beside it and every nested gate an
-``sg13g2_buf_8``, and the gate's own tree hangs on that buffer. A nested gate
+registers (the reset synchronizers). A gate's output is too weak for any
+length of wire, so every root gate drives an ``sg13g2_buf_16`` beside it and
+every nested gate an ``sg13g2_buf_8``, and the gate's own tree hangs on that
+buffer. A nested gate
 is moved to the middle of its loads' box.
 
 Below a gate, registers are clustered into leaves of at most eight within a
@@ -584,9 +585,10 @@ regions of at most 1 mm half perimeter. Each region has a root
 ``sg13g2_buf_16`` at the middle of its box, and its tree grows from there.
 The leaves are halved into parts of about eight, and each node sits at the
 middle of its part's box, as in an H-tree, so that the paths to the far
-edges of sibling parts are of about equal length. A node whose loads lie
-within 200 um of each other is an ``sg13g2_buf_8``, any other an
-``sg13g2_buf_16``. Up to seven nested gates of a region hang on the
+edges of sibling parts are of about equal length. These nodes are
+``sg13g2_buf_8``. The region roots, the heads of their trees and the nodes
+between regions are ``sg13g2_buf_16``, unless all their loads lie within
+200 um of each other, where they take ``sg13g2_buf_8``. Up to seven nested gates of a region hang on the
 region's root beside the head of the leaves' tree, and eight or more get a
 tree of their own beside it. A gate and its buffer take about 0.45 ns and
 the head and one node 0.30 to 0.35 ns, so the balance delays the leaves'
@@ -611,7 +613,8 @@ them in front of single register clock pins and 830 in front of leaf
 buffers), 480 mm of clock wire, 216 mm of it on 442 repeaters, and took
 26.2 of the 66.1 mW at sign-off (run power-1). Inside a region the middle
 placement costs a detour of at most half the region, about 0.2 ns, and in
-exchange the registers of a region arrive within about 0.15 ns of each other.
+exchange every leaf of a region sits at about the same wire length from its
+root.
 The delay that a region still needs is then added once, in front of its
 root, where one buffer serves a few hundred registers.
 
@@ -751,10 +754,11 @@ out earlier chains), and repeats the slew, hold and timing repairs that
 follow, so that hold is repaired against the trimmed tree. The spread after
 the three passes was 0.352, 0.274 and 0.191 ns.
 
-On route-5 the trim took 85 delay buffers out and put 779 in, and the final
-database reads a core register spread of 0.209 ns at the slow corner
-(``axil_clk`` 0.194 ns), means within 0.01 ns of each other at 2.39 ns, and
-SRAM leads of 0.625 to 0.696 ns.
+On route-6 the three passes took 162 delay buffers out and put 439 in, and
+the final database holds 1,026 delay buffers (781 from the tree, 245 from
+the trim) against route-5's 3,400. It reads a core register spread of
+0.191 ns at the slow corner (``axil_clk`` 0.138 ns), means of 2.367 and
+2.381 ns, and SRAM leads of 0.615 to 0.718 ns.
 
 
 Budgets

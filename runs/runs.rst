@@ -10,7 +10,7 @@ post-route reading disagreed with sign-off's; from route-2 on the two are
 equal. The eco-1 row and the kit ECO rows from route-4 on are extracted with the
 kit update's rules, Metal2 to Metal5 capacitance +8%. Runs clean-1 and clean-3
 are each one ``make signoff`` from a clean checkout, which repeated route-5
-exactly. Run clean-2 was stopped after the frozen database's sign-off failed
+exactly, and run clean-4 is the same for route-6. Run clean-2 was stopped after the frozen database's sign-off failed
 on a gate-level run's time limit.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
@@ -46,4 +46,9 @@ clean-1    436fffd  2       kit ECO      +0.680 (sign-off)      +5.887 (sign-off
 clean-2    1889eb2  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off)      +0.026        0         0    863,462     release-1.2.rst
 clean-3    7f2d171  2       timing ECO   +0.850 (sign-off)      +6.034 (sign-off)      +0.026        0         0    863,462     release-1.2.rst
 clean-3    7f2d171  2       kit ECO      +0.680 (sign-off)      +5.887 (sign-off)      +0.030        n/a       0    863,513     release-1.2.rst
+cts-7      49c3375  2       clock tree   +0.231 / 0             +6.167 / 0             +0.044        n/a       n/a  780,032     cts-7.rst
+route-6    49c3375  2       global rte   +0.091 / 0             +6.054 / 0             +0.017        0         n/a  794,994     route-6.rst
+route-6    b1ed12c  2       timing ECO   +0.557 (flow)          +6.522 (flow)          +0.028        0         0    800,762     route-6.rst
+clean-4    b1ed12c  2       timing ECO   +0.498 (sign-off)      +6.522 (sign-off)      +0.048        0         0    800,762     release-1.3.rst
+clean-4    b1ed12c  2       kit ECO      +0.281 (sign-off)      +6.406 (sign-off)      +0.051        n/a       0    800,807     release-1.3.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
