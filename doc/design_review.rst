@@ -234,3 +234,57 @@ requirements and the revised plan. Its findings:
      - The text now states the three root buffers: four gates each on two,
        the reset synchronizers on the third.
      - cts stage fanout check
+
+
+Spare cells and the metal revision
+----------------------------------
+
+The spare cells, the revised block and its metal ECO went to one more
+independent read, with the requirements, the plan's new sections, the RTL
+patch and the spare script. The reviewer also replayed the ECO's spare picks
+and a what-if of the new clock loads on the placed and clock-tree databases,
+and simulated the patched input stage against its flush end. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Release 1.3 has no spares, so the revision cannot be a metal-only
+       change on the released layout. Adding spares moved 889 cells of the
+       clock-tree database (median 5.2 um) and changes every base layer.
+     - serious
+     - The plan now states that spares start a new frozen base, release
+       1.4, whose frozen and kit-update databases are rebuilt and signed
+       off again. The metal revision applies to that base's kit-update
+       database.
+     - ``make signoff`` of release 1.4 on all three databases; the metal
+       variant's frozen check against the kit-update database
+   * - S2
+     - The unit groups are placed by instance names, and most ``u_input``
+       cells are port and skid flops at the west pins, so the two input
+       groups sit about 1,700 um from the framing state machine. The status,
+       clear-mask and read-data flops carry top-level names and pull no
+       group.
+     - minor
+     - Left as built for release 1.4, because the bin groups cover the
+       change. Within 200 um of the framing flops lie 6 NAND2, 8 inverters,
+       7 NOR2 and 7 spare flops, and the farthest spare that the ECO picks
+       is 227 um from its logic. A later base should place the unit groups
+       from the registers that a change is likely to touch.
+     - the ECO's pick report (``build/metal/metal.log``)
+   * - S3
+     - The 78 unused spare flops are off the scan chains with no written
+       reason, while the requirement is full scan.
+     - minor
+     - The plan now gives the reason: an unused spare drives nothing and is
+       held in reset with its clock tied low, so no fault in it can be seen.
+       Every flop in use is on a chain, and a spare that the ECO uses is
+       stitched in.
+     - floorplan check (count of unused spares); scan shift check on the
+       metal database

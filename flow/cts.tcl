@@ -963,7 +963,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {[string match scan_*_buffer_* [$inst getName]]} continue
+    if {[string match scan_*_buffer_* [$inst getName]] || [string match spare_g* [$inst getName]]} continue
     if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
     set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
     set net [$output getNet]

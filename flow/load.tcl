@@ -94,14 +94,23 @@ proc check_constraints {} {
   close $file
   set problems 0
   set open_count 0
+  set spare_count 0
   set section ""
   foreach line [split $setup_log "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> section]} {
       puts "CONSTRAINTS $line"
+      set section_spares 0
       # Ports without a delay are listed only, because the asynchronous resets carry a
       # set_max_delay in place of an input delay. Unclocked registers fail.
       if {[regexp {no clock|unclocked} $section]} {
         incr problems
+      }
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [regexp {unclocked} $section] && [spare_clock $pin]} {
+      # An unused spare flop's clock is tied low, which is not a missing clock.
+      incr spare_count
+      incr section_spares
+      if {[regexp {^There (is|are) ([0-9]+) } $section -> verb listed] && $section_spares == $listed} {
+        incr problems -1
       }
     } elseif {[regexp {^\s+(\S+)$} $line -> pin] && ![string match "*unconstrained endpoint*" $section]} {
       puts "CONSTRAINTS   $pin"
@@ -119,6 +128,7 @@ proc check_constraints {} {
     }
   }
   puts "CONSTRAINTS $open_count open scan inputs await chain stitching"
+  puts "CONSTRAINTS $spare_count unused spare flops with a tied clock"
   if {$problems > 0} {
     puts stderr "CONSTRAINTS $problems problems in check_setup"
     exit 1

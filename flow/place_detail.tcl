@@ -43,6 +43,9 @@ set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 repair_design
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # LEGALIZATION
 detailed_placement
 
@@ -51,6 +54,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -20,6 +20,7 @@ set flops {}
 foreach clock [dict keys $scan_chains] { dict set flops $clock {} }
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[spare_clock [$inst getName]/CLK]} continue
   set name [string map {\\ {}} [$inst getName]]
   if {![dict exists $domain_of $name]} {
     puts stderr "SCAN $name is clocked by neither [join [dict keys $scan_chains] { nor }]"

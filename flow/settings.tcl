@@ -93,6 +93,25 @@ set place_pad_global  0
 set tie_share_radius  80.0                  ;# um from a shared tie cell to each of its loads
 set tie_max_fanout    8                     ;# the kit's Liberty max_fanout
 set port_buffer       sg13g2_buf_2
+# Spare cells: one group in every bin of this size that logic fills to this share, and more in
+# the units where a late change is likeliest (quarters or halves of each unit's cells).
+set spare_bin         200.0                 ;# um
+set spare_bin_fill    0.25
+set spare_units {
+  regs   {u_regs.}      4
+  input  {u_input.}     2
+  output {u_recombine.} 2
+}
+# An unused spare flop keeps its clock on a tie cell, and each check leaves it out by that.
+proc spare_clock {name} {
+  if {![regexp {^(spare_g[0-9]+_flop_[0-9]+)(/CLK)?$} $name -> inst_name]} { return 0 }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { return 0 }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq [lindex $::tie_low 0]}]
+}
 set capture_max_shift 6.0                   ;# um along the row from an A_DOUT pin to its flop
 # Repair target below the library's 2.5 ns default, so that no slow edge reaches the
 # 0.6 ns limit of the SRAM control pins through a gate that repair cannot see.

@@ -246,9 +246,14 @@ proc scan_loads {net} {
 
 set scan_flops {}
 set stitched 0
+set spare_flops 0
 foreach cell $cells {
   set scd [$cell findITerm SCD]
   if {$scd eq "NULL"} continue
+  if {[spare_clock [$cell getName]]} {
+    incr spare_flops
+    continue
+  }
   lappend scan_flops $cell
   if {[$scd getNet] ne "NULL"} { incr stitched }
 }
@@ -309,7 +314,7 @@ if {$on_chain != [llength $scan_flops]} {
 }
 foreach problem [lrange $problems 0 9] { puts "  $problem" }
 verdict chains [expr {[llength $problems] == 0}] \
-  "$found chains of $chain_count, $on_chain of [llength $scan_flops] scan flops ($stitched stitched), longest $longest (limit $scan_max_length)"
+  "$found chains of $chain_count, $on_chain of [llength $scan_flops] scan flops ($stitched stitched), longest $longest (limit $scan_max_length), $spare_flops unused spare flops off the chains"
 
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL ($failures)"

@@ -41,6 +41,17 @@ set name_kinds {
   {^eco_hold_\d+$}               eco_hold
 }
 
+# A spare gate is unused while every input sits on a tie cell.
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return 0 }
+    if {[[[[$net getFirstOutput] getInst] getMaster] getName] ne [lindex $::tie_low 0]} { return 0 }
+  }
+  return 1
+}
+
 proc cell_kind {inst} {
   global name_kinds clock_gate_cell root_gates tie_high tie_low antenna_diode
   set master [$inst getMaster]
@@ -48,6 +59,7 @@ proc cell_kind {inst} {
   set name [$inst getName]
   if {[$master isBlock]} { return sram }
   if {[$master isFiller]} { return fill }
+  if {[string match spare_g* $name]} { return [expr {[spare_clock $name] || ![$master isSequential] && [unused_spare $inst] ? "spare" : "spare_used"}] }
   if {$cell eq $clock_gate_cell} { return [expr {$name in $root_gates ? "root_gate" : "nested_gate"}] }
   if {$cell in [list [lindex $tie_high 0] [lindex $tie_low 0]]} { return tie }
   if {$cell eq $antenna_diode} { return [expr {[string match sram_antenna_* $name] ? "sram_diode" : "diode"}] }
@@ -167,11 +179,12 @@ set group_of {
   max_length {repair buffers}  rebuffer {repair buffers}  split {repair buffers}  clone {repair buffers}
   eco_slew {repair buffers}  hold {hold buffers}  eco_hold {hold buffers}  port_buffer {port buffers}
   tie {ties and diodes}  diode {ties and diodes}  sram_diode {ties and diodes}  sram SRAMs
+  spare {spare cells}  spare_used {spare cells}
 }
 set groups {
   {register clock pins} flops {clock gates} {gate buffers} {root buffers} {repeaters and nodes}
   {leaf buffers} {delay buffers} {clock wires} {data-path cells} {repair buffers} {hold buffers}
-  {port buffers} {ties and diodes} SRAMs
+  {port buffers} {ties and diodes} {spare cells} SRAMs
 }
 foreach group $groups {
   dict set group_power $group {0.0 0.0 0.0}
@@ -438,6 +451,7 @@ set sections {
   diodes {{SRAM input diodes} sram_diode  {antenna repair diodes} diode}
   {port buffers} {{port buffers} port_buffer}
   {logic and flops} {{data-path logic} logic  flops flop}
+  spares {{unused spare cells} spare  {spare cells in use} spare_used}
 }
 set placed 0
 set placed_area 0.0

@@ -32,6 +32,7 @@ proc clock_source {iterm} {
 
 set flops 0
 set gated 0
+set spares 0
 set sources [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -39,6 +40,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master getName] eq $clock_gate_cell} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} continue
+  if {[spare_clock [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr flops
   set source [clock_source $clock_pin]
   dict incr sources $source
@@ -46,6 +51,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 dict for {source count} $sources { puts "clock source $source: $count flops" }
+puts "unused spare flops, clock tied low: $spares"
 set share [expr {$flops == 0 ? 0.0 : 100.0 * $gated / $flops}]
 puts [format "gated flops: %d of %d (%.1f%%), target at least %.0f%%" $gated $flops $share $min_pct]
 if {$flops == 0 || $share < $min_pct} {
