@@ -78,7 +78,7 @@ $(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/stamps/place_global.sha
 place: $(FLOW_DIR)/3_place.odb
 
 $(FLOW_DIR)/stamps/place.sha: FORCE | $(FLOW_DIR)/3_place_global.odb
-	$(call hash_stamp,$(FLOW_DIR)/3_place_global.odb $(SDC_INPUTS) flow/place_detail.tcl flow/capture_flops.tcl flow/share_ties.tcl flow/port_buffers.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/3_place_global.odb $(SDC_INPUTS) flow/place_detail.tcl flow/spare_cells.tcl flow/capture_flops.tcl flow/share_ties.tcl flow/port_buffers.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.sha
 	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(FLOW_DIR)/3_place.log
@@ -190,9 +190,9 @@ timing_table: $(FINAL_DIR)/efw.odb
 # runs/signoff.csv.
 PYTHON_EXE ?= python3
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff signoff_base signoff_eco
+.PHONY: signoff signoff_base signoff_eco signoff_metal
 signoff:
-	$(MAKE) -j 2 signoff_base signoff_eco
+	$(MAKE) -j 3 signoff_base signoff_eco signoff_metal
 
 define signoff_steps
 @mkdir -p build/signoff; failed=""; \
@@ -213,6 +213,9 @@ signoff_base: $(FINAL_DIR)/efw.odb $(FINAL_DIR)/efw.gds
 signoff_eco: eco
 	$(call signoff_steps,$(ECO_DIR),build/views-eco,$(ECO_DIR)/rcx_raised.rules,eco)
 
+signoff_metal: metal metal_synth
+	$(call signoff_steps,$(METAL_DIR),build/views-metal,$(ECO_DIR)/rcx_raised.rules,metal)
+
 # HAND-OFF VIEWS
 # VARIANT=eco reads the ECO database, whose parasitics come from the kit update's extraction rules.
 VARIANT ?= base
@@ -220,19 +223,23 @@ ifeq ($(VARIANT),eco)
 VIEWS_SOURCE := build/eco
 VIEWS_DIR    := build/views-eco
 RCX_RULES    ?= build/eco/rcx_raised.rules
+else ifeq ($(VARIANT),metal)
+VIEWS_SOURCE := build/metal
+VIEWS_DIR    := build/views-metal
+RCX_RULES    ?= build/eco/rcx_raised.rules
 else ifeq ($(VARIANT),base)
 VIEWS_SOURCE := $(FINAL_DIR)
 VIEWS_DIR    := build/views
 else
-$(error VARIANT is base or eco)
+$(error VARIANT is base, eco or metal)
 endif
 RCX_RULES ?=
 THREADS ?= 3
 
 .PHONY: views model_check model_check_bad
 views:
-ifeq ($(VARIANT),eco)
-	@[ -n "$(RCX_RULES)" ] || { echo "VIEWS FAIL the eco variant needs RCX_RULES, the rules with the update's capacitance"; exit 1; }
+ifneq ($(VARIANT),base)
+	@[ -n "$(RCX_RULES)" ] || { echo "VIEWS FAIL the $(VARIANT) variant needs RCX_RULES, the rules with the update's capacitance"; exit 1; }
 endif
 	RCX_RULES=$(RCX_RULES) THREADS=$(THREADS) scripts/views.sh $(VIEWS_SOURCE) $(VIEWS_DIR)
 
@@ -311,7 +318,7 @@ KIT_DIR   := $(PDK_ROOT)/ihp-sg13g2
 KIT_RULES := $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 KIT_TECH_LEF := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_LIBERTY  := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_FLOW  := eco/eco.tcl eco/extract.tcl flow/load.tcl flow/settings.tcl flow/route_setup.tcl flow/wire_rc.tcl
+ECO_FLOW  := eco/eco.tcl eco/procs.tcl eco/extract.tcl flow/load.tcl flow/settings.tcl flow/route_setup.tcl flow/wire_rc.tcl
 ECO_UPDATE := $(if $(filter kit,$(ECO_KIND)),$(addprefix $(ECO_DIR)/,rcx_raised.rules cell_swaps.txt wire_rc.tcl))
 export ECO_DIR ECO_KIND ECO_START
 
@@ -339,6 +346,51 @@ $(ECO_DIR)/efw.gds: $(ECO_DIR)/efw.odb flow/gds.py flow/gds.tcl flow/settings.tc
 
 eco_check: $(ECO_DIR)/efw.odb
 	$(PYTHON_EXE) eco/check_banned.py $(ECO_DIR)/efw.v $(ECO_DIR)/banned_cells.txt
+
+# METAL-ONLY ECO
+# The revised block (STATUS.DONE, ID 0x45465702) is made in the metal layers of the kit-update
+# database, on spare cells. Its RTL, bench and cases are copies with the patches of eco/ applied,
+# and their synthesis is the equivalence reference.
+METAL_DIR ?= build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_INPUTS := $(RTL_FILES) tb/efw_tb.sv $(sort $(wildcard tests/cases/*.json)) design.json \
+  eco/done.patch $(wildcard eco/done_bench.patch) $(sort $(wildcard eco/cases/*)) \
+  model/efw_model.py model/gen_vectors.py eco/metal_src.sh
+metal_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(METAL_SRC)/design.json"))["files"]))')
+
+.PHONY: metal_src metal_synth metal_bench
+
+metal_src: $(METAL_SRC)/design.json
+
+$(METAL_DIR)/stamps/src.sha: FORCE
+	$(call hash_stamp,$(METAL_INPUTS))
+
+$(METAL_SRC)/design.json: $(METAL_DIR)/stamps/src.sha
+	PYTHON=$(PYTHON_EXE) bash eco/metal_src.sh $(METAL_SRC)
+
+# The synthesis stage runs again in a make of its own, on the revised files and into its own folder.
+metal_synth: $(METAL_SRC)/design.json
+	RTL_FILES="$(metal_rtl)" $(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth
+
+# The change itself, from the kit-update database, with the update's rules and banned cells.
+.PHONY: metal metal_check
+metal: $(METAL_DIR)/efw.odb $(METAL_DIR)/efw.gds metal_check
+
+$(METAL_DIR)/stamps/metal.sha: FORCE | $(ECO_DIR)/efw.odb
+	$(call hash_stamp,$(ECO_DIR)/efw.odb $(ECO_UPDATE) $(SDC_INPUTS) eco/metal.tcl $(ECO_FLOW))
+
+$(METAL_DIR)/efw.odb: $(METAL_DIR)/stamps/metal.sha
+	METAL_DIR=$(METAL_DIR) $(OPENROAD) eco/metal.tcl 2>&1 | tee $(METAL_DIR)/metal.log
+
+$(METAL_DIR)/efw.gds: $(METAL_DIR)/efw.odb flow/gds.py flow/gds.tcl flow/settings.tcl
+	FINAL_DIR=$(METAL_DIR) FLOW_DIR=$(METAL_DIR) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(METAL_DIR)/gds.log
+
+metal_check: $(METAL_DIR)/efw.odb
+	$(PYTHON_EXE) eco/check_banned.py $(METAL_DIR)/efw.v $(ECO_DIR)/banned_cells.txt
+
+# The revised bench on the revised RTL, through sign-off.
+metal_bench: $(METAL_SRC)/design.json $(ECO_DIR)/rcx_raised.rules
+	signoff run signoff/efw.toml -D variant=metal --only lock,design,bench --out build/signoff/metal-bench -j 4
 
 # Each ECO check on a bad input of its own, which it must fail.
 eco_bad_inputs: $(ECO_DIR)/rcx_raised.rules $(SYNTH_DIR)/efw.v

@@ -5,6 +5,10 @@ The block has two AXI4-Stream ports on the core clock, one AXI4-Lite port on
 its own clock, and test pins. Everything a user sees at these ports is given
 here; the function behind them is in the design plan.
 
+Two revisions are specified. Revision 1 is the released block. Revision 2
+adds ``STATUS.DONE`` and reads another ``ID``, and is otherwise the same
+(see Revisions).
+
 
 Ports
 -----
@@ -106,12 +110,14 @@ ignore writes.
 ======  ===============  ========  =====  ======  ==========  ============================================
 offset  register         field     bits   access  reset       meaning
 ======  ===============  ========  =====  ======  ==========  ============================================
-0x000   ``ID``           ID        31:0   RO      0x45465701  block identifier
+0x000   ``ID``           ID        31:0   RO      revision    block identifier, one value per revision
 0x004   ``CTRL``         COMMIT    0      W1S     0           write 1 to commit the live set; reads 1
                                                               while the commit is pending
 0x008   ``STATUS``       LINE_ERR  0      W1C     0           a ``tlast`` was missing or early
                          ABORT     1      W1C     0           a ``tuser`` arrived in mid-frame
                          DROPPED   2      W1C     0           beats dropped while waiting for ``tuser``
+                         DONE      3      W1C     0           a frame's flush has ended (revision 2;
+                                                              reads 0 and ignores writes in revision 1)
                          BUSY      8      RO      0           a frame or its flush is in progress
                          FLUSH     9      RO      0           the flush is in progress
 0x00C   ``FRAME_LINES``  LINES     10:2   RW      240         frame height in units of 4 lines
@@ -141,6 +147,39 @@ The live registers read back what was written, not the copy in use. Reads of
 an address outside the map return 0 with SLVERR, and writes there are ignored
 with SLVERR. Writes to read-only bits are ignored with OKAY.
 
+The status bits are read as they stand before the ``s_axil_aclk`` edge that
+loads ``rdata`` (edge 1 of the read). A write to ``STATUS`` acts on the
+sticky bits on the first core edge after the ``s_axil_aclk`` edge on which
+its ``bvalid`` rises.
+
+
+Frame completion (revision 2)
+-----------------------------
+
+``STATUS.DONE`` tells the host that a frame has been taken in whole. It is set
+on the core edge on which the frame's flush ends, the same edge on which
+``BUSY`` and ``FLUSH`` fall and ``s_axis_tready`` rises again. It is set once
+for every frame whose flush ends, and it stays set until a write of 1 to bit 3
+with byte 0 enabled, or a core reset, clears it.
+
+DONE covers the input side only. With ``m_axis_tready`` held high, the
+frame's last weight beat has been transferred before DONE rises. A stalled
+sink can leave the last weight beats of the frame, its final ``tlast`` among
+them, in the output FIFO after DONE has risen, so a host that needs the whole
+weight frame also waits for that ``tlast``.
+
+When frames follow each other with no gap, the next ``tuser`` beat is taken on
+the core edge after the DONE edge and ``BUSY`` rises one edge later. ``BUSY``
+is then low for two core cycles (one ``s_axil_aclk`` cycle), the shortest gap
+the block allows. Reads follow each other at best every third ``s_axil_aclk``
+edge, six core cycles apart, so at most one read of a poll can fall into the
+gap and a poll of ``BUSY`` can miss the end of a frame. DONE holds until it is
+cleared, so a poll cannot miss it.
+
+A core reset clears DONE whether or not the host has read it, and a host that
+needs the bit reads ``STATUS`` before it resets the core. Software written for
+revision 1 that clears ``STATUS`` by writing all ones clears DONE as well.
+
 
 Ordering where requests meet
 ----------------------------
@@ -162,13 +201,29 @@ edge)                                         new commit stays pending for the n
 commit in mid-frame                           the current frame keeps its settings; the next
                                                    frame's ``tuser`` loads the new set
 writes after a commit, before the next frame  never reach the datapath without another commit
-status clear in the cycle of a new event      the bit stays set
+status clear on the core edge of a new event  the bit stays set
+(for DONE, the end of a flush)
+``STATUS`` read whose data is loaded on the   DONE reads 0, with ``BUSY`` and ``FLUSH`` 1; a
+edge on which DONE rises                           read loaded on a later edge reads DONE 1
+frames back to back with no gap               DONE is set at the end of each frame's flush,
+                                                   once per frame, and a poll of ``BUSY`` can miss
+                                                   the gap between them
+``tuser`` in mid-frame                        the abandoned frame has no flush and sets no
+                                                   DONE; the frame that the ``tuser`` beat starts
+                                                   sets it at the end of its own flush
 two commits before a frame start              the later committed set is loaded
 ``s_axil_aresetn`` while a commit is pending  the commit is cancelled; the datapath keeps
                                                    its copy
 ``rst_n`` while the register port is busy     the register port completes normally; the core
                                                    copy is reloaded from the committed set at the
                                                    core's release
+``rst_n`` alone in mid-frame or in a flush    DONE is cleared with the other sticky bits as
+                                                   the core logic enters reset, and the cut frame
+                                                   sets none; the next whole frame after the
+                                                   release sets it
+``s_axil_aresetn`` alone in mid-frame         the sticky bits, DONE among them, are kept; the
+                                                   frame runs on and sets DONE at the end of its
+                                                   flush
 ============================================  ===============================================
 
 
@@ -191,3 +246,14 @@ reset                ports
 
 The first transfer offered in the first cycle after either port's outputs
 are released is accepted normally.
+
+
+Revisions
+---------
+
+========  ==========  ===================================================
+revision  ``ID``      change
+========  ==========  ===================================================
+1         0x45465701  released block
+2         0x45465702  ``STATUS.DONE`` in bit 3 (Frame completion)
+========  ==========  ===================================================

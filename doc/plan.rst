@@ -761,6 +761,110 @@ the trim) against route-5's 3,400. It reads a core register spread of
 2.381 ns, and SRAM leads of 0.615 to 0.718 ns.
 
 
+Spare cells
+-----------
+
+A late functional change after sign-off is made in the metal layers alone,
+so the layout carries spare cells from placement on. They are placed right
+after the first electrical repair, ahead of legalization, and are locked in
+place once legal. Release 1.3 has no spares, so adding them starts a new
+frozen base (release 1.4): both its databases are rebuilt and signed off
+again, and a metal revision applies to that base's kit-update database. Each group sits in one spot and holds enough for a small
+state machine with its hold repair:
+
+=====================  ========  ======  ===========
+cell                   per group  area    use
+=====================  ========  ======  ===========
+``sg13g2_sdfrbpq_1``   2          63.50   scan flop with reset, as every register
+``sg13g2_nand2_1``     2          7.26
+``sg13g2_nor2_1``      2          7.26
+``sg13g2_a21oi_1``     1          9.07    AOI
+``sg13g2_o21ai_1``     1          9.07    OAI
+``sg13g2_mux2_1``      1          18.14
+``sg13g2_xor2_1``      1          14.52
+``sg13g2_inv_2``       2          7.26
+``sg13g2_buf_2``       3          9.07    hold and slew repair
+``sg13g2_tielo``       5          7.26    the group's constants
+=====================  ========  ======  ===========
+
+A group is 284.9 um2. The kit update bans the smallest buffer and inverter
+and every delay cell, so the spares use ``sg13g2_buf_2`` and
+``sg13g2_inv_2``, and hold is fixed with buffer chains.
+
+Groups are placed by query on the placed logic. The core is cut into
+200 um bins, and every bin whose cells fill at least a quarter of it gets a
+group at the area centroid of those cells (31 groups on this floorplan). The
+register block gets four more groups, at the medians of its quarters, and the
+framing logic (``u_input``) and the output stream control
+(``u_recombine``) two each, at the medians of their halves. The 39 groups
+hold 585 cells and 195 tie cells in 11,110 um2, 1.4% of the standard-cell
+area, which leaves the area goal about 33,000 um2 of room.
+
+- Names are ``spare_gNN_KIND_K`` for the cells, ``spare_gNN_tie_K`` for
+  the tie cells and ``spare_gNN_low_K`` for their nets, so a script finds a
+  group by name.
+- Every input is tied low on a tie cell of its own group, at most 8 loads
+  to a tie cell (the kit's fanout limit). Outputs stay open. A spare flop is
+  held in reset with its clock tied low, off the tree.
+- The tie nets are ``dont_touch``, so repair never buffers them. The cells
+  themselves are not, because ``global_connect`` passes over a ``dont_touch``
+  cell and leaves its supply pins open.
+- An unused spare flop is recognised by its clock on a tie cell. It drives
+  nothing and is held in reset, so no fault in it can be seen or can change
+  the function, and the scan stage leaves it off the chains. The constraint
+  check counts its clock pin apart from the unclocked registers, and the
+  gated-flop share and the floorplan check leave it out with a count of its
+  own.
+- The census counts spares apart from logic, unused and in use.
+
+
+Metal-only revision
+-------------------
+
+The revised block (revision 2 of the interface) adds ``STATUS.DONE`` and
+reads ``ID`` 0x45465702. It is made on the kit-update database by a metal
+ECO, so that the released layout stays and only wires change. The RTL and
+bench changes are patches in ``eco/`` applied to copies under
+``build/metal/src``, and the synthesis of the patched RTL is the
+equivalence reference.
+
+In RTL terms the change is:
+
+- A fourth sticky bit in ``efw_input``, set by ``frame_done``, the edge that
+  takes the framing state machine from its flush back to wait, and cleared
+  by the existing clear toggle with a fourth mask bit.
+- A fourth clear-mask flop in ``efw_regs``, loaded from write data bit 3 on
+  a write of ``STATUS``.
+- ``STATUS`` bit 3 and the new ``ID`` in the read mux.
+
+``frame_done`` is written from the state and its next value rather than
+from ``flush_end``, because the netlist keeps no net for ``flush_end``,
+while the state flops' D pins carry the next state. The two are the same in
+every reachable state, and equivalence compares next-state functions over
+every state.
+
+The ECO stage (``eco/metal.tcl``) starts from ``build/eco/efw.odb`` and:
+
+- takes, for each new gate, the nearest unused spare of its kind to the
+  logic it joins, and names each new net by its function;
+- hangs each new flop on a leaf of the clock tree that clocks its
+  neighbours in the RTL (the status flops' leaf in the core domain, the
+  clear-mask flops' leaf in the register domain), on their reset net and on
+  ``scan_en``;
+- stitches each new flop into the scan chain of its domain between two
+  flops of that chain nearby, which keeps full scan;
+- reroutes only the touched nets incrementally on Metal2 to Metal5 and
+  extracts with the kit update's rules;
+- repairs hold with spare buffers only, and antennas by wiring (no diode
+  is added). No cell is added, removed, moved or resized, and the fill
+  stays.
+
+Its own sign-off configuration (variant ``metal``) uses the kit update's
+corners and a frozen table against the kit-update database that keeps the
+ports, pins, outline and base layers and allows change only on Metal1 to
+Metal5 and their vias.
+
+
 Budgets
 -------
 

@@ -16,6 +16,10 @@ RESET_CURVE = tuple(max(0, 255 - 8 * abs(k - 32)) for k in range(64))
 LINE_ERR = 1
 FRAME_ABORT = 2
 DROPPED = 4
+DONE = 8          # revision 2 only
+
+# Block revisions: 1 is the released block, 2 adds STATUS.DONE.
+REVISIONS = (1, 2)
 
 
 # CONFIGURATION
@@ -203,7 +207,7 @@ class StreamResult(NamedTuple):
     status: int
 
 
-def run_stream(beats, configs, resets=(), levels=LEVELS):
+def run_stream(beats, configs, resets=(), levels=LEVELS, revision=1):
     """Apply the framing rules to a beat list.
 
     configs[k] is the core copy that the k-th tuser beat loads, and resets
@@ -211,7 +215,13 @@ def run_stream(beats, configs, resets=(), levels=LEVELS):
     reset after the last beat). Pixels that an abandoned frame never received
     are zero in its weights, so only the prefix that the block emits is
     defined.
+
+    From revision 2 on, every whole frame sets DONE, because its flush ends
+    before the next beat can be taken. A reset listed right after a whole
+    frame therefore comes after its flush.
     """
+    if revision not in REVISIONS:
+        raise ValueError(f"revision must be one of {REVISIONS}, not {revision}")
     resets = set(resets)
     frames = []
     status = 0
@@ -248,6 +258,8 @@ def run_stream(beats, configs, resets=(), levels=LEVELS):
         current[3] = taken + 1
         if current[3] == len(pixels):
             close("complete")
+            if revision >= 2:
+                status |= DONE
 
     if len(beats) in resets:
         close("reset")

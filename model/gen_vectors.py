@@ -45,13 +45,18 @@ count entries from 0 and leave out that line.
   expect.hex  one output beat a line, 5 digits {tuser, tlast, tdata[15:0]},
               frames in order; a cut frame is listed whole and the block
               sends a prefix of it
-  status.hex  STATUS[2:0] at the end of the case if never cleared, total
-              beats, total frames
+  status.hex  STATUS at the end of the case if never cleared, total beats,
+              total frames; STATUS is bits [2:0] for revision 1 and [3:0],
+              DONE included, for revision 2
 
 The expected outputs come from the reference model applying the framing rules
 to beats.hex (lead beats that follow a frame cut by tuser are pixels of that
 frame, not dropped). Pixels that a cut frame never received are taken as zero,
 which changes only the part of its output that the block does not send.
+
+The revision changes status.hex alone. Revision 1 (the default) is the
+released block. In revision 2 every whole frame sets DONE, and the frames
+with cut flag 0 in frames.hex are the flushes that end.
 """
 
 IMAGES = ("random", "ramp", "flat", "bars", "extremes")
@@ -255,7 +260,7 @@ def rtl_levels():
     return int(found.group(1))
 
 
-def generate(scenario_path, output=None, levels=None):
+def generate(scenario_path, output=None, levels=None, revision=1):
     if levels is None:
         levels = rtl_levels()
     scenario_path = Path(scenario_path)
@@ -265,7 +270,7 @@ def generate(scenario_path, output=None, levels=None):
 
     tuser, tlast, data, resets, layout, configs = build_case(scenario)
     beats = [model.Beat(*beat) for beat in zip(tuser.tolist(), tlast.tolist(), data.tolist())]
-    result = model.run_stream(beats, configs, resets, levels)
+    result = model.run_stream(beats, configs, resets, levels, revision)
     check_against_model(result, layout)
 
     output.mkdir(parents=True, exist_ok=True)
@@ -305,6 +310,8 @@ def main():
     parser.add_argument("scenario", nargs="+", help="scenario JSON file")
     parser.add_argument("--levels", type=int, choices=(2, 3), default=rtl_levels(),
                         help="pyramid depth (default: the LEVELS default of the RTL top, rtl/efw.sv)")
+    parser.add_argument("--revision", type=int, choices=model.REVISIONS, default=1,
+                        help="block revision: 1, the released block (default), or 2, which adds STATUS.DONE")
     parser.add_argument("--output", help="output folder (one scenario only; default beside the scenario)")
     arguments = parser.parse_args()
     if arguments.output and len(arguments.scenario) > 1:
@@ -313,7 +320,7 @@ def main():
     for path in arguments.scenario:
         start = time.perf_counter()
         try:
-            folder, beat_count, output_count = generate(path, arguments.output, arguments.levels)
+            folder, beat_count, output_count = generate(path, arguments.output, arguments.levels, arguments.revision)
         except (ScenarioError, json.JSONDecodeError) as error:
             print(f"{path}: {error}", file=sys.stderr)
             return 1

@@ -56,6 +56,8 @@ step vectors vectors_fresh
 # SIGN-OFF ON SOURCES
 step signoff_function signoff run signoff/efw.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "$JOBS"
+# The revised block's bench on its patched copies, with the revision 2 cases.
+step metal_bench make metal_bench
 
 # FLOW THROUGH PLACEMENT
 # Synthesis runs the clock-gate test-pin check; each stage fails on an unconstrained

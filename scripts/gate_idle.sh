@@ -15,12 +15,15 @@ library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 threads=${THREADS:-4}
 
-read -r -a bench < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# DESIGN_JSON names the revised block's sources, with their own bench and cases.
+design_json=${DESIGN_JSON:-design.json}
+read -r -a bench < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json")
+vectors=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design_json")
 case $mode in
   rtl)
     source_root=$(realpath -m "${2:-.}")
     read -r -a design < <(python3 -c 'import json, sys
-print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' "$source_root")
+print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[2]))["files"]))' "$source_root" "$design_json")
     tests=("workload" "stalls +seed=1" "stalls +seed=2" "stalls +seed=3" "regs" "framing" "config" "resets +seed=1")
     ;;
   netlist)
@@ -34,7 +37,7 @@ print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"
     ;;
 esac
 
-for input in "${design[@]}" "${bench[@]}" tests/clock_gate_idle.sv tests/cases/workload/beats.hex \
+for input in "${design[@]}" "${bench[@]}" tests/clock_gate_idle.sv "$vectors/workload/beats.hex" \
   "$library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
   "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -s "$input" ] || fail "missing or empty $input"
@@ -77,7 +80,7 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-M
 run() {
   local log=$out_dir/$(tr ' +=' '_' <<<"$1").log
   # shellcheck disable=SC2086
-  "$out_dir/obj/bench" +test=$1 >"$log" 2>&1 || { echo "exit $? (log $log)"; return 1; }
+  "$out_dir/obj/bench" +test=$1 +vectors="$vectors" >"$log" 2>&1 || { echo "exit $? (log $log)"; return 1; }
   grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL\|^ERROR\|%Error\|Assertion failed" "$log" \
     || { echo "the bench failed (log $log)"; return 1; }
 }

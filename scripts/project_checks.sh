@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-[ $# -eq 3 ] || { echo "PROJECT CHECKS FAIL usage: $0 base|eco SOURCE_DIR LOG_DIR"; exit 1; }
+[ $# -eq 3 ] || { echo "PROJECT CHECKS FAIL usage: $0 base|eco|metal SOURCE_DIR LOG_DIR"; exit 1; }
 variant=$1
 source_dir=$2
 log_dir=$3
@@ -23,11 +23,20 @@ check() {
 # CLOCK TREE AND SCAN
 check clock_skew env ODB="$source_dir/efw.odb" SPEF="$source_dir/efw.spef" \
   openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+# The metal ECO lengthens two chains and writes its own chain list.
+chain_list=${FLOW_DIR:-build/flow}/scan_chains.txt
+if [ "$variant" = metal ]; then
+  chain_list=$source_dir/scan_chains.txt
+fi
 check scan_shift env OUT_DIR="build/sim/scan_shift-$variant" \
-  scripts/scan_shift.sh "$source_dir/efw.odb" "${FLOW_DIR:-build/flow}/scan_chains.txt"
+  scripts/scan_shift.sh "$source_dir/efw.odb" "$chain_list"
 
 # NETLIST
-check xcheck env OUT_DIR="build/sim/xcheck-$variant" scripts/xcheck.sh netlist "$source_dir/efw.v"
+revision=()
+if [ "$variant" = metal ]; then
+  revision=(EXPECT_ID=45465702 DESIGN_JSON="${METAL_DIR:-build/metal}/src/design.json")
+fi
+check xcheck env "${revision[@]}" OUT_DIR="build/sim/xcheck-$variant" scripts/xcheck.sh netlist "$source_dir/efw.v"
 check gated_flops env NETLIST="$source_dir/efw.v" openroad -no_init -no_splash -exit scripts/gated_flops.tcl
 
 # LAYOUT
@@ -40,13 +49,19 @@ check idle_power env OUT_DIR="build/power/idle-$variant" \
   scripts/idle_power.sh "$source_dir/efw.v" "$source_dir/efw.spef"
 
 # CLOCK GATING
-# The ECO changes no RTL, so the RTL and the synthesized netlist are checked with the frozen design only.
-check gate_idle env OUT_DIR="build/sim/gate_idle-$variant" scripts/gate_idle.sh netlist "$source_dir/efw.v"
+# The kit-update ECO changes no RTL, so the RTL and the synthesized netlist are checked with the
+# frozen design only. The metal ECO's revised RTL and its synthesis are checked with it.
+check gate_idle env "${revision[@]}" OUT_DIR="build/sim/gate_idle-$variant" scripts/gate_idle.sh netlist "$source_dir/efw.v"
 if [ "$variant" = base ]; then
   check gate_idle_rtl env OUT_DIR=build/sim/gate_idle-rtl scripts/gate_idle.sh rtl
   check long_stalls env OUT_DIR=build/sim/long_stalls scripts/long_stalls.sh
   check gate_idle_synth env OUT_DIR=build/sim/gate_idle-synth \
     scripts/gate_idle.sh netlist "${SYNTH_DIR:-build/synth}/efw.v"
+fi
+if [ "$variant" = metal ]; then
+  check gate_idle_rtl env "${revision[@]}" OUT_DIR=build/sim/gate_idle-metal-rtl scripts/gate_idle.sh rtl
+  check gate_idle_synth env "${revision[@]}" OUT_DIR=build/sim/gate_idle-metal-synth \
+    scripts/gate_idle.sh netlist "${METAL_DIR:-build/metal}/synth/efw.v"
 fi
 
 if [ -n "$failed" ]; then

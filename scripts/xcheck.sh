@@ -65,7 +65,8 @@ grep -v "sorry: ifnone with an edge-sensitive path" "$out_dir/compile_raw.log" \
   | tee "$out_dir/compile.log" || true
 [ "$status" -eq 0 ] || fail "compile exit $status (log $out_dir/compile.log)"
 
-vvp -n "$out_dir/xcheck.vvp" >"$out_dir/sim.log" 2>&1 || status=$?
+# EXPECT_ID names the identifier of the revised block.
+vvp -n "$out_dir/xcheck.vvp" ${EXPECT_ID:++id=$EXPECT_ID} >"$out_dir/sim.log" 2>&1 || status=$?
 grep "^XCHECK" "$out_dir/sim.log" || true
 
 # VERDICT

@@ -1,3 +1,5 @@
+design = "design.json"
+
 [files]
 synth = "build/synth/efw.v"
 odb = "build/eco/efw.odb"

@@ -1,6 +1,5 @@
 include = ["signoff/efw.limits.toml", "signoff/efw.$variant.toml", "signoff/efw.feed.toml"]
 name = "efw-$variant"
-design = "design.json"
 related_clocks = [["core_clk", "axil_clk"]]
 
 [vars]

@@ -13,7 +13,7 @@ module xcheck_tb;
 
   localparam logic [11:0] ADDR_ID    = 12'h000;
   localparam logic [11:0] ADDR_GAINS = 12'h010;
-  localparam logic [31:0] ID_VALUE   = 32'h4546_5701;
+  logic [31:0] id_value = 32'h4546_5701;  // +id= for the revised block
 
   // CLOCKS
   // Both clocks toggle from their own processes, so that the divided clock rises in the
@@ -202,12 +202,15 @@ module xcheck_tb;
     logic [63:0] pixel;
     int waited;
 
+    if ($value$plusargs("id=%h", id_value))
+      $display("XCHECK expecting ID 0x%08h", id_value);
+
     wait (core_released && axil_released);
     repeat (IDLE_CYCLES) @(negedge clk);
 
     axil_read(ADDR_ID, read_value);
-    if (read_value !== ID_VALUE) begin
-      $display("XCHECK FAIL ID read 0x%08h, expected 0x%08h", read_value, ID_VALUE);
+    if (read_value !== id_value) begin
+      $display("XCHECK FAIL ID read 0x%08h, expected 0x%08h", read_value, id_value);
       failures++;
     end
     axil_write(ADDR_GAINS, 32'h0040_4040);
