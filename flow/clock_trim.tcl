@@ -38,6 +38,13 @@ proc input_pins {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
+# Loads that count against the fanout limit. Sign-off counts an antenna diode as capacitance and
+# not as fanout. On route-7 a count with the diodes kept a late trim buffer on a net that the
+# antenna repair had given four, and every later pass raised the window behind it.
+proc fanout_pins {net} {
+  return [lmap iterm [input_pins $net] {expr {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode ? [continue] : $iterm}}]
+}
+
 proc trim_fixed {iterm} {
   global root_gates
   if {[[$iterm getInst] getName] in $root_gates} { return 1 }
@@ -169,7 +176,7 @@ proc nearby_leaf {clock_iterm} {
     if {![string match clock_leaf_* [$inst getName]]} continue
     set output [$inst findITerm X]
     set net [$output getNet]
-    if {$net eq $own || [llength [input_pins $net]] >= $cts_cluster_size} continue
+    if {$net eq $own || [llength [fanout_pins $net]] >= $cts_cluster_size} continue
     lassign [$output getAvgXY] ok x0 y0
     set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
     if {$distance > $trim_leaf_reach || $distance >= $best_distance} continue
@@ -238,10 +245,10 @@ foreach node $trim(order) {
   set up [dict get $trim(up) $node]
   set above [expr {$up eq "" ? 0.0 : [dict get $shift $up]}]
   set inst [$node getInst]
-  set fanout [expr {[llength [input_pins [$node getNet]]] - 1}]
+  set fanout [expr {[llength [fanout_pins [$node getNet]]] - 1}]
   set delay_buffer [regexp {^clock_(delay|trim)_} [$inst getName]]
   if {$delay_buffer} {
-    set fanout [expr {$fanout + [llength [input_pins [[$inst findITerm X] getNet]]]}]
+    set fanout [expr {$fanout + [llength [fanout_pins [[$inst findITerm X] getNet]]]}]
   }
   if {$delay_buffer && $fanout <= $cts_cluster_size} {
     set saving [expr {[trim_arrival [$inst findITerm X]] - [trim_arrival $node]}]
