@@ -259,11 +259,23 @@ foreach node $trim(order) {
   }
   dict set shift $node $above
 }
+# A pin whose trim buffer a later pass took out again gets no new chain in the passes that follow.
+# On route-7 the estimate put the chain in front of an alignment SRAM's read gate 0.14 ns short of
+# extraction, so the buffer went in at pass 1, out at pass 2 and in again at pass 3, where it left
+# that branch 0.14 ns over the rest.
+set skip_file $flow_dir/7_trim_skip.txt
+set skip_pins {}
+if {$eco_pass > 1 && [file exists $skip_file]} {
+  set skip_pins [split [string trim [exec cat $skip_file]] "\n"]
+}
 foreach inst $removed {
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm X] getNet]
   foreach load [$output_net getITerms] {
     if {![$load isInputSignal]} continue
+    if {[regexp {^clock_trim_} [$inst getName]]} {
+      lappend skip_pins [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
     $load disconnect
     $load connect $input_net
   }
@@ -271,6 +283,10 @@ foreach inst $removed {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
 }
+set skip_pins [lsort -unique $skip_pins]
+set file [open $skip_file w]
+puts $file [join $skip_pins "\n"]
+close $file
 trim_parasitics
 
 # EARLY BRANCHES
@@ -280,8 +296,8 @@ trim_parasitics
 trim_tree
 set high [expr {max($high, $trim(latest))}]
 set low [expr {$high - $trim_window}]
-puts [format "TRIM %d delay buffers removed, registers %.3f to %.3f ns, second window %.3f to %.3f ns" \
-  [llength $removed] $trim(earliest) $trim(latest) $low $high]
+puts [format "TRIM %d delay buffers removed, registers %.3f to %.3f ns, second window %.3f to %.3f ns, %d pins without new chains" \
+  [llength $removed] $trim(earliest) $trim(latest) $low $high [llength $skip_pins]]
 set added 0
 for {set round 1} {$round <= $trim_rounds} {incr round} {
   set shift [dict create]
@@ -292,7 +308,8 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     set early [expr {[dict get $trim(min) $node] + $above}]
     set late [expr {[dict get $trim(max) $node] + $above}]
     set count 0
-    if {$early < $low && $high - $late >= $trim_first && ![trim_fixed $node]} {
+    set skipped [expr {"[[$node getInst] getName]/[[$node getMTerm] getName]" in $skip_pins}]
+    if {$early < $low && $high - $late >= $trim_first && ![trim_fixed $node] && !$skipped} {
       set room [expr {int(floor(($high - $late - $trim_first) / $trim_step)) + 1}]
       set need [expr {max(1, int(ceil(($low - $early - $trim_first) / $trim_step)) + 1)}]
       set count [expr {min($room, $need)}]
