@@ -855,9 +855,11 @@ The ECO stage (``eco/metal.tcl``) starts from ``build/eco/efw.odb`` and:
   flops of that chain nearby, which keeps full scan;
 - reroutes only the touched nets incrementally on Metal2 to Metal5 and
   extracts with the kit update's rules;
-- repairs hold with spare buffers only, and antennas by wiring (no diode
-  is added). No cell is added, removed, moved or resized, and the fill
-  stays.
+- repairs hold with spare buffers only. A new net over the antenna ratio
+  has its driving gate moved to the free spare of the same kind nearest to
+  the violating pin, which shortens the net, because no diode may be added
+  and the global router's jumpers did not see the violation. No cell is
+  added, removed, moved or resized, and the fill stays.
 
 Its own sign-off configuration (variant ``metal``) uses the kit update's
 corners and a frozen table against the kit-update database that keeps the

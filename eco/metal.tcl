@@ -80,6 +80,15 @@ proc pin_net {inst pin} {
   return $net
 }
 
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    puts stderr "METAL no net $name"
+    exit 1
+  }
+  return $net
+}
+
 proc driver {net} {
   set iterm [$net getFirstOutput]
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getInst]}]
@@ -116,6 +125,7 @@ foreach inst [$block getInsts] {
   dict lappend free_spares $kind $inst
 }
 set used_spares [dict create]
+set tie_of [dict create]
 
 proc take_spare {kind points} {
   global free_spares used_spares
@@ -152,6 +162,9 @@ proc rewire {iterm net} {
   set old [$iterm getNet]
   set held [expr {$old ne "NULL" && [$old isDoNotTouch]}]
   if {$held} { $old setDoNotTouch 0 }
+  if {$old ne "NULL" && [string match spare_g*_low_* [$old getName]]} {
+    dict set ::tie_of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $old
+  }
   $iterm disconnect
   $iterm connect $net
   if {$held} { $old setDoNotTouch 1 }
@@ -206,9 +219,6 @@ set mask_2_flop    [register clear_mask\[2\]]
 set rdata_0_flop   [register s_axil_rdata\[0\]]
 set rdata_1_flop   [register s_axil_rdata\[1\]]
 set rdata_3_flop   [register s_axil_rdata\[3\]]
-set read_value_0   [pin_net $rdata_0_flop D]
-set read_value_1   [pin_net $rdata_1_flop D]
-set read_value_3   [pin_net $rdata_3_flop D]
 
 # The STATUS select is the other input of the NAND2 that reads status bit 0 into read_value[0].
 # The ID select, inverted, is the input that read_value[0] and read_value[30] share: ID bits 0 and
@@ -318,20 +328,42 @@ set done_next      [gate nand2 u_input.status_done_next [list $frame_done_n $don
 drive_d $done_flop $done_next
 
 # READ DATA
-# Bit 3 reads DONE under the STATUS select. The ID select clears bit 0 and sets bit 1.
-set rdata_0 [$rdata_0_flop findITerm D]
-set rdata_1 [$rdata_1_flop findITerm D]
-set rdata_3 [$rdata_3_flop findITerm D]
-set status_done_n  [gate nand2 u_regs.read_status_done_n [list $status_select $done]]
-set read_value_3_n [gate inv   u_regs.read_value_3_n [list $read_value_3]]
-set read_3         [gate nand2 u_regs.read_value_3_revised [list $read_value_3_n $status_done_n] [list $rdata_3]]
-drive_d $rdata_3_flop $read_3
-set read_0_n       [gate nand2 u_regs.read_value_0_revised_n [list $read_value_0 $id_select_n]]
-set read_0         [gate inv   u_regs.read_value_0_revised [list $read_0_n] [list $rdata_0]]
-drive_d $rdata_0_flop $read_0
-set read_value_1_n [gate inv   u_regs.read_value_1_n [list $read_value_1]]
-set read_1         [gate nand2 u_regs.read_value_1_revised [list $read_value_1_n $id_select_n] [list $rdata_1]]
-drive_d $rdata_1_flop $read_1
+# The change goes into the read mux's last gates, ahead of the nets that run up to the read-data
+# flops, so those nets and their antenna diodes stay. Bit 0's gate loses its ID term to a constant
+# one, and bits 1 and 3 each gain a term through one of their NAND inputs.
+proc last_gate {net kind} {
+  set inst [driver $net]
+  if {$inst eq "NULL" || [cell_of $inst] ne $kind} {
+    puts stderr "METAL [$net getName] is not driven by $kind"
+    exit 1
+  }
+  return $inst
+}
+
+set read_0_gate [last_gate [find_net u_regs.read_value\\\[0\\\]] sg13g2_nand4_1]
+set read_1_gate [last_gate [find_net u_regs.read_value\\\[1\\\]] sg13g2_nand3_1]
+set read_3_gate [last_gate [find_net u_regs.read_value\\\[3\\\]] sg13g2_nand3_1]
+
+set id_pin ""
+foreach iterm [$read_0_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq $id_select_n} { set id_pin $iterm }
+}
+set one_inst [take_spare inv [list [point_of $id_pin]]]
+set one [new_net u_regs.read_id_bit_0_off]
+[$one_inst findITerm Y] connect $one
+puts "METAL u_regs.read_id_bit_0_off = inv of its tie-low input at [$one_inst getName]"
+rewire $id_pin $one
+
+set term_1_pin [$read_1_gate findITerm C]
+set id_term_n  [gate nand2 u_regs.read_value_1_id_n [list [$term_1_pin getNet] $id_select_n] [list $term_1_pin]]
+set id_term    [gate inv   u_regs.read_value_1_id [list $id_term_n] [list $term_1_pin]]
+rewire $term_1_pin $id_term
+
+set term_3_pin [$read_3_gate findITerm C]
+set status_done_n [gate nand2 u_regs.read_status_done_n [list $status_select $done] [list $term_3_pin]]
+set done_term_n   [gate nand2 u_regs.read_value_3_done_n [list [$term_3_pin getNet] $status_done_n] [list $term_3_pin]]
+set done_term     [gate inv   u_regs.read_value_3_done [list $done_term_n] [list $term_3_pin]]
+rewire $term_3_pin $done_term
 
 # SCAN CHAINS
 # Each new flop goes into the chain right after the register that it sits by. The next flop's
@@ -393,6 +425,37 @@ proc routed_length {names} {
   return $total
 }
 
+# A spare gate's function moves to the free spare of its kind nearest to a pin, and the gate
+# goes back to its tie nets. This shortens a net that a distant spare drives into a gate pin.
+proc move_gate {inst iterm} {
+  global spare_pins used_spares free_spares tie_of
+  regexp {^spare_g[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+  lassign [dict get $spare_pins $kind] input_pins output_pin
+  set moved [take_spare $kind [list [point_of $iterm]]]
+  lassign [point_of $iterm] px py
+  lassign [$inst getLocation] ox oy
+  lassign [$moved getLocation] nx ny
+  if {abs($nx - $px) + abs($ny - $py) > 0.8 * (abs($ox - $px) + abs($oy - $py))} {
+    puts stderr "METAL no free $kind spare nearer to [[$iterm getInst] getName] than [$inst getName]"
+    exit 1
+  }
+  foreach pin $input_pins {
+    set net [[$inst findITerm $pin] getNet]
+    rewire [$moved findITerm $pin] $net
+    set tie [dict get $tie_of [$inst getName]/$pin]
+    [$inst findITerm $pin] disconnect
+    $tie setDoNotTouch 0
+    [$inst findITerm $pin] connect $tie
+    $tie setDoNotTouch 1
+  }
+  set net [[$inst findITerm $output_pin] getNet]
+  [$inst findITerm $output_pin] disconnect
+  [$moved findITerm $output_pin] connect $net
+  dict set used_spares $kind [lsearch -all -inline -not -exact [dict get $used_spares $kind] [$inst getName]]
+  dict lappend free_spares $kind $inst
+  puts "METAL [$net getName] moves from [$inst getName] to [$moved getName] beside [[$iterm getInst] getName]"
+}
+
 # ROUTE, EXTRACT AND TIME
 # Each round routes the nets that changed since the round before, extracts the result in a session
 # of its own (an in-session extraction re-encodes the wires, which the router then misreads), and
@@ -416,17 +479,48 @@ for {set round 0} {1} {incr round} {
     exit 1
   }
 
-  # No diode may be added, so a net over the ratio fails the stage.
-  tee -variable antenna_log {check_antennas -verbose}
-  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-    puts stderr "METAL no antenna figure from check_antennas"
-    exit 1
-  }
-  puts "METAL round $round: antenna violations on $antenna_nets nets"
-  if {$antenna_nets > 0} {
-    write_db $eco_dir/efw_failed.odb
-    puts stderr "METAL $antenna_nets nets over the antenna ratio"
-    exit 1
+  # No diode may be added. A net over the ratio whose driver is a spare gets the free spare of
+  # that kind nearest to its violating pin, at most twice, and a net still over it fails the stage.
+  # Jumpers from the global router were tried and found none: it read the ratio of route-7's
+  # violating net as met, where the detailed check read 221 against 200.
+  for {set antenna_round 0} {1} {incr antenna_round} {
+    tee -variable antenna_log {check_antennas -verbose}
+    if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+      puts stderr "METAL no antenna figure from check_antennas"
+      exit 1
+    }
+    set antenna_pins {}
+    foreach {line name pin} [regexp -all -inline -line {^Net: (\S+)\n\s+Pin:\s+(\S+)} $antenna_log] {
+      dict lappend antenna_pins $name $pin
+    }
+    puts "METAL round $round: antenna violations on $antenna_nets nets after $antenna_round moves: [dict keys $antenna_pins]"
+    if {$antenna_nets == 0} break
+    if {$antenna_round == 2 || [dict size $antenna_pins] != $antenna_nets} {
+      write_db $eco_dir/efw_failed.odb
+      puts stderr "METAL $antenna_nets nets over the antenna ratio"
+      exit 1
+    }
+    set move_places [instance_places]
+    set move_pins [net_pins]
+    global_route -start_incremental
+    dict for {name pins} $antenna_pins {
+      set driver_inst [driver [$block findNet $name]]
+      if {$driver_inst eq "NULL" || ![regexp {^spare_g} [$driver_inst getName]]} {
+        puts stderr "METAL $name is over the antenna ratio and has no spare driver to move"
+        exit 1
+      }
+      set pin [lindex $pins 0]
+      set pin_inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      move_gate $driver_inst [$pin_inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    }
+    destroy_wires [changed_nets $move_places $move_pins]
+    global_route -end_incremental -congestion_report_file $eco_dir/congestion_${round}_antenna.rpt
+    set violations [route_and_count]
+    if {$violations > 0} {
+      write_db $eco_dir/efw_failed.odb
+      puts stderr "METAL $violations routing violations after the antenna moves, see $drc_report"
+      exit 1
+    }
   }
 
   write_db $eco_dir/round_$round.odb

@@ -41,9 +41,10 @@ set name_kinds {
   {^eco_hold_\d+$}               eco_hold
 }
 
-# A spare gate is unused while every input sits on a tie cell.
+# A spare gate is unused while its output is open and every input sits on a tie cell.
 proc unused_spare {inst} {
   foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return 0 }
@@ -59,6 +60,7 @@ proc cell_kind {inst} {
   set name [$inst getName]
   if {[$master isBlock]} { return sram }
   if {[$master isFiller]} { return fill }
+  if {[string match spare_g*_tie_* $name]} { return spare }
   if {[string match spare_g* $name]} { return [expr {[spare_clock $name] || ![$master isSequential] && [unused_spare $inst] ? "spare" : "spare_used"}] }
   if {$cell eq $clock_gate_cell} { return [expr {$name in $root_gates ? "root_gate" : "nested_gate"}] }
   if {$cell in [list [lindex $tie_high 0] [lindex $tie_low 0]]} { return tie }
