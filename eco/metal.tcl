@@ -179,6 +179,21 @@ proc new_net {name} {
   return $net
 }
 
+# A net at the fanout limit is tapped ahead of its buffers, which carry the same signal.
+proc tap {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [cell_of [$iterm getInst]] ne $::antenna_diode ? $iterm : [continue]}
+    }]
+    if {[llength $loads] < $::cts_cluster_size} { return $net }
+    set inst [driver $net]
+    if {$inst eq "NULL" || ![string match sg13g2_buf_* [cell_of $inst]]} break
+    set net [pin_net $inst A]
+  }
+  puts stderr "METAL no tap under the fanout limit on [$net getName]"
+  exit 1
+}
+
 # gate KIND OUTPUT INPUTS LOADS: a spare of KIND drives a new net named OUTPUT from the nets
 # INPUTS, in the kind's pin order. LOADS are the pins that the new net will drive.
 proc gate {kind output inputs {loads {}}} {
@@ -192,7 +207,7 @@ proc gate {kind output inputs {loads {}}} {
   foreach iterm $loads { lappend points [point_of $iterm] }
   set inst [take_spare $kind $points]
   foreach pin $input_pins net $inputs {
-    rewire [$inst findITerm $pin] $net
+    rewire [$inst findITerm $pin] [tap $net]
   }
   set net [new_net $output]
   [$inst findITerm $output_pin] connect $net
@@ -294,7 +309,7 @@ proc new_register {name neighbour} {
   set flop [take_spare flop [list [$neighbour getLocation]]]
   rewire [$flop findITerm CLK] [clock_leaf $neighbour]
   foreach pin {RESET_B SCE} {
-    rewire [$flop findITerm $pin] [pin_net $neighbour $pin]
+    rewire [$flop findITerm $pin] [tap [pin_net $neighbour $pin]]
   }
   set net [new_net $name]
   [$flop findITerm Q] connect $net

@@ -259,7 +259,8 @@ foreach node $trim(order) {
   }
   dict set shift $node $above
 }
-# A pin whose trim buffer a later pass took out again gets no new chain in the passes that follow.
+# A pin whose trim buffer a later pass took out again gets no new chain in the passes that follow,
+# and neither does any pin below it.
 # On route-7 the estimate put the chain in front of an alignment SRAM's read gate 0.14 ns short of
 # extraction, so the buffer went in at pass 1, out at pass 2 and in again at pass 3, where it left
 # that branch 0.14 ns over the rest.
@@ -301,6 +302,7 @@ puts [format "TRIM %d delay buffers removed, registers %.3f to %.3f ns, second w
 set added 0
 for {set round 1} {$round <= $trim_rounds} {incr round} {
   set shift [dict create]
+  set blocked [dict create]
   set added_before $added
   foreach node $trim(order) {
     set up [dict get $trim(up) $node]
@@ -309,6 +311,8 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     set late [expr {[dict get $trim(max) $node] + $above}]
     set count 0
     set skipped [expr {"[[$node getInst] getName]/[[$node getMTerm] getName]" in $skip_pins}]
+    if {$up ne "" && [dict get $blocked $up]} { set skipped 1 }
+    dict set blocked $node $skipped
     if {$early < $low && $high - $late >= $trim_first && ![trim_fixed $node] && !$skipped} {
       set room [expr {int(floor(($high - $late - $trim_first) / $trim_step)) + 1}]
       set need [expr {max(1, int(ceil(($low - $early - $trim_first) / $trim_step)) + 1)}]

@@ -31,8 +31,8 @@ rcx = "build/eco/rcx_raised_min.rules"
 [frozen]
 start = "build/eco/efw.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "the revision is a metal-only change on the kit-update database: spare cells already in place are rewired on the signal layers, so every cell, fill cell and base layer stays as it was, and the power grid on Metal5 straps and TopMetal1 and everything above Metal5 is untouched"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the revision is a metal-only change on the kit-update database: spare cells already in place are rewired on Metal1 to Metal5 and their vias, so every cell, fill cell and base layer stays as it was, and every layer above Metal5 (the TopMetal1 grid and what lies over it) is held"
 
 # HAND-OFF VIEWS
 # make views VARIANT=metal writes them from the metal database, and the LEF and the Liberty models are committed.
