@@ -187,11 +187,13 @@ domain. The chains of the routed database are:
 =========  ===============  ================  ================  ===============
 chains     input            output            clock pin         length (flops)
 =========  ===============  ================  ================  ===============
-0 to 9     ``scan_in[n]``   ``scan_out[n]``   ``clk``           545 each
-10, 11     ``scan_in[n]``   ``scan_out[n]``   ``s_axil_aclk``   589 each
+0 to 9     ``scan_in[n]``   ``scan_out[n]``   ``clk``           544 or 545
+10, 11     ``scan_in[n]``   ``scan_out[n]``   ``s_axil_aclk``   594 and 595
 =========  ===============  ================  ================  ===============
 
-A full load or unload therefore takes 589 shift cycles, 23.56 us at 40 ns. The
+The metal ECO adds one flop to chain 0 (now 545) and one to chain 10 (now
+595). A full load or unload therefore takes 595 shift cycles, 23.8 us at
+40 ns. The
 flop order of each chain follows placement and changes with every layout run.
 The flow writes the first and last flop of each chain to ``scan_chains.txt``,
 and the final netlist holds the whole order. The scan ports sit on Metal2 at
@@ -339,13 +341,12 @@ models are committed under ``views/eco/``. The ECO's LEF equals the frozen
 one.
 
 
-Frozen and ECO databases
-------------------------
+Frozen, ECO and metal ECO databases
+-----------------------------------
 
 The views in ``views/`` and the figures in these notes come from the final
-database of run route-6 (flow of commit b1ed12c on the RTL of commit
-1970707, after the flow's timing ECO), as run clean-4 rebuilt it. That
-database is the frozen one.
+database of run route-7 (the flow of release 1.4, with spare cells), as run
+clean-5 rebuilt it from a clean checkout. That database is the frozen one.
 
 The ECO database applies the announced kit update to it. The update bans the
 lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
@@ -353,19 +354,33 @@ three delay cells of drive 1 (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
 and ``sg13g2_dlygate4sd3_1``), and it raises the capacitance of Metal2 to
 Metal5 by 8%. The flow has kept the banned cells out from synthesis on, so
 the frozen netlist holds none of them and the ECO swaps none. What the ECO
-changes answers the raised capacitance:
+changes answers the raised capacitance: by sign-off's frozen check it adds 2
+cells, removes, resizes and moves none, and routes 4 nets again. The ports,
+pins, outline, logic and clock structure are as frozen, and the LEF of both
+databases is the same. The ECO's Liberty models differ from the frozen ones
+by the slightly longer clock latency and port timing under the raised
+capacitance, so a chip that takes the ECO database must take its models and
+SDC from ``views/eco/`` and ``build/views-eco``.
 
-- one buffer from repair, which found four nets over the capacitance limit
-  under the raised capacitance,
-- in all, by sign-off's frozen check, 1 cell added, none removed, resized
-  or moved, and 2 nets routed again.
+The metal ECO database is the revised block (revision 2 of the interface
+specification) made on the kit-update database in the metal layers alone.
+Firmware tells the two revisions apart by ``ID``: 0x45465701 for the frozen
+and kit-update databases, 0x45465702 for the metal ECO. Revision 2 adds
+``STATUS.DONE`` (bit 3, W1C), a sticky bit set once for every frame whose
+flush ends, so that a poll cannot miss the end of a frame, which it can with
+``BUSY`` alone. Everything else at the ports is unchanged.
 
-The ports, pins, outline, logic and clock structure are as frozen (sign-off's
-frozen check), and the LEF of both databases is the same. The ECO's Liberty
-models differ from the frozen ones by the slightly longer clock latency
-(Clock latency) and port timing under the raised capacitance, so a chip that
-takes the ECO database must take its models and SDC from ``views/eco/`` and
-``build/views-eco``.
+The metal ECO rewires spare cells that the layout has carried since placement
+(the plan's Spare cells section). It uses 19 of them: 2 scan flops (the fourth
+clear-mask bit in the register block and DONE in the input stage, each on the
+clock leaf, reset and scan enable of its neighbour and stitched into that
+neighbour's scan chain), 6 NAND2, 7 inverters, 2 NOR2, an XOR2 and an AOI21.
+No cell is added, removed, moved or resized, the fill stays, and only
+Metal1 to Metal5 and their vias change (sign-off's frozen check with its
+base layers and the layers above Metal5 held). The change routes 51 nets
+again, with 2,951 um of wire more than before. Two scan chains are one flop
+longer (chains 0 and 10), the LEF is unchanged, and the models and SDC come
+from ``views/metal/`` and ``build/views-metal``.
 
 What the chip provides
 ----------------------
