@@ -18,6 +18,7 @@ UNITS = [
 SPARE_COLOURS = [0x637939, 0x843c39, 0x7b4173, 0x3182bd, 0xe6550d]
 TOP_LEVEL = ("top level", 0xb4b4b4)
 CLOCK_TREE = ("clock tree", 0x505050)
+SPARES = ("spare cells", 0xff00ff)
 OTHER = ("other", 0xdcdcdc)
 SMALL_UNIT = 50
 
@@ -70,7 +71,9 @@ def assign_units(cells, srams, nets):
     unit = {}
     top_registers = []
     for index, _, clock, name in cells + srams:
-        if clock:
+        if name.startswith("spare_g"):
+            unit[index] = SPARES[0]
+        elif clock:
             unit[index] = CLOCK_TREE[0]
         elif "." in name:
             unit[index] = name.split(".")[0]
@@ -86,7 +89,7 @@ def assign_units(cells, srams, nets):
         found[register] = TOP_LEVEL[0]
         while queue:
             index = queue.popleft()
-            if index in unit and unit[index] != CLOCK_TREE[0]:
+            if index in unit and unit[index] not in (CLOCK_TREE[0], SPARES[0]):
                 found[register] = unit[index]
                 break
             for driver in drivers[index]:
@@ -96,8 +99,8 @@ def assign_units(cells, srams, nets):
     unit.update(found)
 
     # Every other cell takes the unit of the nearest labelled cell that it feeds, searched
-    # backwards from all of them at once. The clock tree passes on no unit.
-    queue = collections.deque(index for index, name in unit.items() if name != CLOCK_TREE[0])
+    # backwards from all of them at once. The clock tree and the spares pass on no unit.
+    queue = collections.deque(index for index, name in unit.items() if name not in (CLOCK_TREE[0], SPARES[0]))
     while queue:
         index = queue.popleft()
         for driver in drivers[index]:
@@ -149,15 +152,17 @@ def main():
     spare = iter(SPARE_COLOURS)
     groups = []
     for name, count in counts.items():
-        if name in (TOP_LEVEL[0], CLOCK_TREE[0]) or count < SMALL_UNIT:
+        if name in (TOP_LEVEL[0], CLOCK_TREE[0], SPARES[0]) or count < SMALL_UNIT:
             continue
         if name not in colours:
             colours[name] = next(spare, OTHER[1])
         groups.append(name)
     order = [name for name, _ in UNITS]
     groups.sort(key=lambda name: (order.index(name) if name in order else len(order), name))
-    colours.update(dict([TOP_LEVEL, CLOCK_TREE, OTHER]))
+    colours.update(dict([TOP_LEVEL, CLOCK_TREE, SPARES, OTHER]))
     groups += [TOP_LEVEL[0], CLOCK_TREE[0]]
+    if counts[SPARES[0]]:
+        groups.append(SPARES[0])
     other_count = sum(count for name, count in counts.items() if name not in groups)
     if other_count:
         groups.append(OTHER[0])
