@@ -17,7 +17,12 @@ sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 threads=${THREADS:-4}
 limit_pct=15
 
-for input in "$netlist" "$spef" "$sdc" tb/efw_tb.sv tests/idle_power_dump.sv tests/cases/workload/beats.hex \
+# DESIGN_JSON names the revised block's sources, with their own bench and cases.
+design_json=${DESIGN_JSON:-design.json}
+read -r -a bench < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json")
+vectors=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design_json")
+
+for input in "$netlist" "$spef" "$sdc" "${bench[@]}" tests/idle_power_dump.sv "$vectors/workload/beats.hex" \
   "$library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
   "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -s "$input" ] || fail "missing or empty $input"
@@ -51,7 +56,7 @@ VERILOG
 start=$(date +%s)
 verilator --binary --timing --trace --trace-underscore -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -DFUNCTIONAL --top-module efw_tb --Mdir "$out_dir/obj" -o bench \
-  tb/efw_tb.sv tests/idle_power_dump.sv "$netlist" "$out_dir/cells.v" "$out_dir/clock_gate.v" \
+  "${bench[@]}" tests/idle_power_dump.sv "$netlist" "$out_dir/cells.v" "$out_dir/clock_gate.v" \
   "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   >"$out_dir/build.log" 2>&1 || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }
 built=$(date +%s)
@@ -61,7 +66,7 @@ echo "IDLE_POWER build $((built - start)) s"
 # The plain run gives the verdict and the window times. The bench's generators are seeded, so
 # the two dump runs repeat it exactly up to the end of their window.
 status=0
-"$out_dir/obj/bench" +test=workload >"$out_dir/workload.log" 2>&1 || status=$?
+"$out_dir/obj/bench" +test=workload +vectors="$vectors" >"$out_dir/workload.log" 2>&1 || status=$?
 ran=$(date +%s)
 echo "IDLE_POWER workload run $((ran - built)) s"
 grep "^FIGURE\|^BENCH" "$out_dir/workload.log" || true
@@ -86,7 +91,7 @@ idle_end=$(figure idle_end_ns) || fail "no FIGURE idle_end_ns in $out_dir/worklo
 dump() {
   local window=$1
   local log=$out_dir/$window.log
-  "$out_dir/obj/bench" +test=workload +dump_file="$out_dir/$window.vcd" +dump_start_ns="$2" +dump_end_ns="$3" \
+  "$out_dir/obj/bench" +test=workload +vectors="$vectors" +dump_file="$out_dir/$window.vcd" +dump_start_ns="$2" +dump_end_ns="$3" \
     >"$log" 2>&1 || return 1
   grep -q "^DUMP END" "$log" && ! grep -q "^BENCH FAIL\|^ERROR\|^DUMP FAIL\|%Error" "$log" || return 1
   # The simulator traces the bench's real variables with the design, and the timer's VCD reader

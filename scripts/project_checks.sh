@@ -45,7 +45,7 @@ check antenna_strict env OUT_DIR="build/signoff/antenna_strict-$variant" \
   scripts/antenna_strict.sh "$source_dir/efw.gds" efw
 
 # POWER
-check idle_power env OUT_DIR="build/power/idle-$variant" \
+check idle_power env "${revision[@]}" OUT_DIR="build/power/idle-$variant" \
   scripts/idle_power.sh "$source_dir/efw.v" "$source_dir/efw.spef"
 
 # CLOCK GATING
