@@ -106,7 +106,7 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
+| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
 | `make test` | the bench alone through `signoff` |
 | `make flow` | synthesis, floorplan, placement, reports, scan chains and the floorplan check |
 | `make cts clock_skew` | the clock tree and the clock report on the tree database |
