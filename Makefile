@@ -262,7 +262,9 @@ model_check_bad:
 # Full-load and idle power at the typical and slow corners, from the views' parasitics.
 .PHONY: power_figures
 power_figures:
-	THREADS=$(THREADS) scripts/power_figures.sh $(VIEWS_SOURCE)/efw.v $(VIEWS_DIR)
+	THREADS=$(THREADS) OUT_DIR=build/power/figures-$(VARIANT) \
+	  $(if $(filter metal,$(VARIANT)),DESIGN_JSON=$(METAL_SRC)/design.json) \
+	  scripts/power_figures.sh $(VIEWS_SOURCE)/efw.v $(VIEWS_DIR)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci test

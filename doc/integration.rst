@@ -3,7 +3,7 @@ Ternopil-EFW integration notes
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
 SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and, in the
-routed database of run route-6, 43,214 standard cells on a die of
+routed database of run route-7, 44,788 standard cells (780 of them spares) on a die of
 2914.38 x 1942.92 um (the outline is fixed at RTL freeze). It runs on two
 related clocks, has two asynchronous resets and full scan on twelve chains.
 These notes give what the chip must provide so that the block's sign-off holds
@@ -117,14 +117,14 @@ Clock latency
 The latency of each clock's reference register from its clock pin, with the
 corner's extracted parasitics and no derates, is below. Early and late
 latencies are equal, and the ECO's figures are its own, under the raised
-capacitance.
+capacitance. The metal ECO's views give the same figures as the ECO's.
 
 =======  ========================  ========================  ========================  ========================
 corner   frozen ``core_clk``       frozen ``axil_clk``       ECO ``core_clk``          ECO ``axil_clk``
 =======  ========================  ========================  ========================  ========================
-slow     2.334 ns                  2.375 ns                  2.375 ns                  2.410 ns
-typ      1.477 ns                  1.482 ns                  1.502 ns                  1.502 ns
-fast     0.996 ns                  0.993 ns                  1.011 ns                  1.004 ns
+slow     2.419 ns                  2.437 ns                  2.461 ns                  2.473 ns
+typ      1.529 ns                  1.521 ns                  1.555 ns                  1.542 ns
+fast     1.031 ns                  1.019 ns                  1.046 ns                  1.031 ns
 =======  ========================  ========================  ========================  ========================
 
 A chip register that talks to a block port sees the full budget when its clock
@@ -132,7 +132,7 @@ arrives this much later than the block's clock pin. The chip SDC of the views
 (below) carries these figures, so the chip's own timing needs no inner names
 of the block.
 
-Note that the ``axil_clk`` reference register is clocked about 0.04 ns after
+Note that the ``axil_clk`` reference register is clocked about 0.02 ns after
 the ``core_clk`` one at the slow corner. This lies inside the block and is
 part of its own timing of the paths between the clocks.
 
@@ -225,8 +225,9 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. With this feed, sign-off of run route-6 found 0.15% (1.80 mV)
-on the worse rail at the workload's power (ECO: 0.16% (1.87 mV)). The chip's own drop down to its
+feed points. With this feed, sign-off of run clean-5 found 0.18% (2.11 mV)
+on the worse rail at the workload's power (ECO: 0.18% (2.20 mV), metal ECO:
+0.18% (2.20 mV)). The chip's own drop down to its
 TopMetal2 straps comes on top and belongs to the chip's budget.
 
 
@@ -237,20 +238,22 @@ Power of the routed netlist with its extracted parasitics, from the
 workload's full-load and idle windows (each 24.8 us of the bench's workload
 run), at 103 MHz:
 
-========================================  ============  ============  ============  ============
-figure (mW)                               frozen typ    frozen slow   ECO typ       ECO slow
-========================================  ============  ============  ============  ============
-standard cells, full load                 44.594        37.222        45.348        37.901
-SRAMs, full load                          19.335        14.584        19.335        14.584
-standard cells, idle                      1.117         0.970         1.136         0.987
-SRAMs, idle                               0.007         0.047         0.007         0.047
-SRAM data nets, full load (estimate)      0.053         0.046         0.056         0.048
-idle share of standard-cell power         2.50%         2.61%         2.50%         2.60%
-========================================  ============  ============  ============  ============
+========================================  ============  ============  ============  ============  ============  ============
+figure (mW)                               frozen typ    frozen slow   ECO typ       ECO slow      metal typ     metal slow
+========================================  ============  ============  ============  ============  ============  ============
+standard cells, full load                 45.373        37.840        46.134        38.526        46.147        38.537
+SRAMs, full load                          19.335        14.584        19.335        14.584        19.335        14.584
+standard cells, idle                      1.322         1.136         1.344         1.156         1.344         1.157
+SRAMs, idle                               0.007         0.047         0.007         0.047         0.007         0.047
+SRAM data nets, full load (estimate)      0.053         0.046         0.056         0.048         0.056         0.048
+idle share of standard-cell power         2.91%         3.00%         2.91%         3.00%         2.91%         3.00%
+========================================  ============  ============  ============  ============  ============  ============
 
 The typical corner is 1.20 V and 25 C, the slow one 1.08 V and 125 C. The
-figures are from run route-6 (``make power_figures``, and ``VARIANT=eco`` for
-the ECO, whose parasitics come from the raised rules).
+figures are from route-7's databases, which equal clean-5's (``make
+power_figures`` with ``VARIANT=base``, ``eco`` and ``metal``; the ECOs'
+parasitics come from the raised rules, and the metal ECO's workload runs on
+the revised bench).
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
 groups on its pins, with the access energy on ``A_CLK`` by the state of
@@ -326,7 +329,8 @@ check.
 ``make model_check`` times each model with the chip SDC in a wrapper of one
 instance, and compares every port's setup and hold slack with the flat block
 (netlist and SPEF, without derates on either side). The tolerance is the
-0.05 ns hold uncertainty. On the views of run route-6 the check passes at
+0.05 ns hold uncertainty. On the views of run route-6 (release 1.3; not
+repeated on release 1.4's views) the check passes at
 every corner for both databases: of 390 port checks at each, the worst
 difference is 1.5 ps at the slow corner, 1.1 ps at typical and 1.2 ps at
 fast for the frozen views, and 1.9, 1.2 and 0.8 ps for the ECO's. On
@@ -406,17 +410,18 @@ What the chip provides
 Open items
 ----------
 
-- Neither database is signed off. Both give SIGNOFF OPEN with mutants as the
-  one open check (25 of 30 against a bar of 26, same RTL). Setup, hold, the
-  electrical and clock limits, antennas, DRC, LVS and IR drop pass on both.
-  ``signoff run --release`` fails on that check alone (release 1.3, run
-  clean-4). The check is listed as
+- No database is signed off. The frozen, kit-update and metal ECO databases
+  give SIGNOFF OPEN with mutants as the one open check (25 of 30 against a
+  bar of 26 on each). Setup, hold, the electrical and clock limits,
+  antennas, DRC, LVS and IR drop pass on all three (run clean-5).
+  ``signoff run --release`` failed on that check alone in release 1.3 (run
+  clean-4) and was not run on release 1.4. The check is listed as
   a fault of the sign-off command, whose set-aside analysis stops undecided
   on two survivors of the kinds that it sets aside, after a fixed CPU time
   that its ``patience`` does not lengthen (runs/mutants-1.rst,
   runs/mutants-2.rst).
 - The idle gating of the root gates and SRAM clocks is checked by the
-  project's idle gate check on the RTL and on both netlists, not by the
+  project's idle gate check on the RTL and on the netlists, not by the
   sign-off bench, which may not reach inside the design.
 - No mode times a capture cycle with ``test_mode`` high and ``scan_en`` low.
   Sign-off covers functional operation and shift.

@@ -772,20 +772,20 @@ frozen base (release 1.4): both its databases are rebuilt and signed off
 again, and a metal revision applies to that base's kit-update database. Each group sits in one spot and holds enough for a small
 state machine with its hold repair:
 
-=====================  ========  ======  ===========
-cell                   per group  area    use
-=====================  ========  ======  ===========
-``sg13g2_sdfrbpq_1``   2          63.50   scan flop with reset, as every register
-``sg13g2_nand2_1``     2          7.26
-``sg13g2_nor2_1``      2          7.26
-``sg13g2_a21oi_1``     1          9.07    AOI
-``sg13g2_o21ai_1``     1          9.07    OAI
-``sg13g2_mux2_1``      1          18.14
-``sg13g2_xor2_1``      1          14.52
-``sg13g2_inv_2``       2          7.26
-``sg13g2_buf_2``       3          9.07    hold and slew repair
-``sg13g2_tielo``       5          7.26    the group's constants
-=====================  ========  ======  ===========
+====================  =========  =====  =======================================
+cell                  per group  area   use
+====================  =========  =====  =======================================
+``sg13g2_sdfrbpq_1``  2          63.50  scan flop with reset, as every register
+``sg13g2_nand2_1``    2          7.26
+``sg13g2_nor2_1``     2          7.26
+``sg13g2_a21oi_1``    1          9.07   AOI
+``sg13g2_o21ai_1``    1          9.07   OAI
+``sg13g2_mux2_1``     1          18.14
+``sg13g2_xor2_1``     1          14.52
+``sg13g2_inv_2``      2          7.26
+``sg13g2_buf_2``      3          9.07   hold and slew repair
+``sg13g2_tielo``      5          7.26   the group's constants
+====================  =========  =====  =======================================
 
 A group is 284.9 um2. The kit update bans the smallest buffer and inverter
 and every delay cell, so the spares use ``sg13g2_buf_2`` and
@@ -887,8 +887,9 @@ Budgets
 - Idle: standard-cell power at most 15% of full load, and at least 92% of
   flops behind clock gates.
 - Power and area, from release 1.3 on: at most 60.0 mW in sign-off's power
-  check and at most 845,000 um2 of placed cell area, on both the frozen and
-  the ECO database. Release 1.2 read 66.12 and 66.95 mW and 863,462 and
+  check and at most 845,000 um2 of placed cell area, on the frozen database
+  and on both ECO databases. The spare cells of release 1.4 take 11,110 um2
+  of that area. Release 1.2 read 66.12 and 66.95 mW and 863,462 and
   863,513 um2. Both are goals of the project's sign-off configuration.
 - Timing margin of the power work: core setup at least +0.30 ns at the slow
   corner on the frozen database, and hold at least 0 at every corner and mode.

@@ -17,29 +17,29 @@ input that the last gates of ``read_value[0]`` and ``read_value[30]`` share
 (ID bits 0 and 30 are both set). Each gate takes the free spare of its kind
 nearest to the pins that it joins. On the kept database:
 
-==================================  ======  ===================================  ==================
-net                                 kind    inputs                               spare
-==================================  ======  ===================================  ==================
-``clear_mask[3]``                   flop    D below, on ``clock_gate_1667_out``  ``spare_g07_flop_0``
-``status_sticky[3]`` (DONE)         flop    D below, on ``clock_leaf_331_out``   ``spare_g06_flop_1``
-``u_regs.clear_mask_3_next_n``      NAND2   ``write_data[3]``, ``write_strobe[0]``  ``spare_g08_nand2_1``
-``u_regs.clear_mask_3_next``        INV     the NAND2                            ``spare_g08_inv_1``
-``u_input.frame_next_wait``         NOR2    both state D nets                    ``spare_g02_nor2_0``
-``u_input.state_1_n``               INV     ``state[1]``                         ``spare_g02_inv_0``
-``u_input.frame_in_flush``          NOR2    ``state[0]``, ``state_1_n``          ``spare_g02_nor2_1``
-``u_input.frame_done_n``            NAND2   the two NOR2                         ``spare_g02_nand2_1``
-``u_input.clear_pending_done``      XOR2    ``clear_toggle``, ``clear_seen``     ``spare_g06_xor2_0``
-``u_input.status_done_n``           INV     DONE                                 ``spare_g06_inv_1``
-``u_input.status_done_keep``        AOI21   clear pending, mask bit 3, DONE low  ``spare_g06_aoi21_0``
-``u_input.status_done_keep_n``      INV     the AOI21                            ``spare_g06_inv_0``
-``u_input.status_done_next``        NAND2   ``frame_done_n``, ``keep_n``         ``spare_g06_nand2_1``
-``u_regs.read_id_bit_0_off``        INV     its tie-low input (a constant one)   ``spare_g33_inv_1``
-``u_regs.read_value_1_id_n``        NAND2   a term of bit 1, inverted ID select  ``spare_g07_nand2_0``
-``u_regs.read_value_1_id``          INV     the NAND2                            ``spare_g07_inv_1``
-``u_regs.read_status_done_n``       NAND2   STATUS select, DONE                  ``spare_g06_nand2_0``
-``u_regs.read_value_3_done_n``      NAND2   a term of bit 3, the NAND2 above     ``spare_g07_nand2_1``
-``u_regs.read_value_3_done``        INV     the NAND2                            ``spare_g07_inv_0``
-==================================  ======  ===================================  ==================
+==============================  =====  ======================================  =====================
+net                             kind   inputs                                  spare
+==============================  =====  ======================================  =====================
+``clear_mask[3]``               flop   D below, on ``clock_gate_1667_out``     ``spare_g07_flop_0``
+``status_sticky[3]`` (DONE)     flop   D below, on ``clock_leaf_331_out``      ``spare_g06_flop_1``
+``u_regs.clear_mask_3_next_n``  NAND2  ``write_data[3]``, ``write_strobe[0]``  ``spare_g08_nand2_1``
+``u_regs.clear_mask_3_next``    INV    the NAND2                               ``spare_g08_inv_1``
+``u_input.frame_next_wait``     NOR2   both state D nets                       ``spare_g02_nor2_0``
+``u_input.state_1_n``           INV    ``state[1]``                            ``spare_g02_inv_0``
+``u_input.frame_in_flush``      NOR2   ``state[0]``, ``state_1_n``             ``spare_g02_nor2_1``
+``u_input.frame_done_n``        NAND2  the two NOR2                            ``spare_g02_nand2_1``
+``u_input.clear_pending_done``  XOR2   ``clear_toggle``, ``clear_seen``        ``spare_g06_xor2_0``
+``u_input.status_done_n``       INV    DONE                                    ``spare_g06_inv_1``
+``u_input.status_done_keep``    AOI21  clear pending, mask bit 3, DONE low     ``spare_g06_aoi21_0``
+``u_input.status_done_keep_n``  INV    the AOI21                               ``spare_g06_inv_0``
+``u_input.status_done_next``    NAND2  ``frame_done_n``, ``keep_n``            ``spare_g06_nand2_1``
+``u_regs.read_id_bit_0_off``    INV    its tie-low input (a constant one)      ``spare_g33_inv_1``
+``u_regs.read_value_1_id_n``    NAND2  a term of bit 1, inverted ID select     ``spare_g07_nand2_0``
+``u_regs.read_value_1_id``      INV    the NAND2                               ``spare_g07_inv_1``
+``u_regs.read_status_done_n``   NAND2  STATUS select, DONE                     ``spare_g06_nand2_0``
+``u_regs.read_value_3_done_n``  NAND2  a term of bit 3, the NAND2 above        ``spare_g07_nand2_1``
+``u_regs.read_value_3_done``    INV    the NAND2                               ``spare_g07_inv_0``
+==============================  =====  ======================================  =====================
 
 The two flops sit on the clock net, reset and scan enable of their
 neighbours (``clear_mask[2]`` and ``status_sticky[2]``) and follow them in

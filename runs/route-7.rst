@@ -1,5 +1,5 @@
 Run route-7: the flow with spare cells
-=====================================
+======================================
 
 Release 1.3's flow went through again with the spare cells of the plan's
 Spare cells section, placed by ``flow/spare_cells.tcl`` after the first

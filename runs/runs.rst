@@ -10,7 +10,8 @@ post-route reading disagreed with sign-off's; from route-2 on the two are
 equal. The eco-1 row and the kit ECO rows from route-4 on are extracted with the
 kit update's rules, Metal2 to Metal5 capacitance +8%. Runs clean-1 and clean-3
 are each one ``make signoff`` from a clean checkout, which repeated route-5
-exactly, and run clean-4 is the same for route-6. Run clean-2 was stopped after the frozen database's sign-off failed
+exactly, and runs clean-4 and clean-5 are the same for route-6 and route-7
+(clean-5 with the metal ECO of run metal-1 as a third database). Run clean-2 was stopped after the frozen database's sign-off failed
 on a gate-level run's time limit.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
@@ -51,4 +52,10 @@ route-6    49c3375  2       global rte   +0.091 / 0             +6.054 / 0      
 route-6    b1ed12c  2       timing ECO   +0.557 (flow)          +6.522 (flow)          +0.028        0         0    800,762     route-6.rst
 clean-4    b1ed12c  2       timing ECO   +0.498 (sign-off)      +6.522 (sign-off)      +0.048        0         0    800,762     release-1.3.rst
 clean-4    b1ed12c  2       kit ECO      +0.281 (sign-off)      +6.406 (sign-off)      +0.051        n/a       0    800,807     release-1.3.rst
+route-7    97990ba  2       global rte   +0.162 / 0             +6.125 / 0             -0.049        0         n/a  808,377     route-7.rst
+route-7    97990ba  2       timing ECO   +0.871 (flow)          +6.235 (flow)          +0.037        0         0    819,272     route-7.rst
+metal-1    97990ba  2       metal ECO    +0.438 (flow)          +5.967 (flow)          +0.044        n/a       0    819,327     metal-1.rst
+clean-5    97990ba  2       timing ECO   +0.870 (sign-off)      +6.235 (flow)          +0.037        0         0    819,272     release-1.4.rst
+clean-5    97990ba  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)          +0.044        n/a       0    819,327     release-1.4.rst
+clean-5    97990ba  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.4.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

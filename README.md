@@ -10,87 +10,93 @@ normalizes the long exposure against both, and recombines the levels into a
 built with two pyramid levels (the input and one filtered level) and nine
 1024x64 SRAMs.
 
-![Final layout of run route-6: SRAMs with their pin edge in bold, standard cells coloured by unit, power straps](runs/route-6.png)
+![Final layout of run route-7: SRAMs with their pin edge in bold, standard cells coloured by unit, the 39 spare cell groups in magenta, power straps](runs/route-7.png)
 
-This is release 1.3 (runs/release-1.3.rst): run route-6 (runs/route-6.rst),
-the region clock tree of run cts-7 (runs/cts-7.rst) with a route ECO of three
-passes, built and judged by one `make signoff` from a clean checkout (run
-clean-4, started at commit b1ed12c, whose checkout took the hand-off views of
-commits 560e580 and 5d82959 before each database's sign-off; nothing that the
-build reads changed). Release 1.3 differs from release 1.2 in the clock tree
-and the route ECO, not in the RTL, the testbench or its cases, which are
-locked. Its sign-off power is 52.90 mW (frozen) and 53.54 mW (ECO), against
-66.12 and 66.95 mW, and its cell area 800,762 and 800,807 um2, against
-863,462 and 863,513 um2. Neither database is signed off:
+This is release 1.4 (runs/release-1.4.rst): run route-7 (runs/route-7.rst),
+release 1.3's flow with 39 groups of spare cells placed in the layout and
+two fixes to the clock trim of the route ECO, and on its kit-update database
+a metal-only ECO (run metal-1, runs/metal-1.rst) that makes revision 2 of the
+interface. All three databases were built and judged by one `make signoff`
+from a clean checkout (run clean-5, commit 97990ba, moved by fast-forward
+to commits that add only views, records and two project-check scripts'
+revision handling before those were read; see the release record). The RTL,
+the testbench and its cases are locked and unchanged. Revision 2 lives in
+`eco/` as patches that make applies to copies. None of the three databases
+is signed off:
 
-- The frozen database gives **SIGNOFF OPEN**: 29 checks pass, the power and
-  area goals among them, and mutants stay open (25 of 30 caught against a
-  bar of 26). Every timing, electrical, clock, layout, antenna, DRC (main
-  rules), LVS and IR check passes.
-- Its kit-update ECO gives **SIGNOFF OPEN**: 30 checks pass, with its
-  frozen check, and mutants stay open. By the frozen check it adds 1 cell
-  and removes, resizes and moves none, and routes 2 nets again. No banned
-  cell remains.
-- Every project check passes on both final databases, the clock report, the
-  idle gate check and the long sink stall check included.
-- `signoff run --release` on clean-4's databases, each run alone, gives
-  SIGNOFF FAIL on mutants alone for both (frozen 30 passed, ECO 31 passed;
-  lock, rebuilt views, record and the goals pass).
+- Frozen: **SIGNOFF OPEN**, 29 checks pass (the power and area goals
+  among them), mutants stay open (25 of 30 against a bar of 26).
+- Kit-update ECO: **SIGNOFF OPEN**, 30 checks pass with its frozen check;
+  2 cells added, none removed, resized or moved, 4 nets routed again. No
+  banned cell remains.
+- Metal ECO (revision 2: `STATUS.DONE`, `ID` 0x45465702): **SIGNOFF OPEN**,
+  30 checks pass with its frozen check (cells, fill and base layers
+  unchanged, the layers above Metal5 held, 58 nets routed again by
+  sign-off's count), equivalence with the revised RTL's synthesis and the
+  revised bench on the RTL and both netlists; mutants stay open (25 of 30).
+- Every project check passes on all three databases (PROJECT CHECKS PASS);
+  `make signoff` fails on each side only because the verdict is OPEN.
+- `signoff run --release` was not run on release 1.4 in this session.
 
 The miss is listed in `signoff/pending` and under "Closed and open" below.
 
 ## Targets and results
 
-"Frozen" is run route-6's final database, "ECO" its kit-update ECO. Sign-off
-figures come from run clean-4 (`--record` into `runs/signoff.csv`), the
-others from the project's own scripts in that run (`scripts/project_checks.sh`)
-and from `make power_figures` on route-6's databases, which clean-4 repeated.
+"Frozen" is run route-7's final database, "ECO" its kit-update ECO and
+"metal" the metal ECO of revision 2 on that. Sign-off figures come from run
+clean-5 (`--record` into `runs/signoff.csv`), the others from the project's
+own scripts in that run (`scripts/project_checks.sh`) and from the census
+of cells and power (`scripts/clock_census.tcl`) on clean-5's databases.
 
-| target | required | frozen | ECO | source |
-|---|---|---|---|---|
-| core clock, setup | 9.708 ns, slack >= 0 at every corner and mode | +0.498 ns (slow, func) | +0.281 ns (slow, func) | sign-off |
-| AXI4-Lite clock, setup | 19.416 ns, slack >= 0 | +6.522 ns (slow, func) | +6.406 ns (slow, func) | sign-off (path group axil_clk) |
-| hold | slack >= 0 at every corner and mode | +0.048 ns (fast, func) | +0.051 ns (fast, func) | sign-off |
-| electrical | Liberty and SDC slew, capacitance, fanout | no miss (worst slew 0.4428 of 0.5952 ns at an SRAM enable, load 273.5 of 300 fF) | no miss (worst slew 0.4707 of 0.5952 ns at an SRAM enable, load 295 of 300 fF) | sign-off |
-| clock pins | register clock slew 150 ps at typical, port register skew 0.5 ns | 78.5 ps, 0.075 ns | 82.6 ps, 0.086 ns | sign-off |
-| clock tree (plan) | register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early, at slow | routed: mean 2.367 ns, spread 0.191 ns (axil_clk 0.138 ns), leads 0.615 to 0.718 ns | routed: mean 2.409 ns, spread 0.213 ns (axil_clk 0.149 ns), leads 0.632 to 0.742 ns | scripts/clock_skew.tcl |
-| power (release 1.3) | at most 60.0 mW in sign-off's power check | 52.90 mW (release 1.2: 66.12) | 53.54 mW (release 1.2: 66.95) | sign-off goal |
-| cell area (release 1.3) | at most 845,000 um2 | 800,762 um2 (release 1.2: 863,462) | 800,807 um2 (release 1.2: 863,513) | sign-off goal |
-| scan | full scan, 12 chains | shift simulation of 12 chains passes | passes on the ECO database | scripts/scan_shift.sh |
-| throughput | 1000 pixels per 1000 clocks | 1000 | same RTL | bench, workload run |
-| cells | about 31,000 | 31,171 logic cells and flops in sign-off's count; 43,214 placed (31,244 logic and flops, 3,229 clock tree, 4,290 repair, 2,422 hold, 983 ties, 849 diodes, 197 port buffers) | 43,215 placed (1 buffer added) | route-6, scripts/clock_census.tcl |
-| outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um, 57.2% routed | unchanged | sign-off goal |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | scripts/check_topmetal2.py |
-| routing, antennas | no overflow, violation, short or antenna net | none | none | route-6, sign-off |
-| stricter antenna reading | ratio at most 220 | passes: no marker | passes: no marker | scripts/antenna_strict.sh |
-| static IR drop | 3% per rail | 0.15% (1.80 mV, VDD) | 0.16% (1.87 mV, VDD) | sign-off |
-| DRC, LVS | no marker, no error | none (main, back-end and well rules; extra rules left out, see Use) | none | sign-off |
-| idle power | standard cells at most 15% of full load | 2.50% typical, 2.61% slow | 2.50% typical, 2.60% slow | scripts/power_figures.sh |
-| gated flops | at least 92% | 99.8% (6,622 of 6,637) | 99.8% | scripts/gated_flops.tcl |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | same RTL | sign-off |
-| mutants | 85% over all modules | 83.3% (25 of 30); 20 of 20 in control logic | same RTL | sign-off (open) |
-| idle gating | root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window | passes on the final netlist (and on the RTL and synthesized netlist) | passes on the final netlist | scripts/gate_idle.sh |
-| sink stalls | stalls longer than the output FIFO pass the bench | stalls up to 699 cycles pass at three seeds (RTL) | same RTL | scripts/long_stalls.sh |
-| RTL against the final netlist | every register matches | passes | passes | sign-off |
-| kit-update ECO | no banned cell, every limit unchanged | | no banned cell; 1 cell added, 0 removed, 0 resized, 0 moved, 2 nets rerouted; ports, logic, pins, pin order and outline unchanged | eco/check_banned.py, sign-off frozen check |
+| target | required | frozen | ECO | metal | source |
+|---|---|---|---|---|---|
+| core clock, setup | 9.708 ns, slack >= 0 at every corner and mode | +0.870 ns (slow, func) | +0.568 ns (slow, func) | +0.438 ns (slow, func) | sign-off |
+| AXI4-Lite clock, setup | 19.416 ns, slack >= 0 | +6.235 ns (slow) | +6.112 ns (slow) | +5.967 ns (slow) | flow, extracted with the same rules |
+| hold | slack >= 0 at every corner and mode | +0.037 ns (fast, func) | +0.044 ns (fast, func) | +0.044 ns (fast) | sign-off |
+| electrical | Liberty and SDC slew, capacitance, fanout | no miss (worst slew 0.5411 of 0.5952 ns at an SRAM enable, load 275.9 of 300 fF) | no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF) | no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF) | sign-off |
+| clock pins | register clock slew 150 ps at typical, port register skew 0.5 ns | 74.7 ps, 0.095 ns | 78.5 ps, 0.084 ns | 81.9 ps, 0.084 ns | sign-off |
+| clock tree (plan) | register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early, at slow | mean 2.453 ns, spread 0.209 ns (axil_clk 0.172 ns) | mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns) | mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns) | scripts/clock_skew.tcl |
+| power (goal) | at most 60.0 mW in sign-off's power check | 53.65 mW (release 1.3: 52.90) | 54.31 mW (release 1.3: 53.54) | 54.32 mW | sign-off goal |
+| cell area (goal) | at most 845,000 um2 | 819,272 um2 (release 1.3: 800,762), 11,110 of it spares | 819,327 um2 (release 1.3: 800,807) | 819,327 um2 | sign-off goal |
+| scan | full scan, 12 chains | shift simulation of 12 chains passes; the 78 unused spare flops are off the chains | passes | passes; chains 0 and 10 one flop longer | scripts/scan_shift.sh |
+| throughput | 1000 pixels per 1000 clocks | 1000 | same RTL | 1000 (revised bench) | bench, workload run |
+| cells | about 31,000 | 31,171 logic cells and flops in sign-off's count; 44,788 placed (31,478 logic and flops, 3,404 clock tree, 4,286 repair, 2,831 hold, 983 ties, 829 diodes, 197 port buffers, 780 spares) | 44,790 placed (2 buffers added) | 44,790 placed, 19 spares in use | scripts/clock_census.tcl |
+| outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um, 57.5% | unchanged | unchanged | sign-off goal |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | scripts/check_topmetal2.py |
+| routing, antennas | no overflow, violation, short or antenna net | none | none | none | sign-off |
+| stricter antenna reading | ratio at most 220 | passes | passes | passes | scripts/antenna_strict.sh |
+| static IR drop | 3% per rail | 0.18% (2.11 mV, VDD) | 0.18% (2.20 mV, VDD) | 0.18% (2.20 mV, VDD) | sign-off |
+| DRC, LVS | no marker, no error | none (main, back-end and well rules; extra rules left out, see Use) | none | none | sign-off |
+| idle power | standard cells at most 15% of full load | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | scripts/power_figures.sh |
+| gated flops | at least 92% | 99.8% (6,622 of 6,637) | 99.8% (6,622 of 6,637) | 99.8% (6,624 of 6,639) | scripts/gated_flops.tcl |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | same RTL | 100% lines, 99.5% branches (revised RTL) | sign-off |
+| mutants | 85% over all modules | 83.3% (25 of 30); 20 of 20 in control logic | same RTL | 83.3% (25 of 30); 20 of 20 in control logic (revised RTL) | sign-off (open) |
+| idle gating | root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window | passes on the final netlist (and on the RTL and synthesized netlist) | passes on the final netlist | passes on the final netlist, the revised RTL and its synthesized netlist (revised bench) | scripts/gate_idle.sh |
+| sink stalls | stalls longer than the output FIFO pass the bench | stalls up to 699 cycles pass at three seeds (RTL) | same RTL | not run on the revised RTL | scripts/long_stalls.sh |
+| RTL against the final netlist | every register matches | passes | passes | passes (revised RTL) | sign-off |
+| kit-update ECO | no banned cell, every limit unchanged | | no banned cell; 2 cells added, 0 removed, 0 resized, 0 moved, 4 nets rerouted; ports, logic, pins, pin order and outline unchanged | | eco/check_banned.py, sign-off frozen check |
+| metal ECO | revision 2 in Metal1 to Metal5 alone, on spare cells | | | base layers, cells and fill unchanged, TopVia1 to TopMetal2 unchanged; 0 cells added, removed, resized or moved; 58 nets rerouted (sign-off), 19 spares in use | sign-off frozen check, eco/metal.tcl |
 
 Power (mW, routed netlists with extracted parasitics, workload windows of
-the bench, `make power_figures` and `make power_figures VARIANT=eco`). The
-SRAM figures come from the SRAM's own Liberty internal power and leakage. The
-SRAM read-data nets are an estimate from simulated toggles and extracted
-capacitance, since the timer gives no activity behind a macro output.
+the bench, `make power_figures VARIANT=base|eco|metal` on route-7's
+databases, which equal clean-5's). The SRAM figures come from the SRAM's own
+Liberty internal power and leakage. The SRAM read-data nets are an estimate
+from simulated toggles and extracted capacitance, since the timer gives no
+activity behind a macro output.
 
 | database | corner | cells, full load | cells, idle | idle share | SRAMs, full load | SRAMs, idle | read-data nets (estimate) |
 |---|---|---|---|---|---|---|---|
-| frozen | typical | 44.594 | 1.117 | 2.50% | 19.335 | 0.007 | 0.053 |
-| frozen | slow | 37.222 | 0.970 | 2.61% | 14.584 | 0.047 | 0.046 |
-| ECO | typical | 45.348 | 1.136 | 2.50% | 19.335 | 0.007 | 0.056 |
-| ECO | slow | 37.901 | 0.987 | 2.60% | 14.584 | 0.047 | 0.048 |
+| frozen | typical | 45.373 | 1.322 | 2.91% | 19.335 | 0.007 | 0.053 |
+| frozen | slow | 37.840 | 1.136 | 3.00% | 14.584 | 0.047 | 0.046 |
+| ECO | typical | 46.134 | 1.344 | 2.91% | 19.335 | 0.007 | 0.056 |
+| ECO | slow | 38.526 | 1.156 | 3.00% | 14.584 | 0.047 | 0.048 |
+| metal | typical | 46.147 | 1.344 | 2.91% | 19.335 | 0.007 | 0.056 |
+| metal | slow | 38.537 | 1.157 | 3.00% | 14.584 | 0.047 | 0.048 |
 
-Sign-off's own power figure is 52.90 mW for the frozen database and
-53.54 mW for the ECO, at the typical corner over the workload (clock network
-13.18 and 13.48 mW, against 26.23 and 26.7 mW in release 1.2). Where the
-power went before and after is in runs/power-1.rst and runs/release-1.3.rst.
+Sign-off's own power figure is 53.65 mW (frozen), 54.31 mW (ECO) and
+54.32 mW (metal), at the typical corner over the workload, with a clock
+network of 13.20 mW (frozen) and 13.50 mW (ECO) in the census. Where the
+power went is in runs/release-1.4.rst.
 
 The design is flat, so the sign-off run times it whole and there is no
 hierarchy for a flat-timing check to join.
@@ -162,62 +168,63 @@ the router's own check leaves out (run route-3).
 | `tb/`, `tests/` | testbench, scenario files and generated vectors, model self-checks |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
 | `flow/`, `scripts/` | one Tcl script per flow stage, project checks |
-| `eco/` | the kit update, the ECO stage and its checks |
+| `eco/` | the kit update, the ECO stage and its checks; revision 2's RTL and bench patches, its added case, and the metal ECO stage |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | the committed LEF abstract and Liberty models of the frozen database, and of the ECO in `views/eco/`, generated by `make views` |
+| `views/` | the committed LEF abstract and Liberty models of the frozen database, of the kit-update ECO in `views/eco/` and of the metal ECO in `views/metal/`, generated by `make views` |
 | `runs/` | run table and run records |
 
 ## Closed and open
 
-The figures come from run clean-4 (runs/release-1.3.rst): one `make signoff`
-from a clean checkout, with an empty `HOME`, of commit b1ed12c (the flow
-and the RTL of route-6), whose checkout was moved to commits 560e580 and
-5d82959 before each database's sign-off so that it held the views that the
-run then rebuilt. Those two commits change only committed views and a run
-record, which the build does not read.
+The figures come from run clean-5 (runs/release-1.4.rst): one `make signoff`
+from a clean checkout, with an empty `HOME`, of commit 97990ba (the flow of
+route-7 and the metal ECO of metal-1), whose checkout was moved to commits
+9525f86, 80d2e22 and 97d968b before each database's views and before the
+first project check, so that it held the views that the run then rebuilt
+and the idle power check's handling of the revised bench. Those commits
+change no file that a flow or ECO stage reads. clean-5's netlists, DEF files
+and scan chain lists equal the working copy's, and its SPEF files differ only
+in their date line.
 
 Closed:
-- Setup, hold, electrical, clock pin slew and port skew at every corner and
-  mode of both databases (frozen: core +0.498 ns, hold +0.048 ns; ECO core
-  +0.281 ns, hold +0.051 ns).
-- Power and area of release 1.3: sign-off reads 52.90 and 53.54 mW (at most
-  60.0) and 800,762 and 800,807 um2 (at most 845,000), as goals of
-  `signoff/efw.toml`. The clock network fell from 26.2 to 13.2 mW: the tree
-  is built in regions of 1 mm from their middles and joined by the shortest
-  paths, so delay goes in once per region (1,026 delay buffers against
-  3,400, 326 mm of clock wire against 480 mm), with smaller leaf, node and
-  gate buffers (runs/cts-7.rst, runs/power-1.rst).
-- The clock tree after routing: the route ECO trims it in three passes, each
-  on the extraction of the one before. Core register spread at the slow
-  corner 0.191 ns (ECO 0.213 ns), SRAM leads 0.615 to 0.718 ns
-  (runs/route-6.rst).
-- Routing, antennas, DRC (main rules), LVS and static IR drop pass sign-off.
-- The stricter antenna reading, the RTL comparison, and every own check:
-  scan shift, four-state reset, gated flops 99.8%, no TopMetal2, idle power
-  share, the idle gate check, the clock report, and the long sink stall
-  check.
-- The stalls run's watchdog: every case that stopped at it ran to its end
-  with a larger budget and matched the model, so the budget, not the design,
-  was the limit (runs/stalls-1.rst). The same study found that the locked
-  bench's sink never stalls longer than 8 cycles (a static initializer), so
-  `scripts/long_stalls.sh` runs a copy with that one declaration made
-  automatic: stalls of up to 699 cycles pass at three seeds, and the bench as
-  it is fails the check.
-- Idle gating as before: the idle gate check holds every root gate and SRAM
-  clock to the plan's close time on the RTL and on both final netlists.
+- Spare cells: 39 groups (780 cells, 11,110 um2, 1.4% of the standard-cell
+  area) placed by query over the logic, denser in the register block and the
+  stream ports, locked, inputs tied and clocks off the tree (the plan's Spare
+  cells section, runs/route-7.rst).
+- Release 1.3's targets on both rebuilt databases: every sign-off check but
+  mutants, every project check, power 53.65 and 54.31 mW (at most 60.0), cell
+  area 819,272 and 819,327 um2 (at most 845,000), frozen core setup +0.870 ns
+  (margin +0.30) and hold at least +0.037 ns at every corner and mode.
+- The clock trim's two faults found on the way (runs/route-7.rst): diodes
+  counted as fanout kept a late buffer in, and a buffer that a pass took out
+  went in again a pass later. Register mean 2.453 ns (ECO 2.496), spread
+  0.209 ns (ECO 0.228) at the slow corner.
+- Revision 2 (`STATUS.DONE`, `ID` 0x45465702) as a metal-only ECO on the
+  kit-update database (runs/metal-1.rst): 19 spare cells in use, no cell
+  added, removed, moved or resized, fill and base layers unchanged, the
+  layers above Metal5 unchanged, equivalence with the revised RTL's
+  synthesis, the revised bench (ten runs, the new `done` run among them) on
+  the revised RTL and both netlists, timing, electrical, DRC, LVS, antennas
+  and IR. The revised bench also runs in CI.
+- The project checks on all three databases: the clock report, scan shift through every chain (the metal ECO with its own chain list), four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share and the idle gate check, on the frozen design also the long sink stall check, and on the metal ECO the idle gate check on the revised RTL and its synthesis.
+- Where release 1.3's extra hold buffers sit and why (runs/route-7.rst): 927
+  of them, most from the hold repair at global route answering a skew that
+  the placement estimate reads on the region tree and the routed tree does
+  not have.
 
 Open (listed in `signoff/pending`):
-- Mutants over all modules: 25 of 30 caught against a bar of 26, listed as
-  a fault of the sign-off command (`tool:`). Two of the five survivors are
-  of the kinds that sign-off sets aside (an SRAM address bit inverted at
-  every access, a clock gate's test pin stuck at 1), but its set-aside
-  analysis stops after a fixed 14 s of CPU on this design, and a `patience`
-  of 10, which its help says multiplies every time-out, leaves that limit
-  unchanged (runs/mutants-1.rst). The idle gate check stands in for the
+- Mutants over all modules: 25 of 30 caught against a bar of 26 on all three
+  databases, listed as a fault of the sign-off command (`tool:`). Two of the
+  five survivors are of the kinds that sign-off sets aside (an SRAM address
+  bit inverted at every access, a clock gate's test pin stuck at 1), but its
+  set-aside analysis stops after a fixed 14 s of CPU on this design, and a
+  `patience` of 10, which its help says multiplies every time-out, leaves that
+  limit unchanged (runs/mutants-1.rst). The idle gate check stands in for the
   clock gate mutant; nothing of ours stands in for the address bit. The
   other three survivors change nothing at the pins as far as each was worked
   through. The arguments are in the pending row.
 
-Not done: the data path was not downsized and no repair buffer was removed,
-since both targets were met by the clock tree alone. The hold buffers rose
-from 1,584 to 2,422 with the new tree; we did not analyse why.
+Not done in release 1.4: `signoff run --release` on its three databases,
+`make model_check` on its views (release 1.3's run of it stands), the long sink stall check on the revised
+RTL, and the removal of the surplus hold buffers. The metal ECO's repair of
+hold with spare buffers and its antenna moves did not trigger, so neither has
+run on a real shortfall.
