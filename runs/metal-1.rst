@@ -98,3 +98,33 @@ The clock report reads the same tree as the kit-update ECO (core mean
 2.496 ns, spread 0.228 ns, 5,449 registers), and its largest register clock
 slew at the slow corner rose from 0.122 to 0.133 ns. Sign-off figures are in the release
 record (release-1.4.rst).
+
+Revised bench
+-------------
+
+``eco/done_bench.patch`` changes the bench's expected ``ID`` and adds the
+DONE checks, and ``eco/metal_src.sh`` regenerates, with the model at
+revision 2, the ten cases whose expected status changes and the new case
+``eco/cases/done.json`` (18 frames of 8 lines). The bench predicts DONE from
+what it sees at the ports and compares it on every ``STATUS`` read and at
+the end of each run. A run of its own (``+test=done``, 1.7 to 2.0 s) covers
+frames back to back, a frame abandoned by ``tuser``, a core reset and a
+register-port reset alone in mid-frame, and a clear and a read swept from
+two edges before to two edges after the edge on which DONE rises. All ten
+runs took 11.9 s (the nine locked ones 10.6 s).
+
+Seen to fail, by hand with Verilator on copies:
+
+- The revised bench on the unrevised RTL fails all ten runs: ``regs`` on
+  the ID alone, the others on DONE, and ``done`` with 9,847 errors.
+- The original bench on the revised RTL fails: ``regs`` on the ID, the
+  other runs on the ID or on bit 3 read as reserved
+  (``read of 0x008 returned 0x00000308, expected 0x00000000 (mask
+  0xfffffcf8)``).
+- Six changed versions of the revised RTL (DONE set at the last beat, set by
+  an abandoned frame, one edge late, the clear winning on the same edge, a
+  register reset that leaves a clear behind, a core reset that keeps DONE)
+  each fail the ``done`` run on the check aimed at them.
+
+These runs are not in CI. CI runs the revised bench on the revised RTL
+(``make metal_bench``) beside the locked one.
