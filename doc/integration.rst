@@ -414,8 +414,8 @@ Open items
   give SIGNOFF OPEN with mutants as the one open check (25 of 30 against a
   bar of 26 on each). Setup, hold, the electrical and clock limits,
   antennas, DRC, LVS and IR drop pass on all three (run clean-5).
-  ``signoff run --release`` failed on that check alone in release 1.3 (run
-  clean-4) and was not run on release 1.4. The check is listed as
+  ``signoff run --release`` fails on that check alone (release 1.3, run
+  clean-4; release 1.4's metal ECO, run clean-5). The check is listed as
   a fault of the sign-off command, whose set-aside analysis stops undecided
   on two survivors of the kinds that it sets aside, after a fixed CPU time
   that its ``patience`` does not lengthen (runs/mutants-1.rst,

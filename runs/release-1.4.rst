@@ -196,12 +196,25 @@ idle share, typical / slow   2.50% / 2.61%      2.91% / 3.00% (all three)
 signal wire                  3,037,940 um       3,057,710 um
 ===========================  =================  =================
 
+The release bars
+----------------
+
+After ``make signoff`` ended we committed the figures that its ``--record``
+wrote (commit f18b08b), moved the clone to that commit and ran ``signoff run
+--release`` on clean-5's metal ECO database with ``-j 8`` and nothing else
+running on the machine (20:59 to 21:20)::
+
+    SIGNOFF FAIL efw-metal (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+It fails on mutants alone, at 25 of 30. Lock, rebuilt, record (21 figures),
+gatesim (20 of 20) and the goals pass.
+
 What was not run
 ----------------
 
-- ``signoff run --release`` was not run on release 1.4's databases in this
-  session, so no release bar is judged. Release 1.3's runs failed on
-  mutants alone.
+- ``signoff run --release`` ran on the metal ECO database only (below). It
+  was not run on the frozen and kit-update databases of release 1.4, whose
+  release 1.3 runs failed on mutants alone.
 - ``make model_check`` (the Liberty models against the flat block) was not
   run on release 1.4's views.
 - The long sink stall check ran on the locked RTL only, not on the revised

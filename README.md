@@ -36,7 +36,10 @@ is signed off:
   revised bench on the RTL and both netlists; mutants stay open (25 of 30).
 - Every project check passes on all three databases (PROJECT CHECKS PASS);
   `make signoff` fails on each side only because the verdict is OPEN.
-- `signoff run --release` was not run on release 1.4 in this session.
+- `signoff run --release` on clean-5's metal ECO database, run alone, gives
+  SIGNOFF FAIL on mutants alone (31 passed: lock, rebuilt views, record of
+  21 figures, gate-level runs 20 of 20 and the goals among them). It was not
+  run on release 1.4's frozen and kit-update databases.
 
 The miss is listed in `signoff/pending` and under "Closed and open" below.
 
@@ -137,11 +140,12 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make metal_bench` | the revised bench on the revised RTL through `signoff` (variant `metal`, lock, design and bench) |
 | `make metal` | the metal-only ECO from `build/eco/efw.odb` into `build/metal`: the change mapped onto spare cells by `eco/metal.tcl`, routed on the signal layers, extracted with the kit update's rules, then the banned-cell check |
 
-`make ci` stops after placement and scan. In run clean-4, with 4 and 8
-threads, the flow took 36 minutes from synthesis to detailed routing, 35
-minutes for the three route ECO passes, 10 minutes for the kit-update ECO,
-and each side of `make signoff` about 40 minutes of sign-off with
-`SIGNOFF_JOBS=6` and about 40 minutes of the project's own checks. The idle
+`make ci` stops after placement and scan. In run clean-5, with 4 and 8
+threads, the flow took 26 minutes from synthesis to detailed routing, 20
+minutes for the three route ECO passes, 7 minutes for the kit-update ECO and
+8 for the metal ECO, and each side of `make signoff` about 40 minutes of
+sign-off with `SIGNOFF_JOBS=4` and 25 to 40 minutes of the project's own
+checks (2 hours 12 minutes in all). The idle
 power script needs Verilator.
 
 Sign-off leaves out the IHP extra DRC rules (`[decks] extra_rules = false` in
@@ -223,7 +227,8 @@ Open (listed in `signoff/pending`):
   other three survivors change nothing at the pins as far as each was worked
   through. The arguments are in the pending row.
 
-Not done in release 1.4: `signoff run --release` on its three databases,
+Not done in release 1.4: `signoff run --release` on its frozen and
+kit-update databases,
 `make model_check` on its views (release 1.3's run of it stands), the long sink stall check on the revised
 RTL, and the removal of the surplus hold buffers. The metal ECO's repair of
 hold with spare buffers and its antenna moves did not trigger, so neither has
