@@ -21,7 +21,11 @@ REPORT_SDC ?= $(firstword $(wildcard constraints/func.sdc) $(SDC_FILE))
 
 SDC_INPUTS := $(sort $(SDC_FILE) $(REPORT_SDC) $(wildcard constraints/*.sdc))
 
-export RTL_FILES SYNTH_DIR FLOW_DIR SDC_FILE REPORT_SDC LEVELS
+# A speed grade other than the 103 MHz one reads the kit update's files, which its stamps follow.
+GRADE ?= efw
+GRADE_FILES ?=
+
+export RTL_FILES SYNTH_DIR FLOW_DIR SDC_FILE REPORT_SDC LEVELS GRADE
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS    := yosys -q
@@ -45,7 +49,7 @@ FORCE:
 synth: $(SYNTH_DIR)/efw.v
 
 $(SYNTH_DIR)/stamps/synth.sha: FORCE
-	$(call hash_stamp,$(RTL_FILES) flow/synth.tcl flow/tie_clock_gates.tcl flow/settings.tcl \
+	$(call hash_stamp,$(RTL_FILES) flow/synth.tcl flow/tie_clock_gates.tcl flow/settings.tcl $(GRADE_FILES) \
 	  scripts/check_clock_gates.tcl,LEVELS=$(LEVELS))
 
 $(SYNTH_DIR)/efw.v: $(SYNTH_DIR)/stamps/synth.sha
@@ -61,7 +65,7 @@ $(FLOW_DIR)/1_synth.v: $(SYNTH_DIR)/efw.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/stamps/floorplan.sha: FORCE | $(FLOW_DIR)/1_synth.v
-	$(call hash_stamp,$(FLOW_DIR)/1_synth.v $(SDC_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/grid_shorts.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/1_synth.v $(SDC_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/grid_shorts.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log
@@ -70,7 +74,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
 place_global: $(FLOW_DIR)/3_place_global.odb
 
 $(FLOW_DIR)/stamps/place_global.sha: FORCE | $(FLOW_DIR)/2_floorplan.odb
-	$(call hash_stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_INPUTS) flow/place_global.tcl flow/capture_flops.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_INPUTS) flow/place_global.tcl flow/capture_flops.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/stamps/place_global.sha
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(FLOW_DIR)/3_place_global.log
@@ -78,7 +82,7 @@ $(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/stamps/place_global.sha
 place: $(FLOW_DIR)/3_place.odb
 
 $(FLOW_DIR)/stamps/place.sha: FORCE | $(FLOW_DIR)/3_place_global.odb
-	$(call hash_stamp,$(FLOW_DIR)/3_place_global.odb $(SDC_INPUTS) flow/place_detail.tcl flow/spare_cells.tcl flow/capture_flops.tcl flow/share_ties.tcl flow/port_buffers.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/3_place_global.odb $(SDC_INPUTS) flow/place_detail.tcl flow/spare_cells.tcl flow/capture_flops.tcl flow/share_ties.tcl flow/port_buffers.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.sha
 	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(FLOW_DIR)/3_place.log
@@ -88,7 +92,7 @@ reports: $(FLOW_DIR)/summary.txt
 
 $(FLOW_DIR)/stamps/reports.sha: FORCE | $(FLOW_DIR)/3_place.odb
 	$(call hash_stamp,$(FLOW_DIR)/3_place.odb $(SDC_INPUTS) \
-	  $(SYNTH_DIR)/cells_no_buffers.rpt flow/report.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	  $(SYNTH_DIR)/cells_no_buffers.rpt flow/report.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/summary.txt: $(FLOW_DIR)/stamps/reports.sha
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/report.log
@@ -97,7 +101,7 @@ $(FLOW_DIR)/summary.txt: $(FLOW_DIR)/stamps/reports.sha
 scan: $(FLOW_DIR)/4_scan.odb
 
 $(FLOW_DIR)/stamps/scan.sha: FORCE | $(FLOW_DIR)/3_place.odb
-	$(call hash_stamp,$(FLOW_DIR)/3_place.odb $(SDC_INPUTS) flow/scan.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/3_place.odb $(SDC_INPUTS) flow/scan.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/stamps/scan.sha
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/4_scan.log
@@ -109,7 +113,7 @@ check_floorplan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb
 
 $(FLOW_DIR)/stamps/cts.sha: FORCE | $(FLOW_DIR)/4_scan.odb
-	$(call hash_stamp,$(FLOW_DIR)/4_scan.odb $(SDC_INPUTS) flow/cts.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/4_scan.odb $(SDC_INPUTS) flow/cts.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log
@@ -129,7 +133,7 @@ buffer_delays:
 global_route: $(FLOW_DIR)/6_global_route.odb
 
 $(FLOW_DIR)/stamps/global_route.sha: FORCE | $(FLOW_DIR)/5_cts.odb
-	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/sram_diodes.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/5_cts.odb $(SDC_INPUTS) flow/route_global.tcl flow/sram_diodes.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log
@@ -137,7 +141,7 @@ $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha
 route: $(FLOW_DIR)/7_route.odb
 
 $(FLOW_DIR)/stamps/route.sha: FORCE | $(FLOW_DIR)/6_global_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/6_global_route.odb $(SDC_INPUTS) flow/route_detail.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/6_global_route.odb $(SDC_INPUTS) flow/route_detail.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log
@@ -146,7 +150,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
 eco_route: $(FLOW_DIR)/7_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(SDC_INPUTS))
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES) $(SDC_INPUTS))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	ECO_PASS=1 $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco1.log
@@ -160,7 +164,7 @@ export FINAL_DIR
 final: $(FINAL_DIR)/efw.odb
 
 $(FLOW_DIR)/stamps/final.sha: FORCE | $(FLOW_DIR)/7_eco.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_eco.odb $(SDC_INPUTS) flow/final.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl)
+	$(call hash_stamp,$(FLOW_DIR)/7_eco.odb $(SDC_INPUTS) flow/final.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FINAL_DIR)/efw.odb: $(FLOW_DIR)/stamps/final.sha
 	@mkdir -p $(FINAL_DIR)
@@ -184,20 +188,20 @@ timing_table: $(FINAL_DIR)/efw.odb
 	test $$(wc -l < $(FLOW_DIR)/timing_table.txt) -eq 24
 
 # SIGN-OFF
-# The frozen database and its kit-update ECO are built to GDS, sign-off judges each with its own
+# The frozen database, its two ECOs and the 120 MHz grade are built to GDS, sign-off judges each with its own
 # configuration, and the project's own checks run on each. Every step runs, and a target fails at
 # its end if any step failed. Each recording run rewrites only its own variant's rows of
 # runs/signoff.csv.
 PYTHON_EXE ?= python3
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff signoff_base signoff_eco signoff_metal
+.PHONY: signoff signoff_base signoff_eco signoff_metal signoff_efw120
 signoff:
-	$(MAKE) -j 3 signoff_base signoff_eco signoff_metal
+	$(MAKE) -j 4 signoff_base signoff_eco signoff_metal signoff_efw120
 
 define signoff_steps
 @mkdir -p build/signoff; failed=""; \
-RCX_RULES=$(3) scripts/views.sh $(1) $(2) > build/signoff/views-$(4).log 2>&1 || failed="$$failed views"; \
-signoff run signoff/efw.toml -D variant=$(4) --record --out build/signoff/$(4) -j $(SIGNOFF_JOBS) \
+$(6) RCX_RULES=$(3) scripts/views.sh $(1) $(2) > build/signoff/views-$(4).log 2>&1 || failed="$$failed views"; \
+signoff run $(or $(5),signoff/efw.toml -D variant=$(4)) --record --out build/signoff/$(4) -j $(SIGNOFF_JOBS) \
   > build/signoff/signoff-$(4).log 2>&1 || failed="$$failed signoff"; \
 tail -n 1 build/signoff/signoff-$(4).log; \
 python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/$(4)/report.json"))["verdict"] != "PASS")' \
@@ -218,7 +222,9 @@ signoff_metal: metal metal_synth
 
 # HAND-OFF VIEWS
 # VARIANT=eco reads the ECO database, whose parasitics come from the kit update's extraction rules.
+# VARIANT=efw120 reads the 120 MHz grade's database with its settings, functional SDC and sources.
 VARIANT ?= base
+VIEWS_ENV :=
 ifeq ($(VARIANT),eco)
 VIEWS_SOURCE := build/eco
 VIEWS_DIR    := build/views-eco
@@ -227,11 +233,16 @@ else ifeq ($(VARIANT),metal)
 VIEWS_SOURCE := build/metal
 VIEWS_DIR    := build/views-metal
 RCX_RULES    ?= build/eco/rcx_raised.rules
+else ifeq ($(VARIANT),efw120)
+VIEWS_SOURCE := build/efw120/final
+VIEWS_DIR    := build/efw120/views
+RCX_RULES    ?= build/eco/rcx_raised.rules
+VIEWS_ENV    := GRADE=efw120 FUNC_SDC=constraints/efw120/func.sdc DESIGN_JSON=build/efw120/src/design.json
 else ifeq ($(VARIANT),base)
 VIEWS_SOURCE := $(FINAL_DIR)
 VIEWS_DIR    := build/views
 else
-$(error VARIANT is base, eco or metal)
+$(error VARIANT is base, eco, metal or efw120)
 endif
 RCX_RULES ?=
 THREADS ?= 3
@@ -241,7 +252,7 @@ views:
 ifneq ($(VARIANT),base)
 	@[ -n "$(RCX_RULES)" ] || { echo "VIEWS FAIL the $(VARIANT) variant needs RCX_RULES, the rules with the update's capacitance"; exit 1; }
 endif
-	RCX_RULES=$(RCX_RULES) THREADS=$(THREADS) scripts/views.sh $(VIEWS_SOURCE) $(VIEWS_DIR)
+	$(VIEWS_ENV) RCX_RULES=$(RCX_RULES) THREADS=$(THREADS) scripts/views.sh $(VIEWS_SOURCE) $(VIEWS_DIR)
 
 # Port slacks of the typical, slow and fast models in a wrapper against the flat block.
 model_check:
@@ -262,7 +273,7 @@ model_check_bad:
 # Full-load and idle power at the typical and slow corners, from the views' parasitics.
 .PHONY: power_figures
 power_figures:
-	THREADS=$(THREADS) OUT_DIR=build/power/figures-$(VARIANT) \
+	$(VIEWS_ENV) THREADS=$(THREADS) OUT_DIR=build/power/figures-$(VARIANT) \
 	  $(if $(filter metal,$(VARIANT)),DESIGN_JSON=$(METAL_SRC)/design.json) \
 	  scripts/power_figures.sh $(VIEWS_SOURCE)/efw.v $(VIEWS_DIR)
 
@@ -393,6 +404,43 @@ metal_check: $(METAL_DIR)/efw.odb
 # The revised bench on the revised RTL, through sign-off.
 metal_bench: $(METAL_SRC)/design.json $(ECO_DIR)/rcx_raised.rules
 	signoff run signoff/efw.toml -D variant=metal --only lock,design,bench --out build/signoff/metal-bench -j 4
+
+# 120 MHZ GRADE
+# Revision 2 closed at 8.333 ns on the kit update, from synthesis on, in folders of its own. Its
+# sources are the revised copies with the grade's timing patch, and every stage reads the grade's
+# settings, constraints and the update's wire values and extraction rules.
+GRADE_DIR := build/efw120
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_INPUTS := $(METAL_INPUTS) eco/grade_src.sh $(wildcard eco/efw120_timing.patch)
+GRADE_KIT := $(ECO_DIR)/wire_rc.tcl $(ECO_DIR)/rcx_raised.rules $(ECO_DIR)/banned_cells.txt
+grade_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=efw120 GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(grade_rtl)" \
+  SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow FINAL_DIR=$(GRADE_DIR)/final \
+  SDC_FILE=constraints/efw120/flow.sdc REPORT_SDC=constraints/efw120/func.sdc
+
+.PHONY: efw120 efw120_src efw120_synth signoff_efw120
+
+efw120_src: $(GRADE_SRC)/design.json
+
+$(GRADE_DIR)/stamps/src.sha: FORCE
+	$(call hash_stamp,$(GRADE_INPUTS))
+
+$(GRADE_SRC)/design.json: $(GRADE_DIR)/stamps/src.sha
+	PYTHON=$(PYTHON_EXE) bash eco/grade_src.sh $(GRADE_SRC)
+
+efw120_synth: efw120_src eco_rules
+	$(GRADE_MAKE) synth
+
+# Any stage of the flow on the grade, for example make efw120_cts.
+efw120_%: efw120_src eco_rules
+	$(GRADE_MAKE) $*
+
+efw120: efw120_src eco_rules
+	$(GRADE_MAKE) gds reports check_floorplan
+	$(PYTHON_EXE) eco/check_banned.py $(GRADE_DIR)/final/efw.v $(ECO_DIR)/banned_cells.txt
+
+signoff_efw120: efw120
+	$(call signoff_steps,$(GRADE_DIR)/final,$(GRADE_DIR)/views,$(ECO_DIR)/rcx_raised.rules,efw120,signoff/efw120.toml,GRADE=efw120 FUNC_SDC=constraints/efw120/func.sdc)
 
 # Each ECO check on a bad input of its own, which it must fail.
 eco_bad_inputs: $(ECO_DIR)/rcx_raised.rules $(SYNTH_DIR)/efw.v

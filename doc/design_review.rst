@@ -288,3 +288,113 @@ and simulated the patched input stage against its flush end. Its findings:
        stitched in.
      - floorplan check (count of unused spares); scan shift check on the
        metal database
+
+
+Speed grade 120 MHz
+-------------------
+
+The 120 MHz grade went to one more independent read, with the requirements,
+the plan's new section, the grade's limits, sign-off configuration,
+constraints and settings, and its timing patch. The reviewer timed release
+1.4's kit-update database and the clock tree and global route databases of
+run efw120-2 at 8.333 ns with the grade's functional constraints, and proved
+by induction that the patch's registered compare equals ``pos_col == 1278``
+in every state reachable from reset. The patch therefore changes no port
+cycle. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The weight stream's pins sit in band B under ``u_al_1``, which reaches
+       the core's east edge, but placement puts the output FIFO, its port
+       flops and its nested gates north of that SRAM (at y of 1,000 to
+       1,070 um, against pins at 388 to 583 um). The ``m_axis_tready`` net
+       must then route around the SRAM's west end. On release 1.4's
+       kit-update database it reads 0.095 pF placed and 0.401 pF extracted
+       (about 1.9 mm), and its port buffer takes 0.84 ns. Run efw120-2 read
+       the path to the nested gate ``_62802_`` at +0.058 ns after the clock
+       tree and at -0.213 ns after global route, its worst path, with the
+       port buffer sized up to ``sg13g2_buf_8`` on 0.366 pF. The plan counts
+       the class closed on placement estimates, which cannot see the detour.
+     - serious
+     - The placement stage places the FIFO's control, entries and port flops
+       with their nested gates in band B beside the east pins, found by
+       query on ``u_recombine``, so that ``m_axis_tready`` reaches the pop
+       logic without crossing an SRAM. If that does not close,
+       ``m_axis_tready`` goes into one flop behind a two-entry output
+       buffer, which is an RTL change and needs the bench again. No class is
+       counted closed before routing.
+     - the trial record of run efw120-2 (routed length and slack of the
+       ``m_axis_tready`` paths at the slow corner); the grade's sign-off run
+   * - G2
+     - The section takes the clock derate at about 0.1 ns and says that it
+       and the 0.25 ns spread fit in the 7.63 ns core budget. On release
+       1.4's kit-update database at 8.333 ns, taking the derate off the clock
+       paths alone moves the worst path (``pos_col`` to ``rd_w1[12]``) from
+       -0.807 to -0.556 ns, so the derate costs 0.25 ns, 5% of both unshared
+       insertions. With the spread and 0.30 to 0.44 ns of scan flop setup, a
+       stage keeps (8.333 - 0.3 - 0.25 - 0.25 - 0.35) / 1.05 = 6.84 ns of
+       logic and wire, which leaves about 0.8 ns of wire beside 6 ns of
+       logic, not 1.6 ns.
+     - medium
+     - The core budget is restated with the clock derate, the spread and the
+       setup time, and the grade plans about 5.5 ns of logic per stage. The
+       limits do not change.
+     - the grade's sign-off run (setup at the slow corner with OCV); the
+       trial record of run efw120-2
+   * - G3
+     - The SRAM clock slew must stay under 0.15 ns at the slow corner, but no
+       check reads it. The clock skew report prints only the typical slew at
+       each ``A_CLK`` and fails on none, and sign-off holds the pin to the
+       Liberty's 0.595 ns, at which the clock-to-output rises from 7.29 to
+       7.44 ns at light load. Release 1.4's kit-update database reads 0.041
+       to 0.048 ns, so the rule holds today only by measurement.
+     - minor
+     - The clock skew report reads every ``A_CLK`` slew at the slow corner
+       and fails above 0.15 ns. Sign-off timing still sees the effect on
+       the read.
+     - the clock skew report on ``efw120``
+   * - G4
+     - Three SRAM figures of the section do not match release 1.4's
+       kit-update database. Its leads are 0.582 (``u_lb0_2``) to 0.728 ns
+       (``u_lb0_1``) at the slow corner, with ``u_al_0`` at 0.643 ns, not
+       0.77 ns. Address setup on ``u_lb1_0`` is +4.35 ns, not over 5 ns.
+       The window check takes every SRAM at 0.62 ns, but read slack less
+       lead is lowest on ``u_lb0_3`` (+0.504 ns at 0.726 ns), so the worst
+       read keeps +0.28 ns at a 0.5 ns lead, not +0.34 ns. The Memories
+       section still says that the SRAM inputs have over 7 ns of setup, while
+       ``A_MEN`` of ``u_lb1_1`` keeps +0.61 ns at 8.333 ns.
+     - minor
+     - The figures are corrected. The conclusion stands, because the worst
+       read keeps +0.28 ns at the floor of the window and ``A_MEN`` of
+       ``u_lb1_1`` keeps +0.51 ns at its top.
+     - the clock skew report on ``efw120``; the grade's sign-off run
+   * - G5
+     - The timing table's endpoint column adds up to 150 against the 123
+       endpoints under 0 that the text gives, which split by class as 16, 8,
+       40, 7, 35 and 4. The +3.91 ns quoted for the paths between the clocks
+       is the ``axil_clk`` group, while the worst crossing path is +2.44 ns,
+       from ``u_sync_axil.logic_n`` into the core gate ``_62516_``. The
+       interface gate is clocked 2.46 ns before the reference register on
+       run efw120-2's clock tree, not about 2.2 ns.
+     - minor
+     - The column states what it counts, and the section quotes the
+       crossing paths and the gate's lead as measured. Both crossing
+       directions keep over 2 ns of setup.
+     - the trial record of run efw120-2; the clock skew report on
+       ``efw120``
+   * - G6
+     - At the same energy per pixel, 60 mW at 103 MHz is 69.90 mW at
+       120 MHz, but the grade's power goal is 70.0 mW, slightly looser than
+       the rule that the section states.
+     - minor
+     - The goal is set to 69.9 mW. Release 1.4's layout scales to at most
+       63.3 mW, so about 6.6 mW of room remains.
+     - the ``power_mw`` goal of the grade's sign-off run

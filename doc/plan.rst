@@ -497,7 +497,10 @@ during row ``4l + 18``, three lines.
 The SRAM's clock-to-output is 7.27 ns at the slow corner, which leaves about
 1.4 ns to the capture flop with a balanced clock. The SRAM clock pins are
 taken off the tree 0.5 to 0.8 ns ahead of the register mean to ease hold on
-their inputs; the inputs have over 7 ns of setup to spare.
+their inputs. The address and data inputs keep over 4 ns of setup at either
+grade, while the level-1 line buffers' enables, decoded from the
+configuration copy ``cfg_lines``, keep about 2 ns at 103 MHz and 0.6 ns at
+120 MHz.
 
 
 Pyramid depth
@@ -865,6 +868,172 @@ Its own sign-off configuration (variant ``metal``) uses the kit update's
 corners and a frozen table against the kit-update database that keeps the
 ports, pins, outline and base layers and allows change only on Metal1 to
 Metal5 and their vias.
+
+
+Speed grade 120 MHz
+-------------------
+
+The grade ``efw120`` is revision 2 of the block (``STATUS.DONE``, ``ID``
+0x45465702, as the metal-only revision defines it) laid out from synthesis on
+and closed at a core clock of 120 MHz on the updated kit. It is a fourth
+database, and the three 103 MHz databases of release 1.4 stay as released.
+
+==============================  ===============  ===============
+figure                          103 MHz          ``efw120``
+==============================  ===============  ===============
+``core_clk``                    9.708 ns         8.333 ns
+``axil_clk``                    19.416 ns        16.666 ns
+power in sign-off's check       at most 60.0 mW  at most 70.0 mW
+placed cell area (um2)          at most 845,000  at most 870,000
+==============================  ===============  ===============
+
+``axil_clk`` is still the core clock divided by two with aligned rising
+edges, and scan shifts at 40 ns. The uncertainty (0.3 ns setup, 50 ps hold,
+0.1 ns more between the two clocks), the 5% OCV derate, the corners, hold at
+every corner and mode, and the port budgets in ns (3.9 ns for the pixel
+input, 4.4 ns for the weight stream, 10.7 ns each way for AXI4-Lite) stay as
+at 103 MHz, and so does every other target of this plan.
+
+The power goal is 60 mW at the same energy per pixel (60 x 120/103 =
+69.9 mW). Release 1.4's kit-update database read 54.31 mW at 103 MHz in
+sign-off's power check. Only the dynamic part scales with the clock, so that
+layout would read at most 54.31 x 120/103 = 63.3 mW at 120 MHz, and we expect
+a little more with the grade's repair. The area goal leaves 50,700 um2 above
+that database's 819,327 um2.
+
+The grade's RTL is revision 2 (the metal-only revision's patches to the RTL
+and the bench) with a timing patch of its own applied after them, in copies
+under ``build/efw120/src``. ``rtl/`` and the 103 MHz settings do not change,
+so the 103 MHz databases still rebuild exactly. Each grade setting is a
+per-grade value whose default is the 103 MHz one, and the flow reads the
+grade's values with ``GRADE=efw120``: ``clock_period_ps`` 8333,
+``enable_beside_gates`` ``u_gate_if.u_cell`` (empty at 103 MHz) and
+``route_global_hold`` 0 (1 at 103 MHz). The kit update applies from
+synthesis on, so the flow's wire values, its extraction and the sign-off
+corners take the 8% higher capacitance of Metal2 to Metal5. The banned cells
+(``sg13g2_buf_1``, ``sg13g2_inv_1`` and the three ``sg13g2_dlygate4sd*_1``)
+are on the flow's do-not-use list, so no kit ECO follows. The spare cells
+are placed as in the Spare cells section.
+
+A core path loses the 0.3 ns uncertainty, up to 0.25 ns of spread, about
+0.25 ns of derate on the unshared clock paths (5% of both insertions) and
+0.30 to 0.44 ns of scan flop setup. It keeps (8.333 - 0.3 - 0.25 - 0.25 -
+0.35) / 1.05 = 6.84 ns of logic and wire, so we plan about 5.5 ns of logic
+per stage and leave the rest for wire. The ports
+follow the method of the Budgets section, which takes the budget, 0.3 ns of
+uncertainty and 0.5 ns of port-register spread off the period, then 5%. The
+loss is against the same method at 103 MHz:
+
+=============  =========  =======  ======================  =======
+ports          period     budget   inside                  loss
+=============  =========  =======  ======================  =======
+``s_axis_*``   8.333 ns   3.9 ns   0.95 x 3.633 = 3.45 ns  1.31 ns
+``m_axis_*``   8.333 ns   4.4 ns   0.95 x 3.133 = 2.98 ns  1.31 ns
+``s_axil_*``   16.666 ns  10.7 ns  0.95 x 5.166 = 4.91 ns  2.61 ns
+=============  =========  =======  ======================  =======
+
+One flop near each pin and no logic beyond a gate still fit, but a port that
+feeds a clock gate enable also loses the gate's early clock.
+
+Release 1.4's kit-update database, timed at 8.333 ns with its extracted
+parasitics at the slow corner, measured these SRAM figures:
+
+=============================================  ===================
+figure                                         value
+=============================================  ===================
+clock-to-output in the Liberty, slew and load  7.27 to 7.58 ns
+clock-to-output, worst read, 5% late derate    7.70 ns
+read slack, ``u_lb0_2`` to ``u_al_1``          +0.459 to +0.655 ns
+``A_MEN`` setup, ``u_lb1_1`` and ``u_lb1_0``   +0.609 and +0.887 ns
+``A_WEN`` setup                                +1.02 ns
+address setup (``u_lb1_0``)                    +4.35 ns
+leads, ``u_lb0_2`` to ``u_lb0_1``              0.582 to 0.728 ns
+=============================================  ===================
+
+The leads were built to 0.62 ns ahead of the core register mean, and each
+0.1 ns of lead moves 0.1 ns of slack from the SRAM inputs to the read. The
+read that keeps least for its lead is ``u_lb0_3`` (+0.504 ns at 0.726 ns), so
+at the window's floor of 0.5 ns the worst read keeps about +0.28 ns. At its
+top of 0.8 ns the ``A_MEN`` of ``u_lb1_1`` (from the copy ``cfg_lines``)
+keeps about +0.51 ns. The lead therefore stays at 0.62 ns in the window of
+0.5 to 0.8 ns. The read path has no logic, and each ``A_DOUT`` bit goes
+straight into a capture flop placed within 6 um along the row. The
+clock-to-output grows with the slew at the SRAM clock pin (from 7.29 to
+7.44 ns at light load over the Liberty's range), so that slew must stay
+under 0.15 ns at the slow corner. It reads 0.041 to 0.048 ns on release
+1.4's kit-update database, on each pin's own ``sg13g2_buf_8``.
+
+The clock tree keeps the targets of the Clock tree section. The insertion is
+set by the tree's depth, not by the period, which only changes what the
+insertion costs. The derate takes 5% of the unshared parts of the launch and
+capture clock paths, about 0.25 ns with 2.4 ns of insertion on each side at
+either period. The spread comes straight off every register-to-register
+path, and 0.25 ns is 3% of 8.333 ns. The core budget above counts both. The
+clock skew report checks the mean, spread, SRAM lead, SRAM clock slew and
+``axil_clk`` mean on ``efw120``.
+
+Without the banned cells, hold is repaired with ``sg13g2_buf_2`` and larger
+buffers. Release 1.4's frozen database holds 2,831 hold buffers. Of those
+that release 1.3 added over release 1.2, 772 came from the hold repair at
+global route, most on the paths from ``u_regs.committed_*`` to ``cfg_*``.
+That repair answered a skew that the placement estimate reads on the region
+tree (core registers 0.182 ns later than extraction) and the routed tree
+does not have (run route-7). The grade therefore repairs hold at the clock
+tree on placement parasitics, as at 103 MHz, and after routing on extracted
+parasitics in the route ECO, but not at global route.
+
+The paths between ``core_clk`` and ``axil_clk`` are timed as synchronous,
+as the Clocks, gating and scan section sets out, with no multicycle. Setup
+falls on the next edge of the capturing clock, one core period (8.333 ns)
+after launch, with 0.4 ns of uncertainty, and hold on the common edge with
+0.15 ns. On release 1.4's database at 8.333 ns the worst crossing path keeps
++2.44 ns of setup (``u_sync_axil.logic_n`` into a core clock gate), and the
+``axil_clk`` group keeps +3.91 ns.
+
+Timed at 8.333 ns, release 1.4's kit-update database has 123 endpoints under
+0, a core setup WNS of -0.807 ns and a TNS of -36.7 ns. That layout was
+closed for 9.708 ns and its repair stopped at positive slack there, so these
+figures bound the work and do not predict the grade's own layout. The first
+trial (run efw120-1) ran from synthesis at 8.333 ns through placement, scan
+and the clock tree. With propagated clocks, placement parasitics at the
+raised capacitance, OCV and uncertainty, it read a core setup WNS of
+-0.425 ns and a TNS of -0.845 ns on two endpoints. Worst slack in ns:
+
+============================================  ========  ======  ===============
+path class                                    under 0   1.4     efw120-1
+============================================  ========  ======  ===============
+``pos_col`` to row select (``rd_w1``)         16        -0.807  over +0.2
+``m_axis_tready`` to nested gate enables      8         -0.680  over +0.2
+``m_axis_tready`` to output FIFO entries      40        -0.490  over +0.2
+``m_axis_tready`` to ``m_axis_tdata``         7         -0.293  over +0.2
+normalizer divider stages, level 0            35        -0.465  +0.087
+normalizer divider stages, level 1            4         -0.045  +0.051
+input counters to ``pos_in_image``            1         -0.451  +0.095
+input counters to ``s_axis_tready``           1         -0.344  -0.425
+input counters to the framing state           2         -0.030  over +0.2
+``s_axis_tvalid`` to the interface root gate  1         -0.099  -0.420
+============================================  ========  ======  ===============
+
+The nested gates, clocked about 0.85 ns before the reference register,
+closed at the trial's tree by sizing and buffering. The column compare
+``pos_col == 1278`` feeds ``flush_end``, the framing state's next value and
+the ready flop through the counter's fanout buffers and a long wire. The
+interface root gate sits under the ``clk`` pin, clocked 2.46 ns before
+the reference register, and the OR gate that joins ``s_axis_tvalid`` with
+the registered wake terms drove the long wire to it (0.84 ns). Run efw120-2
+makes two fixes:
+
+- The timing patch registers ``pos_col == LAST_COLUMN - 1`` beside
+  ``pos_col`` as ``col_before_last``, loaded from ``next_col`` with the same
+  enable and reset to 0 like ``pos_col``, so ``last_pixel`` and
+  ``flush_end`` read a flop. The flag equals the compare in every reachable
+  state, because both load on the same edges and reset together, and no
+  port cycle changes.
+- The clock tree stage places the enable driver of each gate in
+  ``enable_beside_gates`` beside its root gate, so that repair buffers
+  drive the long wire.
+
+The measured result of run efw120-2 is in its run record.
 
 
 Budgets

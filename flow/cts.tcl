@@ -5,7 +5,7 @@ read_db $flow_dir/4_scan.odb
 read_constraints
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -365,6 +365,25 @@ foreach gate $root_gates {
   $inst setPlacementStatus PLACED
   incr index
 }
+
+# ENABLE DRIVERS BESIDE THEIR ROOT GATE
+# A root gate's enable can carry a port straight through one gate (s_axis_tvalid into the
+# interface gate). Placed between the pins and the gate, that gate drove the long wire itself,
+# 0.84 ns at 8.333 ns (run efw120-1), so it goes beside its root gate and repair buffers the
+# wires into it.
+foreach gate $enable_beside_gates {
+  set inst [$block findInst $gate]
+  set driver [[[$inst findITerm GATE] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts stderr "CTS no enable driver at $gate"
+    exit 1
+  }
+  set location [$inst getLocation]
+  [$driver getInst] setLocation [lindex $location 0] [expr {[lindex $location 1] - round($row_height * $dbu)}]
+  [$driver getInst] setPlacementStatus PLACED
+  puts "CTS [[$driver getInst] getName] beside $gate"
+}
+
 set pin_sinks [input_pins $pin_net]
 foreach iterm $pin_sinks { $iterm disconnect }
 set gate_inputs [lmap gate $root_gates {[$block findInst $gate] findITerm CLK}]

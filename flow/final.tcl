@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $flow_dir/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 set final_dir $::env(FINAL_DIR)
 
 check_net_names

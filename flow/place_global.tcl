@@ -18,7 +18,7 @@ if {[place_capture_flops $macro_halo $capture_max_shift] > 0} {
 # net weights would follow an incomplete netlist.
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 global_placement -density $place_density \
   -pad_left $place_pad_global -pad_right $place_pad_global
 

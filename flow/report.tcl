@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $flow_dir/3_place.odb
 set ::env(SDC_FILE) $::env(REPORT_SDC)
 read_constraints
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TIMING AT THE SLOW CORNER

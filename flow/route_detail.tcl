@@ -6,7 +6,7 @@ read_db $flow_dir/6_global_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 
 # DETAILED ROUTE
 # The router stops after a fixed number of passes. A run that has not reached zero by then is

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_constraints
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 source [file join [file dirname [info script]] route_setup.tcl]
 set block [ord::get_db_block]
 

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 check_net_names
 
 # SRAM INPUT DIODES
@@ -34,7 +34,9 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
+if {$route_global_hold} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 route_and_check incremental -end_incremental

@@ -4,7 +4,7 @@ read_db $flow_dir/3_place.odb
 read_constraints
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source [file join [file dirname [info script]] wire_rc.tcl]
+source $wire_rc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

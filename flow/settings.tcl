@@ -21,6 +21,7 @@ set klayout_map    $pdk_dir/libs.tech/klayout/tech/sg13g2.map
 if {[info exists ::env(FLOW_HOME)]} {
   set rcx_rules    $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 }
+set wire_rc_file   [file join [file dirname [file normalize [info script]]] wire_rc.tcl]
 set site           CoreSite
 set thread_count   4
 set route_thread_count 8
@@ -123,6 +124,7 @@ set root_gates {
   u_gate_coarse_mem.u_cell u_gate_weight.u_cell u_gate_out.u_cell u_gate_out_mem.u_cell
 }
 set root_gate_levels     2
+set enable_beside_gates  {}                 ;# root gates whose enable driver is placed beside them
 set cts_root_gate_pitch  12.0               ;# um between the root gates in their row under the pin
 set cts_trunk_buffer     sg13g2_buf_16      ;# root, node and repeater buffers
 set cts_gate_buffer      sg13g2_buf_16      ;# one beside each root gate
@@ -147,12 +149,18 @@ set cts_delay_first      0.07               ;# ns more for the first buffer of a
 set cts_balance_rounds   6
 set sram_lead_min        0.5                ;# ns ahead of the core register mean, slow corner
 set sram_lead_max        0.8
+set sram_slew_max        0.15               ;# ns at an SRAM clock pin, slow corner
 set tree_insertion_max   2.6                ;# ns, register mean at the slow corner
 set tree_spread_max      0.25               ;# ns, latest less earliest register of a domain, slow corner
 set axil_skew_max        0.15               ;# ns between the axil_clk and core register means
 set setup_margin         0.05
 set hold_margin          0.05
 set hold_buffer_percent  45                 ;# 40 stopped at 18,400 buffers with hold still open
+
+# GLOBAL ROUTE REPAIR
+# Hold repair at global route reads the region tree's core registers 0.182 ns later than
+# extraction does (run route-7), so a grade can leave hold to the route ECO's extracted parasitics.
+set route_global_hold  1
 
 # GLOBAL ROUTE
 set antenna_diode      sg13g2_antennanp
@@ -164,3 +172,29 @@ set sram_diode_shift   10.0                 ;# um along the row from the pin
 # DETAILED ROUTE AND FILL
 set route_max_iterations 40
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# SPEED GRADES
+# The 103 MHz values above are the defaults. The 120 MHz grade (GRADE=efw120) is built on the kit
+# update from synthesis on: the update's wire values and extraction rules from make eco_rules, and
+# its banned cells, which dont_use_cells already holds.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "efw"}]
+switch $grade {
+  efw {}
+  efw120 {
+    set kit_update_dir [file join [file dirname [file normalize [info script]]] .. build eco]
+    if {[info exists ::env(ECO_DIR)]} {
+      set kit_update_dir $::env(ECO_DIR)
+    }
+    set wire_rc_file   $kit_update_dir/wire_rc.tcl
+    set rcx_rules      $kit_update_dir/rcx_raised.rules
+    set banned_file    [open $kit_update_dir/banned_cells.txt]
+    lappend dont_use_cells {*}[read $banned_file]
+    close $banned_file
+    set clock_period_ps   8333
+    set enable_beside_gates {u_gate_if.u_cell}
+    set route_global_hold 0
+  }
+  default {
+    error "GRADE $grade is neither efw nor efw120"
+  }
+}

@@ -35,7 +35,7 @@ close $file
 
 read_verilog $work/chains.v
 link_design chains
-source [file join [file dirname [info script]] .. flow wire_rc.tcl]
+source $wire_rc_file
 
 # PARASITICS
 lassign $wire_clock ohm_per_um pf_per_um

@@ -66,6 +66,11 @@ step flow make flow
 step signoff_early signoff run signoff/efw.toml --early build/flow/3_place.odb \
   --out build/signoff/ci-early -j "$JOBS"
 
+# The 120 MHz grade through placement, on the kit update, and its constraints at 8.333 ns.
+step efw120_flow make efw120_place
+step efw120_early signoff run signoff/efw120.toml --early build/efw120/flow/3_place.odb \
+  --out build/signoff/ci-efw120-early -j "$JOBS"
+
 # The sign-off feed points must follow the floorplan.
 feed_points_fresh() {
   ODB=build/flow/2_floorplan.odb OUT=$CI_DIR/efw.feed.toml \

@@ -7,7 +7,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_corner_spef $::env(SPEF)
   set parasitics "extracted ([file tail $::env(SPEF)])"
 } else {
-  source [file join [file dirname [info script]] .. flow wire_rc.tcl]
+  source $wire_rc_file
   set_routing_layers -signal $signal_layers -clock $clock_layers
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -5,7 +5,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(REPORT_SDC)
 read_constraints
-source [file join [file dirname [info script]] .. flow wire_rc.tcl]
+source $wire_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_corner_spef $::env(SPEF)
@@ -121,10 +121,11 @@ foreach corner $flow_corners {
   }
 }
 
-# SRAM CLOCK LEAD
-# Lead of each SRAM clock pin on the core register mean; the window applies at the slow corner.
+# SRAM CLOCK LEAD AND SLEW
+# Lead of each SRAM clock pin on the core register mean, and its slew, which the SRAM's
+# clock-to-output follows. Both limits apply at the slow corner.
 puts ""
-puts [format "%-36s %8s %8s %8s %9s" "SRAM clock pin" slow typ fast "typ slew"]
+puts [format "%-36s %8s %8s %8s %9s %9s" "SRAM clock pin" slow typ fast "slow slew" "typ slew"]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -139,13 +140,21 @@ foreach inst [$block getInsts] {
     set flag "  FAIL outside $sram_lead_min to $sram_lead_max"
     incr failures
   }
-  set slew [pin_slew $pin typ]
-  if {$slew eq ""} {
-    set flag "$flag  FAIL unread slew"
-    incr failures
-    set slew nan
+  set slews {}
+  foreach corner {slow typ} {
+    set slew [pin_slew $pin $corner]
+    if {$slew eq ""} {
+      set flag "$flag  FAIL unread $corner slew"
+      incr failures
+      set slew nan
+    }
+    lappend slews $slew
   }
-  puts [format "%-36s %8.3f %8.3f %8.3f %9.3f%s" [get_full_name $pin] {*}$leads $slew $flag]
+  if {[lindex $slews 0] ne "nan" && [lindex $slews 0] > $sram_slew_max} {
+    set flag "$flag  FAIL slew over $sram_slew_max"
+    incr failures
+  }
+  puts [format "%-36s %8.3f %8.3f %8.3f %9.3f %9.3f%s" [get_full_name $pin] {*}$leads {*}$slews $flag]
 }
 
 if {$failures > 0} {

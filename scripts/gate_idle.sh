@@ -19,6 +19,18 @@ threads=${THREADS:-4}
 design_json=${DESIGN_JSON:-design.json}
 read -r -a bench < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json")
 vectors=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design_json")
+
+# BENCH CLOCK
+# A speed grade's bench runs carry its core clock period, and every run here takes it as well.
+# Without one the bench keeps its own period.
+period=$(python3 -c 'import json, sys
+runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+periods = {next((arg.split("=", 1)[1] for arg in run.split() if arg.startswith("+period_ns=")), "") for run in runs}
+print(periods.pop() if len(periods) == 1 else "several")' "$design_json")
+[ "$period" != several ] || fail "the bench runs in $design_json differ in +period_ns"
+clock_args=()
+[ -z "$period" ] || clock_args=("+period_ns=$period")
+
 case $mode in
   rtl)
     source_root=$(realpath -m "${2:-.}")
@@ -80,7 +92,7 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-M
 run() {
   local log=$out_dir/$(tr ' +=' '_' <<<"$1").log
   # shellcheck disable=SC2086
-  "$out_dir/obj/bench" +test=$1 +vectors="$vectors" >"$log" 2>&1 || { echo "exit $? (log $log)"; return 1; }
+  "$out_dir/obj/bench" +test=$1 +vectors="$vectors" "${clock_args[@]}" >"$log" 2>&1 || { echo "exit $? (log $log)"; return 1; }
   grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL\|^ERROR\|%Error\|Assertion failed" "$log" \
     || { echo "the bench failed (log $log)"; return 1; }
 }

@@ -10,7 +10,7 @@ fail() {
 [ $# -ge 2 ] && [ $# -le 3 ] || fail "usage: $0 NETLIST SPEF [SDC]"
 netlist=$(realpath -m "$1")
 spef=$(realpath -m "$2")
-sdc=$(realpath -m "${3:-constraints/func.sdc}")
+sdc=$(realpath -m "${3:-${FUNC_SDC:-constraints/func.sdc}}")
 out_dir=${OUT_DIR:-build/power/idle}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -21,6 +21,20 @@ limit_pct=15
 design_json=${DESIGN_JSON:-design.json}
 read -r -a bench < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json")
 vectors=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design_json")
+
+# BENCH CLOCK
+# A speed grade's bench runs carry its core clock period, and the activity runs here take it as
+# well. Without one the bench runs at the design's own period. The power runs stop on an SDC
+# whose core clock differs, since the power would then be figured at another frequency.
+period=$(python3 -c 'import json, sys
+runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+periods = {next((arg.split("=", 1)[1] for arg in run.split() if arg.startswith("+period_ns=")), "") for run in runs}
+print(periods.pop() if len(periods) == 1 else "several")' "$design_json")
+[ "$period" != several ] || fail "the bench runs in $design_json differ in +period_ns"
+clock_args=()
+[ -z "$period" ] || clock_args=("+period_ns=$period")
+bench_period=${period:-$(python3 -c 'import json, sys
+print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"])' "$design_json")}
 
 for input in "$netlist" "$spef" "$sdc" "${bench[@]}" tests/idle_power_dump.sv "$vectors/workload/beats.hex" \
   "$library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
@@ -61,12 +75,13 @@ verilator --binary --timing --trace --trace-underscore -j "$threads" -Wno-fatal 
   >"$out_dir/build.log" 2>&1 || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }
 built=$(date +%s)
 echo "IDLE_POWER build $((built - start)) s"
+[ -z "$period" ] || echo "IDLE_POWER bench clock period $period ns"
 
 # WORKLOAD RUN
 # The plain run gives the verdict and the window times. The bench's generators are seeded, so
 # the two dump runs repeat it exactly up to the end of their window.
 status=0
-"$out_dir/obj/bench" +test=workload +vectors="$vectors" >"$out_dir/workload.log" 2>&1 || status=$?
+"$out_dir/obj/bench" +test=workload +vectors="$vectors" "${clock_args[@]}" >"$out_dir/workload.log" 2>&1 || status=$?
 ran=$(date +%s)
 echo "IDLE_POWER workload run $((ran - built)) s"
 grep "^FIGURE\|^BENCH" "$out_dir/workload.log" || true
@@ -91,8 +106,8 @@ idle_end=$(figure idle_end_ns) || fail "no FIGURE idle_end_ns in $out_dir/worklo
 dump() {
   local window=$1
   local log=$out_dir/$window.log
-  "$out_dir/obj/bench" +test=workload +vectors="$vectors" +dump_file="$out_dir/$window.vcd" +dump_start_ns="$2" +dump_end_ns="$3" \
-    >"$log" 2>&1 || return 1
+  "$out_dir/obj/bench" +test=workload +vectors="$vectors" "${clock_args[@]}" +dump_file="$out_dir/$window.vcd" \
+    +dump_start_ns="$2" +dump_end_ns="$3" >"$log" 2>&1 || return 1
   grep -q "^DUMP END" "$log" && ! grep -q "^BENCH FAIL\|^ERROR\|^DUMP FAIL\|%Error" "$log" || return 1
   # The simulator traces the bench's real variables with the design, and the timer's VCD reader
   # stops on a real value, so those value changes are dropped.
@@ -115,7 +130,8 @@ echo "IDLE_POWER dumps $((dumped - ran)) s, $(du -m "$out_dir/full.vcd" | cut -f
 # POWER
 power() {
   local window=$1
-  WINDOW=$window NETLIST=$netlist SPEF=$spef SDC=$sdc VCD=$out_dir/$window.vcd REPORT=$out_dir/$window.power.rpt \
+  WINDOW=$window NETLIST=$netlist SPEF=$spef SDC=$sdc BENCH_PERIOD_NS=$bench_period VCD=$out_dir/$window.vcd \
+    REPORT=$out_dir/$window.power.rpt \
     THREADS=$((threads / 2)) openroad -no_init -no_splash -exit -threads $((threads / 2)) scripts/idle_power.tcl \
     >"$out_dir/$window.openroad.log" 2>&1
 }

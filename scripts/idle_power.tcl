@@ -32,6 +32,13 @@ link_design efw
 # CONSTRAINTS AND PARASITICS
 read_strict SDC [list read_sdc $::env(SDC)]
 set_propagated_clock [all_clocks]
+# The activity follows the bench's clock, so an SDC at another period would misstate the power.
+if {[info exists ::env(BENCH_PERIOD_NS)]} {
+  set period [get_property [get_clocks core_clk] period]
+  if {abs($period - $::env(BENCH_PERIOD_NS)) > 1e-4} {
+    stop "core_clk period $period ns in $::env(SDC), the bench ran at $::env(BENCH_PERIOD_NS) ns"
+  }
+}
 
 read_spef $::env(SPEF)
 tee -variable spef_log -quiet {report_parasitic_annotation -report_unannotated}

@@ -19,16 +19,41 @@ library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 threads=${THREADS:-4}
 
-read -r -a design < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-read -r -a bench < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# DESIGN_JSON names the revised block's sources, with their own bench and cases.
+design_json=${DESIGN_JSON:-design.json}
+read -r -a design < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+read -r -a bench < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json")
+vectors=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design_json")
+recombine=""
+bench_index=""
+for index in "${!design[@]}"; do
+  [ "$(basename "${design[$index]}")" != efw_recombine.sv ] || recombine=${design[$index]}
+done
+for index in "${!bench[@]}"; do
+  [ "$(basename "${bench[$index]}")" != efw_tb.sv ] || bench_index=$index
+done
+[ -n "$recombine" ] || fail "efw_recombine.sv is not in the files of $design_json"
+[ -n "$bench_index" ] || fail "efw_tb.sv is not in the bench files of $design_json"
+bench_source=${bench[$bench_index]}
 
-for input in "${design[@]}" "${bench[@]}" tests/sink_stall_watch.sv tests/cases/stalls/beats.hex \
+# BENCH CLOCK
+# A speed grade's bench runs carry its core clock period, and every run here takes it as well.
+# Without one the bench keeps its own period.
+period=$(python3 -c 'import json, sys
+runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+periods = {next((arg.split("=", 1)[1] for arg in run.split() if arg.startswith("+period_ns=")), "") for run in runs}
+print(periods.pop() if len(periods) == 1 else "several")' "$design_json")
+[ "$period" != several ] || fail "the bench runs in $design_json differ in +period_ns"
+clock_args=()
+[ -z "$period" ] || clock_args=("+period_ns=$period")
+
+for input in "${design[@]}" "${bench[@]}" tests/sink_stall_watch.sv "$vectors/stalls/beats.hex" \
   "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -s "$input" ] || fail "missing or empty $input"
 done
 
-depth=$(sed -n -E 's/^ *localparam int +DEPTH += *([0-9]+);.*/\1/p' rtl/efw_recombine.sv)
-[[ $depth =~ ^[0-9]+$ ]] || fail "no single output FIFO DEPTH in rtl/efw_recombine.sv"
+depth=$(sed -n -E 's/^ *localparam int +DEPTH += *([0-9]+);.*/\1/p' "$recombine")
+[[ $depth =~ ^[0-9]+$ ]] || fail "no single output FIFO DEPTH in $recombine"
 
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
@@ -38,23 +63,15 @@ mkdir -p "$out_dir"
 # static: drawn once, it never picks a long stall. The copy declares it automatic and changes
 # nothing else. --as-locked keeps the bench as it is.
 pattern='^( *)int unsigned draw = next_random\(sink_random\) % 100;$'
-matches=$(grep -c -E "$pattern" tb/efw_tb.sv || true)
-[ "$matches" -eq 1 ] || fail "the sink's draw declaration matches $matches lines of tb/efw_tb.sv, expected one"
-cp tb/efw_tb.sv "$out_dir/efw_tb.sv"
+matches=$(grep -c -E "$pattern" "$bench_source" || true)
+[ "$matches" -eq 1 ] || fail "the sink's draw declaration matches $matches lines of $bench_source, expected one"
+cp "$bench_source" "$out_dir/efw_tb.sv"
 if [ -z "$variant" ]; then
   sed -i -E "s/$pattern/\\1automatic int unsigned draw = next_random(sink_random) % 100;/" "$out_dir/efw_tb.sv"
-  changed=$(diff tb/efw_tb.sv "$out_dir/efw_tb.sv" | grep -c "^[<>]" || true)
-  [ "$changed" -eq 2 ] || fail "the bench copy differs from tb/efw_tb.sv in other than the draw line"
+  changed=$(diff "$bench_source" "$out_dir/efw_tb.sv" | grep -c "^[<>]" || true)
+  [ "$changed" -eq 2 ] || fail "the bench copy differs from $bench_source in other than the draw line"
 fi
-
-copied=0
-for index in "${!bench[@]}"; do
-  if [ "${bench[$index]}" = tb/efw_tb.sv ]; then
-    bench[index]=$out_dir/efw_tb.sv
-    copied=1
-  fi
-done
-[ "$copied" -eq 1 ] || fail "tb/efw_tb.sv is not in the bench files of design.json"
+bench[bench_index]=$out_dir/efw_tb.sv
 
 # CELL MODELS
 cat >"$out_dir/clock_gate.v" <<'VERILOG'
@@ -82,7 +99,7 @@ seeds=(1 2 3)
 failed=()
 for seed in "${seeds[@]}"; do
   log=$out_dir/stalls_seed_$seed.log
-  if ! "$out_dir/obj/bench" +test=stalls +seed="$seed" >"$log" 2>&1; then
+  if ! "$out_dir/obj/bench" +test=stalls +seed="$seed" +vectors="$vectors" "${clock_args[@]}" >"$log" 2>&1; then
     echo "stalls seed $seed: exit status not zero (log $log)"
     failed+=("$seed")
   elif ! grep -q "^BENCH PASS$" "$log" || grep -q "^BENCH FAIL\|^ERROR\|%Error\|Assertion failed" "$log"; then

@@ -10,7 +10,7 @@ fail() {
 [ $# -eq 2 ] || fail "usage: $0 NETLIST VIEWS_DIR"
 netlist=$(realpath -m "$1")
 views_dir=$(realpath -m "$2")
-sdc=$(realpath -m constraints/func.sdc)
+sdc=$(realpath -m "${FUNC_SDC:-constraints/func.sdc}")
 out_dir=${OUT_DIR:-build/power/figures}
 threads=${THREADS:-3}
 corners="typ slow"

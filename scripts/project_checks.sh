@@ -2,11 +2,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-[ $# -eq 3 ] || { echo "PROJECT CHECKS FAIL usage: $0 base|eco|metal SOURCE_DIR LOG_DIR"; exit 1; }
+usage="usage: $0 base|eco|metal|efw120 SOURCE_DIR LOG_DIR"
+[ $# -eq 3 ] || { echo "PROJECT CHECKS FAIL $usage"; exit 1; }
 variant=$1
 source_dir=$2
 log_dir=$3
 failed=""
+case $variant in
+  base|eco|metal|efw120) ;;
+  *) echo "PROJECT CHECKS FAIL unknown variant $variant, $usage"; exit 1 ;;
+esac
 mkdir -p "$log_dir"
 
 check() {
@@ -20,24 +25,36 @@ check() {
   fi
 }
 
+# 120 MHZ GRADE
+# The grade's checks read its settings, its flow folder and its functional SDC. FLOW_DIR and
+# REPORT_SDC are set here because make exports the 103 MHz ones to every recipe.
+grade_dir=${GRADE_DIR:-build/efw120}
+grade=()
+if [ "$variant" = efw120 ]; then
+  grade=(GRADE=efw120 FLOW_DIR="$grade_dir/flow" REPORT_SDC=constraints/efw120/func.sdc
+    FUNC_SDC=constraints/efw120/func.sdc)
+fi
+
 # CLOCK TREE AND SCAN
-check clock_skew env ODB="$source_dir/efw.odb" SPEF="$source_dir/efw.spef" \
+check clock_skew env "${grade[@]}" ODB="$source_dir/efw.odb" SPEF="$source_dir/efw.spef" \
   openroad -no_init -no_splash -exit scripts/clock_skew.tcl
 # The metal ECO lengthens two chains and writes its own chain list.
-chain_list=${FLOW_DIR:-build/flow}/scan_chains.txt
-if [ "$variant" = metal ]; then
-  chain_list=$source_dir/scan_chains.txt
-fi
+case $variant in
+  metal)  chain_list=$source_dir/scan_chains.txt ;;
+  efw120) chain_list=$grade_dir/flow/scan_chains.txt ;;
+  *)      chain_list=${FLOW_DIR:-build/flow}/scan_chains.txt ;;
+esac
 check scan_shift env OUT_DIR="build/sim/scan_shift-$variant" \
   scripts/scan_shift.sh "$source_dir/efw.odb" "$chain_list"
 
 # NETLIST
 revision=()
-if [ "$variant" = metal ]; then
-  revision=(EXPECT_ID=45465702 DESIGN_JSON="${METAL_DIR:-build/metal}/src/design.json")
-fi
+case $variant in
+  metal)  revision=(EXPECT_ID=45465702 DESIGN_JSON="${METAL_DIR:-build/metal}/src/design.json") ;;
+  efw120) revision=(EXPECT_ID=45465702 DESIGN_JSON="$grade_dir/src/design.json") ;;
+esac
 check xcheck env "${revision[@]}" OUT_DIR="build/sim/xcheck-$variant" scripts/xcheck.sh netlist "$source_dir/efw.v"
-check gated_flops env NETLIST="$source_dir/efw.v" openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+check gated_flops env "${grade[@]}" NETLIST="$source_dir/efw.v" openroad -no_init -no_splash -exit scripts/gated_flops.tcl
 
 # LAYOUT
 check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$source_dir/efw.gds" efw
@@ -45,12 +62,13 @@ check antenna_strict env OUT_DIR="build/signoff/antenna_strict-$variant" \
   scripts/antenna_strict.sh "$source_dir/efw.gds" efw
 
 # POWER
-check idle_power env "${revision[@]}" OUT_DIR="build/power/idle-$variant" \
+check idle_power env "${revision[@]}" "${grade[@]}" OUT_DIR="build/power/idle-$variant" \
   scripts/idle_power.sh "$source_dir/efw.v" "$source_dir/efw.spef"
 
 # CLOCK GATING
 # The kit-update ECO changes no RTL, so the RTL and the synthesized netlist are checked with the
-# frozen design only. The metal ECO's revised RTL and its synthesis are checked with it.
+# frozen design only. The metal ECO's revised RTL and its synthesis are checked with it, and the
+# 120 MHz grade's own copies, synthesis and long sink stalls with the grade.
 check gate_idle env "${revision[@]}" OUT_DIR="build/sim/gate_idle-$variant" scripts/gate_idle.sh netlist "$source_dir/efw.v"
 if [ "$variant" = base ]; then
   check gate_idle_rtl env OUT_DIR=build/sim/gate_idle-rtl scripts/gate_idle.sh rtl
@@ -62,6 +80,13 @@ if [ "$variant" = metal ]; then
   check gate_idle_rtl env "${revision[@]}" OUT_DIR=build/sim/gate_idle-metal-rtl scripts/gate_idle.sh rtl
   check gate_idle_synth env "${revision[@]}" OUT_DIR=build/sim/gate_idle-metal-synth \
     scripts/gate_idle.sh netlist "${METAL_DIR:-build/metal}/synth/efw.v"
+fi
+if [ "$variant" = efw120 ]; then
+  check gate_idle_rtl env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw120-rtl scripts/gate_idle.sh rtl
+  check long_stalls env DESIGN_JSON="$grade_dir/src/design.json" OUT_DIR=build/sim/long_stalls-efw120 \
+    scripts/long_stalls.sh
+  check gate_idle_synth env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw120-synth \
+    scripts/gate_idle.sh netlist "$grade_dir/synth/efw.v"
 fi
 
 if [ -n "$failed" ]; then

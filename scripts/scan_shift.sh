@@ -2,8 +2,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-design=${1:-build/flow/4_scan.odb}
-chain_list=${2:-build/flow/scan_chains.txt}
+design=${1:-${FLOW_DIR:-build/flow}/4_scan.odb}
+chain_list=${2:-${FLOW_DIR:-build/flow}/scan_chains.txt}
 out_dir=${OUT_DIR:-build/sim/scan_shift}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_1024x64_c2_bm_bist

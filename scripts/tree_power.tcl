@@ -5,7 +5,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(REPORT_SDC)
 read_constraints
-source [file join [file dirname [info script]] .. flow wire_rc.tcl]
+source $wire_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_corner_spef $::env(SPEF)

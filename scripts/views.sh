@@ -12,9 +12,9 @@ source_dir=$1
 views_dir=$2
 work_dir=$views_dir/work
 threads=${THREADS:-3}
-export SOURCE_DIR=$source_dir VIEWS_DIR=$views_dir RCX_RULES=${RCX_RULES:-}
+export SOURCE_DIR=$source_dir VIEWS_DIR=$views_dir RCX_RULES=${RCX_RULES:-} FUNC_SDC=${FUNC_SDC:-constraints/func.sdc}
 
-for input in "$source_dir/efw.odb" "$source_dir/efw.v" "$source_dir/efw.gds" constraints/func.sdc constraints/shift.sdc; do
+for input in "$source_dir/efw.odb" "$source_dir/efw.v" "$source_dir/efw.gds" "$FUNC_SDC" constraints/shift.sdc; do
   [ -s "$input" ] || fail "missing or empty $input"
 done
 [ -z "$RCX_RULES" ] || [ -s "$RCX_RULES" ] || fail "missing extraction rules $RCX_RULES"

@@ -36,7 +36,8 @@ done
 # through Yosys: elaborated and processed, not optimized, and with the assertions removed
 # because the bench checks those and they fire on unknown inputs during reset.
 if [ "$mode" = rtl ]; then
-  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  # DESIGN_JSON names the revised block's sources.
+  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
   source_paths=""
   for source in $sources; do
     source_paths+=" $source_root/$source"
