@@ -147,15 +147,19 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route.sha
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log
 
 # TIMING ECO ON THE ROUTED DATABASE
+# Three passes at 103 MHz. The 120 MHz grade runs a fourth, which only trims the clock tree.
+ECO_PASSES ?= 3
+export ECO_PASSES
 eco_route: $(FLOW_DIR)/7_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES) $(SDC_INPUTS))
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES) $(SDC_INPUTS),ECO_PASSES=$(ECO_PASSES))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.sha
-	ECO_PASS=1 $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco1.log
-	ECO_PASS=2 $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco2.log
-	ECO_PASS=3 $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  name=7_eco$$pass; if [ $$pass -eq $(ECO_PASSES) ]; then name=7_eco; fi; \
+	  ECO_PASS=$$pass $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/$$name.log; \
+	done
 
 # FINAL DATABASE, NETLIST AND GDS
 FINAL_DIR ?= build/final
@@ -414,7 +418,7 @@ GRADE_SRC := $(GRADE_DIR)/src
 GRADE_INPUTS := $(METAL_INPUTS) eco/grade_src.sh $(wildcard eco/efw120_timing.patch)
 GRADE_KIT := $(ECO_DIR)/wire_rc.tcl $(ECO_DIR)/rcx_raised.rules $(ECO_DIR)/banned_cells.txt
 grade_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE=efw120 GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(grade_rtl)" \
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=efw120 GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(grade_rtl)" ECO_PASSES=4 \
   SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow FINAL_DIR=$(GRADE_DIR)/final \
   SDC_FILE=constraints/efw120/flow.sdc REPORT_SDC=constraints/efw120/func.sdc
 

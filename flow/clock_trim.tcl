@@ -12,6 +12,12 @@ set trim_step        0.10                  ;# ns of each further buffer
 set trim_rounds      3
 set trim_sram_lead   0.66                  ;# ns, the tree aimed at 0.62
 
+# A pass after the third adds no chains, so that it changes few nets. It sizes up late leaves
+# (below) and takes delay out of wholly late branches as before.
+if {$eco_pass > 3} {
+  set trim_rounds 0
+}
+
 proc trim_arrival {iterm} {
   set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -228,6 +234,29 @@ foreach clock_iterm $slow_pins {
 }
 puts "TRIM [llength $slow_pins] register clock pins over $trim_clock_slew ns: $moved moved to a nearby leaf,\
   $upsized drivers sized up, $beside buffers beside the register"
+
+# LATE LEAVES
+# On the 120 MHz grade the third pass left one leaf of seven registers 0.08 ns above the rest,
+# at the end of a 1.2 mm stretch with no delay buffer above it, and a spread of 0.258 ns (run
+# efw120-2). In a later pass a leaf buffer whose registers all arrive above the first window
+# takes the next drive up, which took 0.054 ns off that leaf.
+if {$eco_pass > 3} {
+  trim_tree
+  set top [expr {$trim(median) + $trim_half_window}]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_leaf_* [$inst getName]]} continue
+    set times [lmap load [fanout_pins [[$inst findITerm X] getNet]] {trim_arrival $load}]
+    if {[llength $times] == 0 || "" in $times || [tcl::mathfunc::min {*}$times] <= $top} continue
+    regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive
+    set stronger [[ord::get_db] findMaster $stem[expr {$drive * 2}]]
+    if {$stronger eq "NULL"} continue
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex [get_lib_cells */[$stronger getName]] 0]
+    $inst setPlacementStatus PLACED
+    incr sized
+  }
+  puts [format "TRIM %d late leaf buffers sized up, above %.3f ns" $sized $top]
+}
 if {[llength $slow_pins] > 0} { trim_parasitics }
 
 # LATE BRANCHES

@@ -8,9 +8,10 @@ set_thread_count $route_thread_count
 # on the region tree (run route-6), and only an extraction written from a database read afresh
 # can be trusted.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-set eco_input [dict get {1 7_route 2 7_eco1 3 7_eco2} $eco_pass]
-set eco_output [dict get {1 7_eco1 2 7_eco2 3 7_eco} $eco_pass]
-set eco_tag [dict get {1 {} 2 p2_ 3 p3_} $eco_pass]
+set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 3}]
+set eco_input [expr {$eco_pass == 1 ? "7_route" : "7_eco[expr {$eco_pass - 1}]"}]
+set eco_output [expr {$eco_pass == $eco_passes ? "7_eco" : "7_eco$eco_pass"}]
+set eco_tag [expr {$eco_pass == 1 ? "" : "p${eco_pass}_"}]
 
 read_db $flow_dir/$eco_input.odb
 set ::clock_tree_built 1
@@ -256,5 +257,5 @@ extract_and_read $flow_dir/$eco_output.spef
 report_route_timing $eco_output
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/${eco_output}_electrical.rpt
 puts "ECO [regexp -all -line {\(VIOLATED\)} [exec cat $flow_dir/${eco_output}_electrical.rpt]] electrical violations after the ECO"
-stage_summary [dict get {1 eco1 2 eco2 3 eco} $eco_pass] - 0
+stage_summary [expr {$eco_pass == $eco_passes ? "eco" : "eco$eco_pass"}] - 0
 write_summary
