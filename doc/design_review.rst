@@ -324,13 +324,13 @@ cycle. Its findings:
        port buffer sized up to ``sg13g2_buf_8`` on 0.366 pF. The plan counts
        the class closed on placement estimates, which cannot see the detour.
      - serious
-     - The placement stage places the FIFO's control, entries and port flops
-       with their nested gates in band B beside the east pins, found by
-       query on ``u_recombine``, so that ``m_axis_tready`` reaches the pop
-       logic without crossing an SRAM. If that does not close,
-       ``m_axis_tready`` goes into one flop behind a two-entry output
-       buffer, which is an RTL change and needs the bench again. No class is
-       counted closed before routing.
+     - No class is counted closed before routing. The placement was left
+       as it is, because after routing and the route ECO the class closed
+       on extracted parasitics: +0.455 ns to the nested gates, +0.606 ns to
+       the FIFO entries and +0.647 ns to ``m_axis_tdata`` at the slow
+       corner, with repair's larger port buffer on the detour. Moving the
+       FIFO beside the east pins, or a registered ready behind a two-entry
+       buffer, stays the fix if a later change takes that room.
      - the trial record of run efw120-2 (routed length and slack of the
        ``m_axis_tready`` paths at the slow corner); the grade's sign-off run
    * - G2
@@ -395,6 +395,7 @@ cycle. Its findings:
        120 MHz, but the grade's power goal is 70.0 mW, slightly looser than
        the rule that the section states.
      - minor
-     - The goal is set to 69.9 mW. Release 1.4's layout scales to at most
-       63.3 mW, so about 6.6 mW of room remains.
+     - The goal is set to 69.9 mW, which is stricter than 70.0 mW. Release
+       1.4's layout scales to at most 63.3 mW, so about 6.6 mW of room
+       remains.
      - the ``power_mw`` goal of the grade's sign-off run

@@ -386,10 +386,51 @@ again, with 2,951 um of wire more than before. Two scan chains are one flop
 longer (chains 0 and 10), the LEF is unchanged, and the models and SDC come
 from ``views/metal/`` and ``build/views-metal``.
 
+120 MHz grade
+-------------
+
+The ``efw120`` database is a fourth layout of the same block for a core
+clock of 120 MHz. It is revision 2, as the metal ECO is, and reads ``ID``
+0x45465702, so firmware treats it as the metal ECO. It was laid out from
+synthesis on with the kit update applied (the banned cells never used, the
+raised Metal2 to Metal5 capacitance in the flow, the extraction and
+sign-off), so no kit ECO follows it. The outline, pins, pin order, supply
+straps and feed points are those of the 103 MHz databases, and the port
+budgets are the same in ns.
+
+=========================  ==============  ==============  ==============  ===========================
+database                   ``core_clk``    ``axil_clk``    ``ID``          views
+=========================  ==============  ==============  ==============  ===========================
+frozen (route-7)           9.708 ns        19.416 ns       0x45465701      ``views/``
+kit-update ECO             9.708 ns        19.416 ns       0x45465701      ``views/eco/``
+metal ECO                  9.708 ns        19.416 ns       0x45465702      ``views/metal/``
+``efw120`` (efw120-2)      8.333 ns        16.666 ns       0x45465702      ``views/efw120/``
+=========================  ==============  ==============  ==============  ===========================
+
+``make views VARIANT=efw120`` writes its views to ``build/efw120/views``
+from ``build/efw120/final``. Its LEF equals the 103 MHz one, and a chip
+that takes the grade must take its models and chip SDC from
+``views/efw120/`` and ``build/efw120/views``. The grade's reference register
+latencies,
+with extracted parasitics and no derates, are:
+
+=======  ==================  ==================
+corner   ``core_clk``        ``axil_clk``
+=======  ==================  ==================
+slow     2.524 ns            2.558 ns
+typ      1.598 ns            1.594 ns
+fast     1.079 ns            1.066 ns
+=======  ==================  ==================
+
+Its reset bounds are one period of the grade's clocks (8.333 ns for
+``rst_n`` and 16.666 ns for ``s_axil_aresetn``), and everything else in
+these notes holds for it, with the period of the table above in place of
+9.708 ns.
+
 What the chip provides
 ----------------------
 
-- ``clk`` at 9.708 ns and ``s_axil_aclk`` at twice that from the same root,
+- ``clk`` at 9.708 ns (8.333 ns for ``efw120``) and ``s_axil_aclk`` at twice that from the same root,
   rising edges aligned, within 100 ps of each other at the pins, with jitter
   inside 0.3 ns setup and 0.05 ns hold uncertainty.
 - Clocks that run through every reset, and resets held for at least 5 edges of

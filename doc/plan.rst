@@ -883,7 +883,7 @@ figure                          103 MHz          ``efw120``
 ==============================  ===============  ===============
 ``core_clk``                    9.708 ns         8.333 ns
 ``axil_clk``                    19.416 ns        16.666 ns
-power in sign-off's check       at most 60.0 mW  at most 70.0 mW
+power in sign-off's check       at most 60.0 mW  at most 69.9 mW
 placed cell area (um2)          at most 845,000  at most 870,000
 ==============================  ===============  ===============
 
@@ -1033,7 +1033,15 @@ makes two fixes:
   ``enable_beside_gates`` beside its root gate, so that repair buffers
   drive the long wire.
 
-The measured result of run efw120-2 is in its run record.
+The route ECO runs four passes on the grade, three at 103 MHz. The fourth
+adds no delay chains, since the third pass's chains, placed on estimated
+wires, left one leaf 0.08 ns above the rest and a spread of 0.258 ns. It
+sizes up each leaf buffer whose registers all arrive above the register
+median plus 0.08 ns, and takes delay out of late branches as the earlier
+passes do. Run efw120-2 closed every class at the slow corner on extracted
+parasitics, with +0.096 ns on the row select and +0.455 ns from
+``m_axis_tready`` to the nested gates, and a spread of 0.204 ns, as its run
+record gives.
 
 
 Budgets

@@ -237,7 +237,7 @@ puts "TRIM [llength $slow_pins] register clock pins over $trim_clock_slew ns: $m
 
 # LATE LEAVES
 # On the 120 MHz grade the third pass left one leaf of seven registers 0.08 ns above the rest,
-# at the end of a 1.2 mm stretch with no delay buffer above it, and a spread of 0.258 ns (run
+# behind two long clock nets with no delay buffer above it, and a spread of 0.258 ns (run
 # efw120-2). In a later pass a leaf buffer whose registers all arrive above the first window
 # takes the next drive up, which took 0.054 ns off that leaf.
 if {$eco_pass > 3} {

@@ -12,7 +12,9 @@ kit update's rules, Metal2 to Metal5 capacitance +8%. Runs clean-1 and clean-3
 are each one ``make signoff`` from a clean checkout, which repeated route-5
 exactly, and runs clean-4 and clean-5 are the same for route-6 and route-7
 (clean-5 with the metal ECO of run metal-1 as a third database). Run clean-2 was stopped after the frozen database's sign-off failed
-on a gate-level run's time limit.
+on a gate-level run's time limit. The efw120 rows are the 120 MHz grade,
+timed at 8.333 ns (``axil_clk`` 16.666 ns) with the kit update's capacitance
+from synthesis on, by the flow up to its timing ECO.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -58,4 +60,9 @@ metal-1    97990ba  2       metal ECO    +0.438 (flow)          +5.967 (flow)   
 clean-5    97990ba  2       timing ECO   +0.870 (sign-off)      +6.235 (flow)          +0.037        0         0    819,272     release-1.4.rst
 clean-5    97990ba  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)          +0.044        n/a       0    819,327     release-1.4.rst
 clean-5    97990ba  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.4.rst
+efw120-1   416be24  2       clock tree   -0.425 / -0.845        +3.826 / 0             +0.046        n/a       n/a  794,012     efw120-1.rst
+efw120-2   416be24  2       clock tree   +0.072 / 0             +3.828 / 0             +0.043        n/a       n/a  791,933     efw120-2.rst
+efw120-2   416be24  2       global rte   -0.213 / -0.459        +3.726 / 0             -0.427        0         n/a  798,554     efw120-2.rst
+efw120-2   416be24  2       detail rte   -0.115 / -0.209        +3.925 / 0             -0.041        n/a       0    798,831     efw120-2.rst
+efw120-2   d85fba6  2       timing ECO   +0.096 (flow)          +3.796 (flow)          +0.051        0         0    810,471     efw120-2.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

@@ -65,10 +65,10 @@ reason = "the register port answers only OKAY (0) or SLVERR (2), so the low bit 
 extra_rules = false
 
 # POWER AND AREA TARGETS OF THE GRADE
-# 60 mW at 103 MHz is 70 mW at the same energy per pixel at 120 MHz.
+# 60 mW at 103 MHz is 69.9 mW at the same energy per pixel at 120 MHz.
 [[goal]]
 figure = "power_mw"
-max = 70.0
+max = 69.9
 
 [[goal]]
 figure = "cell_area_um2"
