@@ -12,6 +12,8 @@ source [file join $here ports.sdc]
 source [file join $here resets.sdc]
 
 # TEST MODE
+# test_mode is set before a test session and held through it, so no path from it is timed. Its reset bypass
+# would otherwise be timed from the pin to every flop's reset and through the port gates to the outputs.
 set_false_path -from [get_ports test_mode]
 
 # SCAN ENABLE

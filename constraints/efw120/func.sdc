@@ -8,7 +8,9 @@ set here [file join [file dirname [info script]] ..]
 source [file join $here clocks.sdc]
 
 # TEST PINS
+# test_mode low keeps the reset synchronizers in the reset path and the SRAMs enabled, as in operation.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects functional data at every scan flop and leaves each clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join $here ports.sdc]
