@@ -260,7 +260,7 @@ endif
 
 # Port slacks of the typical, slow and fast models in a wrapper against the flat block.
 model_check:
-	THREADS=$(THREADS) scripts/model_check.sh $(VIEWS_DIR)
+	$(VIEWS_ENV) THREADS=$(THREADS) scripts/model_check.sh $(VIEWS_DIR)
 
 # The same check on a typical model whose setup arc at s_axil_wdata[0] is 0.2 ns longer must
 # fail at that port.

@@ -644,6 +644,7 @@ figure                                 target               checked by
 register mean insertion, each clock    at most 2.6 ns       clock skew report
 register spread in a clock             at most 0.25 ns      clock skew report
 SRAM clock lead on the core mean       0.5 to 0.8 ns        clock skew report
+SRAM clock pin slew                    at most 0.15 ns      clock skew report
 ``axil_clk`` mean on the core mean     within 0.15 ns       clock skew report
 register clock pin slew, typical       at most 150 ps       sign-off
 fanout of a clock net                  at most 8            cts stage, sign-off
@@ -1066,7 +1067,7 @@ Budgets
 - Power and area, from release 1.3 on: at most 60.0 mW in sign-off's power
   check and at most 845,000 um2 of placed cell area, on the frozen database
   and on both ECO databases. The spare cells of release 1.4 take 11,110 um2
-  of that area. Release 1.2 read 66.12 and 66.95 mW and 863,462 and
+  of that area. The 120 MHz grade's goals are 69.9 mW and 870,000 um2. Release 1.2 read 66.12 and 66.95 mW and 863,462 and
   863,513 um2. Both are goals of the project's sign-off configuration.
 - Timing margin of the power work: core setup at least +0.30 ns at the slow
   corner on the frozen database, and hold at least 0 at every corner and mode.

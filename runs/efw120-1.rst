@@ -54,14 +54,14 @@ then closed all but two endpoints::
     cts  cells 41718  area 794012 um2  core_clk WNS -0.425 TNS -0.845
          axil_clk WNS 3.826  core_clk hold 0.046  axil_clk hold 0.052
 
-================================================  ======================
-endpoint and cause                                slack (ns)
-================================================  ======================
-``s_axis_tready`` flop from ``pos_col``           -0.425
+=================================================  ======================
+endpoint and cause                                 slack (ns)
+=================================================  ======================
+``s_axis_tready`` flop from ``pos_col``            -0.425
 interface root gate enable from ``s_axis_tvalid``  -0.420
-normalizer level 1, remainder and stages          +0.051 to +0.070
-normalizer level 0 stages                         +0.087
-================================================  ======================
+normalizer level 1, remainder and stages           +0.051 to +0.070
+normalizer level 0 stages                          +0.087
+=================================================  ======================
 
 The ready flop's path starts at ``pos_col[1]`` and runs through three fanout
 buffers of the counter, the compare ``pos_col == LAST_COLUMN - 1`` (about

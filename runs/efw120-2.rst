@@ -78,15 +78,15 @@ whose registers all arrive above the first window (register median plus
     TRIM 8 delay buffers removed, registers 2.460 to 2.663 ns, second window 2.493 to 2.663 ns
     ECO 30 nets to route again, 14 cells new, resized or moved
 
-==========================  =============  ===============
-figure, slow corner         after pass 3   after pass 4
-==========================  =============  ===============
-core register mean          2.559 ns       2.559 ns
-core spread                 0.258 ns       0.204 ns
-``axil_clk`` spread         0.203 ns       0.178 ns
-SRAM clock leads            0.588 to 0.700 ns  0.588 to 0.699 ns
-SRAM clock pin slew         0.042 to 0.046 ns  0.042 to 0.046 ns
-==========================  =============  ===============
+==========================  ==================  ==================
+figure, slow corner         after pass 3        after pass 4
+==========================  ==================  ==================
+core register mean          2.559 ns            2.559 ns
+core spread                 0.258 ns            0.204 ns
+``axil_clk`` spread         0.203 ns            0.178 ns
+SRAM clock leads            0.588 to 0.700 ns   0.588 to 0.699 ns
+SRAM clock pin slew         0.042 to 0.046 ns   0.042 to 0.046 ns
+==========================  ==================  ==================
 
 Worst paths by class
 --------------------

@@ -36,9 +36,9 @@ set name_kinds {
   {^rebuffer\d+$}                rebuffer
   {^split\d+$}                   split
   {^clone\d+$}                   clone
-  {^eco_slew_\d+$}               eco_slew
+  {^eco_slew_(p\d+_)?\d+$}        eco_slew
   {^hold\d+$}                    hold
-  {^eco_hold_\d+$}               eco_hold
+  {^eco_hold_(p\d+_)?\d+$}        eco_hold
 }
 
 # A spare gate is unused while its output is open and every input sits on a tie cell.

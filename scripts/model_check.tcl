@@ -63,7 +63,7 @@ if {$step eq "flat"} {
   set ::SIGNOFF_CORNER [dict get $corner_names $corner]
   set ::SIGNOFF_ROLE   $corner
   set ::clock_tree_built 1
-  read_strict SDC [list read_sdc constraints/func.sdc]
+  read_strict SDC [list read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]]
   read_spef $::env(SPEF)
   write_port_slacks $out_dir/flat_derated.txt
   unset_timing_derate

@@ -7,78 +7,70 @@ contrast, saturation and well-exposedness (a programmable 64-point curve),
 normalizes the long exposure against both, and recombines the levels into a
 10-bit weight per pixel on a 16-bit AXI4-Stream. Registers sit behind a
 32-bit AXI4-Lite port. The block is one flat level in IHP SG13G2 at 103 MHz,
-built with two pyramid levels (the input and one filtered level) and nine
-1024x64 SRAMs.
+with a 120 MHz speed grade, built with two pyramid levels (the input and one
+filtered level) and nine 1024x64 SRAMs.
 
-![Final layout of run route-7: SRAMs with their pin edge in bold, standard cells coloured by unit, the 39 spare cell groups in magenta, power straps](runs/route-7.png)
+![Final layout of the 120 MHz grade, run efw120-2: SRAMs with their pin edge in bold, standard cells coloured by unit, the 33 spare cell groups in magenta, power straps](runs/efw120-2.png)
 
-This is release 1.4 (runs/release-1.4.rst): run route-7 (runs/route-7.rst),
-release 1.3's flow with 39 groups of spare cells placed in the layout and
-two fixes to the clock trim of the route ECO, and on its kit-update database
-a metal-only ECO (run metal-1, runs/metal-1.rst) that makes revision 2 of the
-interface. All three databases were built and judged by one `make signoff`
-from a clean checkout (run clean-5, commit 97990ba, moved by fast-forward
-to commits that add only views, records and two project-check scripts'
-revision handling before those were read; see the release record). The RTL,
-the testbench and its cases are locked and unchanged. Revision 2 lives in
-`eco/` as patches that make applies to copies. None of the three databases
-is signed off:
+This is release 1.5 (runs/release-1.5.rst). It adds a fourth database, the
+120 MHz speed grade `efw120`: revision 2 of the interface (`STATUS.DONE`,
+`ID` 0x45465702) laid out again from synthesis on the updated kit and closed
+at a core clock of 8.333 ns (runs/efw120-1.rst, runs/efw120-2.rst). The
+three 103 MHz databases of release 1.4 (run route-7, its kit-update ECO and
+the metal ECO of run metal-1) are rebuilt unchanged: `rtl/` and the 103 MHz
+settings keep their values. All four databases were built and judged by one
+`make signoff` from a clean checkout (run clean-6, see "Closed and open").
+None of the four is signed off:
 
-- Frozen: **SIGNOFF OPEN**, 29 checks pass (the power and area goals
-  among them), mutants stay open (25 of 30 against a bar of 26).
-- Kit-update ECO: **SIGNOFF OPEN**, 30 checks pass with its frozen check;
-  2 cells added, none removed, resized or moved, 4 nets routed again. No
-  banned cell remains.
-- Metal ECO (revision 2: `STATUS.DONE`, `ID` 0x45465702): **SIGNOFF OPEN**,
-  30 checks pass with its frozen check (cells, fill and base layers
-  unchanged, the layers above Metal5 held, 58 nets routed again by
-  sign-off's count), equivalence with the revised RTL's synthesis and the
-  revised bench on the RTL and both netlists; mutants stay open (25 of 30).
-- Every project check passes on all three databases (PROJECT CHECKS PASS);
+- 120 MHz grade: **SIGNOFF OPEN** on mutants alone, every other check and
+  both goals pass (power 62.31 mW against 69.9, cell area 810,471 um2
+  against 870,000).
+- Frozen, kit-update ECO and metal ECO: **SIGNOFF OPEN**, mutants stay open
+  (25 of 30 against a bar of 26), as in release 1.4.
+- Every project check passes on all four databases (PROJECT CHECKS PASS);
   `make signoff` fails on each side only because the verdict is OPEN.
-- `signoff run --release` on clean-5's metal ECO database, run alone, gives
-  SIGNOFF FAIL on mutants alone (31 passed: lock, rebuilt views, record of
-  21 figures, gate-level runs 20 of 20 and the goals among them). It was not
-  run on release 1.4's frozen and kit-update databases.
 
 The miss is listed in `signoff/pending` and under "Closed and open" below.
 
 ## Targets and results
 
-"Frozen" is run route-7's final database, "ECO" its kit-update ECO and
-"metal" the metal ECO of revision 2 on that. Sign-off figures come from run
-clean-5 (`--record` into `runs/signoff.csv`), the others from the project's
-own scripts in that run (`scripts/project_checks.sh`) and from the census
-of cells and power (`scripts/clock_census.tcl`) on clean-5's databases.
+"Frozen" is run route-7's final database, "ECO" its kit-update ECO, "metal"
+the metal ECO of revision 2 on that, and "efw120" the 120 MHz grade of run
+efw120-2. The 103 MHz columns keep their 9.708 ns targets, the grade's
+column is timed at 8.333 ns (`axil_clk` 16.666 ns). Sign-off figures come
+from run clean-6 (`--record` into `runs/signoff.csv`), the others from the
+project's own scripts in that run (`scripts/project_checks.sh`) and from the
+census of cells and power (`scripts/clock_census.tcl`) on the databases,
+which equal clean-6's.
 
-| target | required | frozen | ECO | metal | source |
-|---|---|---|---|---|---|
-| core clock, setup | 9.708 ns, slack >= 0 at every corner and mode | +0.870 ns (slow, func) | +0.568 ns (slow, func) | +0.438 ns (slow, func) | sign-off |
-| AXI4-Lite clock, setup | 19.416 ns, slack >= 0 | +6.235 ns (slow) | +6.112 ns (slow) | +5.967 ns (slow) | flow, extracted with the same rules |
-| hold | slack >= 0 at every corner and mode | +0.037 ns (fast, func) | +0.044 ns (fast, func) | +0.044 ns (fast) | sign-off |
-| electrical | Liberty and SDC slew, capacitance, fanout | no miss (worst slew 0.5411 of 0.5952 ns at an SRAM enable, load 275.9 of 300 fF) | no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF) | no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF) | sign-off |
-| clock pins | register clock slew 150 ps at typical, port register skew 0.5 ns | 74.7 ps, 0.095 ns | 78.5 ps, 0.084 ns | 81.9 ps, 0.084 ns | sign-off |
-| clock tree (plan) | register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early, at slow | mean 2.453 ns, spread 0.209 ns (axil_clk 0.172 ns) | mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns) | mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns) | scripts/clock_skew.tcl |
-| power (goal) | at most 60.0 mW in sign-off's power check | 53.65 mW (release 1.3: 52.90) | 54.31 mW (release 1.3: 53.54) | 54.32 mW | sign-off goal |
-| cell area (goal) | at most 845,000 um2 | 819,272 um2 (release 1.3: 800,762), 11,110 of it spares | 819,327 um2 (release 1.3: 800,807) | 819,327 um2 | sign-off goal |
-| scan | full scan, 12 chains | shift simulation of 12 chains passes; the 78 unused spare flops are off the chains | passes | passes; chains 0 and 10 one flop longer | scripts/scan_shift.sh |
-| throughput | 1000 pixels per 1000 clocks | 1000 | same RTL | 1000 (revised bench) | bench, workload run |
-| cells | about 31,000 | 31,171 logic cells and flops in sign-off's count; 44,788 placed (31,478 logic and flops, 3,404 clock tree, 4,286 repair, 2,831 hold, 983 ties, 829 diodes, 197 port buffers, 780 spares) | 44,790 placed (2 buffers added) | 44,790 placed, 19 spares in use | scripts/clock_census.tcl |
-| outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um, 57.5% | unchanged | unchanged | sign-off goal |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | scripts/check_topmetal2.py |
-| routing, antennas | no overflow, violation, short or antenna net | none | none | none | sign-off |
-| stricter antenna reading | ratio at most 220 | passes | passes | passes | scripts/antenna_strict.sh |
-| static IR drop | 3% per rail | 0.18% (2.11 mV, VDD) | 0.18% (2.20 mV, VDD) | 0.18% (2.20 mV, VDD) | sign-off |
-| DRC, LVS | no marker, no error | none (main, back-end and well rules; extra rules left out, see Use) | none | none | sign-off |
-| idle power | standard cells at most 15% of full load | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | scripts/power_figures.sh |
-| gated flops | at least 92% | 99.8% (6,622 of 6,637) | 99.8% (6,622 of 6,637) | 99.8% (6,624 of 6,639) | scripts/gated_flops.tcl |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | same RTL | 100% lines, 99.5% branches (revised RTL) | sign-off |
-| mutants | 85% over all modules | 83.3% (25 of 30); 20 of 20 in control logic | same RTL | 83.3% (25 of 30); 20 of 20 in control logic (revised RTL) | sign-off (open) |
-| idle gating | root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window | passes on the final netlist (and on the RTL and synthesized netlist) | passes on the final netlist | passes on the final netlist, the revised RTL and its synthesized netlist (revised bench) | scripts/gate_idle.sh |
-| sink stalls | stalls longer than the output FIFO pass the bench | stalls up to 699 cycles pass at three seeds (RTL) | same RTL | not run on the revised RTL | scripts/long_stalls.sh |
-| RTL against the final netlist | every register matches | passes | passes | passes (revised RTL) | sign-off |
-| kit-update ECO | no banned cell, every limit unchanged | | no banned cell; 2 cells added, 0 removed, 0 resized, 0 moved, 4 nets rerouted; ports, logic, pins, pin order and outline unchanged | | eco/check_banned.py, sign-off frozen check |
-| metal ECO | revision 2 in Metal1 to Metal5 alone, on spare cells | | | base layers, cells and fill unchanged, TopVia1 to TopMetal2 unchanged; 0 cells added, removed, resized or moved; 58 nets rerouted (sign-off), 19 spares in use | sign-off frozen check, eco/metal.tcl |
+| target | required | frozen | ECO | metal | efw120 | source |
+|---|---|---|---|---|---|---|
+| core clock, setup | slack >= 0 at every corner and mode (9.708 ns; efw120 8.333 ns) | +0.870 ns (slow, func) | +0.568 ns (slow, func) | +0.438 ns (slow, func) | +0.096 ns (slow, func) | sign-off |
+| AXI4-Lite clock, setup | slack >= 0 (19.416 ns; efw120 16.666 ns) | +6.235 ns (slow) | +6.112 ns (slow) | +5.967 ns (slow) | +3.796 ns (slow) | flow, extracted with the same rules |
+| hold | slack >= 0 at every corner and mode | +0.037 ns (fast, func) | +0.044 ns (fast, func) | +0.044 ns (fast) | +0.051 ns (fast, func) | sign-off |
+| electrical | Liberty and SDC slew, capacitance, fanout | no miss (worst slew 0.5411 of 0.5952 ns at an SRAM enable, load 275.9 of 300 fF) | no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF) | no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF) | no miss (worst slew 0.4982 of 0.5952 ns at an SRAM data input, load 265.3 of 300 fF) | sign-off |
+| clock pins | register clock slew 150 ps at typical, port register skew 0.5 ns | 74.7 ps, 0.095 ns | 78.5 ps, 0.084 ns | 81.9 ps, 0.084 ns | 73.5 ps, 0.055 ns | sign-off |
+| clock tree (plan) | register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early with slew at most 0.15 ns, at slow | mean 2.453 ns, spread 0.209 ns (axil_clk 0.172 ns) | mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns) | mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns) | mean 2.559 ns, spread 0.204 ns (axil_clk 0.178 ns), SRAM leads 0.588 to 0.699 ns, SRAM clock slew 0.042 to 0.046 ns | scripts/clock_skew.tcl |
+| power (goal) | at most 60.0 mW in sign-off's power check (efw120: 69.9 mW) | 53.65 mW | 54.31 mW | 54.32 mW | 62.31 mW | sign-off goal |
+| cell area (goal) | at most 845,000 um2 (efw120: 870,000 um2) | 819,272 um2, 11,110 of it spares | 819,327 um2 | 819,327 um2 | 810,471 um2, 9,400 of it spares | sign-off goal |
+| scan | full scan, 12 chains | shift simulation of 12 chains passes; the 78 unused spare flops are off the chains | passes | passes; chains 0 and 10 one flop longer | passes; 66 unused spare flops off the chains | scripts/scan_shift.sh |
+| throughput | 1000 pixels per 1000 clocks | 1000 | same RTL | 1000 (revised bench) | 1000 (revised bench at 8.333 ns) | bench, workload run |
+| cells | about 31,000 | 31,171 logic cells and flops in sign-off's count; 44,788 placed (31,395 logic and flops, 3,404 clock tree, 4,287 repair, 2,913 hold, 983 ties, 829 diodes, 197 port buffers, 780 spares) | 44,790 placed (2 buffers added) | 44,790 placed, 19 spares in use | 31,273 in sign-off's count; 43,938 placed (31,484 logic and flops, 3,317 clock tree, 4,450 repair, 2,040 hold, 976 ties, 814 diodes, 197 port buffers, 660 spares) | scripts/clock_census.tcl |
+| outline | rectangle 1.5:1, 53%, fixed at RTL freeze | die 2914.38 x 1942.92 um, 57.5% | unchanged | unchanged | same die, 57.3% | sign-off goal |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | scripts/check_topmetal2.py |
+| routing, antennas | no overflow, violation, short or antenna net | none | none | none | none | sign-off |
+| stricter antenna reading | ratio at most 220 | passes | passes | passes | passes | scripts/antenna_strict.sh |
+| static IR drop | 3% per rail | 0.18% (2.11 mV, VDD) | 0.18% (2.20 mV, VDD) | 0.18% (2.20 mV, VDD) | 0.28% (3.34 mV, VDD) | sign-off |
+| DRC, LVS | no marker, no error | none (main, back-end and well rules; extra rules left out, see Use) | none | none | none | sign-off |
+| idle power | standard cells at most 15% of full load | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.76% typical | scripts/power_figures.sh, scripts/idle_power.sh |
+| gated flops | at least 92% | 99.8% (6,622 of 6,637) | 99.8% (6,622 of 6,637) | 99.8% (6,624 of 6,639) | 99.8% (6,625 of 6,640) | scripts/gated_flops.tcl |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | same RTL | 100% lines, 99.5% branches (revised RTL) | 100% lines, 99.5% branches (grade RTL) | sign-off |
+| mutants | 85% over all modules | 83.3% (25 of 30); 20 of 20 in control logic | same RTL | 83.3% (25 of 30); 20 of 20 in control logic (revised RTL) | 83.3% (25 of 30); 20 of 20 in control logic (grade RTL) | sign-off (open) |
+| idle gating | root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window | passes on the final netlist (and on the RTL and synthesized netlist) | passes on the final netlist | passes on the final netlist, the revised RTL and its synthesized netlist (revised bench) | passes on the final netlist, the grade's RTL and its synthesized netlist (revised bench at 8.333 ns) | scripts/gate_idle.sh |
+| sink stalls | stalls longer than the output FIFO pass the bench | stalls up to 699 cycles pass at three seeds (RTL) | same RTL | not run on the revised RTL | stalls up to 699 cycles pass at three seeds (grade RTL) | scripts/long_stalls.sh |
+| RTL against the final netlist | every register matches | passes | passes | passes (revised RTL) | passes (grade RTL, 6,643 registers) | sign-off |
+| kit update | no banned cell, every limit unchanged | | no banned cell; 2 cells added, 0 removed, 0 resized, 0 moved, 4 nets rerouted; ports, logic, pins, pin order and outline unchanged | | built on the update from synthesis on; no banned cell | eco/check_banned.py, sign-off frozen check |
+| metal ECO | revision 2 in Metal1 to Metal5 alone, on spare cells | | | base layers, cells and fill unchanged, TopVia1 to TopMetal2 unchanged; 0 cells added, removed, resized or moved; 58 nets rerouted (sign-off), 19 spares in use | | sign-off frozen check, eco/metal.tcl |
 
 Power (mW, routed netlists with extracted parasitics, workload windows of
 the bench, `make power_figures VARIANT=base|eco|metal` on route-7's
@@ -115,21 +107,21 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
+| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the 120 MHz grade through placement and its early sign-off at 8.333 ns, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
 | `make test` | the bench alone through `signoff` |
 | `make flow` | synthesis, floorplan, placement, reports, scan chains and the floorplan check |
 | `make cts clock_skew` | the clock tree and the clock report on the tree database |
 | `scripts/tree_power.tcl`, `scripts/clock_census.tcl` | OpenROAD scripts, run with `ODB` (and the Makefile's `FLOW_DIR`, `SDC_FILE`, `REPORT_SDC`): the flow's power estimate of a database (typical corner, every clock gate open) with the tree's power by kind; and sign-off's per-instance power (`POWER_TSV`, with `SPEF`) by group, with the placed cells by cause (runs/power-1.rst) |
-| `make global_route route eco_route final gds` | diodes at the SRAM inputs, one global route repaired in place, detailed route with antenna repair, the timing ECO on extracted parasitics in three passes (each trims the clock tree again), fill, and the final database, netlist, SPEF and GDS in `build/final` |
+| `make global_route route eco_route final gds` | diodes at the SRAM inputs, one global route repaired in place, detailed route with antenna repair, the timing ECO on extracted parasitics in three passes (each trims the clock tree again; `ECO_PASSES`), fill, and the final database, netlist, SPEF and GDS in `build/final` |
 | `make timing_table` | the flow's worst setup and hold of each clock, mode and corner on the final database, one session each, as sign-off times them |
-| `make signoff` | all three databases from a clean checkout (frozen, kit-update ECO and metal ECO; `make signoff_metal` runs the third side): the flow to GDS and the kit-update ECO, the hand-off views of each, `signoff` on each variant (`--record`), and the project's own checks on each final database (`scripts/project_checks.sh`: clock report, scan shift, four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share, the idle gate check on the final netlist, and on the frozen design also on its RTL and synthesized netlist and the long sink stall check); `make signoff_base` and `make signoff_eco` run one side |
+| `make signoff` | all four databases from a clean checkout (frozen, kit-update ECO, metal ECO and the 120 MHz grade; `make signoff_metal` and `make signoff_efw120` run the third and fourth sides): the flow to GDS and the kit-update ECO, the hand-off views of each, `signoff` on each variant (`--record`), and the project's own checks on each final database (`scripts/project_checks.sh`: clock report, scan shift, four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share, the idle gate check on the final netlist, and on the frozen design and the grade also on its RTL and synthesized netlist and the long sink stall check); `make signoff_base` and `make signoff_eco` run one side |
 | `make picture` | the final database drawn by unit into `build/picture` |
 | `make xcheck`, `make scan_shift`, `make idle_power` | the four-state reset check, the scan shift simulation and the idle power share |
 | `make gate_idle` | the idle gate check on the RTL and the synthesized netlist: a probe on every gate cell output and SRAM clock pin, in eight runs of the testbench on RTL and two on the netlist |
 | `make long_stalls` | the stalls run of a copy of the testbench whose sink draws its stall class on every stall (one declaration made automatic), at three seeds on the RTL; fails unless a stall longer than 200 cycles ran and the bench passed |
-| `make views` | hand-off views of the final database in `build/views`: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (`VARIANT=eco` or `VARIANT=metal` for the ECO databases, into `build/views-eco` and `build/views-metal`) |
+| `make views` | hand-off views of the final database in `build/views`: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (`VARIANT=eco`, `VARIANT=metal` or `VARIANT=efw120` for the other databases, into `build/views-eco`, `build/views-metal` and `build/efw120/views`) |
 | `make model_check`, `make model_check_bad` | the Liberty models' port slacks against the flat block, and the same check on a model with one arc moved |
-| `make power_figures` | full-load and idle power at the typical and slow corners, standard cells and SRAMs apart (`VARIANT=eco` for the ECO database) |
+| `make power_figures` | full-load and idle power at the typical and slow corners, standard cells and SRAMs apart (`VARIANT=eco`, `metal` or `efw120` for the other databases) |
 | `make synth LEVELS=3` | the depth study at three levels, in a folder of its own |
 | `python3 model/gen_vectors.py tests/cases/NAME.json` | regenerates a case's vectors from the reference model |
 | `make eco_rules` | the kit update from the installed kit into `build/eco`: banned cells, extraction rules and wire values with Metal2 to Metal5 capacitance +8%, and the check of the rules against the kit's |
@@ -139,6 +131,8 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make metal_src`, `make metal_synth` | the revised block's sources (revision 2: `STATUS.DONE`, ID 0x45465702) as copies with `eco/done.patch` and `eco/done_bench.patch` applied and the affected cases regenerated by the model, in `build/metal/src`; and their synthesis in `build/metal/synth`, the equivalence reference |
 | `make metal_bench` | the revised bench on the revised RTL through `signoff` (variant `metal`, lock, design and bench) |
 | `make metal` | the metal-only ECO from `build/eco/efw.odb` into `build/metal`: the change mapped onto spare cells by `eco/metal.tcl`, routed on the signal layers, extracted with the kit update's rules, then the banned-cell check |
+| `make efw120_src`, `make efw120_synth` | the 120 MHz grade's sources in `build/efw120/src` (revision 2 as `make metal_src` writes it, then `eco/efw120_timing.patch`, with the design description at 8.333 ns), and their synthesis at 8.333 ns on the kit update |
+| `make efw120`, `make efw120_STAGE` | the grade's flow to GDS in `build/efw120` (`GRADE=efw120`: the grade's settings, `constraints/efw120/`, the kit update's wire values and rules from `make eco_rules`, four route ECO passes), then the banned-cell check; `make efw120_cts` and the like run one stage |
 
 `make ci` stops after placement and scan. In run clean-5, with 4 and 8
 threads, the flow took 26 minutes from synthesis to detailed routing, 20
@@ -170,11 +164,11 @@ the router's own check leaves out (run route-3).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and vector generator |
 | `tb/`, `tests/` | testbench, scenario files and generated vectors, model self-checks |
-| `constraints/` | SDC by clock and interface, modes `func` and `shift` |
+| `constraints/` | SDC by clock and interface, modes `func` and `shift`; the 120 MHz grade's periods in `constraints/efw120/` |
 | `flow/`, `scripts/` | one Tcl script per flow stage, project checks |
-| `eco/` | the kit update, the ECO stage and its checks; revision 2's RTL and bench patches, its added case, and the metal ECO stage |
+| `eco/` | the kit update, the ECO stage and its checks; revision 2's RTL and bench patches, its added case, and the metal ECO stage; the 120 MHz grade's timing patch and source script |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | the committed LEF abstract and Liberty models of the frozen database, of the kit-update ECO in `views/eco/` and of the metal ECO in `views/metal/`, generated by `make views` |
+| `views/` | the committed LEF abstract and Liberty models of the frozen database, of the kit-update ECO in `views/eco/`, of the metal ECO in `views/metal/` and of the 120 MHz grade in `views/efw120/`, generated by `make views` |
 | `runs/` | run table and run records |
 
 ## Closed and open
