@@ -56,3 +56,22 @@ efw-metal,setup_slack_ns,0.437756
 efw-metal,synth_cells,38037
 efw-metal,timed_endpoints,28978
 efw-metal,wire_length_um,3.06081e+06
+efw120,bench_cycles,121803
+efw120,bench_full_end_ns,833521
+efw120,bench_full_start_ns,812194
+efw120,bench_idle_end_ns,1.01494e+06
+efw120,bench_idle_start_ns,993586
+efw120,bench_pixels_per_kcycle,1000
+efw120,cell_area_um2,810471
+efw120,core_area_um2,5.55702e+06
+efw120,die_area_um2,5.66241e+06
+efw120,excepted_endpoints,8
+efw120,exceptions,9
+efw120,hold_slack_ns,0.050777
+efw120,max_delays_ns,24.999
+efw120,period_ns,8.333
+efw120,power_mw,62.3046
+efw120,setup_slack_ns,0.096343
+efw120,synth_cells,38075
+efw120,timed_endpoints,28983
+efw120,wire_length_um,2.99206e+06
