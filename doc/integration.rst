@@ -225,9 +225,9 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. With this feed, sign-off of run clean-5 found 0.18% (2.11 mV)
+feed points. With this feed, sign-off of run clean-6 found 0.18% (2.11 mV)
 on the worse rail at the workload's power (ECO: 0.18% (2.20 mV), metal ECO:
-0.18% (2.20 mV)). The chip's own drop down to its
+0.18% (2.20 mV), ``efw120``: 0.28% (3.34 mV)). The chip's own drop down to its
 TopMetal2 straps comes on top and belongs to the chip's budget.
 
 
@@ -250,10 +250,15 @@ idle share of standard-cell power         2.91%         3.00%         2.91%     
 ========================================  ============  ============  ============  ============  ============  ============
 
 The typical corner is 1.20 V and 25 C, the slow one 1.08 V and 125 C. The
-figures are from route-7's databases, which equal clean-5's (``make
+figures are from route-7's databases, which equal clean-6's (``make
 power_figures`` with ``VARIANT=base``, ``eco`` and ``metal``; the ECOs'
 parasitics come from the raised rules, and the metal ECO's workload runs on
 the revised bench).
+
+At 120 MHz the ``efw120`` database draws 52.728 mW in its standard cells
+at full load and 1.457 mW idle at the typical corner (2.76%), and 44.048
+and 1.252 mW at the slow one (2.84%). Its SRAMs draw 22.527 and 16.985 mW
+at full load (``make power_figures VARIANT=efw120``, workload at 8.333 ns).
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
 groups on its pins, with the access energy on ``A_CLK`` by the state of
@@ -349,8 +354,8 @@ Frozen, ECO and metal ECO databases
 -----------------------------------
 
 The views in ``views/`` and the figures in these notes come from the final
-database of run route-7 (the flow of release 1.4, with spare cells), as run
-clean-5 rebuilt it from a clean checkout. That database is the frozen one.
+database of run route-7 (the flow of release 1.4, with spare cells), as runs
+clean-5 and clean-6 rebuilt it from a clean checkout. That database is the frozen one.
 
 The ECO database applies the announced kit update to it. The update bans the
 lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
@@ -455,12 +460,13 @@ What the chip provides
 Open items
 ----------
 
-- No database is signed off. The frozen, kit-update and metal ECO databases
-  give SIGNOFF OPEN with mutants as the one open check (25 of 30 against a
-  bar of 26 on each). Setup, hold, the electrical and clock limits,
-  antennas, DRC, LVS and IR drop pass on all three (run clean-5).
-  ``signoff run --release`` fails on that check alone (release 1.3, run
-  clean-4; release 1.4's metal ECO, run clean-5). The check is listed as
+- No database is signed off. The frozen, kit-update, metal ECO and
+  ``efw120`` databases give SIGNOFF OPEN with mutants as the one open check
+  (25 of 30 against a bar of 26 on each). Setup, hold, the electrical and
+  clock limits, antennas, DRC, LVS and IR drop pass on all four (run
+  clean-6). ``signoff run --release`` fails on that check alone (release
+  1.3, run clean-4; release 1.4's metal ECO, run clean-5; release 1.5, see
+  its record). The check is listed as
   a fault of the sign-off command, whose set-aside analysis stops undecided
   on two survivors of the kinds that it sets aside, after a fixed CPU time
   that its ``patience`` does not lengthen (runs/mutants-1.rst,

@@ -11,7 +11,37 @@ efw120-1 and efw120-2). Run clean-6 built and judged all four with one
 Run clean-6
 -----------
 
-@CLEAN6@
+One ``make signoff SIGNOFF_JOBS=4`` ran from a clean clone beside the
+project, with an empty ``HOME``, started at commit 217b6d7, from 23:43 to
+02:02 (2 hours 19 minutes). At 23:50, before any sign-off run had started,
+the clone was moved by fast-forward to commit 7eea46b, which adds only the
+``efw120:mutants`` row of ``signoff/pending``. The four sides ran side by
+side: the grade's flow reached GDS at 00:41 with its four route ECO passes,
+the frozen flow at 00:35, the kit-update ECO at 00:43 and the metal ECO at
+00:52. The sign-off runs ended between 01:15 and 01:36 and the project
+checks at 02:02.
+
+=================  ===============  ========================  ==================
+database           verdict          passed                    project checks
+=================  ===============  ========================  ==================
+frozen             SIGNOFF OPEN     29, open: mutants         PASS
+kit-update ECO     SIGNOFF OPEN     30, open: mutants         PASS
+metal ECO          SIGNOFF OPEN     30, open: mutants         PASS
+``efw120``         SIGNOFF OPEN     29, open: mutants         PASS
+=================  ===============  ========================  ==================
+
+``make signoff`` failed on each side only because the verdict is OPEN.
+Mutants caught 25 of 30 on each database (bar 26) and 20 of 20 in control
+logic, with the same five survivors. On the grade the same survivors come
+from the same lines of revision 2, which the timing patch does not touch.
+
+The 103 MHz netlists, DEF files and scan chain lists of clean-6 equal
+clean-5's, and its SPEF files differ only in their date line, so the three
+release 1.4 databases are rebuilt exactly. The grade's netlist and DEF equal
+those of run efw120-2 in the working copy. ``--record`` added the grade's 19
+figures to ``runs/signoff.csv`` and left the others unchanged. Both goals
+pass on the grade: power 62.31 mW (at most 69.9) and cell area 810,471 um2
+(at most 870,000).
 
 Timing by corner and mode
 -------------------------
@@ -176,4 +206,31 @@ VDD    0.175% (2.11 mV)    0.183% (2.20 mV)    0.183% (2.20 mV)    0.279% (3.34 
 VSS    0.122% (1.47 mV)    0.125% (1.50 mV)    0.125% (1.50 mV)    0.148% (1.77 mV)
 =====  ==================  ==================  ==================  ==================
 
-@RELEASE@
+Release runs
+------------
+
+``signoff run --release`` ran on each of clean-6's databases in the clean
+checkout, moved to commit 768d7ad (which adds the recorded figures), one at
+a time with nothing heavy beside it and ``-j 12``:
+
+===============  =================  =========================================
+database         time               result
+===============  =================  =========================================
+``efw120``       02:03 to 02:20     SIGNOFF FAIL, 30 passed, failed: mutants
+metal ECO        02:22 to 02:39     SIGNOFF FAIL, 31 passed, failed: mutants
+frozen           02:40 to 02:57     SIGNOFF FAIL, 30 passed, failed: mutants
+kit-update ECO   02:57 to 03:14     SIGNOFF FAIL, 31 passed, failed: mutants
+===============  =================  =========================================
+
+In each, mutants caught 25 of 30, and the lock, the rebuilt views and the
+record of 21 figures pass, as do the gate-level runs (20 of 20) and the
+goals. Mutants is the one check that fails, as in release 1.4.
+
+Not checked
+-----------
+
+The metal ECO of revision 2 was not made again on a kit-update database of
+the grade: the grade holds revision 2 from synthesis on. The long sink stall
+check ran on the frozen RTL and on the grade's RTL, not on the metal ECO's
+copy, which has the same input stage and output FIFO as the grade's apart
+from the registered compare.

@@ -11,7 +11,9 @@ equal. The eco-1 row and the kit ECO rows from route-4 on are extracted with the
 kit update's rules, Metal2 to Metal5 capacitance +8%. Runs clean-1 and clean-3
 are each one ``make signoff`` from a clean checkout, which repeated route-5
 exactly, and runs clean-4 and clean-5 are the same for route-6 and route-7
-(clean-5 with the metal ECO of run metal-1 as a third database). Run clean-2 was stopped after the frozen database's sign-off failed
+(clean-5 with the metal ECO of run metal-1 as a third database). Run
+clean-6 repeated clean-5's three databases exactly and built the 120 MHz
+grade of run efw120-2 as a fourth. Run clean-2 was stopped after the frozen database's sign-off failed
 on a gate-level run's time limit. The efw120 rows are the 120 MHz grade,
 timed at 8.333 ns (``axil_clk`` 16.666 ns) with the kit update's capacitance
 from synthesis on, by the flow up to its timing ECO.
@@ -65,4 +67,8 @@ efw120-2   416be24  2       clock tree   +0.072 / 0             +3.828 / 0      
 efw120-2   416be24  2       global rte   -0.213 / -0.459        +3.726 / 0             -0.427        0         n/a  798,554     efw120-2.rst
 efw120-2   416be24  2       detail rte   -0.115 / -0.209        +3.925 / 0             -0.041        n/a       0    798,831     efw120-2.rst
 efw120-2   d85fba6  2       timing ECO   +0.096 (flow)          +3.796 (flow)          +0.051        0         0    810,471     efw120-2.rst
+clean-6    217b6d7  2       timing ECO   +0.870 (sign-off)      +6.235 (flow)          +0.037        0         0    819,272     release-1.5.rst
+clean-6    217b6d7  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)          +0.044        n/a       0    819,327     release-1.5.rst
+clean-6    217b6d7  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.5.rst
+clean-6    217b6d7  2       efw120 ECO   +0.096 (sign-off)      +3.796 (flow)          +0.051        0         0    810,471     release-1.5.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

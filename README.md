@@ -62,7 +62,7 @@ which equal clean-6's.
 | stricter antenna reading | ratio at most 220 | passes | passes | passes | passes | scripts/antenna_strict.sh |
 | static IR drop | 3% per rail | 0.18% (2.11 mV, VDD) | 0.18% (2.20 mV, VDD) | 0.18% (2.20 mV, VDD) | 0.28% (3.34 mV, VDD) | sign-off |
 | DRC, LVS | no marker, no error | none (main, back-end and well rules; extra rules left out, see Use) | none | none | none | sign-off |
-| idle power | standard cells at most 15% of full load | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.76% typical | scripts/power_figures.sh, scripts/idle_power.sh |
+| idle power | standard cells at most 15% of full load | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.91% typical, 3.00% slow | 2.76% typical, 2.84% slow | scripts/power_figures.sh, scripts/idle_power.sh |
 | gated flops | at least 92% | 99.8% (6,622 of 6,637) | 99.8% (6,622 of 6,637) | 99.8% (6,624 of 6,639) | 99.8% (6,625 of 6,640) | scripts/gated_flops.tcl |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | same RTL | 100% lines, 99.5% branches (revised RTL) | 100% lines, 99.5% branches (grade RTL) | sign-off |
 | mutants | 85% over all modules | 83.3% (25 of 30); 20 of 20 in control logic | same RTL | 83.3% (25 of 30); 20 of 20 in control logic (revised RTL) | 83.3% (25 of 30); 20 of 20 in control logic (grade RTL) | sign-off (open) |
@@ -73,8 +73,9 @@ which equal clean-6's.
 | metal ECO | revision 2 in Metal1 to Metal5 alone, on spare cells | | | base layers, cells and fill unchanged, TopVia1 to TopMetal2 unchanged; 0 cells added, removed, resized or moved; 58 nets rerouted (sign-off), 19 spares in use | | sign-off frozen check, eco/metal.tcl |
 
 Power (mW, routed netlists with extracted parasitics, workload windows of
-the bench, `make power_figures VARIANT=base|eco|metal` on route-7's
-databases, which equal clean-5's). The SRAM figures come from the SRAM's own
+the bench, `make power_figures VARIANT=base|eco|metal|efw120` on the
+databases of route-7 and efw120-2, which equal clean-6's; the grade's
+workload runs at 8.333 ns). The SRAM figures come from the SRAM's own
 Liberty internal power and leakage. The SRAM read-data nets are an estimate
 from simulated toggles and extracted capacitance, since the timer gives no
 activity behind a macro output.
@@ -87,11 +88,14 @@ activity behind a macro output.
 | ECO | slow | 38.526 | 1.156 | 3.00% | 14.584 | 0.047 | 0.048 |
 | metal | typical | 46.147 | 1.344 | 2.91% | 19.335 | 0.007 | 0.056 |
 | metal | slow | 38.537 | 1.157 | 3.00% | 14.584 | 0.047 | 0.048 |
+| efw120 | typical | 52.728 | 1.457 | 2.76% | 22.527 | 0.007 | 0.066 |
+| efw120 | slow | 44.048 | 1.252 | 2.84% | 16.985 | 0.047 | 0.057 |
 
-Sign-off's own power figure is 53.65 mW (frozen), 54.31 mW (ECO) and
-54.32 mW (metal), at the typical corner over the workload, with a clock
-network of 13.20 mW (frozen) and 13.50 mW (ECO) in the census. Where the
-power went is in runs/release-1.4.rst.
+Sign-off's own power figure is 53.65 mW (frozen), 54.31 mW (ECO),
+54.32 mW (metal) and 62.31 mW (efw120), at the typical corner over the
+workload, with a clock network of 13.20, 13.50, 13.51 and 15.12 mW in the
+census. Where the power went is in runs/release-1.4.rst and
+runs/release-1.5.rst.
 
 The design is flat, so the sign-off run times it whole and there is no
 hierarchy for a flat-timing check to join.
@@ -134,13 +138,14 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make efw120_src`, `make efw120_synth` | the 120 MHz grade's sources in `build/efw120/src` (revision 2 as `make metal_src` writes it, then `eco/efw120_timing.patch`, with the design description at 8.333 ns), and their synthesis at 8.333 ns on the kit update |
 | `make efw120`, `make efw120_STAGE` | the grade's flow to GDS in `build/efw120` (`GRADE=efw120`: the grade's settings, `constraints/efw120/`, the kit update's wire values and rules from `make eco_rules`, four route ECO passes), then the banned-cell check; `make efw120_cts` and the like run one stage |
 
-`make ci` stops after placement and scan. In run clean-5, with 4 and 8
-threads, the flow took 26 minutes from synthesis to detailed routing, 20
-minutes for the three route ECO passes, 7 minutes for the kit-update ECO and
-8 for the metal ECO, and each side of `make signoff` about 40 minutes of
-sign-off with `SIGNOFF_JOBS=4` and 25 to 40 minutes of the project's own
-checks (2 hours 12 minutes in all). The idle
-power script needs Verilator.
+`make ci` stops after placement and scan. In run clean-6, with 4 and 8
+threads and the four sides side by side, the frozen flow took 29 minutes
+from synthesis to detailed routing and 23 more for its three route ECO
+passes and the final database, the grade's flow 58 minutes to GDS with four
+passes, the kit-update ECO 8 minutes and the metal ECO 9, each sign-off run
+38 to 42 minutes with `SIGNOFF_JOBS=4`, and the project's own checks about
+25 to 35 minutes per side (2 hours 19 minutes in all). The idle power
+script needs Verilator.
 
 Sign-off leaves out the IHP extra DRC rules (`[decks] extra_rules = false` in
 `signoff/efw.toml`), as its release does for designs over 10,000 cells. On
@@ -173,44 +178,41 @@ the router's own check leaves out (run route-3).
 
 ## Closed and open
 
-The figures come from run clean-5 (runs/release-1.4.rst): one `make signoff`
-from a clean checkout, with an empty `HOME`, of commit 97990ba (the flow of
-route-7 and the metal ECO of metal-1), whose checkout was moved to commits
-9525f86, 80d2e22 and 97d968b before each database's views and before the
-first project check, so that it held the views that the run then rebuilt
-and the idle power check's handling of the revised bench. Those commits
-change no file that a flow or ECO stage reads. clean-5's netlists, DEF files
-and scan chain lists equal the working copy's, and its SPEF files differ only
-in their date line.
+The figures come from run clean-6 (runs/release-1.5.rst): one `make signoff`
+from a clean checkout, with an empty `HOME`, of commit 217b6d7, whose
+checkout was moved to commit 7eea46b before the first sign-off run started
+(that commit adds only the grade's pending row). clean-6's 103 MHz netlists,
+DEF files and scan chain lists equal release 1.4's run clean-5, and its SPEF
+files differ only in their date line. The grade's netlist and DEF equal
+those of run efw120-2, whose views were committed before the run and equal
+the ones it rebuilt. Its recorded figures were committed at 768d7ad.
 
 Closed:
-- Spare cells: 39 groups (780 cells, 11,110 um2, 1.4% of the standard-cell
-  area) placed by query over the logic, denser in the register block and the
-  stream ports, locked, inputs tied and clocks off the tree (the plan's Spare
-  cells section, runs/route-7.rst).
-- Release 1.3's targets on both rebuilt databases: every sign-off check but
-  mutants, every project check, power 53.65 and 54.31 mW (at most 60.0), cell
-  area 819,272 and 819,327 um2 (at most 845,000), frozen core setup +0.870 ns
-  (margin +0.30) and hold at least +0.037 ns at every corner and mode.
-- The clock trim's two faults found on the way (runs/route-7.rst): diodes
-  counted as fanout kept a late buffer in, and a buffer that a pass took out
-  went in again a pass later. Register mean 2.453 ns (ECO 2.496), spread
-  0.209 ns (ECO 0.228) at the slow corner.
-- Revision 2 (`STATUS.DONE`, `ID` 0x45465702) as a metal-only ECO on the
-  kit-update database (runs/metal-1.rst): 19 spare cells in use, no cell
-  added, removed, moved or resized, fill and base layers unchanged, the
-  layers above Metal5 unchanged, equivalence with the revised RTL's
-  synthesis, the revised bench (ten runs, the new `done` run among them) on
-  the revised RTL and both netlists, timing, electrical, DRC, LVS, antennas
-  and IR. The revised bench also runs in CI.
-- The project checks on all three databases: the clock report, scan shift through every chain (the metal ECO with its own chain list), four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share and the idle gate check, on the frozen design also the long sink stall check, and on the metal ECO the idle gate check on the revised RTL and its synthesis.
-- Where release 1.3's extra hold buffers sit and why (runs/route-7.rst): 927
-  of them, most from the hold repair at global route answering a skew that
-  the placement estimate reads on the region tree and the routed tree does
-  not have.
+- The 120 MHz grade `efw120` (runs/efw120-1.rst, runs/efw120-2.rst):
+  revision 2 at 8.333 ns on the kit update from synthesis on. Every sign-off
+  check but mutants passes, with setup +0.096 ns (slow, func) and hold
+  +0.051 ns (fast, func), both goals (62.31 mW against 69.9, 810,471 um2
+  against 870,000) and every project check, including the clock report
+  with the grade's planned figures (mean 2.559 ns, spread 0.204 ns, SRAM
+  leads 0.588 to 0.699 ns, SRAM clock slew at most 0.046 ns), the idle gate
+  check on the grade's RTL, synthesis and final netlist, and the long sink
+  stall check on the grade's RTL. No banned cell is used.
+- Its timing edits, each for the path that needed it: the input stage's
+  registered column compare (`eco/efw120_timing.patch`, -0.425 ns at the
+  trial's clock tree), the interface gate's enable driver beside its root
+  gate (-0.420 ns), hold left out of global route (release 1.4's 772
+  buffers answering an estimate's skew), and a fourth route ECO pass that
+  sizes up late leaves (core spread 0.258 to 0.204 ns). The grade holds
+  2,040 hold buffers against release 1.4's 2,913.
+- Release 1.4's three databases, rebuilt exactly, with every sign-off check
+  but mutants and every project check passing as before.
+- The grade's plan section and its independent review (findings G1 to G6 in
+  doc/design_review.rst), and the integration notes for four databases.
+- `make model_check VARIANT=efw120`: every port of the grade's models within
+  2.0 ps of the flat block.
 
 Open (listed in `signoff/pending`):
-- Mutants over all modules: 25 of 30 caught against a bar of 26 on all three
+- Mutants over all modules: 25 of 30 caught against a bar of 26 on all four
   databases, listed as a fault of the sign-off command (`tool:`). Two of the
   five survivors are of the kinds that sign-off sets aside (an SRAM address
   bit inverted at every access, a clock gate's test pin stuck at 1), but its
@@ -219,11 +221,17 @@ Open (listed in `signoff/pending`):
   limit unchanged (runs/mutants-1.rst). The idle gate check stands in for the
   clock gate mutant; nothing of ours stands in for the address bit. The
   other three survivors change nothing at the pins as far as each was worked
-  through. The arguments are in the pending row.
+  through. The arguments are in the pending rows.
 
-Not done in release 1.4: `signoff run --release` on its frozen and
-kit-update databases,
-`make model_check` on its views (release 1.3's run of it stands), the long sink stall check on the revised
-RTL, and the removal of the surplus hold buffers. The metal ECO's repair of
-hold with spare buffers and its antenna moves did not trigger, so neither has
-run on a real shortfall.
+`signoff run --release` ran on all four databases of clean-6, one at a
+time with nothing beside it, in the clean checkout moved to 768d7ad (the
+recorded figures). Each gives SIGNOFF FAIL on mutants alone: the grade with
+30 checks passed, the metal ECO 31, the frozen database 30 and the
+kit-update ECO 31, the lock, the rebuilt views, the record of 21 figures,
+the gate-level runs and the goals among them.
+
+Not done in release 1.5: the long sink stall check on the metal ECO's copy
+of revision 2 (it ran on the frozen RTL and on the grade's), and the removal
+of release 1.4's surplus hold buffers, which stay as released. The CI run
+was made on commit 7eea46b; the later commits change records, documents,
+the census script and the model check's SDC choice, none of which CI runs.
