@@ -74,7 +74,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
 place_global: $(FLOW_DIR)/3_place_global.odb
 
 $(FLOW_DIR)/stamps/place_global.sha: FORCE | $(FLOW_DIR)/2_floorplan.odb
-	$(call hash_stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_INPUTS) flow/place_global.tcl flow/capture_flops.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
+	$(call hash_stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_INPUTS) flow/place_global.tcl flow/place_guides.tcl flow/capture_flops.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/stamps/place_global.sha
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(FLOW_DIR)/3_place_global.log
@@ -445,6 +445,37 @@ efw120: efw120_src eco_rules
 
 signoff_efw120: efw120
 	$(call signoff_steps,$(GRADE_DIR)/final,$(GRADE_DIR)/views,$(ECO_DIR)/rcx_raised.rules,efw120,signoff/efw120.toml,GRADE=efw120 FUNC_SDC=constraints/efw120/func.sdc)
+
+# THREE-LEVEL DERIVATIVE
+# Revision 3 (revision 2 with LEVELS = 3 and ID 0x45465703) at 103 MHz on the kit update, from
+# synthesis on, in folders of its own and on an outline of its own.
+EFW3_DIR := build/efw3
+EFW3_SRC := $(EFW3_DIR)/src
+EFW3_INPUTS := $(METAL_INPUTS) eco/efw3_src.sh eco/efw3.patch
+efw3_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(EFW3_SRC)/design.json"))["files"]))')
+EFW3_MAKE = $(MAKE) --no-print-directory GRADE=efw3 GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(efw3_rtl)" \
+  SYNTH_DIR=$(EFW3_DIR)/synth FLOW_DIR=$(EFW3_DIR)/flow FINAL_DIR=$(EFW3_DIR)/final
+
+.PHONY: efw3 efw3_src signoff_efw3
+
+efw3_src: $(EFW3_SRC)/design.json
+
+$(EFW3_DIR)/stamps/src.sha: FORCE
+	$(call hash_stamp,$(EFW3_INPUTS))
+
+$(EFW3_SRC)/design.json: $(EFW3_DIR)/stamps/src.sha
+	PYTHON=$(PYTHON_EXE) bash eco/efw3_src.sh $(EFW3_SRC)
+
+# Any stage of the flow on the derivative, for example make efw3_cts.
+efw3_%: efw3_src eco_rules
+	$(EFW3_MAKE) $*
+
+efw3: efw3_src eco_rules
+	$(EFW3_MAKE) gds reports check_floorplan
+	$(PYTHON_EXE) eco/check_banned.py $(EFW3_DIR)/final/efw.v $(ECO_DIR)/banned_cells.txt
+
+signoff_efw3: efw3
+	$(call signoff_steps,$(EFW3_DIR)/final,$(EFW3_DIR)/views,$(ECO_DIR)/rcx_raised.rules,efw3,signoff/efw3.toml,GRADE=efw3 DESIGN_JSON=$(EFW3_SRC)/design.json)
 
 # Each ECO check on a bad input of its own, which it must fail.
 eco_bad_inputs: $(ECO_DIR)/rcx_raised.rules $(SYNTH_DIR)/efw.v

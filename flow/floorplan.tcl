@@ -42,11 +42,13 @@ puts [format "FLOORPLAN core target %.0f um2 at %.0f%%, die %.2f x %.2f um, core
   $core_target [expr {100*$target_utilization}] $die_width $die_height $core_width $core_height]
 
 # The outline was fixed at RTL freeze, so the die takes that size whatever the netlist gives.
-lassign $frozen_die die_width die_height
-set core_width [expr {$die_width - 2*$mx}]
-set core_height [expr {$die_height - 2*$my}]
-puts [format "FLOORPLAN frozen die %.2f x %.2f um, utilization %.1f%%" $die_width $die_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2*$mx}]
+  set core_height [expr {$die_height - 2*$my}]
+  puts [format "FLOORPLAN frozen die %.2f x %.2f um, utilization %.1f%%" $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

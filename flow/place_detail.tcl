@@ -39,6 +39,17 @@ foreach item [port_states $block] {
 }
 
 # ELECTRICAL REPAIR
+# Where capture_keep_size is set, the fixed capture flops keep their size through repair, since a
+# fixed flop that grows overlaps its neighbour and legalization moves only placed cells.
+set capture_flops_fixed {}
+if {$capture_keep_size} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      lappend capture_flops_fixed $inst
+      $inst setDoNotTouch 1
+    }
+  }
+}
 set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 repair_design
@@ -53,6 +64,7 @@ detailed_placement
 # exceed the 0.6 ns slew limit of the SRAM control pins.
 estimate_parasitics -placement
 repair_design
+foreach inst $capture_flops_fixed { $inst setDoNotTouch 0 }
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match spare_g* [$inst getName]]} { $inst setPlacementStatus LOCKED }

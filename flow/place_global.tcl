@@ -13,6 +13,10 @@ if {[place_capture_flops $macro_halo $capture_max_shift] > 0} {
   exit 1
 }
 
+# GUIDES
+source [file join [file dirname [info script]] place_guides.tcl]
+set held [place_guides $placement_guides]
+
 # GLOBAL PLACEMENT
 # Timing-driven mode is off. Until the chains are stitched the scan inputs are open, and its
 # net weights would follow an incomplete netlist.
@@ -21,6 +25,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $wire_rc_file
 global_placement -density $place_density \
   -pad_left $place_pad_global -pad_right $place_pad_global
+
+# The guided registers are left to legalization and repair from here on.
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 global_connect
 check_supplies 0

@@ -91,6 +91,8 @@ set tm1_strap_offset  13.6
 # PLACEMENT
 set place_density     0.60
 set place_pad_global  0
+set placement_guides  {}                    ;# name, register patterns, box kind (place_guides.tcl)
+set guide_east_width  400.0                 ;# um of band B at the east edge that the east kind takes
 set tie_share_radius  80.0                  ;# um from a shared tie cell to each of its loads
 set tie_max_fanout    8                     ;# the kit's Liberty max_fanout
 set port_buffer       sg13g2_buf_2
@@ -114,6 +116,7 @@ proc spare_clock {name} {
   return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq [lindex $::tie_low 0]}]
 }
 set capture_max_shift 6.0                   ;# um along the row from an A_DOUT pin to its flop
+set capture_keep_size 0                     ;# capture flops keep their size through placement repair
 # Repair target below the library's 2.5 ns default, so that no slow edge reaches the
 # 0.6 ns limit of the SRAM control pins through a gate that repair cannot see.
 set repair_max_slew   1.5
@@ -173,28 +176,39 @@ set sram_diode_shift   10.0                 ;# um along the row from the pin
 set route_max_iterations 40
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
-# SPEED GRADES
-# The 103 MHz values above are the defaults. The 120 MHz grade (GRADE=efw120) is built on the kit
-# update from synthesis on: the update's wire values and extraction rules from make eco_rules, and
-# its banned cells, which dont_use_cells already holds.
+# LEVELS AND SPEED GRADES
+# The 103 MHz values above are the defaults. The 120 MHz grade (GRADE=efw120) and the three-level
+# derivative (GRADE=efw3) are built on the kit update from synthesis on: the update's wire values
+# and extraction rules from make eco_rules, and its banned cells, which dont_use_cells already holds.
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "efw"}]
+if {$grade ni {efw efw120 efw3}} {
+  error "GRADE $grade is not efw, efw120 or efw3"
+}
+if {$grade ne "efw"} {
+  set kit_update_dir [file join [file dirname [file normalize [info script]]] .. build eco]
+  if {[info exists ::env(ECO_DIR)]} {
+    set kit_update_dir $::env(ECO_DIR)
+  }
+  set wire_rc_file   $kit_update_dir/wire_rc.tcl
+  set rcx_rules      $kit_update_dir/rcx_raised.rules
+  set banned_file    [open $kit_update_dir/banned_cells.txt]
+  lappend dont_use_cells {*}[read $banned_file]
+  close $banned_file
+  set route_global_hold 0
+}
 switch $grade {
-  efw {}
   efw120 {
-    set kit_update_dir [file join [file dirname [file normalize [info script]]] .. build eco]
-    if {[info exists ::env(ECO_DIR)]} {
-      set kit_update_dir $::env(ECO_DIR)
-    }
-    set wire_rc_file   $kit_update_dir/wire_rc.tcl
-    set rcx_rules      $kit_update_dir/rcx_raised.rules
-    set banned_file    [open $kit_update_dir/banned_cells.txt]
-    lappend dont_use_cells {*}[read $banned_file]
-    close $banned_file
     set clock_period_ps   8333
     set enable_beside_gates {u_gate_if.u_cell}
-    set route_global_hold 0
   }
-  default {
-    error "GRADE $grade is neither efw nor efw120"
+  efw3 {
+    set frozen_die        {3152.52 2101.68}  ;# um, from the first synthesis at three levels
+    set capture_keep_size 1
+    # The output FIFO sits at the east pins and the level-2 units on their way from u_lb1_* to
+    # u_lb2. Left free, the placer takes both into the open north-east over u_al_1.
+    set placement_guides {
+      fifo   {u_recombine.count* u_recombine.head_valid* u_recombine.fresh* u_recombine.entry*} east
+      level2 {g_level2.u_decimate2.* g_level2.u_weight2.* g_level2.u_normalize2.*}               level2
+    }
   }
 }

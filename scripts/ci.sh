@@ -39,6 +39,24 @@ expect_failure() {
   grep -q -- "$says" <<<"$output"
 }
 
+# A long step runs beside the others, and its result is taken up later by finish.
+start() {
+  local name=$1
+  shift
+  ( "$@" >"$CI_DIR/$name.log" 2>&1; echo $? >"$CI_DIR/$name.status" ) &
+}
+
+finished() {
+  local name=$1
+  while [ ! -f "$CI_DIR/$name.status" ]; do sleep 5; done
+  cat "$CI_DIR/$name.log"
+  return "$(cat "$CI_DIR/$name.status")"
+}
+
+finish() {
+  step "$1" finished "$1"
+}
+
 # MODEL AND VECTORS
 vectors_fresh() {
   local folder case_name
@@ -54,6 +72,10 @@ step model "$PYTHON" tests/test_model.py
 step vectors vectors_fresh
 
 # SIGN-OFF ON SOURCES
+# The three-level derivative's bench on its patched copies, with every case at three levels.
+step efw3_src make efw3_src
+start efw3_function signoff run signoff/efw3.toml --only lock,design,bench \
+  --out build/signoff/ci-efw3-function -j 3
 step signoff_function signoff run signoff/efw.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "$JOBS"
 # The revised block's bench on its patched copies, with the revision 2 cases.
@@ -70,6 +92,12 @@ step signoff_early signoff run signoff/efw.toml --early build/flow/3_place.odb \
 step efw120_flow make efw120_place
 step efw120_early signoff run signoff/efw120.toml --early build/efw120/flow/3_place.odb \
   --out build/signoff/ci-efw120-early -j "$JOBS"
+
+# The derivative's constraints on its synthesized netlist, which CI does not place.
+step efw3_synth make efw3_synth
+step efw3_early signoff run signoff/efw3.toml --early build/efw3/synth/efw.v \
+  --out build/signoff/ci-efw3-early -j "$JOBS"
+finish efw3_function
 
 # The sign-off feed points must follow the floorplan.
 feed_points_fresh() {
