@@ -49,6 +49,23 @@ print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[2]))
     ;;
 esac
 
+# PYRAMID DEPTH
+# The level-2 line buffer puts a tenth SRAM on the coarse memory gate. The depth is read from
+# the RTL top that DESIGN_JSON names, also for a netlist, so that the count is not taken from the
+# netlist under test.
+top_source=$(python3 -c 'import json, os, sys
+print(*[name for name in json.load(open(sys.argv[1]))["files"] if os.path.basename(name) == "efw.sv"])' "$design_json")
+[ -n "$top_source" ] || fail "efw.sv is not in the files of $design_json"
+[ "$mode" = netlist ] || top_source=$source_root/$top_source
+[ -s "$top_source" ] || fail "missing or empty $top_source"
+levels=$(sed -n -E 's/^ *parameter int +LEVELS *= *([0-9]+).*/\1/p' "$top_source")
+case $levels in
+  2) coarse_srams=2 ;;
+  3) coarse_srams=3 ;;
+  *) fail "no LEVELS of 2 or 3 in $top_source" ;;
+esac
+srams=$((4 + coarse_srams + 3))
+
 for input in "${design[@]}" "${bench[@]}" tests/clock_gate_idle.sv "$vectors/workload/beats.hex" \
   "$library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
   "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
@@ -115,12 +132,12 @@ done
 # never rose in a run means that its probe watches the wrong net.
 verdict() {
   local log=$1
-  awk -v mode="$mode" -v log_name="$log" '
+  awk -v mode="$mode" -v log_name="$log" -v coarse_srams="$coarse_srams" -v srams_expected="$srams" '
     BEGIN {
       split("u_gate_if u_gate_front u_gate_front_mem u_gate_coarse u_gate_coarse_mem u_gate_weight u_gate_out u_gate_out_mem", roots, " ")
       for (i in roots) want[roots[i]] = 1
       want["sram_front_mem"] = 4
-      want["sram_coarse_mem"] = 2
+      want["sram_coarse_mem"] = coarse_srams
       want["sram_out_mem"] = 3
     }
     $1 == "GATE_WATCH" && NF == 13 && $2 == "gate_cells" && $6 == "srams" && $8 == "closed_cycles" && $10 == "idle_cycles" {
@@ -143,7 +160,7 @@ verdict() {
       for (name in want) if (!(name in seen)) { print "GATE_IDLE " log_name ": no line for " name; bad++ }
       if (mode == "rtl" && (gates != 8 || ("leaf" in seen))) { print "GATE_IDLE " log_name ": " gates " gate cells in the RTL, expected 8"; bad++ }
       if (mode == "netlist" && !("leaf" in seen)) { print "GATE_IDLE " log_name ": no leaf gate in the netlist"; bad++ }
-      if (srams != 9) { print "GATE_IDLE " log_name ": " srams " SRAMs, expected 9"; bad++ }
+      if (srams != srams_expected) { print "GATE_IDLE " log_name ": " srams " SRAMs, expected " srams_expected; bad++ }
       if (closed == 0) { print "GATE_IDLE " log_name ": no closed cycle in the run"; bad++ }
       if (log_name ~ /workload/ && idle == 0) { print "GATE_IDLE " log_name ": no idle window in the workload run"; bad++ }
       exit bad > 0

@@ -2,14 +2,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 base|eco|metal|efw120 SOURCE_DIR LOG_DIR"
+usage="usage: $0 base|eco|metal|efw120|efw3 SOURCE_DIR LOG_DIR"
 [ $# -eq 3 ] || { echo "PROJECT CHECKS FAIL $usage"; exit 1; }
 variant=$1
 source_dir=$2
 log_dir=$3
 failed=""
 case $variant in
-  base|eco|metal|efw120) ;;
+  base|eco|metal|efw120|efw3) ;;
   *) echo "PROJECT CHECKS FAIL unknown variant $variant, $usage"; exit 1 ;;
 esac
 mkdir -p "$log_dir"
@@ -25,15 +25,22 @@ check() {
   fi
 }
 
-# 120 MHZ GRADE
-# The grade's checks read its settings, its flow folder and its functional SDC. FLOW_DIR and
-# REPORT_SDC are set here because make exports the 103 MHz ones to every recipe.
+# 120 MHZ GRADE AND THREE-LEVEL DERIVATIVE
+# Each reads its own settings, flow folder and functional SDC. FLOW_DIR and REPORT_SDC are set
+# here because make exports the frozen design's to every recipe. The derivative runs at 103 MHz,
+# so it keeps the frozen design's functional SDC.
 grade_dir=${GRADE_DIR:-build/efw120}
+efw3_dir=${EFW3_DIR:-build/efw3}
 grade=()
-if [ "$variant" = efw120 ]; then
-  grade=(GRADE=efw120 FLOW_DIR="$grade_dir/flow" REPORT_SDC=constraints/efw120/func.sdc
-    FUNC_SDC=constraints/efw120/func.sdc)
-fi
+case $variant in
+  efw120)
+    grade=(GRADE=efw120 FLOW_DIR="$grade_dir/flow" REPORT_SDC=constraints/efw120/func.sdc
+      FUNC_SDC=constraints/efw120/func.sdc)
+    ;;
+  efw3)
+    grade=(GRADE=efw3 FLOW_DIR="$efw3_dir/flow" REPORT_SDC=constraints/func.sdc FUNC_SDC=constraints/func.sdc)
+    ;;
+esac
 
 # CLOCK TREE AND SCAN
 check clock_skew env "${grade[@]}" ODB="$source_dir/efw.odb" SPEF="$source_dir/efw.spef" \
@@ -42,6 +49,7 @@ check clock_skew env "${grade[@]}" ODB="$source_dir/efw.odb" SPEF="$source_dir/e
 case $variant in
   metal)  chain_list=$source_dir/scan_chains.txt ;;
   efw120) chain_list=$grade_dir/flow/scan_chains.txt ;;
+  efw3)   chain_list=$efw3_dir/flow/scan_chains.txt ;;
   *)      chain_list=${FLOW_DIR:-build/flow}/scan_chains.txt ;;
 esac
 check scan_shift env OUT_DIR="build/sim/scan_shift-$variant" \
@@ -52,9 +60,15 @@ revision=()
 case $variant in
   metal)  revision=(EXPECT_ID=45465702 DESIGN_JSON="${METAL_DIR:-build/metal}/src/design.json") ;;
   efw120) revision=(EXPECT_ID=45465702 DESIGN_JSON="$grade_dir/src/design.json") ;;
+  efw3)   revision=(EXPECT_ID=45465703 DESIGN_JSON="$efw3_dir/src/design.json") ;;
 esac
 check xcheck env "${revision[@]}" OUT_DIR="build/sim/xcheck-$variant" scripts/xcheck.sh netlist "$source_dir/efw.v"
 check gated_flops env "${grade[@]}" NETLIST="$source_dir/efw.v" openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+# Kit-update banned cells, as make efw3 checks them
+if [ "$variant" = efw3 ]; then
+  check banned_cells "${PYTHON_EXE:-python3}" eco/check_banned.py "$source_dir/efw.v" \
+    "${ECO_DIR:-build/eco}/banned_cells.txt"
+fi
 
 # LAYOUT
 check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$source_dir/efw.gds" efw
@@ -67,8 +81,9 @@ check idle_power env "${revision[@]}" "${grade[@]}" OUT_DIR="build/power/idle-$v
 
 # CLOCK GATING
 # The kit-update ECO changes no RTL, so the RTL and the synthesized netlist are checked with the
-# frozen design only. The metal ECO's revised RTL and its synthesis are checked with it, and the
-# 120 MHz grade's own copies, synthesis and long sink stalls with the grade.
+# frozen design only. The metal ECO's revised RTL and its synthesis are checked with it. The
+# 120 MHz grade and the three-level derivative are each checked on their own copies and
+# synthesis, and with their own bench for the long sink stalls.
 check gate_idle env "${revision[@]}" OUT_DIR="build/sim/gate_idle-$variant" scripts/gate_idle.sh netlist "$source_dir/efw.v"
 if [ "$variant" = base ]; then
   check gate_idle_rtl env OUT_DIR=build/sim/gate_idle-rtl scripts/gate_idle.sh rtl
@@ -87,6 +102,13 @@ if [ "$variant" = efw120 ]; then
     scripts/long_stalls.sh
   check gate_idle_synth env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw120-synth \
     scripts/gate_idle.sh netlist "$grade_dir/synth/efw.v"
+fi
+if [ "$variant" = efw3 ]; then
+  check gate_idle_rtl env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw3-rtl scripts/gate_idle.sh rtl
+  check long_stalls env DESIGN_JSON="$efw3_dir/src/design.json" OUT_DIR=build/sim/long_stalls-efw3 \
+    scripts/long_stalls.sh
+  check gate_idle_synth env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw3-synth \
+    scripts/gate_idle.sh netlist "$efw3_dir/synth/efw.v"
 fi
 
 if [ -n "$failed" ]; then
