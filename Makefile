@@ -192,15 +192,15 @@ timing_table: $(FINAL_DIR)/efw.odb
 	test $$(wc -l < $(FLOW_DIR)/timing_table.txt) -eq 24
 
 # SIGN-OFF
-# The frozen database, its two ECOs and the 120 MHz grade are built to GDS, sign-off judges each with its own
-# configuration, and the project's own checks run on each. Every step runs, and a target fails at
-# its end if any step failed. Each recording run rewrites only its own variant's rows of
+# The frozen database, its two ECOs, the 120 MHz grade and the three-level derivative are built to
+# GDS, sign-off judges each with its own configuration, and the project's own checks run on each.
+# Every step runs, and a target fails at its end if any step failed. Each recording run rewrites only its own variant's rows of
 # runs/signoff.csv.
 PYTHON_EXE ?= python3
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff signoff_base signoff_eco signoff_metal signoff_efw120
+.PHONY: signoff signoff_base signoff_eco signoff_metal signoff_efw120 signoff_efw3
 signoff:
-	$(MAKE) -j 4 signoff_base signoff_eco signoff_metal signoff_efw120
+	$(MAKE) -j 5 signoff_base signoff_eco signoff_metal signoff_efw120 signoff_efw3
 
 define signoff_steps
 @mkdir -p build/signoff; failed=""; \
@@ -226,7 +226,8 @@ signoff_metal: metal metal_synth
 
 # HAND-OFF VIEWS
 # VARIANT=eco reads the ECO database, whose parasitics come from the kit update's extraction rules.
-# VARIANT=efw120 reads the 120 MHz grade's database with its settings, functional SDC and sources.
+# VARIANT=efw120 reads the 120 MHz grade's database with its settings, functional SDC and sources,
+# and VARIANT=efw3 the three-level derivative's.
 VARIANT ?= base
 VIEWS_ENV :=
 ifeq ($(VARIANT),eco)
@@ -242,11 +243,16 @@ VIEWS_SOURCE := build/efw120/final
 VIEWS_DIR    := build/efw120/views
 RCX_RULES    ?= build/eco/rcx_raised.rules
 VIEWS_ENV    := GRADE=efw120 FUNC_SDC=constraints/efw120/func.sdc DESIGN_JSON=build/efw120/src/design.json
+else ifeq ($(VARIANT),efw3)
+VIEWS_SOURCE := build/efw3/final
+VIEWS_DIR    := build/efw3/views
+RCX_RULES    ?= build/eco/rcx_raised.rules
+VIEWS_ENV    := GRADE=efw3 FUNC_SDC=constraints/func.sdc DESIGN_JSON=build/efw3/src/design.json
 else ifeq ($(VARIANT),base)
 VIEWS_SOURCE := $(FINAL_DIR)
 VIEWS_DIR    := build/views
 else
-$(error VARIANT is base, eco, metal or efw120)
+$(error VARIANT is base, eco, metal, efw120 or efw3)
 endif
 RCX_RULES ?=
 THREADS ?= 3
@@ -445,6 +451,26 @@ efw120: efw120_src eco_rules
 
 signoff_efw120: efw120
 	$(call signoff_steps,$(GRADE_DIR)/final,$(GRADE_DIR)/views,$(ECO_DIR)/rcx_raised.rules,efw120,signoff/efw120.toml,GRADE=efw120 FUNC_SDC=constraints/efw120/func.sdc)
+
+# PROOFS
+# The 120 MHz grade's registered column compare, by k-induction, outside CI. The second target
+# runs the same proof on two copies with a wrong compare, and passes only if neither proof does.
+.PHONY: prove_col_before_last prove_col_before_last_bad
+
+prove_col_before_last: efw120_src
+	mkdir -p $(GRADE_DIR)/formal
+	sby -f -d $(GRADE_DIR)/formal/prove formal/col_before_last.sby prove
+
+prove_col_before_last_bad: efw120_src
+	mkdir -p $(GRADE_DIR)/formal
+	sed "s/(next_col == LAST_COLUMN - 11'd1)/(next_col == LAST_COLUMN - 11'd2)/" $(GRADE_SRC)/rtl/efw_input.sv \
+	  > $(GRADE_DIR)/formal/efw_input_early.sv
+	sed "s/(next_col == LAST_COLUMN - 11'd1)/(next_col == 11'd1)/" $(GRADE_SRC)/rtl/efw_input.sv \
+	  > $(GRADE_DIR)/formal/efw_input_column_one.sv
+	grep -q "(next_col == LAST_COLUMN - 11'd2)" $(GRADE_DIR)/formal/efw_input_early.sv
+	grep -q "(next_col == 11'd1)" $(GRADE_DIR)/formal/efw_input_column_one.sv
+	sby -f -d $(GRADE_DIR)/formal/early formal/col_before_last.sby early
+	sby -f -d $(GRADE_DIR)/formal/column_one formal/col_before_last.sby column_one
 
 # THREE-LEVEL DERIVATIVE
 # Revision 3 (revision 2 with LEVELS = 3 and ID 0x45465703) at 103 MHz on the kit update, from

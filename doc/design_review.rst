@@ -297,10 +297,20 @@ The 120 MHz grade went to one more independent read, with the requirements,
 the plan's new section, the grade's limits, sign-off configuration,
 constraints and settings, and its timing patch. The reviewer timed release
 1.4's kit-update database and the clock tree and global route databases of
-run efw120-2 at 8.333 ns with the grade's functional constraints, and proved
-by induction that the patch's registered compare equals ``pos_col == 1278``
-in every state reachable from reset. The patch therefore changes no port
-cycle. Its findings:
+run efw120-2 at 8.333 ns with the grade's functional constraints.
+
+The patch changes no port cycle, because its registered compare equals
+``pos_col == 1278`` in every state reachable from reset.
+``make prove_col_before_last`` proves this by k-induction (SymbiYosys,
+smtbmc with Z3) on the grade's input stage as ``make efw120_src`` writes it,
+with every input free after the first edge in reset. The induction closes
+at a length of one clock, and the run takes under a second.
+``make prove_col_before_last_bad`` runs the same proof on two copies with a
+wrong compare, and neither passes. On a copy that compares with column 1 the
+base case fails five clocks after reset. On a copy whose compare is one
+column early the induction step fails and the result is UNKNOWN, because
+column 1277 lies about 1,280 clocks after reset, far beyond the base case.
+Its findings:
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +409,107 @@ cycle. Its findings:
        1.4's layout scales to at most 63.3 mW, so about 6.6 mW of room
        remains.
      - the ``power_mw`` goal of the grade's sign-off run
+
+
+Three-level derivative
+----------------------
+
+The three-level derivative ``efw3`` (revision 3 at 103 MHz on the kit
+update, with an outline of its own) went to one more independent read, with
+the requirements and the derivative's plan. The reviewer worked the clock
+and timing cases on the two-level block's records (the clock tree of runs
+cts-7 and route-6, and release 1.4's kit-update database timed at 8.333 ns),
+and the table marks every figure that comes from them. The level-2 storage
+and the latency were found sound at three levels:
+
+- ``u_lb2`` uses 15 of its 32 slots and 440 of its 1,024 words.
+- Three ``W2`` lines suffice. Row ``l`` is live from input row ``4l + 10``
+  to ``4l + 18``, and its slot is reused at ``4l + 22``.
+- The alignment SRAMs hold 2,720 of their 3,072 words.
+- The latency rule (output row ``r`` gone before the last beat of input row
+  ``r + 15``) holds at 8 and at 1,024 lines.
+
+Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan balanced the region trees by their structure alone, with no
+       delay buffers. On the two-level die (run cts-7) the registers arrive
+       between 0.55 and 2.52 ns before balancing, and the region tree met
+       the spread limit only with 910 ``sg13g2_buf_2`` balance buffers,
+       1,026 after the route ECO of run route-6. Without them the spread
+       would be about 2.0 ns against 0.25 ns, and short paths would miss
+       hold by up to 1.9 ns, with no delay cell left in the kit after its
+       update.
+     - serious
+     - The derivative keeps the region method with its ``sg13g2_buf_2``
+       balance chains and the route ECO's trim. The plan budgets about
+       1,100 balance buffers, no more per register than the two-level
+       block.
+     - the clock skew report and the cell census by cause of the first full
+       pass (run efw3-2)
+   * - D2
+     - The plan named ``m_axis_tready`` as the worst path at 103 MHz. The
+       port budgets are in ns, so every slack of the 8.333 ns timing table
+       (design plan, Speed grade 120 MHz) moves by +1.375 ns at 9.708 ns. On the two-level kit-update database (release
+       1.4) the worst class is then the position stream from ``pos_col`` in
+       the input stage to the ``W1`` row select (``rd_w1``) at +0.568 ns,
+       and ``m_axis_tready`` reads about +0.70 ns. The position nets run
+       through a channel into both bands, and at three levels they gain a
+       branch to the ``W2`` reader. Placing the output FIFO at the east pins
+       does nothing for them.
+     - medium
+     - The position stream to the readers in ``u_align``, ``u_linebuf2``
+       and ``u_recombine`` is the class to watch, and it is judged at the
+       clock tree with propagated clocks.
+     - the trial record of run efw3-1 (worst path of each class at the
+       clock tree and at global route)
+   * - D3
+     - Sign-off's locked ``cells = 93000`` is the planned size, and
+       synthesis may hold 1.5 times that, so the check admits 139,500 cells
+       against the estimate of 46,400. The plan also called for a study of the
+       47,000 buffers and ties in the synthesized count before the die was
+       sized, which needs none. The floorplan's buffer removal takes ABC's
+       buffers out first, and each flop without a reset gets a tie.
+     - medium
+     - The lock is not changed, since it follows the rule of twice the
+       estimate used for ``efw``. The plan holds the count against 46,400
+       and sizes the outline from the floorplan's own count after buffer
+       removal.
+     - the trial record of run efw3-1 (counts before and after buffer
+       removal, against the estimate)
+   * - D4
+     - The plan put all level-2 logic on the coarse gates, while the RTL
+       clocks ``u_decimate2`` from ``u_gate_front`` and ``u_weight2`` and
+       ``u_normalize2`` from ``u_gate_weight``. With the level-2 decimator
+       in band B, the front gate's loads lie in both bands, about 1 mm
+       apart.
+     - minor
+     - The plan follows the RTL's grouping, and the tree's regions follow
+       placement.
+     - the clock skew report of run efw3-2 (regions and spread); the idle
+       gate check at three levels
+   * - D5
+     - The plan gave level 2 as one pixel in 16, which is only the average.
+       Level-2 pixels come one per four advances in every fourth input row,
+       and the ``W2`` reader and the recombiner's level-2 term load on every
+       advance, so no multicycle path of 16 can be proved.
+     - minor
+     - The plan gives the peak rate, and every level-2 path is timed in one
+       cycle.
+     - sign-off timing of ``efw3`` with no exception for level 2
+   * - D6
+     - The plan gave 12 scan chains of 733 flops, but chains stay within one
+       clock domain.
+     - minor
+     - About ten core chains and two ``axil_clk`` chains, each within 800
+       flops.
+     - the chain counts and lengths in the record of run efw3-2

@@ -5,9 +5,11 @@ The block has two AXI4-Stream ports on the core clock, one AXI4-Lite port on
 its own clock, and test pins. Everything a user sees at these ports is given
 here; the function behind them is in the design plan.
 
-Two revisions are specified. Revision 1 is the released block. Revision 2
-adds ``STATUS.DONE`` and reads another ``ID``, and is otherwise the same
-(see Revisions).
+Three revisions are specified. Revision 1 is the released block. Revision 2
+adds ``STATUS.DONE`` and reads another ``ID``. Revision 3, the three-level
+derivative, is revision 2 with a third pyramid level, so ``GAINS.G2`` takes
+effect, and it reads its own ``ID``. The ports, their timing and the register
+map are otherwise the same in all three (see Revisions).
 
 
 Ports
@@ -77,6 +79,10 @@ Stream behaviour
   abandons the frame (plan, Framing). ``tlast`` errors are counted, never
   acted on.
 
+These rules hold in all three revisions. The third level adds no rows to the
+latency or the flush, so revision 3 keeps the latency rule and the gap between
+frames of the other two.
+
 
 Register port behaviour
 -----------------------
@@ -116,14 +122,16 @@ offset  register         field     bits   access  reset       meaning
 0x008   ``STATUS``       LINE_ERR  0      W1C     0           a ``tlast`` was missing or early
                          ABORT     1      W1C     0           a ``tuser`` arrived in mid-frame
                          DROPPED   2      W1C     0           beats dropped while waiting for ``tuser``
-                         DONE      3      W1C     0           a frame's flush has ended (revision 2;
-                                                              reads 0 and ignores writes in revision 1)
+                         DONE      3      W1C     0           a frame's flush has ended (revisions 2
+                                                              and 3; reads 0 and ignores writes in
+                                                              revision 1)
                          BUSY      8      RO      0           a frame or its flush is in progress
                          FLUSH     9      RO      0           the flush is in progress
 0x00C   ``FRAME_LINES``  LINES     10:2   RW      240         frame height in units of 4 lines
 0x010   ``GAINS``        G0        7:0    RW      86          level-0 gain, 6 fractional bits
                          G1        15:8   RW      85          level-1 gain
-                         G2        23:16  RW      85          level-2 gain (no effect with two levels)
+                         G2        23:16  RW      85          level-2 gain (revision 3; no effect in
+                                                              revisions 1 and 2)
 0x040   ``CURVE0``       P0..P3    31:0   RW      table       point 4k + b in bits [8b+7:8b] of ``CURVEk``
 ...     ...
 0x07C   ``CURVE15``      P60..P63  31:0   RW      table
@@ -153,8 +161,8 @@ sticky bits on the first core edge after the ``s_axil_aclk`` edge on which
 its ``bvalid`` rises.
 
 
-Frame completion (revision 2)
------------------------------
+Frame completion (revisions 2 and 3)
+------------------------------------
 
 ``STATUS.DONE`` tells the host that a frame has been taken in whole. It is set
 on the core edge on which the frame's flush ends, the same edge on which
@@ -251,9 +259,11 @@ are released is accepted normally.
 Revisions
 ---------
 
-========  ==========  ===================================================
+========  ==========  ==================================================================
 revision  ``ID``      change
-========  ==========  ===================================================
+========  ==========  ==================================================================
 1         0x45465701  released block
 2         0x45465702  ``STATUS.DONE`` in bit 3 (Frame completion)
-========  ==========  ===================================================
+3         0x45465703  revision 2 with three pyramid levels, so ``GAINS.G2`` takes effect
+                      (the three-level derivative)
+========  ==========  ==================================================================
