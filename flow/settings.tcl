@@ -204,6 +204,10 @@ switch $grade {
   efw3 {
     set frozen_die        {3152.52 2101.68}  ;# um, from the first synthesis at three levels
     set capture_keep_size 1
+    # Half-size regions keep each nested gate near its region's root on the larger die. With
+    # 1 mm regions the latest register before balancing came at 2.875 ns, behind a nested gate
+    # placed 0.9 mm from its region's root (run efw3-1).
+    set cts_region_span   500
     # The output FIFO sits at the east pins and the level-2 units on their way from u_lb1_* to
     # u_lb2. Left free, the placer takes both into the open north-east over u_al_1.
     set placement_guides {
