@@ -43,13 +43,13 @@ expect_failure() {
 start() {
   local name=$1
   shift
-  ( "$@" >"$CI_DIR/$name.log" 2>&1; echo $? >"$CI_DIR/$name.status" ) &
+  ( "$@" >"$CI_DIR/$name.run.log" 2>&1; echo $? >"$CI_DIR/$name.status" ) &
 }
 
 finished() {
   local name=$1
   while [ ! -f "$CI_DIR/$name.status" ]; do sleep 5; done
-  cat "$CI_DIR/$name.log"
+  cat "$CI_DIR/$name.run.log"
   return "$(cat "$CI_DIR/$name.status")"
 }
 
@@ -73,7 +73,8 @@ step vectors vectors_fresh
 
 # SIGN-OFF ON SOURCES
 # The three-level derivative's bench on its patched copies, with every case at three levels.
-step efw3_src make efw3_src
+# Its sign-off corners name the kit update's extraction rules, which must exist before it starts.
+step efw3_src make efw3_src eco_rules
 start efw3_function signoff run signoff/efw3.toml --only lock,design,bench \
   --out build/signoff/ci-efw3-function -j 3
 step signoff_function signoff run signoff/efw.toml --only lock,design,bench,coverage,mutants \
