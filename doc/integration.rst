@@ -436,6 +436,32 @@ Its reset bounds are one period of the grade's clocks (8.333 ns for
 these notes holds for it, with the period of the table above in place of
 9.708 ns.
 
+Three-level derivative
+----------------------
+
+The ``efw3`` database is the block at three pyramid levels with ten SRAMs,
+revision 3 (``ID`` 0x45465703, ``GAINS.G2`` in effect), at 103 MHz on the
+kit update from synthesis on. It has had a first full pass (run efw3-2) and
+is not released. Its die is 3152.52 x 2101.68 um, larger than the others,
+with the same pin sides, pin layers and port budgets, its own supply
+straps and its own feed points (``signoff/efw3.feed.toml``, at the strap
+pitch assumed above). Its scan has twelve chains, as the other databases.
+``make views VARIANT=efw3`` writes its views to ``build/efw3/views``, and
+its LEF and Liberty models are in ``views/efw3/``. The reference register
+latencies of its chip SDC, with extracted parasitics and no derates, are:
+
+=======  ==================  ==================
+corner   ``core_clk``        ``axil_clk``
+=======  ==================  ==================
+slow     2.477 ns            2.519 ns
+typ      1.569 ns            1.569 ns
+fast     1.059 ns            1.045 ns
+=======  ==================  ==================
+
+``make model_check VARIANT=efw3`` passes on these views at every corner: of
+390 port checks at each, the worst difference between model and flat block
+is 1.8 ps at the slow corner, 1.7 ps at typical and 1.2 ps at fast.
+
 What the chip provides
 ----------------------
 

@@ -1088,7 +1088,8 @@ Floorplan section::
 
 With the 1.5:1 ratio, the margins of 10.08 and 11.34 um and a whole number
 of rows, the core is 3132.36 x 2079.00 um and the die 3152.52 x 2101.68 um
-(6,625,588 um2). The outline is fixed at the derivative's RTL freeze. The
+(6,625,588 um2). The rows take 3132.00 um of the core's width in whole
+sites. The outline is fixed at the derivative's RTL freeze. The
 three SRAM columns leave two channels of 389 um, and the four rows leave
 band A 367 um and band B 355 um high.
 
@@ -1135,6 +1136,37 @@ register than ``efw`` (1,026 for 6,637 registers, 0.155), which allows
 about 1,380 for the derivative's 8,896 registers. Hold is
 repaired at the clock tree on placement parasitics and in the route ECO on
 extracted ones, not at global route, as on the 120 MHz grade.
+
+The first full pass (run efw3-2) met every clock figure on extracted
+parasitics: a register mean of 2.510 ns and a spread of 0.166 ns
+(``axil_clk`` 0.176 ns) at the slow corner, SRAM leads of 0.620 to
+0.739 ns and SRAM clock slews of at most 0.051 ns. It missed the balance
+budget with 1,759 buffers, 1,303 from the clock tree stage and 456 from the
+trim, whose first pass answered a spread of 0.367 ns between placement and
+extraction. That is 0.198 a register, against 0.181 on the metal ECO
+database of release 1.5. It holds 2,182 hold buffers (1,652 from the clock
+tree stage, 530 from the route ECO), against 2,913 on release 1.4's
+databases and 2,040 on the 120 MHz grade.
+
+RTL freeze. The derivative's RTL is frozen as it stands at commit 9a01198:
+the revision 2 patches and ``eco/efw3.patch``, which is unchanged since
+commit ba5d3ac. The outline is fixed with it:
+
+==============================  ======================================
+item                            value
+==============================  ======================================
+die                             3152.52 x 2101.68 um, 6,625,588 um2
+core rows                       3132.00 x 2079.00 um, 6,511,428 um2
+margins, die edge to core       10.08 um (x), 11.34 um (y)
+pins                            as ``efw``
+==============================  ======================================
+
+The first full pass on that outline (run efw3-2) gave SIGNOFF PASS once its
+views were committed, and every project check passed. It read, in sign-off: setup +0.179 ns and
+hold +0.050 ns (slow and fast, ``func``), 63.27 mW, 1,152,039 um2 of
+placed cells (63,541 cells), IR drop 0.16%, and 46,452 cells in its count.
+From the freeze on, a change to the derivative's patches needs a reason
+from a report, a review or a failing test.
 
 
 Budgets

@@ -16,7 +16,10 @@ clean-6 repeated clean-5's three databases exactly and built the 120 MHz
 grade of run efw120-2 as a fourth. Run clean-2 was stopped after the frozen database's sign-off failed
 on a gate-level run's time limit. The efw120 rows are the 120 MHz grade,
 timed at 8.333 ns (``axil_clk`` 16.666 ns) with the kit update's capacitance
-from synthesis on, by the flow up to its timing ECO.
+from synthesis on, by the flow up to its timing ECO. The efw3 rows are the
+three-level derivative at 9.708 ns, also on the kit update from synthesis
+on. Its first pair of rows has the clock tree in 1 mm regions, the second
+in 500 um regions.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -67,6 +70,12 @@ efw120-2   416be24  2       clock tree   +0.072 / 0             +3.828 / 0      
 efw120-2   416be24  2       global rte   -0.213 / -0.459        +3.726 / 0             -0.427        0         n/a  798,554     efw120-2.rst
 efw120-2   416be24  2       detail rte   -0.115 / -0.209        +3.925 / 0             -0.041        n/a       0    798,831     efw120-2.rst
 efw120-2   d85fba6  2       timing ECO   +0.096 (flow)          +3.796 (flow)          +0.051        0         0    810,471     efw120-2.rst
+efw3-1     ba5d3ac  3       clock tree   +0.089 / 0             +5.654 / 0             +0.041        n/a       n/a  1,128,016   efw3-1.rst
+efw3-1     ba5d3ac  3       global rte   +0.077 / 0             +5.628 / 0             -0.189        0         n/a  1,134,577   efw3-1.rst
+efw3-1     9595f2a  3       clock tree   +0.020 / 0             +5.729 / 0             +0.045        n/a       n/a  1,132,949   efw3-1.rst
+efw3-1     9595f2a  3       global rte   +0.061 / 0             +5.736 / 0             -0.258        0         n/a  1,139,376   efw3-1.rst
+efw3-2     9595f2a  3       detail rte   +0.279 / 0             +5.912 / 0             -0.100        n/a       0    1,139,632   efw3-2.rst
+efw3-2     9595f2a  3       timing ECO   +0.179 (sign-off)      +6.006 (flow)          +0.050        0         0    1,152,039   efw3-2.rst
 clean-6    217b6d7  2       timing ECO   +0.870 (sign-off)      +6.235 (flow)          +0.037        0         0    819,272     release-1.5.rst
 clean-6    217b6d7  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)          +0.044        n/a       0    819,327     release-1.5.rst
 clean-6    217b6d7  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.5.rst

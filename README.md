@@ -32,6 +32,9 @@ None of the four is signed off:
 
 The miss is listed in `signoff/pending` and under "Closed and open" below.
 
+A three-level derivative, `efw3`, has had its first full pass and its RTL
+freeze, and is not released (see "Three-level derivative" below).
+
 ## Targets and results
 
 "Frozen" is run route-7's final database, "ECO" its kit-update ECO, "metal"
@@ -100,30 +103,69 @@ runs/release-1.5.rst.
 The design is flat, so the sign-off run times it whole and there is no
 hierarchy for a flat-timing check to join.
 
+## Three-level derivative
+
+`efw3` is revision 3: revision 2 with three pyramid levels (`GAINS.G2` takes
+effect) and `ID` 0x45465703, with ten SRAMs, at 103 MHz on the updated kit
+from synthesis on, on an outline of its own (die 3152.52 x 2101.68 um,
+6,625,588 um2). It is a first full pass (runs/efw3-1.rst, runs/efw3-2.rst),
+not a release, and power and area have no goal yet. The figures come from
+run efw3-2 in the working checkout: the database was built by `make efw3`
+from the flow inputs of commit 9595f2a, and sign-off passed at commit
+9a01198, which adds the views that the first run built. It was not yet
+rebuilt by a `make signoff` from a clean checkout.
+
+Open on the derivative: the plan's budget of about 1,100 balance buffers is
+missed (1,759, 0.198 a register against 0.181 on the metal ECO database);
+the mutants score sits exactly on the bar (26 of 30), so one undecided
+proof under load would drop it below; and the flow's own electrical report
+counts one fanout of 9 (an antenna diode on a net of eight loads) that
+sign-off passes at 8.
+
+| figure | efw3 | source |
+|---|---|---|
+| sign-off | **SIGNOFF PASS**, 30 checks passed (second run, with the views committed; the first failed on the views alone) | `signoff run signoff/efw3.toml` |
+| setup, slow / typical / fast (func) | +0.179 / +2.773 / +3.617 ns | sign-off |
+| hold, slow / typical / fast (func); fast (shift) | +0.165 / +0.099 / +0.050 ns; +0.050 ns | sign-off |
+| AXI4-Lite clock, setup | +6.006 ns | flow, extracted with the same rules |
+| clock tree (plan) | mean 2.510 ns, spread 0.166 ns (axil_clk 0.176 ns), SRAM leads 0.620 to 0.739 ns, SRAM clock slew 0.042 to 0.051 ns | scripts/clock_skew.tcl |
+| balance buffers (plan: about 1,100) | 1,759 (1,303 clock tree, 456 trim), missed | scripts/clock_census.tcl |
+| hold buffers | 2,182 (1,652 clock tree, 530 route ECO) | scripts/clock_census.tcl |
+| power | 63.27 mW (metal ECO database 54.32 mW) | sign-off |
+| cell area | 1,152,039 um2 (metal ECO database 819,327 um2) | sign-off |
+| cells | 46,452 in sign-off's count (estimate 46,400); 63,541 placed | sign-off, scripts/clock_census.tcl |
+| static IR drop | 0.16% (1.86 mV, VSS) | sign-off |
+| throughput | 1000 pixels per 1000 clocks | bench, workload run |
+| coverage, mutants | 100% lines, 99.6% branches; 26 of 30 (86.7%), 20 of 20 in control logic | sign-off |
+| project checks | PROJECT CHECKS PASS: clock report, scan shift of 12 chains, four-state reset, gated flops 99.8% (8,881 of 8,896), TopMetal2, stricter antenna reading, banned cells, idle share 2.18%, idle gate check on the RTL, synthesized and final netlists, long sink stalls up to 699 cycles | scripts/project_checks.sh |
+| views against the flat block | every port within 1.8 ps at three corners | `make model_check VARIANT=efw3` |
+
+## Tools
 ## Tools
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off. It also needs Yosys
 (with `read_slang`), OpenROAD, Verilator, KLayout, Python 3 with NumPy, GNU
-make and the IHP SG13G2 kit in `$PDK_ROOT`.
+make and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Z3 for the
+proof targets.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the 120 MHz grade through placement and its early sign-off at 8.333 ns, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
+| `make ci` | the test command: model self-checks, vector freshness, bench, coverage and mutants through `signoff`, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the 120 MHz grade through placement and its early sign-off at 8.333 ns, the three-level derivative's bench on its own sources and its early sign-off on its synthesized netlist, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input |
 | `make test` | the bench alone through `signoff` |
 | `make flow` | synthesis, floorplan, placement, reports, scan chains and the floorplan check |
 | `make cts clock_skew` | the clock tree and the clock report on the tree database |
 | `scripts/tree_power.tcl`, `scripts/clock_census.tcl` | OpenROAD scripts, run with `ODB` (and the Makefile's `FLOW_DIR`, `SDC_FILE`, `REPORT_SDC`): the flow's power estimate of a database (typical corner, every clock gate open) with the tree's power by kind; and sign-off's per-instance power (`POWER_TSV`, with `SPEF`) by group, with the placed cells by cause (runs/power-1.rst) |
 | `make global_route route eco_route final gds` | diodes at the SRAM inputs, one global route repaired in place, detailed route with antenna repair, the timing ECO on extracted parasitics in three passes (each trims the clock tree again; `ECO_PASSES`), fill, and the final database, netlist, SPEF and GDS in `build/final` |
 | `make timing_table` | the flow's worst setup and hold of each clock, mode and corner on the final database, one session each, as sign-off times them |
-| `make signoff` | all four databases from a clean checkout (frozen, kit-update ECO, metal ECO and the 120 MHz grade; `make signoff_metal` and `make signoff_efw120` run the third and fourth sides): the flow to GDS and the kit-update ECO, the hand-off views of each, `signoff` on each variant (`--record`), and the project's own checks on each final database (`scripts/project_checks.sh`: clock report, scan shift, four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share, the idle gate check on the final netlist, and on the frozen design and the grade also on its RTL and synthesized netlist and the long sink stall check); `make signoff_base` and `make signoff_eco` run one side |
+| `make signoff` | all five databases from a clean checkout (frozen, kit-update ECO, metal ECO, the 120 MHz grade and the three-level derivative; `make signoff_metal`, `make signoff_efw120` and `make signoff_efw3` run the last three sides): the flow to GDS and the kit-update ECO, the hand-off views of each, `signoff` on each variant (`--record`), and the project's own checks on each final database (`scripts/project_checks.sh`: clock report, scan shift, four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share, the idle gate check on the final netlist, and on the frozen design and the grade also on its RTL and synthesized netlist and the long sink stall check); `make signoff_base` and `make signoff_eco` run one side |
 | `make picture` | the final database drawn by unit into `build/picture` |
 | `make xcheck`, `make scan_shift`, `make idle_power` | the four-state reset check, the scan shift simulation and the idle power share |
 | `make gate_idle` | the idle gate check on the RTL and the synthesized netlist: a probe on every gate cell output and SRAM clock pin, in eight runs of the testbench on RTL and two on the netlist |
 | `make long_stalls` | the stalls run of a copy of the testbench whose sink draws its stall class on every stall (one declaration made automatic), at three seeds on the RTL; fails unless a stall longer than 200 cycles ran and the bench passed |
-| `make views` | hand-off views of the final database in `build/views`: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (`VARIANT=eco`, `VARIANT=metal` or `VARIANT=efw120` for the other databases, into `build/views-eco`, `build/views-metal` and `build/efw120/views`) |
+| `make views` | hand-off views of the final database in `build/views`: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (`VARIANT=eco`, `VARIANT=metal`, `VARIANT=efw120` or `VARIANT=efw3` for the other databases, into `build/views-eco`, `build/views-metal`, `build/efw120/views` and `build/efw3/views`) |
 | `make model_check`, `make model_check_bad` | the Liberty models' port slacks against the flat block, and the same check on a model with one arc moved |
 | `make power_figures` | full-load and idle power at the typical and slow corners, standard cells and SRAMs apart (`VARIANT=eco`, `metal` or `efw120` for the other databases) |
 | `make synth LEVELS=3` | the depth study at three levels, in a folder of its own |
@@ -136,6 +178,9 @@ make and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make metal_bench` | the revised bench on the revised RTL through `signoff` (variant `metal`, lock, design and bench) |
 | `make metal` | the metal-only ECO from `build/eco/efw.odb` into `build/metal`: the change mapped onto spare cells by `eco/metal.tcl`, routed on the signal layers, extracted with the kit update's rules, then the banned-cell check |
 | `make efw120_src`, `make efw120_synth` | the 120 MHz grade's sources in `build/efw120/src` (revision 2 as `make metal_src` writes it, then `eco/efw120_timing.patch`, with the design description at 8.333 ns), and their synthesis at 8.333 ns on the kit update |
+| `make efw3_src`, `make efw3`, `make efw3_STAGE` | the three-level derivative's sources in `build/efw3/src` (revision 2 as `make metal_src` writes it, then `eco/efw3.patch`, with every case regenerated by the model at three levels), and its flow to GDS in `build/efw3` (`GRADE=efw3`: its outline, register guides, 500 um clock regions and the kit update's wire values and rules), then the banned-cell check |
+| `make signoff_efw3` | the derivative's views, its sign-off run (`signoff/efw3.toml`, `--record`) and the project checks on its final database |
+| `make prove_col_before_last`, `make prove_col_before_last_bad` | the 120 MHz grade's registered column compare proved equal to `pos_col == 1278` by k-induction (SymbiYosys, smtbmc with Z3), and the same proof on two copies with a wrong compare, which must not pass; outside CI |
 | `make efw120`, `make efw120_STAGE` | the grade's flow to GDS in `build/efw120` (`GRADE=efw120`: the grade's settings, `constraints/efw120/`, the kit update's wire values and rules from `make eco_rules`, four route ECO passes), then the banned-cell check; `make efw120_cts` and the like run one stage |
 
 `make ci` stops after placement and scan. In run clean-6, with 4 and 8
@@ -171,9 +216,10 @@ the router's own check leaves out (run route-3).
 | `tb/`, `tests/` | testbench, scenario files and generated vectors, model self-checks |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift`; the 120 MHz grade's periods in `constraints/efw120/` |
 | `flow/`, `scripts/` | one Tcl script per flow stage, project checks |
-| `eco/` | the kit update, the ECO stage and its checks; revision 2's RTL and bench patches, its added case, and the metal ECO stage; the 120 MHz grade's timing patch and source script |
+| `eco/` | the kit update, the ECO stage and its checks; revision 2's RTL and bench patches, its added case, and the metal ECO stage; the 120 MHz grade's timing patch and source script; the three-level derivative's patch and source script |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | the committed LEF abstract and Liberty models of the frozen database, of the kit-update ECO in `views/eco/`, of the metal ECO in `views/metal/` and of the 120 MHz grade in `views/efw120/`, generated by `make views` |
+| `views/` | the committed LEF abstract and Liberty models of the frozen database, of the kit-update ECO in `views/eco/`, of the metal ECO in `views/metal/`, of the 120 MHz grade in `views/efw120/` and of the three-level derivative in `views/efw3/`, generated by `make views` |
+| `formal/` | the proof of the 120 MHz grade's registered column compare |
 | `runs/` | run table and run records |
 
 ## Closed and open
