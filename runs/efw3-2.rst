@@ -81,6 +81,39 @@ planned, coverage 100% of lines and 99.6% of branches, mutants 26 of 30
 (86.7%, bar 85%) and 20 of 20 in control logic, and every gate-level run
 passing from all four start states.
 
+Mutants at three levels
+-----------------------
+
+Both sign-off runs drew the same 30 mutants. 26 were caught, mutant 28
+(``u_input.clear_seen`` never reset) was proved equivalent, and four
+survived. None of them can be reached from the ports in the check's start
+state, so no case was added:
+
+====  ========================================  ================================================
+no.   change                                    why no port test reaches it
+====  ========================================  ================================================
+2     ``u_align.w0_valid`` stuck at 1 in the    the lane is rewritten with the weight it already
+      W0 packing                                holds, and columns 8m to 8m+6 rewrite every lane
+                                                before column 8m+7 stores the word
+13    ``core_window`` stuck at 0 in the         differs only on the edge that asserts the logic
+      interface gate's reset window             reset with tvalid low; from an all-zeros start it
+                                                fails the workload and register runs
+21    ``cfg_lines + OUT_ROW_LAG`` read as       the late ``target_ended`` updates ``rd_w2`` only
+      + 15 in ``u_linebuf2.target_ended``       in the last flush row, where the recombiner is
+                                                out of range, and the next frame overwrites it
+29    ``u_align.sram_address[2]`` inverted      the same permutation of words at every read and
+                                                write of the three alignment SRAMs
+====  ========================================  ================================================
+
+Mutants 2, 13 and 29 are the two-level draw's survivors 1, 12 and 25. 21 is
+new with the level-2 line buffer. A scratch stalls case of frame heights 12,
+20, 8 and 12, with vectors from the model at three levels, passed with
+mutants 2, 21 and 29 at two seeds, and was not kept. The score sits exactly
+on the bar (26 of 30): if the 2.9 s proof of mutant 28 stopped unfinished
+under load, as a 3.6 s proof did in release 1.2, the check would fail at 25.
+No pending row is listed, because the check passes and sign-off removes
+rows under which nothing fails.
+
 Worst paths by class
 --------------------
 

@@ -115,6 +115,13 @@ from the flow inputs of commit 9595f2a, and sign-off passed at commit
 9a01198, which adds the views that the first run built. It was not yet
 rebuilt by a `make signoff` from a clean checkout.
 
+The flow changes that the derivative brought (a per-level outline, register
+guides, capture flops kept in size, clock regions) leave the released
+settings at their values: the frozen design and the 120 MHz grade, rebuilt
+through placement into folders of their own, gave the same synthesized
+netlists and placed DEF files as the released databases. They were not
+rebuilt further.
+
 Open on the derivative: the plan's budget of about 1,100 balance buffers is
 missed (1,759, 0.198 a register against 0.181 on the metal ECO database);
 the mutants score sits exactly on the bar (26 of 30), so one undecided
