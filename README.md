@@ -120,7 +120,9 @@ guides, capture flops kept in size, clock regions) leave the released
 settings at their values: the frozen design and the 120 MHz grade, rebuilt
 through placement into folders of their own, gave the same synthesized
 netlists and placed DEF files as the released databases. They were not
-rebuilt further.
+rebuilt further. CI (`.ci/run` on a fresh clone of commit bad9606, empty
+`HOME`) passed 33 of 33 steps in about 17 minutes, with the derivative's
+bench and its early sign-off among them.
 
 Open on the derivative: the plan's budget of about 1,100 balance buffers is
 missed (1,759, 0.198 a register against 0.181 on the metal ECO database);
