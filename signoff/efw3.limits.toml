@@ -76,3 +76,6 @@ load_ff = 10
 figure = "bench_pixels_per_kcycle"
 min = 1000
 
+[[goal]]
+figure = "die_area_um2"
+max = 6625600
