@@ -79,6 +79,7 @@ proc trim_tree {} {
   }
   set trim(min) [dict create]
   set trim(max) [dict create]
+  set trim(latest_sink) [dict create]
   set trim(up) [dict create]
   dict for {sink time} $sinks {
     set node $sink
@@ -90,6 +91,7 @@ proc trim_tree {} {
       }
       if {![dict exists $trim(max) $node] || [dict get $trim(max) $node] < $time} {
         dict set trim(max) $node $time
+        dict set trim(latest_sink) $node $sink
         set settled 0
       }
       if {![dict exists $trim(up) $node]} { dict set trim(up) $node [trim_parent $node] }
@@ -268,12 +270,36 @@ set low [expr {$trim(median) - $trim_half_window}]
 set high [expr {$trim(median) + $trim_half_window}]
 puts [format "TRIM registers %.3f to %.3f ns, median %.3f, first window %.3f to %.3f ns" \
   $trim(earliest) $trim(latest) $trim(median) $low $high]
+# Tree buffers that an earlier pass made one drive smaller, with their first size
+set resized_file $flow_dir/7_trim_resized.txt
+set trim_originals [dict create]
+if {$eco_pass > 1 && [file exists $resized_file]} {
+  set trim_originals [string trim [exec cat $resized_file]]
+}
+set restored 0
 set shift [dict create]
 set removed {}
 foreach node $trim(order) {
   set up [dict get $trim(up) $node]
   set above [expr {$up eq "" ? 0.0 : [dict get $shift $up]}]
   set inst [$node getInst]
+  if {[dict exists $trim_originals [$inst getName]] && [dict get $trim(max) $node] + $above > $high} {
+    set sink [dict get $trim(latest_sink) $node]
+    set cell [get_cells [string map {\\ {}} [$inst getName]]]
+    set smaller [[$inst getMaster] getName]
+    sta::worst_slack_cmd max
+    set before [trim_arrival $sink]
+    replace_cell $cell [lindex [get_lib_cells */[dict get $trim_originals [$inst getName]]] 0]
+    sta::worst_slack_cmd max
+    set gain [expr {$before - [trim_arrival $sink]}]
+    if {$gain > 0.0 && [dict get $trim(min) $node] + $above - $gain >= $low} {
+      dict unset trim_originals [$inst getName]
+      set above [expr {$above - $gain}]
+      incr restored
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
+    }
+  }
   set fanout [expr {[llength [fanout_pins [$node getNet]]] - 1}]
   set delay_buffer [regexp {^clock_(delay|trim)_} [$inst getName]]
   if {$delay_buffer} {
@@ -313,6 +339,7 @@ foreach inst $removed {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
 }
+if {$restored > 0} { puts "TRIM $restored tree buffers back to their first size" }
 set skip_pins [lsort -unique $skip_pins]
 set file [open $skip_file w]
 puts $file [join $skip_pins "\n"]
@@ -328,11 +355,51 @@ set high [expr {max($high, $trim(latest))}]
 set low [expr {$high - $trim_window}]
 puts [format "TRIM %d delay buffers removed, registers %.3f to %.3f ns, second window %.3f to %.3f ns, %d pins without new chains" \
   [llength $removed] $trim(earliest) $trim(latest) $low $high [llength $skip_pins]]
+# SMALLER STEPS
+# A chain's first buffer adds trim_first, as much as the whole window, so a branch whose
+# registers already span part of the window takes no chain at its head, and the chains fall
+# apart into one for each leaf below it. Such a branch is first slowed by the next smaller drive
+# of the tree buffer at its head. Its wires stay as extracted, so the change is timed on them at
+# the branch's latest register, since the weaker drive's slower edge delays every stage below
+# it too. It is kept only where that register stays under the window's top and every load of
+# the buffer under the register slew limit.
+proc slower_buffer {node room} {
+  global trim_clock_slew trim_resized
+  set inst [$node getInst]
+  if {![regexp {^clock_(leaf|node|repeater)_} [$inst getName]]} { return 0.0 }
+  if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive] || $drive <= 2} { return 0.0 }
+  set weaker [[ord::get_db] findMaster $stem[expr {$drive / 2}]]
+  if {$weaker eq "NULL"} { return 0.0 }
+  global trim
+  set output [$inst findITerm X]
+  set sink [dict get $trim(latest_sink) $node]
+  sta::worst_slack_cmd max
+  set before [trim_arrival $sink]
+  set original [[$inst getMaster] getName]
+  set cell [get_cells [string map {\\ {}} [$inst getName]]]
+  replace_cell $cell [lindex [get_lib_cells */[$weaker getName]] 0]
+  sta::worst_slack_cmd max
+  set shift [expr {[trim_arrival $sink] - $before}]
+  set slew_ok 1
+  foreach load [fanout_pins [$output getNet]] {
+    if {[pin_slew $load] > $trim_clock_slew} { set slew_ok 0 }
+  }
+  if {$shift <= 0.0 || $shift > $room || !$slew_ok} {
+    replace_cell $cell [lindex [get_lib_cells */$original] 0]
+    return 0.0
+  }
+  incr trim_resized
+  if {![dict exists $::trim_originals [$inst getName]]} { dict set ::trim_originals [$inst getName] $original }
+  return $shift
+}
+set trim_resized 0
+
 set added 0
 for {set round 1} {$round <= $trim_rounds} {incr round} {
   set shift [dict create]
   set blocked [dict create]
   set added_before $added
+  set resized_before $trim_resized
   foreach node $trim(order) {
     set up [dict get $trim(up) $node]
     set above [expr {$up eq "" ? 0.0 : [dict get $shift $up]}]
@@ -342,6 +409,12 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     set skipped [expr {"[[$node getInst] getName]/[[$node getMTerm] getName]" in $skip_pins}]
     if {$up ne "" && [dict get $blocked $up]} { set skipped 1 }
     dict set blocked $node $skipped
+    if {$trim_resize && $early < $low && ![trim_fixed $node] && !$skipped} {
+      set step [slower_buffer $node [expr {$high - $late}]]
+      set above [expr {$above + $step}]
+      set early [expr {$early + $step}]
+      set late [expr {$late + $step}]
+    }
     if {$early < $low && $high - $late >= $trim_first && ![trim_fixed $node] && !$skipped} {
       set room [expr {int(floor(($high - $late - $trim_first) / $trim_step)) + 1}]
       set need [expr {max(1, int(ceil(($low - $early - $trim_first) / $trim_step)) + 1)}]
@@ -371,9 +444,12 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     }
     dict set shift $node $above
   }
-  if {$added == $added_before} break
+  if {$added == $added_before && $trim_resized == $resized_before} break
   trim_parasitics
   trim_tree
-  puts [format "TRIM round %d: %d delay buffers added, registers %.3f to %.3f ns, wires of changed nets estimated" \
-    $round [expr {$added - $added_before}] $trim(earliest) $trim(latest)]
+  puts [format "TRIM round %d: %d delay buffers added, %d tree buffers one drive smaller, registers %.3f to %.3f ns, wires of changed nets estimated" \
+    $round [expr {$added - $added_before}] [expr {$trim_resized - $resized_before}] $trim(earliest) $trim(latest)]
 }
+set file [open $resized_file w]
+puts $file $trim_originals
+close $file
