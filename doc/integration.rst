@@ -10,8 +10,10 @@ These notes give what the chip must provide so that the block's sign-off holds
 in place, and what the hand-off views contain. Port functions and reset
 behaviour are in the interface specification.
 
-The block is not signed off yet. The open items at the end list what this
-means for the chip.
+The same block is delivered in four other databases, which Databases and
+products lists with the sections that cover their differences. No released
+database is signed off yet. The open items at the end list what this means
+for the chip.
 
 
 Clocks
@@ -231,34 +233,53 @@ on the worse rail at the workload's power (ECO: 0.18% (2.20 mV), metal ECO:
 TopMetal2 straps comes on top and belongs to the chip's budget.
 
 
-Power
------
+Power figures by database
+-------------------------
 
-Power of the routed netlist with its extracted parasitics, from the
-workload's full-load and idle windows (each 24.8 us of the bench's workload
-run), at 103 MHz:
+Power of each routed netlist with its extracted parasitics, in mW, from the
+full-load and idle windows of the bench's workload run (each 24.8 us at
+103 MHz). The typical corner is 1.20 V and 25 C, the slow one 1.08 V and
+125 C. The figures come from ``make power_figures`` with ``VARIANT=base``,
+``eco``, ``metal`` and ``efw120`` on the databases of runs route-7 and
+efw120-2, which equal those of run clean-6. The ECO databases and the grade
+are extracted with the raised capacitance, the metal ECO's workload runs on
+the revised bench, and the grade's runs at 8.333 ns.
 
-========================================  ============  ============  ============  ============  ============  ============
-figure (mW)                               frozen typ    frozen slow   ECO typ       ECO slow      metal typ     metal slow
-========================================  ============  ============  ============  ============  ============  ============
-standard cells, full load                 45.373        37.840        46.134        38.526        46.147        38.537
-SRAMs, full load                          19.335        14.584        19.335        14.584        19.335        14.584
-standard cells, idle                      1.322         1.136         1.344         1.156         1.344         1.157
-SRAMs, idle                               0.007         0.047         0.007         0.047         0.007         0.047
-SRAM data nets, full load (estimate)      0.053         0.046         0.056         0.048         0.056         0.048
-idle share of standard-cell power         2.91%         3.00%         2.91%         3.00%         2.91%         3.00%
-========================================  ============  ============  ============  ============  ============  ============
+==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
+database        corner   cells, full  cells, idle  idle share  SRAMs, full  SRAMs, idle  SRAM data nets
+                         load                                  load                      (estimate)
+==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
+frozen          typical  45.373       1.322        2.91%       19.335       0.007        0.053
+frozen          slow     37.840       1.136        3.00%       14.584       0.047        0.046
+kit-update ECO  typical  46.134       1.344        2.91%       19.335       0.007        0.056
+kit-update ECO  slow     38.526       1.156        3.00%       14.584       0.047        0.048
+metal ECO       typical  46.147       1.344        2.91%       19.335       0.007        0.056
+metal ECO       slow     38.537       1.157        3.00%       14.584       0.047        0.048
+``efw120``      typical  52.728       1.457        2.76%       22.527       0.007        0.066
+``efw120``      slow     44.048       1.252        2.84%       16.985       0.047        0.057
+==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
 
-The typical corner is 1.20 V and 25 C, the slow one 1.08 V and 125 C. The
-figures are from route-7's databases, which equal clean-6's (``make
-power_figures`` with ``VARIANT=base``, ``eco`` and ``metal``; the ECOs'
-parasitics come from the raised rules, and the metal ECO's workload runs on
-the revised bench).
+The idle share is the idle standard-cell power over the full-load one.
 
-At 120 MHz the ``efw120`` database draws 52.728 mW in its standard cells
-at full load and 1.457 mW idle at the typical corner (2.76%), and 44.048
-and 1.252 mW at the slow one (2.84%). Its SRAMs draw 22.527 and 16.985 mW
-at full load (``make power_figures VARIANT=efw120``, workload at 8.333 ns).
+Sign-off's own power check reads the whole workload run at the typical
+corner. Its figure and the clock network's part of it (tree cells, clock
+gates, their wires and the register clock pins, from the cell census) are:
+
+==============  ===========  ===========================  ==========
+database        sign-off mW  clock network mW             run
+==============  ===========  ===========================  ==========
+frozen          53.65        13.20                        clean-6
+kit-update ECO  54.31        13.50                        clean-6
+metal ECO       54.32        13.51                        clean-6
+``efw120``      62.31        15.12                        clean-6
+``efw3``        63.27        18.25                        efw3-2
+==============  ===========  ===========================  ==========
+
+The split by group (flops, tree, data path, repair and hold buffers, SRAMs)
+is in the release 1.5 run record (Power by group) and in the record of run
+efw3-2 (Cells, hold buffers, power and area). For ``efw3`` the project's idle
+check of run efw3-2 reads 1.257 of 57.60 mW (2.18%).
+Its figures by corner have not been recorded with ``make power_figures``.
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
 groups on its pins, with the access energy on ``A_CLK`` by the state of
@@ -268,12 +289,12 @@ independent. In the idle window the SRAMs see no access, so their figure is
 their leakage.
 
 The timer gives no activity to the SRAM data outputs, nor to the 216
-buffers behind them, so the switching of those 792 nets is not in the table's
-other rows. The estimate row gives it from each output bit's toggles in the
-dump and the nets' extracted capacitance. The internal power of those buffers
-and of the capture flops' data pins is in no row. The estimate is zero in the
-idle window, so it could only lower the idle share. ``make power_figures``
-repeats the table.
+buffers behind them, so the switching of those 792 nets is not in the
+table's other columns. The estimate column gives it from each output bit's
+toggles in the dump and the nets' extracted capacitance. The internal power
+of those buffers and of the capture flops' data pins is in no column. The
+estimate is zero in the idle window, so it could only lower the idle share.
+``make power_figures`` repeats the table.
 
 
 Views
@@ -350,12 +371,41 @@ models are committed under ``views/eco/``. The ECO's LEF equals the frozen
 one.
 
 
+Databases and products
+----------------------
+
+Release 1.5 holds four databases of the block. The three-level derivative
+``efw3`` is the fifth and will be released in release 1.6. All five have
+the same port list, pin edges, pin layers and pin order, and the same
+port budgets in ns. They share the constraint files, with the 120 MHz
+grade's periods in a set of its own. Firmware tells the
+revisions apart by ``ID``.
+
+=====================  ======================================  ========  ==========  ========  =======  =================
+database (run)         product                                 revision  ``ID``      core_clk  release  models
+=====================  ======================================  ========  ==========  ========  =======  =================
+frozen (route-7)       two levels at 103 MHz, kit as released  1         0x45465701  9.708 ns  1.5      ``views/``
+kit-update ECO         two levels at 103 MHz, updated kit      1         0x45465701  9.708 ns  1.5      ``views/eco/``
+metal ECO (metal-1)    two levels at 103 MHz, updated kit,     2         0x45465702  9.708 ns  1.5      ``views/metal/``
+                       with ``STATUS.DONE``
+``efw120`` (efw120-2)  two levels at 120 MHz, updated kit      2         0x45465702  8.333 ns  1.5      ``views/efw120/``
+``efw3`` (efw3-2)      three levels at 103 MHz, updated kit    3         0x45465703  9.708 ns  1.6      ``views/efw3/``
+=====================  ======================================  ========  ==========  ========  =======  =================
+
+``axil_clk`` is half the core clock in every database. A chip must take the
+LEF, Liberty models and chip SDC of the database that it integrates,
+because the clock latencies and port timing differ between databases.
+The sections from Clocks to Views are written for the frozen database, and
+the sections below give what differs on each of the others.
+
+
 Frozen, ECO and metal ECO databases
 -----------------------------------
 
-The views in ``views/`` and the figures in these notes come from the final
-database of run route-7 (the flow of release 1.4, with spare cells), as runs
-clean-5 and clean-6 rebuilt it from a clean checkout. That database is the frozen one.
+The views in ``views/`` and the figures from Clocks to Views come from the
+final database of run route-7 (the flow of release 1.4, with spare cells),
+as runs clean-5 and clean-6 rebuilt it from a clean checkout. That database
+is the frozen one.
 
 The ECO database applies the announced kit update to it. The update bans the
 lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
@@ -403,21 +453,11 @@ sign-off), so no kit ECO follows it. The outline, pins, pin order, supply
 straps and feed points are those of the 103 MHz databases, and the port
 budgets are the same in ns.
 
-=========================  ==============  ==============  ==============  ===========================
-database                   ``core_clk``    ``axil_clk``    ``ID``          views
-=========================  ==============  ==============  ==============  ===========================
-frozen (route-7)           9.708 ns        19.416 ns       0x45465701      ``views/``
-kit-update ECO             9.708 ns        19.416 ns       0x45465701      ``views/eco/``
-metal ECO                  9.708 ns        19.416 ns       0x45465702      ``views/metal/``
-``efw120`` (efw120-2)      8.333 ns        16.666 ns       0x45465702      ``views/efw120/``
-=========================  ==============  ==============  ==============  ===========================
-
 ``make views VARIANT=efw120`` writes its views to ``build/efw120/views``
 from ``build/efw120/final``. Its LEF equals the 103 MHz one, and a chip
 that takes the grade must take its models and chip SDC from
 ``views/efw120/`` and ``build/efw120/views``. The grade's reference register
-latencies,
-with extracted parasitics and no derates, are:
+latencies, with extracted parasitics and no derates, are:
 
 =======  ==================  ==================
 corner   ``core_clk``        ``axil_clk``
@@ -439,16 +479,71 @@ these notes holds for it, with the period of the table above in place of
 Three-level derivative
 ----------------------
 
-The ``efw3`` database is the block at three pyramid levels with ten SRAMs,
-revision 3 (``ID`` 0x45465703, ``GAINS.G2`` in effect), at 103 MHz on the
-kit update from synthesis on. It has had a first full pass (run efw3-2) and
-is not released. Its die is 3152.52 x 2101.68 um, larger than the others,
-with the same pin sides, pin layers and port budgets, its own supply
-straps and its own feed points (``signoff/efw3.feed.toml``, at the strap
-pitch assumed above). Its scan has twelve chains, as the other databases.
-``make views VARIANT=efw3`` writes its views to ``build/efw3/views``, and
-its LEF and Liberty models are in ``views/efw3/``. The reference register
-latencies of its chip SDC, with extracted parasitics and no derates, are:
+The ``efw3`` database is the block at three pyramid levels, for a product
+that needs the third level at 103 MHz. It is revision 3 of the interface
+specification: revision 2 built with ``LEVELS = 3``, so the level-2
+decimator, line buffer, weight unit and normalizer are present and
+``GAINS.G2`` takes effect. It holds ten ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+SRAMs (``u_lb2`` is the tenth). Like the 120 MHz grade it was laid out from
+synthesis on with the kit update applied, so no kit ECO follows it.
+
+Its first full pass is run efw3-2. Sign-off passed there (SIGNOFF PASS, 30
+checks) once the views that the run built were committed, and the project
+checks passed. The database has not yet been rebuilt by ``make signoff``
+from a clean checkout, and the figures in this section will be replaced by
+those of its release run.
+
+Registers
+~~~~~~~~~
+
+The register map is that of revision 2, and two fields differ:
+
+======  ============  =====  ===========  ===============================  ===============================
+offset  field         bits   reset        revision 2                       revision 3 (``efw3``)
+======  ============  =====  ===========  ===============================  ===============================
+0x000   ``ID``        31:0   revision     0x45465702                       0x45465703
+0x010   ``GAINS.G2``  23:16  85           read and written, no effect      level-2 gain, in the format of
+                                                                           G0 and G1
+======  ============  =====  ===========  ===============================  ===============================
+
+``STATUS.DONE`` and every other field work as in revision 2, and so do the
+stream rules, the latency rule and the gap between frames, because the third
+level adds no rows to the flush (interface specification, Stream behaviour).
+Note that firmware written for revision 2 which writes ``GAINS`` as a whole
+also sets G2, which now weights level 2.
+
+Ports
+~~~~~
+
+The ports have the same names, widths, edges, layers and order as on the
+other databases. The die is larger, so the pins stand elsewhere: every
+north pin sits 237.6 um further east, and the west and east pins are spread
+further apart. Pin centres in block coordinates, from the LEF committed
+with run efw3-2:
+
+=================================  ====  =============  ===========================  ===========================
+ports                              pins  edge, layer    ``efw3``                     two-level databases
+=================================  ====  =============  ===========================  ===========================
+``s_axis_*``                       68    west, Metal3   y = 1425.48 to 1708.98 um    y = 1345.68 to 1549.38 um
+``m_axis_*``                       20    east, Metal3   y = 388.08 to 661.08 um      y = 388.08 to 583.38 um
+``s_axil_*``, clocks, resets,      136   north, Metal2  x = 2358.72 to 3141.12 um    x = 2121.12 to 2903.52 um
+test and scan ports
+``clk``                            1     north, Metal2  x = 2361.12 um               x = 2123.52 um
+``s_axil_aclk``                    1     north, Metal2  x = 2363.52 um               x = 2125.92 um
+``scan_in[11:0]``                  12    north, Metal2  x = 3071.52 to 3097.92 um    x = 2833.92 to 2860.32 um
+``scan_out[11:0]``                 12    north, Metal2  x = 3105.12 to 3131.52 um    x = 2867.52 to 2893.92 um
+=================================  ====  =============  ===========================  ===========================
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+``efw3`` is timed with the constraint files of the 103 MHz databases:
+``core_clk`` at 9.708 ns, ``axil_clk`` at 19.416 ns and both at 40 ns in
+shift, with the same uncertainty, pin skew limit, port budgets, drivers,
+loads and reset bounds. The Clocks, Skew between the clock pins, Port
+timing and Resets sections hold for it as written. Only the reference
+register latencies of its chip SDC differ (extracted parasitics, no
+derates):
 
 =======  ==================  ==================
 corner   ``core_clk``        ``axil_clk``
@@ -458,9 +553,71 @@ typ      1.569 ns            1.569 ns
 fast     1.059 ns            1.045 ns
 =======  ==================  ==================
 
+In sign-off of run efw3-2 the worst setup slack is +0.179 ns (slow,
+``func``) and the worst hold slack +0.050 ns (fast, both modes), and the
+flow reads +6.006 ns of setup on ``axil_clk``.
+
+Scan
+~~~~
+
+Scan has twelve chains on the same ports and follows the Test section. The
+chain lengths differ (run efw3-1):
+
+=========  ===============  ================  ================  ===============
+chains     input            output            clock pin         length (flops)
+=========  ===============  ================  ================  ===============
+0 to 9     ``scan_in[n]``   ``scan_out[n]``   ``clk``           769 or 770
+10, 11     ``scan_in[n]``   ``scan_out[n]``   ``s_axil_aclk``   599
+=========  ===============  ================  ================  ===============
+
+The ten ``core_clk`` chains hold 7,698 flops and the two ``axil_clk`` chains
+1,198, so a full load or unload takes 770 shift cycles.
+
+Outline and power feed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed at the derivative's RTL freeze:
+
+==========================  ==============================================
+item                        value
+==========================  ==============================================
+die                         3152.52 x 2101.68 um (6,625,588 um2)
+core rows                   3132.00 x 2079.00 um
+margins, die edge to core   10.08 um (x), 11.34 um (y)
+supply straps               TopMetal1, ``VDD`` at x = 61.48 + 75.6k um,
+                            ``VSS`` at x = 23.68 + 75.6k um
+feed points                 410 on ``VDD``, 420 on ``VSS``
+==========================  ==============================================
+
+The chip feeds the block as the Power feed section sets out. On this die
+the TopMetal2 straps assumed there cross 41 ``VDD`` and 42 ``VSS`` straps
+ten times each, which gives the feed points of ``signoff/efw3.feed.toml``.
+Sign-off of run efw3-2 found a static drop of 0.16% (1.86 mV, ``VSS``).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views VARIANT=efw3`` writes the views of ``build/efw3/final`` to
+``build/efw3/views``, after ``make efw3`` and ``make eco_rules``, because
+they are extracted with the kit update's rules. ``make signoff_efw3`` builds
+them as part of its run. The files are those of the Views section:
+
+===========================================================  ==================================  ================
+view                                                         contents                            committed
+===========================================================  ==================================  ================
+``efw.gds``                                                  layout                              no
+``efw.v``                                                    netlist of the final database       no
+``efw.lef``                                                  abstract                            ``views/efw3/``
+``efw_slow.lib``, ``efw_typ.lib``, ``efw_fast.lib``          timing models, functional mode      ``views/efw3/``
+``efw_slow.spef``, ``efw_typ.spef``, ``efw_fast.spef``       parasitics at the three corners     no
+``efw_func.sdc``, ``efw_shift.sdc``                          chip constraints of both modes      no
+===========================================================  ==================================  ================
+
+Sign-off checks that the committed LEF and models equal the rebuilt ones.
 ``make model_check VARIANT=efw3`` passes on these views at every corner: of
 390 port checks at each, the worst difference between model and flat block
 is 1.8 ps at the slow corner, 1.7 ps at typical and 1.2 ps at fast.
+
 
 What the chip provides
 ----------------------
@@ -483,20 +640,173 @@ What the chip provides
   a stream or transfer cut short by a reset.
 
 
+Sign-off results by database
+----------------------------
+
+The project overview (Ternopil-EFW, Targets and results) sums up every
+database against its targets. The other checks of release 1.5's four
+databases are below, from run clean-6: sign-off's own figures, and the
+project checks (``scripts/project_checks.sh``) with the cell and power
+census (``scripts/clock_census.tcl``) on the same databases. Slack by corner
+and mode, the clock tree, power by group, cells by cause and IR drop by rail
+are in the release 1.5 run record. The derivative's figures are in the
+record of run efw3-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 14 14 16 10
+
+   * - check
+     - required
+     - frozen
+     - kit-update ECO
+     - metal ECO
+     - ``efw120``
+     - checked by
+   * - electrical
+     - Liberty and SDC slew, capacitance, fanout
+     - no miss (worst slew 0.5411 of 0.5952 ns at an SRAM enable, load 275.9 of 300 fF)
+     - no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF)
+     - no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF)
+     - no miss (worst slew 0.4982 of 0.5952 ns at an SRAM data input, load 265.3 of 300 fF)
+     - sign-off
+   * - clock pins
+     - register clock slew 150 ps at typical, port register skew 0.5 ns
+     - 74.7 ps, 0.095 ns
+     - 78.5 ps, 0.084 ns
+     - 81.9 ps, 0.084 ns
+     - 73.5 ps, 0.055 ns
+     - sign-off
+   * - clock tree (plan)
+     - register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early with slew at most 0.15 ns, at slow
+     - mean 2.453 ns, spread 0.209 ns (axil_clk 0.172 ns)
+     - mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns)
+     - mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns)
+     - mean 2.559 ns, spread 0.204 ns (axil_clk 0.178 ns), SRAM leads 0.588 to 0.699 ns, SRAM clock slew 0.042 to 0.046 ns
+     - scripts/clock_skew.tcl
+   * - scan
+     - full scan, 12 chains
+     - shift simulation of 12 chains passes; the 78 unused spare flops are off the chains
+     - passes
+     - passes; chains 0 and 10 one flop longer
+     - passes; 66 unused spare flops off the chains
+     - scripts/scan_shift.sh
+   * - throughput
+     - 1000 pixels per 1000 clocks
+     - 1000
+     - same RTL
+     - 1000 (revised bench)
+     - 1000 (revised bench at 8.333 ns)
+     - bench, workload run
+   * - outline
+     - rectangle 1.5:1, 53%, fixed at RTL freeze
+     - die 2914.38 x 1942.92 um, 57.5%
+     - unchanged
+     - unchanged
+     - same die, 57.3%
+     - sign-off goal
+   * - layers
+     - signals Metal1 to Metal5, nothing on TopMetal2
+     - no TopMetal2 shape
+     - no TopMetal2 shape
+     - no TopMetal2 shape
+     - no TopMetal2 shape
+     - scripts/check_topmetal2.py
+   * - routing, antennas
+     - no overflow, violation, short or antenna net
+     - none
+     - none
+     - none
+     - none
+     - sign-off
+   * - stricter antenna reading
+     - ratio at most 220
+     - passes
+     - passes
+     - passes
+     - passes
+     - scripts/antenna_strict.sh
+   * - DRC, LVS
+     - no marker, no error
+     - none (main, back-end and well rules; extra rules left out, see Sign-off scope)
+     - none
+     - none
+     - none
+     - sign-off
+   * - idle gating
+     - root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window
+     - passes on the final netlist (and on the RTL and synthesized netlist)
+     - passes on the final netlist
+     - passes on the final netlist, the revised RTL and its synthesized netlist (revised bench)
+     - passes on the final netlist, the grade's RTL and its synthesized netlist (revised bench at 8.333 ns)
+     - scripts/gate_idle.sh
+   * - sink stalls
+     - stalls longer than the output FIFO pass the bench
+     - stalls up to 699 cycles pass at three seeds (RTL)
+     - same RTL
+     - not run on the revised RTL
+     - stalls up to 699 cycles pass at three seeds (grade RTL)
+     - scripts/long_stalls.sh
+   * - RTL against the final netlist
+     - every register matches
+     - passes
+     - passes
+     - passes (revised RTL)
+     - passes (grade RTL, 6,643 registers)
+     - sign-off
+   * - kit update
+     - no banned cell, every limit unchanged
+     -
+     - no banned cell; 2 cells added, 0 removed, 0 resized, 0 moved, 4 nets rerouted; ports, logic, pins, pin order and outline unchanged
+     -
+     - built on the update from synthesis on; no banned cell
+     - eco/check_banned.py, sign-off frozen check
+   * - metal ECO
+     - revision 2 in Metal1 to Metal5 alone, on spare cells
+     -
+     -
+     - base layers, cells and fill unchanged, TopVia1 to TopMetal2 unchanged; 0 cells added, removed, resized or moved; 58 nets rerouted (sign-off), 19 spares in use
+     -
+     - sign-off frozen check, eco/metal.tcl
+
+
+Sign-off scope
+--------------
+
+Sign-off leaves out the IHP extra DRC rules (``[decks] extra_rules =
+false`` in the configuration of every database), as its release does for
+designs over 10,000 cells. On this die two parts of them did not finish within 90 minutes: the
+Activ of the filler cells merges into rails thousands of micrometres long,
+and Act.c and LU.c spend their time there. On route-1 the other four parts
+found no marker. The main, back-end and well rules run in full.
+
+The stricter antenna reading (``scripts/antenna_strict.sh``) is the kit's
+antenna deck with two edits: a layer's area counts unless a diode is joined
+at that layer, and the limit without a diode applies everywhere. Ratios up
+to 220 are allowed against the limit of 200. It adds what sign-off's
+antenna check cannot see, the Metal2 inside each SRAM behind its input pins,
+which the router's own check leaves out (run route-3).
+
+The design is flat, so sign-off times it whole and there is no hierarchy for
+a flat-timing check to join.
+
+
 Open items
 ----------
 
-- No database is signed off. The frozen, kit-update, metal ECO and
-  ``efw120`` databases give SIGNOFF OPEN with mutants as the one open check
-  (25 of 30 against a bar of 26 on each). Setup, hold, the electrical and
-  clock limits, antennas, DRC, LVS and IR drop pass on all four (run
-  clean-6). ``signoff run --release`` fails on that check alone (release
-  1.3, run clean-4; release 1.4's metal ECO, run clean-5; release 1.5, see
-  its record). The check is listed as
-  a fault of the sign-off command, whose set-aside analysis stops undecided
-  on two survivors of the kinds that it sets aside, after a fixed CPU time
-  that its ``patience`` does not lengthen (runs/mutants-1.rst,
-  runs/mutants-2.rst).
+- No released database is signed off. The frozen, kit-update ECO, metal
+  ECO and ``efw120`` databases give SIGNOFF OPEN with mutants as the one
+  open check (25 of 30 against a bar of 26 on each). Setup, hold, the
+  electrical and clock limits, antennas, DRC, LVS and IR drop pass on all
+  four (run clean-6). ``signoff run --release`` fails on that check alone
+  (release 1.3, run clean-4; release 1.4's metal ECO, run clean-5; release
+  1.5, run clean-6). The check is listed as a fault of the sign-off
+  command, whose set-aside analysis stops undecided on two survivors of the
+  kinds that it sets aside, after a fixed CPU time that its ``patience``
+  does not lengthen (run records mutants-1 and mutants-2).
+- ``efw3`` passed sign-off in run efw3-2 but is not released. Its mutants
+  score sits exactly on the bar (26 of 30), so one proof left unfinished
+  under load would drop it below.
 - The idle gating of the root gates and SRAM clocks is checked by the
   project's idle gate check on the RTL and on the netlists, not by the
   sign-off bench, which may not reach inside the design.
@@ -504,3 +814,117 @@ Open items
   Sign-off covers functional operation and shift.
 - The power figures leave out the internal power of the SRAM data-path
   buffers and of the capture flops' data pins.
+
+
+Build and check commands
+------------------------
+
+Every command runs from the repository's root. ``make`` alone runs
+``make flow``. The full list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - what it does
+   * - ``make flow``
+     - synthesis, floorplan, placement, reports, scan chains and the floorplan check
+   * - ``make cts clock_skew``
+     - the clock tree and the clock report on the tree database
+   * - ``make global_route route eco_route final gds``
+     - diodes at the SRAM inputs, one global route repaired in place, detailed route with antenna repair, the timing ECO on extracted parasitics in three passes (each trims the clock tree again; ``ECO_PASSES``), fill, and the final database, netlist, SPEF and GDS in ``build/final``
+   * - ``make timing_table``
+     - the flow's worst setup and hold of each clock, mode and corner on the final database, one session each, as sign-off times them
+   * - ``make picture``
+     - the final database drawn by unit into ``build/picture``
+   * - ``make signoff``
+     - all five databases from a clean checkout (frozen, kit-update ECO, metal ECO, the 120 MHz grade and the three-level derivative; ``make signoff_metal``, ``make signoff_efw120`` and ``make signoff_efw3`` run the last three sides): the flow to GDS and the kit-update ECO, the hand-off views of each, ``signoff`` on each variant (``--record``), and the project's own checks on each final database (``scripts/project_checks.sh``: clock report, scan shift, four-state reset, gated flops, TopMetal2, the stricter antenna reading, idle power share, the idle gate check on the final netlist, and on the frozen design and the grade also on its RTL and synthesized netlist and the long sink stall check); ``make signoff_base`` and ``make signoff_eco`` run one side
+   * - ``make test``
+     - the bench alone through ``signoff``
+   * - ``make ci``
+     - the test command: model self-checks, vector freshness, bench, coverage and mutants through ``signoff``, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the 120 MHz grade through placement and its early sign-off at 8.333 ns, the three-level derivative's bench on its own sources and its early sign-off on its synthesized netlist, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input
+   * - ``make views``
+     - hand-off views of the final database in ``build/views``: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (``VARIANT=eco``, ``VARIANT=metal``, ``VARIANT=efw120`` or ``VARIANT=efw3`` for the other databases, into ``build/views-eco``, ``build/views-metal``, ``build/efw120/views`` and ``build/efw3/views``)
+   * - ``make model_check``, ``make model_check_bad``
+     - the Liberty models' port slacks against the flat block, and the same check on a model with one arc moved
+   * - ``make power_figures``
+     - full-load and idle power at the typical and slow corners, standard cells and SRAMs apart (``VARIANT=eco``, ``metal`` or ``efw120`` for the other databases)
+   * - ``make xcheck``, ``make scan_shift``, ``make idle_power``
+     - the four-state reset check, the scan shift simulation and the idle power share
+   * - ``make gate_idle``
+     - the idle gate check on the RTL and the synthesized netlist: a probe on every gate cell output and SRAM clock pin, in eight runs of the testbench on RTL and two on the netlist
+   * - ``make long_stalls``
+     - the stalls run of a copy of the testbench whose sink draws its stall class on every stall (one declaration made automatic), at three seeds on the RTL; fails unless a stall longer than 200 cycles ran and the bench passed
+   * - ``scripts/tree_power.tcl``, ``scripts/clock_census.tcl``
+     - OpenROAD scripts, run with ``ODB`` (and the Makefile's ``FLOW_DIR``, ``SDC_FILE``, ``REPORT_SDC``): the flow's power estimate of a database (typical corner, every clock gate open) with the tree's power by kind; and sign-off's per-instance power (``POWER_TSV``, with ``SPEF``) by group, with the placed cells by cause (run power-1)
+   * - ``make synth LEVELS=3``
+     - the depth study at three levels, in a folder of its own
+   * - ``python3 model/gen_vectors.py tests/cases/NAME.json``
+     - regenerates a case's vectors from the reference model
+   * - ``make eco_rules``
+     - the kit update from the installed kit into ``build/eco``: banned cells, extraction rules and wire values with Metal2 to Metal5 capacitance +8%, and the check of the rules against the kit's
+   * - ``make eco``
+     - the kit-update ECO from ``build/final/efw.odb`` into ``build/eco`` (database, netlist, SPEF, DEF, GDS), then the banned-cell check on its netlist; ``ECO_START=/absolute/path.odb`` starts from a copy that make must not rebuild
+   * - ``make eco ECO_KIND=timing``
+     - the same stage with the kit's own rules and no banned cell, into ``build/eco-timing``
+   * - ``make eco_bad_inputs``
+     - the rules check and the banned-cell check, each on a bad input that it must fail
+   * - ``make metal_src``, ``make metal_synth``
+     - the revised block's sources (revision 2: ``STATUS.DONE``, ID 0x45465702) as copies with ``eco/done.patch`` and ``eco/done_bench.patch`` applied and the affected cases regenerated by the model, in ``build/metal/src``; and their synthesis in ``build/metal/synth``, the equivalence reference
+   * - ``make metal_bench``
+     - the revised bench on the revised RTL through ``signoff`` (variant ``metal``, lock, design and bench)
+   * - ``make metal``
+     - the metal-only ECO from ``build/eco/efw.odb`` into ``build/metal``: the change mapped onto spare cells by ``eco/metal.tcl``, routed on the signal layers, extracted with the kit update's rules, then the banned-cell check
+   * - ``make efw120_src``, ``make efw120_synth``
+     - the 120 MHz grade's sources in ``build/efw120/src`` (revision 2 as ``make metal_src`` writes it, then ``eco/efw120_timing.patch``, with the design description at 8.333 ns), and their synthesis at 8.333 ns on the kit update
+   * - ``make efw120``, ``make efw120_STAGE``
+     - the grade's flow to GDS in ``build/efw120`` (``GRADE=efw120``: the grade's settings, ``constraints/efw120/``, the kit update's wire values and rules from ``make eco_rules``, four route ECO passes), then the banned-cell check; ``make efw120_cts`` and the like run one stage
+   * - ``make prove_col_before_last``, ``make prove_col_before_last_bad``
+     - the 120 MHz grade's registered column compare proved equal to ``pos_col == 1278`` by k-induction (SymbiYosys, smtbmc with Z3), and the same proof on two copies with a wrong compare, which must not pass; outside CI
+   * - ``make efw3_src``, ``make efw3``, ``make efw3_STAGE``
+     - the three-level derivative's sources in ``build/efw3/src`` (revision 2 as ``make metal_src`` writes it, then ``eco/efw3.patch``, with every case regenerated by the model at three levels), and its flow to GDS in ``build/efw3`` (``GRADE=efw3``: its outline, register guides, 500 um clock regions and the kit update's wire values and rules), then the banned-cell check
+   * - ``make signoff_efw3``
+     - the derivative's views, its sign-off run (``signoff/efw3.toml``, ``--record``) and the project checks on its final database
+
+``make ci`` stops after placement and scan. The idle power script needs
+Verilator.
+
+In run clean-6, with 4 and 8 threads and the four sides side by side, the
+frozen flow took 29 minutes from synthesis to detailed routing and 23 more
+for its three route ECO passes and the final database. The grade's flow
+took 58 minutes to GDS with four passes, the kit-update ECO 8 minutes and
+the metal ECO 9. Each sign-off run took 38 to 42 minutes with
+``SIGNOFF_JOBS=4``, and the project's own checks about 25 to 35 minutes per
+side (2 hours 19 minutes in all).
+
+The repository holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - contents
+   * - ``doc/``
+     - the specification (design plan), the interface specification, the design review and the integration notes
+   * - ``rtl/``
+     - SystemVerilog, one module per file
+   * - ``model/``
+     - bit-exact reference model and vector generator
+   * - ``tb/``, ``tests/``
+     - testbench, scenario files and generated vectors, model self-checks
+   * - ``constraints/``
+     - SDC by clock and interface, modes ``func`` and ``shift``; the 120 MHz grade's periods in ``constraints/efw120/``
+   * - ``flow/``, ``scripts/``
+     - one Tcl script per flow stage, project checks
+   * - ``eco/``
+     - the kit update, the ECO stage and its checks; revision 2's RTL and bench patches, its added case, and the metal ECO stage; the 120 MHz grade's timing patch and source script; the three-level derivative's patch and source script
+   * - ``signoff/``
+     - sign-off configuration, locked limits, open items
+   * - ``views/``
+     - the committed LEF abstract and Liberty models of the frozen database, of the kit-update ECO in ``views/eco/``, of the metal ECO in ``views/metal/``, of the 120 MHz grade in ``views/efw120/`` and of the three-level derivative in ``views/efw3/``, generated by ``make views``
+   * - ``formal/``
+     - the proof of the 120 MHz grade's registered column compare
+   * - ``runs/``
+     - run table and run records
