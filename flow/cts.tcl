@@ -58,38 +58,7 @@ proc open_point {x y} {
   }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4 * $dbu)}]
-  if {$::cts_macro_exit_check && [inside_macro $x $y]} {
-    lassign [macro_exit $x $y] x y
-  }
   return [list $x $y]
-}
-
-proc inside_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
-  }
-  return 0
-}
-
-# Between two SRAMs that stand back to back, the way out of one box can lead into the other.
-# The nearest edge point of any box that lies outside every box is taken instead.
-proc macro_exit {x y} {
-  global core dbu
-  set best {}
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
-      lassign $point px py
-      set px [expr {min(max($px, [$core xMin]), [$core xMax] - 10 * $dbu)}]
-      set py [expr {min(max($py, [$core yMin]), [$core yMax] - 4 * $dbu)}]
-      if {[inside_macro $px $py]} continue
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
-    }
-  }
-  if {$best eq ""} { error "CTS no open point near $x $y" }
-  return [lrange $best 1 2]
 }
 
 proc pin_xy {iterm} {

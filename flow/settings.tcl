@@ -144,7 +144,6 @@ set cts_region_span      1000               ;# um, half perimeter of a region wh
 set cts_shorten_rounds   60                 ;# tries at dropping a repeater from the latest path
 set cts_balance_margin   0.04               ;# ns that the latest registers may stay above the balance target
 set cts_macro_clearance  5.0                ;# um between a tree buffer and an SRAM
-set cts_macro_exit_check 0                  ;# a buffer moved off one SRAM is checked against the others
 set trim_resize          0                  ;# the route ECO's trim may slow a branch by a smaller drive
 set cts_leaf_slew        0.12               ;# ns at the slow corner, for 150 ps at typical
 set cts_sram_lead        0.62               ;# ns ahead of the core register mean
@@ -206,8 +205,9 @@ switch $grade {
   efw3 {
     set frozen_die        {3152.52 2101.68}  ;# um, from the first synthesis at three levels
     set capture_keep_size 1
-    set cts_macro_exit_check 1
-    set trim_resize          1
+    # The trim's chains fell apart into one for each leaf and added 476 buffers in the first
+    # pass of run efw3-2, so a branch head takes a smaller drive first.
+    set trim_resize       1
     # Half-size regions keep each nested gate near its region's root on the larger die. With
     # 1 mm regions the latest register before balancing came at 2.875 ns, behind a nested gate
     # placed 0.9 mm from its region's root (run efw3-1).
