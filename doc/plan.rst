@@ -1193,5 +1193,12 @@ Budgets
   and on both ECO databases. The spare cells of release 1.4 take 11,110 um2
   of that area. The 120 MHz grade's goals are 69.9 mW and 870,000 um2. Release 1.2 read 66.12 and 66.95 mW and 863,462 and
   863,513 um2. Both are goals of the project's sign-off configuration.
+- Power and area of the three-level derivative, from release 1.6 on: at most
+  63.0 mW and at most 1,150,000 um2 of placed cell area. Run efw3-3 reads
+  61.98 mW and 1,143,139 um2 in sign-off (run clean-7); run efw3-2, before
+  the clock trim's smaller drives, read 63.27 mW and 1,152,039 um2. Each goal
+  lies between the two, about 1.6% and 0.6% above run efw3-3, so a change
+  that gives back the trim's savings fails sign-off, while a rebuild or a
+  metal ECO of a few hundred cells does not.
 - Timing margin of the power work: core setup at least +0.30 ns at the slow
   corner on the frozen database, and hold at least 0 at every corner and mode.

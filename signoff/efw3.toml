@@ -64,6 +64,18 @@ reason = "the register port answers only OKAY (0) or SLVERR (2), so the low bit 
 [decks]
 extra_rules = false
 
+# POWER AND AREA GOALS OF THE DERIVATIVE
+# Run efw3-3 reads 61.98 mW and 1,143,139 um2. Each goal leaves about 1.6% and 0.6% above it and
+# lies below run efw3-2's 63.27 mW and 1,152,039 um2, so a change that gives back the trim's
+# smaller drives and the buffers that they saved fails (Design plan, Budgets).
+[[goal]]
+figure = "power_mw"
+max = 63.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1150000
+
 [files]
 synth = "build/efw3/synth/efw.v"
 odb = "build/efw3/final/efw.odb"
