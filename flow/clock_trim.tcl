@@ -288,10 +288,10 @@ foreach node $trim(order) {
     set cell [get_cells [string map {\\ {}} [$inst getName]]]
     set smaller [[$inst getMaster] getName]
     sta::worst_slack_cmd max
-    set before [trim_arrival $sink]
+    set restore_arrival [trim_arrival $sink]
     replace_cell $cell [lindex [get_lib_cells */[dict get $trim_originals [$inst getName]]] 0]
     sta::worst_slack_cmd max
-    set gain [expr {$before - [trim_arrival $sink]}]
+    set gain [expr {$restore_arrival - [trim_arrival $sink]}]
     if {$gain > 0.0 && [dict get $trim(min) $node] + $above - $gain >= $low} {
       dict unset trim_originals [$inst getName]
       set above [expr {$above - $gain}]

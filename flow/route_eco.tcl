@@ -44,7 +44,9 @@ proc layout_state {} {
   }
   return $state
 }
-set before [layout_state]
+# The layout before the ECO, against which route_changes finds the cells and nets to route again.
+# This file and the trim that it sources run at global scope, so no other step may use the name.
+set layout_before [layout_state]
 set eco_hold_margin  0.05                  ;# ns, on extracted parasitics
 set eco_hold_step    0.06                  ;# ns that one buffer adds at the fast corner, at least
 set eco_slew_buffer  sg13g2_buf_4
@@ -187,6 +189,12 @@ proc unrouted_check {} {
 # changed, or that meets a new, resized or moved cell, then loses its wires and is routed again.
 proc route_changes {before} {
   global block antenna_diode antenna_margin antenna_iterations
+  # A pass 2 of run efw3-3 got a number here from the trim, found no cell to lock and routed
+  # every net again.
+  if {[catch {dict keys $before inst:*} cells] || [llength $cells] == 0} {
+    puts stderr "ECO the layout before the ECO is not a table of cells and nets"
+    exit 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set key inst:[$inst getName]
@@ -245,7 +253,7 @@ proc route_changes {before} {
     unrouted_check
   }
 }
-route_changes $before
+route_changes $layout_before
 global_connect
 check_supplies
 write_db $flow_dir/$eco_output.odb
