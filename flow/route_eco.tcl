@@ -195,17 +195,31 @@ proc route_changes {before} {
     puts stderr "ECO the layout before the ECO is not a table of cells and nets"
     exit 1
   }
+  # A fixed tree buffer that the trim gave back its larger first size is legalized with the new
+  # cells and fixed again after. Left fixed, it grew over two hold buffers that the legalizer had
+  # put beside it (DPL-0033 in pass 3 of run efw3-3).
   set locked {}
+  set refixed {}
   foreach inst [$block getInsts] {
     set key inst:[$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $key]} continue
-    if {[lindex [dict get $before $key] 0] ne [[$inst getMaster] getName]} continue
+    if {![dict exists $before $key]} continue
+    set resized [expr {[lindex [dict get $before $key] 0] ne [[$inst getMaster] getName]}]
+    if {$resized && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend refixed $inst
+      continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED" || $resized} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  puts "ECO [llength $refixed] resized fixed cells legalized with the new cells"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $refixed {
+    $inst setPlacementStatus FIRM
   }
   check_placement -verbose
 
