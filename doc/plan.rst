@@ -743,6 +743,17 @@ parasitics, ahead of its other repairs:
   under the window and fits in it with the chain, in up to three rounds that
   time the chains already placed. An SRAM clock pin counts as a register
   0.66 ns later, which puts it near the middle of its lead window.
+- On the derivative (``trim_resize``), a round first tries the tree buffer
+  at the head of such a branch (a leaf, node or repeater) at its next
+  smaller drive, before any chain. A chain's first ``sg13g2_buf_2`` adds
+  about 0.17 ns on extracted wires, the whole window, so a branch whose
+  registers already span part of it takes no chain at its head, and the
+  chains fell apart into one in front of each leaf below it (755 of run
+  efw3-2's trim buffers). The smaller drive is timed at the branch's latest
+  register on the extracted wires, which keep their values, and kept only
+  where that register stays under the window's top and every load of the
+  buffer under the register slew limit. A later pass that finds such a
+  branch wholly over the window gives the buffer its first size back.
 
 Between rounds the changed clock nets are estimated from placement and every
 other net keeps its extracted values. The 0.08 ns left under the spread limit
@@ -1074,7 +1085,8 @@ Targets are those of the rest of this plan: the port budgets, uncertainty,
 derates, corners, IR drop, the idle share and gated flops, and the clock
 figures of the Clock tree section (register mean at most 2.6 ns and spread
 at most 0.25 ns at the slow corner, SRAM leads of 0.5 to 0.8 ns, SRAM clock
-slew at most 0.15 ns). Power and cell area have no goal yet. The locked
+slew at most 0.15 ns). Power and cell area have goals from release 1.6 on
+(Budgets). The locked
 ``cells`` of 93,000 is twice the estimate, as for ``efw``, and the plan's own
 check of size is the count against 46,400.
 
@@ -1195,9 +1207,9 @@ Budgets
   863,513 um2. Both are goals of the project's sign-off configuration.
 - Power and area of the three-level derivative, from release 1.6 on: at most
   63.0 mW and at most 1,150,000 um2 of placed cell area. Run efw3-3 reads
-  61.98 mW and 1,143,139 um2 in sign-off (run clean-7); run efw3-2, before
-  the clock trim's smaller drives, read 63.27 mW and 1,152,039 um2. Each goal
-  lies between the two, about 1.6% and 0.6% above run efw3-3, so a change
+  62.16 mW and 1,143,128 um2 in sign-off; run efw3-2, before the clock
+  trim's smaller drives, read 63.27 mW and 1,152,039 um2. Each goal lies
+  between the two, about 1.3% and 0.6% above run efw3-3, so a change
   that gives back the trim's savings fails sign-off, while a rebuild or a
   metal ECO of a few hundred cells does not.
 - Timing margin of the power work: core setup at least +0.30 ns at the slow

@@ -24,8 +24,8 @@ set name_kinds {
   {^clock_repeater_\d+$}         repeater
   {^clock_leaf_\d+$}             leaf
   {^clock_delay_\d+$}            delay_cts
-  {^clock_trim_\d+$}             delay_trim
-  {^clock_slew_\d+$}             slew_buffer
+  {^clock_trim_(p\d+_)?\d+$}      delay_trim
+  {^clock_slew_(p\d+_)?\d+$}      slew_buffer
   {^(input|output)\d+$}          port_buffer
   {^scan_(in|out)_buffer_\d+$}   port_buffer
   {^fanout\d+$}                  fanout
@@ -69,6 +69,13 @@ proc cell_kind {inst} {
     if {[regexp $pattern $name]} { return $kind }
   }
   if {[$master isSequential]} { return flop }
+  # A tree or ECO cell that no pattern names would count as logic. The second and third passes of
+  # the route ECO name their trim buffers clock_trim_p2_ and clock_trim_p3_, which the census
+  # counted as logic until release 1.6, so any such name now stops it.
+  if {[regexp {^(clock|eco)_} $name]} {
+    puts stderr "CENSUS no kind for $name ($cell)"
+    exit 1
+  }
   return logic
 }
 

@@ -65,7 +65,7 @@ reason = "the register port answers only OKAY (0) or SLVERR (2), so the low bit 
 extra_rules = false
 
 # POWER AND AREA GOALS OF THE DERIVATIVE
-# Run efw3-3 reads 61.98 mW and 1,143,139 um2. Each goal leaves about 1.6% and 0.6% above it and
+# Run efw3-3 reads 62.16 mW and 1,143,128 um2. Each goal leaves about 1.3% and 0.6% above it and
 # lies below run efw3-2's 63.27 mW and 1,152,039 um2, so a change that gives back the trim's
 # smaller drives and the buffers that they saved fails (Design plan, Budgets).
 [[goal]]
