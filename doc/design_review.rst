@@ -455,7 +455,11 @@ Its findings:
        1,100 balance buffers, no more per register than the two-level
        block.
      - the clock skew report and the cell census by cause of the first full
-       pass (run efw3-2)
+       pass (run efw3-2), where the budget was missed with 1,759 balance
+       buffers in the census of the time (2,005 in the database, finding
+       E8). Outcome in run efw3-3: 1,321 (0.148 a register), within the
+       bound per register (``efw``: 0.242 on the corrected count) and 221
+       over the budget of about 1,100, all in the clock tree stage
    * - D2
      - The plan named ``m_axis_tready`` as the worst path at 103 MHz. The
        port budgets are in ns, so every slack of the 8.333 ns timing table
@@ -513,3 +517,109 @@ Its findings:
      - About ten core chains and two ``axil_clk`` chains, each within 800
        flops.
      - the chain counts and lengths in the record of run efw3-2
+
+First full pass
+^^^^^^^^^^^^^^^
+
+The first full pass (run efw3-2) was read again against the plan and its
+records before release. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The level-2 and FIFO registers are held in a grid in name order for
+       the whole of global placement and freed only for legalization, so
+       they stay in 16 columns and their places follow their names, not
+       their nets.
+     - medium
+     - Five methods that place the registers by their connections inside
+       the same boxes were tried through global route. Each took the
+       registers of a clock gate apart and raised the latest register
+       before balancing by 0.03 to 0.20 ns, the register mean to 2.526 to
+       2.693 ns (limit 2.6) and the balance buffers by 53 to 152. The name
+       grid is kept for the tree, with the stripes.
+     - the trials in the record of run efw3-3, against run efw3-1's
+       classes
+   * - E2
+     - 1,759 balance buffers against the plan's budget of about 1,100.
+       The trim added 751 and removed 107 over its three passes, 476 of
+       them in the first, against a spread of 0.367 ns on the first
+       extraction.
+     - medium
+     - The extraction moves whole regions by the per-net error of long
+       trunk nets, which no wire value at the clock tree stage removed. The
+       count came from the trim's step: a first chain buffer of 0.17 ns
+       fits no region that already spans part of the window, so chains fell
+       to the leaves. The trim now slows a branch head by one drive size
+       first, timed on the extracted wires. Run efw3-3: the trim put in 29
+       and took out 69 (run efw3-2: 751 and 107), 1,321 balance buffers in
+       all against 2,005, clock network 17.42 mW against 18.48 mW.
+     - the trim's counts by pass, the balance total and the clock network
+       power in the record of run efw3-3
+   * - E3
+     - ``efw3`` has no power or cell area goal, so a change that loses what
+       E1 and E2 gain would still pass sign-off.
+     - medium
+     - Goals for power and cell area in ``signoff/efw3.toml`` from the
+       released database's figures, with their basis in the plan
+       (Budgets).
+     - sign-off of run efw3-3 and of release 1.6
+   * - E4
+     - The derivative catches 26 of 30 mutants, exactly the bar, and an
+       equivalence proof that stops unfinished under load would fail it.
+     - medium
+     - The derivative's release sign-off runs with nothing beside it, and
+       mutant 28's proof time is recorded.
+     - the ``--release`` run of ``efw3`` in the release 1.6 record
+   * - E5
+     - The README was 292 lines with a heading twice, not a hand-off page.
+     - medium
+     - A short README with the block, one picture, one table of targets
+       for the five databases and the open items; the detail moved to the
+       integration notes and run records.
+     - the README at release 1.6
+   * - E6
+     - Found in the clean run of release 1.6: the trim's step that gives a
+       tree buffer its first size back, which runs only from the second
+       pass of the route ECO and only on the derivative, stored its arrival
+       under the name of the ECO's layout table. Passes 2 and 3 then locked
+       no cell for legalization and routed every net again (61,744 and
+       61,779 nets).
+     - high
+     - The step's value has a name of its own, and the ECO stops when the
+       layout before it is not a table of cells and nets.
+     - the derivative's route ECO in run efw3-3, and the frozen design's and
+       the 120 MHz grade's route ECO run again with the fix, in the
+       release 1.6 record
+   * - E7
+     - Found in the clean run of release 1.6: from a byte-equal global
+       placement, detailed placement's mirroring step turned 18,446 cells
+       of the derivative in the clean run and 18,445 in two runs in the
+       working copy, so every later stage differs. The four other
+       databases rebuilt byte-equal.
+     - medium
+     - None in this release: the step is the installed OpenROAD's, and
+       leaving it out would change the placement of every database. A
+       rebuild of the derivative may therefore differ from run efw3-3 and
+       fail sign-off's comparison of its committed views.
+     - the comparison of the placed databases in the record of run efw3-3
+       (Reproducibility)
+   * - E8
+     - Found while counting E2: the cell census named trim buffers by
+       ``clock_trim_<n>`` alone, so those of the route ECO's later passes
+       (``clock_trim_p2_<n>``, ``clock_trim_p3_<n>``) counted as logic.
+       Every balance total taken from it since the three-pass ECO was low:
+       run efw3-2 1,759 for 2,005, the two-level databases 1,201 for 1,603,
+       and its clock network power low by their share.
+     - medium
+     - The census names them, and it stops on any tree or ECO cell that it
+       cannot name (seen to stop on run efw3-3 with the trim pattern taken
+       out of a copy).
+     - the corrected counts of four databases in the record of run efw3-3

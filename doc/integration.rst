@@ -240,8 +240,9 @@ Power of each routed netlist with its extracted parasitics, in mW, from the
 full-load and idle windows of the bench's workload run (each 24.8 us at
 103 MHz). The typical corner is 1.20 V and 25 C, the slow one 1.08 V and
 125 C. The figures come from ``make power_figures`` with ``VARIANT=base``,
-``eco``, ``metal`` and ``efw120`` on the databases of runs route-7 and
-efw120-2, which equal those of run clean-6. The ECO databases and the grade
+``eco``, ``metal``, ``efw120`` and ``efw3`` on the databases of runs
+route-7, efw120-2 and efw3-3 (the first three equal those of runs clean-6
+and clean-7). The ECO databases and the grade
 are extracted with the raised capacitance, the metal ECO's workload runs on
 the revised bench, and the grade's runs at 8.333 ns.
 
@@ -257,6 +258,8 @@ metal ECO       typical  46.147       1.344        2.91%       19.335       0.00
 metal ECO       slow     38.537       1.157        3.00%       14.584       0.047        0.048
 ``efw120``      typical  52.728       1.457        2.76%       22.527       0.007        0.066
 ``efw120``      slow     44.048       1.252        2.84%       16.985       0.047        0.057
+``efw3``        typical  56.408       1.214        2.15%       20.355       0.008        0.062
+``efw3``        slow     47.114       1.066        2.26%       15.362       0.052        0.053
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
 
 The idle share is the idle standard-cell power over the full-load one.
@@ -268,18 +271,20 @@ gates, their wires and the register clock pins, from the cell census) are:
 ==============  ===========  ===========================  ==========
 database        sign-off mW  clock network mW             run
 ==============  ===========  ===========================  ==========
-frozen          53.65        13.20                        clean-6
-kit-update ECO  54.31        13.50                        clean-6
-metal ECO       54.32        13.51                        clean-6
-``efw120``      62.31        15.12                        clean-6
-``efw3``        63.27        18.25                        efw3-2
+frozen          53.65        13.73                        clean-7
+kit-update ECO  54.31        14.03                        clean-7
+metal ECO       54.32        14.04                        clean-7
+``efw120``      62.31        15.65                        clean-7
+``efw3``        62.16        17.42                        efw3-3
 ==============  ===========  ===========================  ==========
 
+The clock network figures are the cell census's of release 1.6, which
+counts the trim buffers of the route ECO's later passes in the tree; the
+census of release 1.5 had counted them as logic and read 13.20, 13.50,
+13.51 and 15.12 mW (design review E8). Sign-off's figures are unchanged.
 The split by group (flops, tree, data path, repair and hold buffers, SRAMs)
 is in the release 1.5 run record (Power by group) and in the record of run
-efw3-2 (Cells, hold buffers, power and area). For ``efw3`` the project's idle
-check of run efw3-2 reads 1.257 of 57.60 mW (2.18%).
-Its figures by corner have not been recorded with ``make power_figures``.
+efw3-3 (Cells, hold buffers, power and area).
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
 groups on its pins, with the access energy on ``A_CLK`` by the state of
@@ -374,8 +379,8 @@ one.
 Databases and products
 ----------------------
 
-Release 1.5 holds four databases of the block. The three-level derivative
-``efw3`` is the fifth and will be released in release 1.6. All five have
+Release 1.6 holds five databases of the block: the four of release 1.5
+and the three-level derivative ``efw3``. All five have
 the same port list, pin edges, pin layers and pin order, and the same
 port budgets in ns. They share the constraint files, with the 120 MHz
 grade's periods in a set of its own. Firmware tells the
@@ -389,7 +394,7 @@ kit-update ECO         two levels at 103 MHz, updated kit      1         0x45465
 metal ECO (metal-1)    two levels at 103 MHz, updated kit,     2         0x45465702  9.708 ns  1.5      ``views/metal/``
                        with ``STATUS.DONE``
 ``efw120`` (efw120-2)  two levels at 120 MHz, updated kit      2         0x45465702  8.333 ns  1.5      ``views/efw120/``
-``efw3`` (efw3-2)      three levels at 103 MHz, updated kit    3         0x45465703  9.708 ns  1.6      ``views/efw3/``
+``efw3`` (efw3-3)      three levels at 103 MHz, updated kit    3         0x45465703  9.708 ns  1.6      ``views/efw3/``
 =====================  ======================================  ========  ==========  ========  =======  =================
 
 ``axil_clk`` is half the core clock in every database. A chip must take the
@@ -487,11 +492,10 @@ decimator, line buffer, weight unit and normalizer are present and
 SRAMs (``u_lb2`` is the tenth). Like the 120 MHz grade it was laid out from
 synthesis on with the kit update applied, so no kit ECO follows it.
 
-Its first full pass is run efw3-2. Sign-off passed there (SIGNOFF PASS, 30
-checks) once the views that the run built were committed, and the project
-checks passed. The database has not yet been rebuilt by ``make signoff``
-from a clean checkout, and the figures in this section will be replaced by
-those of its release run.
+Its first full pass is run efw3-2. The released database is run efw3-3,
+built by release 1.6's clean run (clean-7) with the route ECO fixes of that
+release; its sign-off and release verdicts are in the release 1.6 record.
+The figures in this section are run efw3-3's.
 
 Registers
 ~~~~~~~~~
@@ -518,8 +522,8 @@ Ports
 The ports have the same names, widths, edges, layers and order as on the
 other databases. The die is larger, so the pins stand elsewhere: every
 north pin sits 237.6 um further east, and the west and east pins are spread
-further apart. Pin centres in block coordinates, from the LEF committed
-with run efw3-2:
+further apart. Pin centres in block coordinates, from the committed LEF
+(runs efw3-2 and efw3-3 wrote the same file):
 
 =================================  ====  =============  ===========================  ===========================
 ports                              pins  edge, layer    ``efw3``                     two-level databases
@@ -548,14 +552,14 @@ derates):
 =======  ==================  ==================
 corner   ``core_clk``        ``axil_clk``
 =======  ==================  ==================
-slow     2.477 ns            2.519 ns
-typ      1.569 ns            1.569 ns
-fast     1.059 ns            1.045 ns
+slow     2.467 ns            2.507 ns
+typ      1.555 ns            1.559 ns
+fast     1.042 ns            1.037 ns
 =======  ==================  ==================
 
-In sign-off of run efw3-2 the worst setup slack is +0.179 ns (slow,
-``func``) and the worst hold slack +0.050 ns (fast, both modes), and the
-flow reads +6.006 ns of setup on ``axil_clk``.
+In sign-off of run efw3-3 the worst setup slack is +0.196 ns (slow,
+``func``) and the worst hold slack +0.040 ns (fast, both modes), and the
+flow reads +6.061 ns of setup on ``axil_clk``.
 
 Scan
 ~~~~
@@ -592,7 +596,7 @@ feed points                 410 on ``VDD``, 420 on ``VSS``
 The chip feeds the block as the Power feed section sets out. On this die
 the TopMetal2 straps assumed there cross 41 ``VDD`` and 42 ``VSS`` straps
 ten times each, which gives the feed points of ``signoff/efw3.feed.toml``.
-Sign-off of run efw3-2 found a static drop of 0.16% (1.86 mV, ``VSS``).
+Sign-off of run efw3-3 found a static drop of 0.154% (1.85 mV).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -616,7 +620,8 @@ view                                                         contents           
 Sign-off checks that the committed LEF and models equal the rebuilt ones.
 ``make model_check VARIANT=efw3`` passes on these views at every corner: of
 390 port checks at each, the worst difference between model and flat block
-is 1.8 ps at the slow corner, 1.7 ps at typical and 1.2 ps at fast.
+is 1.8 ps at the slow corner, 1.2 ps at typical and 1.5 ps at fast (run
+efw3-3).
 
 
 What the chip provides
@@ -650,7 +655,7 @@ project checks (``scripts/project_checks.sh``) with the cell and power
 census (``scripts/clock_census.tcl``) on the same databases. Slack by corner
 and mode, the clock tree, power by group, cells by cause and IR drop by rail
 are in the release 1.5 run record. The derivative's figures are in the
-record of run efw3-2.
+record of run efw3-3.
 
 .. list-table::
    :header-rows: 1
@@ -744,7 +749,7 @@ record of run efw3-2.
      - stalls longer than the output FIFO pass the bench
      - stalls up to 699 cycles pass at three seeds (RTL)
      - same RTL
-     - not run on the revised RTL
+     - stalls up to 699 cycles pass at three seeds (revised RTL, release 1.6)
      - stalls up to 699 cycles pass at three seeds (grade RTL)
      - scripts/long_stalls.sh
    * - RTL against the final netlist
@@ -804,9 +809,12 @@ Open items
   command, whose set-aside analysis stops undecided on two survivors of the
   kinds that it sets aside, after a fixed CPU time that its ``patience``
   does not lengthen (run records mutants-1 and mutants-2).
-- ``efw3`` passed sign-off in run efw3-2 but is not released. Its mutants
-  score sits exactly on the bar (26 of 30), so one proof left unfinished
-  under load would drop it below.
+- ``efw3``'s mutants score sits exactly on the bar (26 of 30), so one
+  proof left unfinished under load would drop it below. Mutant 28's proof
+  took 2.69 to 2.77 s in release 1.6's runs.
+- A rebuild of ``efw3`` may differ from run efw3-3 from detailed placement
+  on (design review E7), and would then fail sign-off's comparison of its
+  committed views.
 - The idle gating of the root gates and SRAM clocks is checked by the
   project's idle gate check on the RTL and on the netlists, not by the
   sign-off bench, which may not reach inside the design.

@@ -748,8 +748,8 @@ parasitics, ahead of its other repairs:
   smaller drive, before any chain. A chain's first ``sg13g2_buf_2`` adds
   about 0.17 ns on extracted wires, the whole window, so a branch whose
   registers already span part of it takes no chain at its head, and the
-  chains fell apart into one in front of each leaf below it (755 of run
-  efw3-2's trim buffers). The smaller drive is timed at the branch's latest
+  chains fell apart into one in front of each leaf below it (518 of run
+  efw3-2's 702 trim buffers). The smaller drive is timed at the branch's latest
   register on the extracted wires, which keep their values, and kept only
   where that register stays under the window's top and every load of the
   buffer under the register slew limit. A later pass that finds such a
@@ -1159,6 +1159,28 @@ extraction. That is 0.198 a register, against 0.181 on the metal ECO
 database of release 1.5. It holds 2,182 hold buffers (1,652 from the clock
 tree stage, 530 from the route ECO), against 2,913 on release 1.4's
 databases and 2,040 on the 120 MHz grade.
+
+Those balance counts came from a cell census that missed the trim buffers
+of the route ECO's second and third passes (design review E8). Counted by
+name on the databases, run efw3-2 holds 2,005 (1,303 and 702), the frozen
+database and both its ECOs 1,603 (752 and 851, 0.242 a register) and the
+120 MHz grade 1,515. The bound per register above was therefore set low:
+on the corrected count ``efw`` allows about 2,150 for the derivative.
+
+The release database (run efw3-3) keeps the name grid of the register
+guides, since every method that placed the registers by their connections
+split clock-gate banks and raised the tree's mean to 2.526 to 2.693 ns at
+the clock tree stage. Its trim slows a branch by one drive size before it
+adds a chain (Clock trim after routing): over three passes it put in
+29 buffers and took out 69, where run efw3-2's put in 751 and took out 107.
+It holds 1,321 balance buffers (1,292 from the tree stage, 29 from the
+trim, 0.148 a register), within the bound per register and 221 over the
+budget of about 1,100. The rest of the excess is the tree stage's own
+1,361, which balance to 0.04 ns under a latest register at 2.633 ns. The
+clock figures on extracted parasitics: register mean 2.501 ns and spread
+0.194 ns (``axil_clk`` 2.512 and 0.167 ns), SRAM leads of 0.630 to
+0.719 ns, SRAM clock slews of at most 0.049 ns. Clock network power is
+17.42 mW against 18.48 mW, and it holds 2,055 hold buffers (1,637 and 418).
 
 RTL freeze. The derivative's RTL is frozen as it stands at commit 9a01198:
 the revision 2 patches and ``eco/efw3.patch``, which is unchanged since

@@ -13,13 +13,16 @@ are each one ``make signoff`` from a clean checkout, which repeated route-5
 exactly, and runs clean-4 and clean-5 are the same for route-6 and route-7
 (clean-5 with the metal ECO of run metal-1 as a third database). Run
 clean-6 repeated clean-5's three databases exactly and built the 120 MHz
-grade of run efw120-2 as a fourth. Run clean-2 was stopped after the frozen database's sign-off failed
+grade of run efw120-2 as a fourth. Run clean-7 repeated clean-6's four
+databases exactly and built the derivative of run efw3-3 as a fifth, its
+route ECO onward again at commit df1115d. Run clean-2 was stopped after the frozen database's sign-off failed
 on a gate-level run's time limit. The efw120 rows are the 120 MHz grade,
 timed at 8.333 ns (``axil_clk`` 16.666 ns) with the kit update's capacitance
 from synthesis on, by the flow up to its timing ECO. The efw3 rows are the
 three-level derivative at 9.708 ns, also on the kit update from synthesis
 on. Its first pair of rows has the clock tree in 1 mm regions, the second
-in 500 um regions.
+in 500 um regions. Run efw3-3's stages up to detailed routing are clean-7's,
+built at commit 864d7b0.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -80,4 +83,13 @@ clean-6    217b6d7  2       timing ECO   +0.870 (sign-off)      +6.235 (flow)   
 clean-6    217b6d7  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)          +0.044        n/a       0    819,327     release-1.5.rst
 clean-6    217b6d7  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.5.rst
 clean-6    217b6d7  2       efw120 ECO   +0.096 (sign-off)      +3.796 (flow)          +0.051        0         0    810,471     release-1.5.rst
+efw3-3     864d7b0  3       clock tree   +0.020 / 0             +5.729 / 0             +0.045        n/a       n/a  1,132,959   efw3-3.rst
+efw3-3     864d7b0  3       global rte   +0.065 / 0             +5.736 / 0             -0.260        0         n/a  1,139,305   efw3-3.rst
+efw3-3     864d7b0  3       detail rte   +0.255 / 0             +5.976 / 0             -0.130        n/a       0    1,139,577   efw3-3.rst
+efw3-3     df1115d  3       timing ECO   +0.196 (sign-off)      +6.061 (flow)          +0.040        0         0    1,143,128   efw3-3.rst
+clean-7    864d7b0  2       timing ECO   +0.870 (sign-off)      +6.235 (flow)          +0.037        0         0    819,272     release-1.6.rst
+clean-7    864d7b0  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)          +0.044        n/a       0    819,327     release-1.6.rst
+clean-7    864d7b0  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.6.rst
+clean-7    864d7b0  2       efw120 ECO   +0.096 (sign-off)      +3.796 (flow)          +0.051        0         0    810,471     release-1.6.rst
+clean-7    df1115d  3       efw3 ECO     +0.196 (sign-off)      +6.061 (flow)          +0.040        0         0    1,143,128   release-1.6.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

@@ -1,0 +1,66 @@
+# Worst setup slack of each path class of the three-level derivative at the slow corner, with
+# propagated clocks and the functional constraints.
+# ODB=<database> [SPEF=<extracted parasitics>] FLOW_DIR=<flow folder> GRADE=efw3
+#   GRADE_FILES=<kit update files> openroad -no_init -no_splash -exit scripts/timing_classes.tcl
+# Without SPEF the wires are estimated from placement, as at the clock tree stage.
+set flow_corners {slow}
+source [file join [file dirname [info script]] .. flow load.tcl]
+read_db $::env(ODB)
+set ::clock_tree_built 1
+set ::env(SDC_FILE) [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "constraints/func.sdc"}]
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $wire_rc_file
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_corner_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+set sram_clk [lmap s $srams {get_pins [get_full_name $s]/A_CLK}]
+set sram_in {}
+foreach s $srams { foreach p {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*} { lappend sram_in {*}[get_pins -quiet [get_full_name $s]/$p] } }
+set position [get_pins -hier {g_level2.u_linebuf2.pos_col*/CLK g_level2.u_linebuf2.pos_row*/CLK}]
+set empty_classes {}
+proc cls {name args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args]
+  set worst nan; set neg 0; set wp ""
+  foreach p $paths { set s [get_property $p slack]; if {$worst eq "nan" || $s < $worst} {set worst $s; set wp $p}; if {$s < 0} {incr neg} }
+  if {$wp eq ""} {
+    puts stderr "CLASS $name: no timed path"
+    lappend ::empty_classes $name
+    return
+  }
+  set ep [get_full_name [get_property $wp endpoint]]
+  puts [format "CLASS %-40s worst %8.3f  under0 %4d  endpoints %5d  %s" $name $worst $neg [llength $paths] $ep]
+}
+cls "position to u_align" -from $position -to [get_pins -hier u_align.*/D]
+cls "position to u_linebuf2" -from $position -to [get_pins -hier g_level2.u_linebuf2.*/D]
+cls "position to u_recombine" -from $position -to [get_pins -hier u_recombine.*/D]
+cls "position to rd_w0, rd_w1" -from $position -to [get_pins -hier {rd_w0*/D rd_w1*/D}]
+cls "position, all" -from $position
+cls "m_axis_tready to gate enables" -from [get_ports m_axis_tready] -to [get_pins -hier */GATE]
+cls "m_axis_tready to FIFO entries" -from [get_ports m_axis_tready] -to [get_pins -hier u_recombine.entry*/D]
+cls "m_axis_tready, all" -from [get_ports m_axis_tready]
+cls "out_room to advance" -to [get_pins -hier advance*/D]
+cls "level 2 decimator" -to [get_pins -hier g_level2.u_decimate2.*/D]
+cls "level 2 weight" -to [get_pins -hier g_level2.u_weight2.*/D]
+cls "level 2 normalizer" -to [get_pins -hier g_level2.u_normalize2.*/D]
+cls "level 2 line buffer" -to [get_pins -hier g_level2.u_linebuf2.*/D]
+cls "normalizer level 0" -to [get_pins -hier u_normalize0.*/D]
+cls "normalizer level 1" -to [get_pins -hier u_normalize1.*/D]
+cls "weight level 0" -to [get_pins -hier u_weight0.*/D]
+cls "weight level 1" -to [get_pins -hier u_weight1.*/D]
+cls "recombiner" -to [get_pins -hier u_recombine.*/D]
+cls "input stage" -to [get_pins -hier u_input.*/D]
+cls "s_axis_tvalid to interface gate" -from [get_ports s_axis_tvalid] -to [get_pins u_gate_if.u_cell/GATE]
+cls "SRAM reads" -from $sram_clk
+cls "SRAM inputs" -to $sram_in
+cls "axil_clk to core_clk" -from [get_clocks axil_clk] -to [get_clocks core_clk]
+cls "core_clk to axil_clk" -from [get_clocks core_clk] -to [get_clocks axil_clk]
+cls "all core_clk" -to [get_clocks core_clk]
+cls "all axil_clk" -to [get_clocks axil_clk]
+if {[llength $empty_classes] > 0} {
+  puts stderr "CLASSES FAIL: [llength $empty_classes] classes without a timed path"
+  exit 1
+}
