@@ -82,7 +82,7 @@ $(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/stamps/place_global.sha
 place: $(FLOW_DIR)/3_place.odb
 
 $(FLOW_DIR)/stamps/place.sha: FORCE | $(FLOW_DIR)/3_place_global.odb
-	$(call hash_stamp,$(FLOW_DIR)/3_place_global.odb $(SDC_INPUTS) flow/place_detail.tcl flow/spare_cells.tcl flow/capture_flops.tcl flow/share_ties.tcl flow/port_buffers.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
+	$(call hash_stamp,$(FLOW_DIR)/3_place_global.odb $(SDC_INPUTS) flow/place_detail.tcl flow/mirror_cells.tcl flow/spare_cells.tcl flow/capture_flops.tcl flow/share_ties.tcl flow/port_buffers.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.sha
 	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(FLOW_DIR)/3_place.log

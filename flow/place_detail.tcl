@@ -69,7 +69,12 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[string match spare_g* [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
-optimize_mirroring
+if {$mirror_by_name} {
+  source [file join [file dirname [info script]] mirror_cells.tcl]
+  mirror_cells
+} else {
+  optimize_mirroring
+}
 check_placement -verbose
 
 global_connect
