@@ -296,6 +296,18 @@ ci:
 test:
 	signoff run signoff/efw.toml --only lock,design,bench --out build/signoff/test -j 4
 
+# DIGESTS OF THE RELEASED DATABASES
+# flow/digests.txt holds the synthesized netlists and placed databases of efw, efw120 and efw3 as
+# the release build made them, and CI compares its own build with it. It is written only from a
+# release build, by make digests DIGEST_BUILD=<that build folder>, and a changed digest is a flow change.
+DIGEST_BUILD ?= build
+.PHONY: digests digests_check
+digests:
+	scripts/digests.sh write $(DIGEST_BUILD)
+
+digests_check:
+	scripts/digests.sh check $(DIGEST_BUILD)
+
 # SIMULATION CHECKS
 .PHONY: xcheck scan_shift gate_idle long_stalls
 xcheck: $(SYNTH_DIR)/efw.v

@@ -94,11 +94,15 @@ step efw120_flow make efw120_place
 step efw120_early signoff run signoff/efw120.toml --early build/efw120/flow/3_place.odb \
   --out build/signoff/ci-efw120-early -j "$JOBS"
 
-# The derivative's constraints on its synthesized netlist, which CI does not place.
-step efw3_synth make efw3_synth
+# The derivative through placement, and its constraints on its synthesized netlist.
+step efw3_flow make efw3_place
 step efw3_early signoff run signoff/efw3.toml --early build/efw3/synth/efw.v \
   --out build/signoff/ci-efw3-early -j "$JOBS"
 finish efw3_function
+
+# The synthesized netlists and placed databases of efw, efw120 and efw3 against the release
+# build's digests, so that a flow change or a step that does not repeat shows at the landing.
+step digests scripts/digests.sh check
 
 # The sign-off feed points must follow the floorplan.
 feed_points_fresh() {
@@ -263,6 +267,21 @@ sink_stalls_short() {
   OUT_DIR=$CI_DIR/long_stalls_locked scripts/long_stalls.sh --as-locked
 }
 step bad_long_stalls expect_failure "no stall longer than 200 cycles" sink_stalls_short
+
+# A build folder whose derivative netlist has one line more is the bad input of the digest check.
+digest_changed() {
+  local folder=$CI_DIR/digests_bad
+  local file
+  for file in synth/efw.v flow/3_place.odb efw120/synth/efw.v efw120/flow/3_place.odb \
+    efw3/synth/efw.v efw3/flow/3_place.odb; do
+    mkdir -p "$folder/$(dirname "$file")"
+    ln -sf "$(pwd)/build/$file" "$folder/$file"
+  done
+  rm "$folder/efw3/synth/efw.v"
+  { cat build/efw3/synth/efw.v; echo "// changed"; } >"$folder/efw3/synth/efw.v"
+  scripts/digests.sh check "$folder"
+}
+step bad_digests expect_failure "DIGESTS FAIL $CI_DIR/digests_bad/efw3/synth/efw.v differs" digest_changed
 
 # KIT-UPDATE ECO
 # The banned list and raised rules from the installed kit, their check, and each ECO check on a bad input.
