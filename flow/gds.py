@@ -41,7 +41,11 @@ for cell in result.each_cell():
         errors += 1
 if errors:
     sys.exit(1)
-result.write(out)
+
+# No timestamps, so that two builds of one database give the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print("GDS wrote %s with %d cells" % (out, result.cells()))
 
 # PICTURE

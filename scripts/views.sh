@@ -30,6 +30,16 @@ VIEWS_STEP=extract openroad -no_init -no_splash -exit -threads 1 scripts/views.t
   || { tail -n 5 "$work_dir/extract.log"; fail "extraction (log $work_dir/extract.log)"; }
 grep "^VIEWS" "$work_dir/extract.log"
 
+# The SPEF header takes the commit's date instead of the run's, so that two builds of one commit
+# give the same files.
+epoch=${SOURCE_DATE_EPOCH:-$(git log -1 --format=%ct 2>/dev/null || true)}
+if [ -n "$epoch" ]; then
+  stamp=$(LC_ALL=C date -u -d "@$epoch" '+%H:%M:%S %A %B %d, %Y')
+  for corner in slow typ fast; do
+    sed -i "1,10s/^\*DATE .*/*DATE \"$stamp\"/" "$views_dir/efw_$corner.spef"
+  done
+fi
+
 # PORT SLOPES, THEN CORNERS AND MODES
 # One single-threaded session each, at most $threads at a time.
 session() {
