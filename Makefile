@@ -113,7 +113,7 @@ check_floorplan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb
 
 $(FLOW_DIR)/stamps/cts.sha: FORCE | $(FLOW_DIR)/4_scan.odb
-	$(call hash_stamp,$(FLOW_DIR)/4_scan.odb $(SDC_INPUTS) flow/cts.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
+	$(call hash_stamp,$(FLOW_DIR)/4_scan.odb $(SDC_INPUTS) flow/cts.tcl flow/mirror_cells.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log

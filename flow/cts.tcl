@@ -1043,7 +1043,12 @@ foreach pass {1 2} {
   detailed_placement
   estimate_parasitics -placement
 }
-optimize_mirroring
+if {$mirror_by_name} {
+  source [file join [file dirname [info script]] mirror_cells.tcl]
+  mirror_cells
+} else {
+  optimize_mirroring
+}
 check_placement -verbose
 
 # ROOT GATE DEPTH AND CLOCK FANOUT
