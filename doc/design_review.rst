@@ -605,12 +605,11 @@ records before release. Its findings:
        working copy, so every later stage differs. The four other
        databases rebuilt byte-equal.
      - medium
-     - None in this release: the step is the installed OpenROAD's, and
-       leaving it out would change the placement of every database. A
-       rebuild of the derivative may therefore differ from run efw3-3 and
-       fail sign-off's comparison of its committed views.
+     - None in release 1.6. Fixed in release 1.7 (F1): the derivative
+       flips its cells in name order with a step of its own, and the other
+       four databases keep the installed step.
      - the comparison of the placed databases in the record of run efw3-3
-       (Reproducibility)
+       (Reproducibility), and F1
    * - E8
      - Found while counting E2: the cell census named trim buffers by
        ``clock_trim_<n>`` alone, so those of the route ECO's later passes
@@ -623,3 +622,70 @@ records before release. Its findings:
        cannot name (seen to stop on run efw3-3 with the trim pattern taken
        out of a copy).
      - the corrected counts of four databases in the record of run efw3-3
+
+Release 1.6
+^^^^^^^^^^^
+
+Release 1.6 was read again against its records before the next release.
+Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - E7 is a fault of the released derivative. Two builds of ``efw3``
+       from one commit with four threads, one in a clean checkout with an
+       empty ``HOME`` and build folder and one in the working copy, are
+       equal after every command of detailed placement up to
+       ``optimize_mirroring`` (instances with place, orientation and
+       master, and nets with their pins), which then flips 18,446 cells in
+       the first and 18,445 in the second. The installed step takes its
+       candidates from a hash table keyed on net addresses and sorts them
+       by net length with an unstable sort, so nets of equal length come in
+       an order set by the process's memory layout. The same database and
+       commands gave 18,446 or 18,445 with only the checkout's folder and
+       ``HOME`` changed, and run clean-7 flipped another set of 18,446.
+     - high
+     - The derivative flips its cells with ``mirror_cells``
+       (``flow/mirror_cells.tcl``), which applies the same test (a flip is
+       kept unless the half-perimeter length of the cell's nets grows) to
+       the same candidates, in net length order with ties by net name. It
+       flips the same 18,445 cells as the working copy's run of the
+       installed step, in 4.8 s, so it costs no wire length or slack. The
+       frozen design and the 120 MHz grade keep the installed step, which
+       placed them byte-equal to run clean-7 in three environments.
+     - two builds of ``efw3`` compared stage by stage in the record of run
+       efw3-4, the clean ``make signoff`` of release 1.7, and the digests
+       of F2
+   * - F2
+     - Nothing caught E7 before a four-hour release run. CI placed the
+       frozen design and the 120 MHz grade but did not compare them with
+       the released databases, and it did not place the derivative.
+     - medium
+     - CI places ``efw3`` and compares the synthesized netlists and placed
+       databases of ``efw``, ``efw120`` and ``efw3`` with SHA-256 digests of
+       the release build (``flow/digests.txt``, written by ``make
+       digests``). It fails on the first file that differs and names it.
+     - CI's ``digests`` step, and its bad input (a build folder whose
+       derivative netlist has one line more); a placement with
+       ``tie_share_radius`` at 79 um failed the check on
+       ``efw3/flow/3_place.odb``
+   * - F3
+     - The integration notes opened their open items with "No released
+       database is signed off", which release 1.6 made untrue, and the
+       README, plan, integration notes and interface specification kept
+       figures that later runs or the census correction of E8 had
+       overtaken (route-6's 1,026 balance buffers and the bound of 0.155 a
+       register taken from it, run efw3-2's 1,759, 2,831 hold buffers, the
+       released block as revision 1 alone).
+     - medium
+     - Each statement corrected, with plan history kept and marked with
+       its run and, where E8 changed it, the corrected figure.
+     - the documents at release 1.7
+

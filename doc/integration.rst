@@ -11,9 +11,9 @@ in place, and what the hand-off views contain. Port functions and reset
 behaviour are in the interface specification.
 
 The same block is delivered in four other databases, which Databases and
-products lists with the sections that cover their differences. No released
-database is signed off yet. The open items at the end list what this means
-for the chip.
+products lists with the sections that cover their differences. The
+three-level derivative is signed off. The other four databases are not, and
+the open items at the end list what this means for the chip.
 
 
 Clocks
@@ -283,8 +283,9 @@ counts the trim buffers of the route ECO's later passes in the tree; the
 census of release 1.5 had counted them as logic and read 13.20, 13.50,
 13.51 and 15.12 mW (design review E8). Sign-off's figures are unchanged.
 The split by group (flops, tree, data path, repair and hold buffers, SRAMs)
-is in the release 1.5 run record (Power by group) and in the record of run
-efw3-3 (Cells, hold buffers, power and area).
+is in the record of run efw3-3 (Cells, hold buffers, power and area), with
+the metal ECO counted again by the corrected census. The release 1.5 run
+record's split (Power by group) predates that correction.
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
 groups on its pins, with the access energy on ``A_CLK`` by the state of
@@ -379,22 +380,24 @@ one.
 Databases and products
 ----------------------
 
-Release 1.6 holds five databases of the block: the four of release 1.5
-and the three-level derivative ``efw3``. All five have
+Release 1.7 holds five databases of the block: the four of release 1.5
+and the three-level derivative ``efw3``, rebuilt as run efw3-4. The
+column "since" gives the release from which each database is as built
+now. All five have
 the same port list, pin edges, pin layers and pin order, and the same
 port budgets in ns. They share the constraint files, with the 120 MHz
 grade's periods in a set of its own. Firmware tells the
 revisions apart by ``ID``.
 
 =====================  ======================================  ========  ==========  ========  =======  =================
-database (run)         product                                 revision  ``ID``      core_clk  release  models
+database (run)         product                                 revision  ``ID``      core_clk  since    models
 =====================  ======================================  ========  ==========  ========  =======  =================
-frozen (route-7)       two levels at 103 MHz, kit as released  1         0x45465701  9.708 ns  1.5      ``views/``
-kit-update ECO         two levels at 103 MHz, updated kit      1         0x45465701  9.708 ns  1.5      ``views/eco/``
-metal ECO (metal-1)    two levels at 103 MHz, updated kit,     2         0x45465702  9.708 ns  1.5      ``views/metal/``
+frozen (route-7)       two levels at 103 MHz, kit as released  1         0x45465701  9.708 ns  1.4      ``views/``
+kit-update ECO         two levels at 103 MHz, updated kit      1         0x45465701  9.708 ns  1.4      ``views/eco/``
+metal ECO (metal-1)    two levels at 103 MHz, updated kit,     2         0x45465702  9.708 ns  1.4      ``views/metal/``
                        with ``STATUS.DONE``
 ``efw120`` (efw120-2)  two levels at 120 MHz, updated kit      2         0x45465702  8.333 ns  1.5      ``views/efw120/``
-``efw3`` (efw3-3)      three levels at 103 MHz, updated kit    3         0x45465703  9.708 ns  1.6      ``views/efw3/``
+``efw3`` (efw3-4)      three levels at 103 MHz, updated kit    3         0x45465703  9.708 ns  1.7      ``views/efw3/``
 =====================  ======================================  ========  ==========  ========  =======  =================
 
 ``axil_clk`` is half the core clock in every database. A chip must take the
@@ -409,7 +412,8 @@ Frozen, ECO and metal ECO databases
 
 The views in ``views/`` and the figures from Clocks to Views come from the
 final database of run route-7 (the flow of release 1.4, with spare cells),
-as runs clean-5 and clean-6 rebuilt it from a clean checkout. That database
+as runs clean-5, clean-6 and clean-7 rebuilt it byte for byte from a clean
+checkout. That database
 is the frozen one.
 
 The ECO database applies the announced kit update to it. The update bans the
@@ -492,10 +496,11 @@ decimator, line buffer, weight unit and normalizer are present and
 SRAMs (``u_lb2`` is the tenth). Like the 120 MHz grade it was laid out from
 synthesis on with the kit update applied, so no kit ECO follows it.
 
-Its first full pass is run efw3-2. The released database is run efw3-3,
-built by release 1.6's clean run (clean-7) with the route ECO fixes of that
-release; its sign-off and release verdicts are in the release 1.6 record.
-The figures in this section are run efw3-3's.
+Its first full pass is run efw3-2. The released database is run efw3-4,
+which release 1.7's clean run (clean-8) rebuilt byte for byte from one
+commit. It replaces run efw3-3 of release 1.6, which a rebuild could not
+repeat (design review F1), and its sign-off and release verdicts are in the
+release 1.7 record. The figures in this section are run efw3-4's.
 
 Registers
 ~~~~~~~~~
@@ -523,7 +528,7 @@ The ports have the same names, widths, edges, layers and order as on the
 other databases. The die is larger, so the pins stand elsewhere: every
 north pin sits 237.6 um further east, and the west and east pins are spread
 further apart. Pin centres in block coordinates, from the committed LEF
-(runs efw3-2 and efw3-3 wrote the same file):
+(runs efw3-2, efw3-3 and efw3-4 wrote the same file):
 
 =================================  ====  =============  ===========================  ===========================
 ports                              pins  edge, layer    ``efw3``                     two-level databases
@@ -552,20 +557,20 @@ derates):
 =======  ==================  ==================
 corner   ``core_clk``        ``axil_clk``
 =======  ==================  ==================
-slow     2.467 ns            2.507 ns
-typ      1.555 ns            1.559 ns
-fast     1.042 ns            1.037 ns
+slow     2.502 ns            2.524 ns
+typ      1.572 ns            1.568 ns
+fast     1.049 ns            1.042 ns
 =======  ==================  ==================
 
-In sign-off of run efw3-3 the worst setup slack is +0.196 ns (slow,
-``func``) and the worst hold slack +0.040 ns (fast, both modes), and the
-flow reads +6.061 ns of setup on ``axil_clk``.
+In sign-off of run efw3-4 the worst setup slack is +0.157 ns (slow,
+``func``) and the worst hold slack +0.046 ns (fast, ``func``), and the
+flow reads +5.993 ns of setup on ``axil_clk``.
 
 Scan
 ~~~~
 
 Scan has twelve chains on the same ports and follows the Test section. The
-chain lengths differ (run efw3-1):
+chain lengths differ (runs efw3-1 to efw3-4):
 
 =========  ===============  ================  ================  ===============
 chains     input            output            clock pin         length (flops)
@@ -596,7 +601,7 @@ feed points                 410 on ``VDD``, 420 on ``VSS``
 The chip feeds the block as the Power feed section sets out. On this die
 the TopMetal2 straps assumed there cross 41 ``VDD`` and 42 ``VSS`` straps
 ten times each, which gives the feed points of ``signoff/efw3.feed.toml``.
-Sign-off of run efw3-3 found a static drop of 0.154% (1.85 mV).
+Sign-off of run efw3-4 found a static drop of 0.156% (1.87 mV).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -650,12 +655,14 @@ Sign-off results by database
 
 The project overview (Ternopil-EFW, Targets and results) sums up every
 database against its targets. The other checks of release 1.5's four
-databases are below, from run clean-6: sign-off's own figures, and the
-project checks (``scripts/project_checks.sh``) with the cell and power
-census (``scripts/clock_census.tcl``) on the same databases. Slack by corner
-and mode, the clock tree, power by group, cells by cause and IR drop by rail
-are in the release 1.5 run record. The derivative's figures are in the
-record of run efw3-3.
+databases are below, from run clean-6, whose databases run clean-7 rebuilt
+byte for byte: sign-off's own figures, and the project checks
+(``scripts/project_checks.sh``) with the cell and power census
+(``scripts/clock_census.tcl``) on the same databases. Slack by corner and
+mode, the clock tree and IR drop by rail are in the release 1.5 run record.
+Its cells by cause and power by group predate the census correction of
+design review E8, and the corrected figures of the metal ECO are in the
+record of run efw3-3. The derivative's figures are in its own run record.
 
 .. list-table::
    :header-rows: 1
@@ -857,7 +864,7 @@ Every command runs from the repository's root. ``make`` alone runs
    * - ``make model_check``, ``make model_check_bad``
      - the Liberty models' port slacks against the flat block, and the same check on a model with one arc moved
    * - ``make power_figures``
-     - full-load and idle power at the typical and slow corners, standard cells and SRAMs apart (``VARIANT=eco``, ``metal`` or ``efw120`` for the other databases)
+     - full-load and idle power at the typical and slow corners, standard cells and SRAMs apart (``VARIANT=eco``, ``metal``, ``efw120`` or ``efw3`` for the other databases)
    * - ``make xcheck``, ``make scan_shift``, ``make idle_power``
      - the four-state reset check, the scan shift simulation and the idle power share
    * - ``make gate_idle``

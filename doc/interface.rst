@@ -5,11 +5,14 @@ The block has two AXI4-Stream ports on the core clock, one AXI4-Lite port on
 its own clock, and test pins. Everything a user sees at these ports is given
 here; the function behind them is in the design plan.
 
-Three revisions are specified. Revision 1 is the released block. Revision 2
-adds ``STATUS.DONE`` and reads another ``ID``. Revision 3, the three-level
-derivative, is revision 2 with a third pyramid level, so ``GAINS.G2`` takes
-effect, and it reads its own ``ID``. The ports, their timing and the register
-map are otherwise the same in all three (see Revisions).
+Three revisions are specified, and all three are released. Revision 1 is
+the first block. Revision 2 adds ``STATUS.DONE`` and reads another ``ID``.
+Revision 3, the three-level derivative, is revision 2 with a third pyramid
+level, so ``GAINS.G2`` takes effect, and it reads its own ``ID``. The ports,
+their cycle timing and the register map are otherwise the same in all three
+(see Revisions). The clock periods below are those of the 103 MHz
+databases. The 120 MHz grade of revision 2 runs the same cycles at
+8.333 ns.
 
 
 Ports
@@ -262,7 +265,7 @@ Revisions
 ========  ==========  ==================================================================
 revision  ``ID``      change
 ========  ==========  ==================================================================
-1         0x45465701  released block
+1         0x45465701  first block
 2         0x45465702  ``STATUS.DONE`` in bit 3 (Frame completion)
 3         0x45465703  revision 2 with three pyramid levels, so ``GAINS.G2`` takes effect
                       (the three-level derivative)

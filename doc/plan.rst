@@ -509,8 +509,9 @@ Pyramid depth
 ``LEVELS`` (top-level parameter, 3 or 2) sets the depth. With 2 levels the
 level-2 decimator, line buffer, weight unit and normalizer are absent, the
 block has nine SRAMs, and ``g2`` has no effect. The latency rule and the
-minimum blanking stay as above. The released block has 2 levels, and the
-three-level derivative below has 3.
+minimum blanking stay as above. The frozen database, its two ECOs and the
+120 MHz grade have 2 levels. The three-level derivative below has 3 and has
+been released since release 1.6.
 
 
 Floorplan
@@ -770,9 +771,12 @@ out earlier chains), and repeats the slew, hold and timing repairs that
 follow, so that hold is repaired against the trimmed tree. The spread after
 the three passes was 0.352, 0.274 and 0.191 ns.
 
-On route-6 the three passes took 162 delay buffers out and put 439 in, and
-the final database holds 1,026 delay buffers (781 from the tree, 245 from
-the trim) against route-5's 3,400. It reads a core register spread of
+On route-6 the three passes took 162 delay buffers out and put 439 in.
+Route-6's record gave 1,026 delay buffers in the final database (781 from
+the tree, 245 from the trim) against route-5's 3,400, from a cell census
+that missed the trim buffers of the second and third passes (design review
+E8). Counted by name, the released frozen database holds 1,603 (752 from
+the tree, 851 from the trim). Route-6 reads a core register spread of
 0.191 ns at the slow corner (``axil_clk`` 0.138 ns), means of 2.367 and
 2.381 ns, and SRAM leads of 0.615 to 0.718 ns.
 
@@ -814,7 +818,8 @@ register block gets four more groups, at the medians of its quarters, and the
 framing logic (``u_input``) and the output stream control
 (``u_recombine``) two each, at the medians of their halves. The 39 groups
 hold 585 cells and 195 tie cells in 11,110 um2, 1.4% of the standard-cell
-area, which leaves the area goal about 33,000 um2 of room.
+area. The released frozen database reads 819,272 um2 with them, 25,728 um2
+under the area goal.
 
 - Names are ``spare_gNN_KIND_K`` for the cells, ``spare_gNN_tie_K`` for
   the tie cells and ``spare_gNN_low_K`` for their nets, so a script finds a
@@ -910,8 +915,9 @@ at 103 MHz, and so does every other target of this plan.
 The power goal is 60 mW at the same energy per pixel (60 x 120/103 =
 69.9 mW). Release 1.4's kit-update database read 54.31 mW at 103 MHz in
 sign-off's power check. Only the dynamic part scales with the clock, so that
-layout would read at most 54.31 x 120/103 = 63.3 mW at 120 MHz, and we expect
-a little more with the grade's repair. The area goal leaves 50,700 um2 above
+layout would read at most 54.31 x 120/103 = 63.3 mW at 120 MHz. The grade
+reads 62.31 mW (release 1.5), a little under that, with fewer hold buffers
+and a slightly smaller tree. The area goal leaves 50,700 um2 above
 that database's 819,327 um2.
 
 The grade's RTL is revision 2 (the metal-only revision's patches to the RTL
@@ -986,7 +992,7 @@ clock skew report checks the mean, spread, SRAM lead, SRAM clock slew and
 ``axil_clk`` mean on ``efw120``.
 
 Without the banned cells, hold is repaired with ``sg13g2_buf_2`` and larger
-buffers. Release 1.4's frozen database holds 2,831 hold buffers. Of those
+buffers. Release 1.4's frozen database holds 2,913 hold buffers. Of those
 that release 1.3 added over release 1.2, 772 came from the hold repair at
 global route, most on the paths from ``u_regs.committed_*`` to ``cfg_*``.
 That repair answered a skew that the placement estimate reads on the region
@@ -1121,6 +1127,12 @@ blockages, pins, SRAM clock pins, capture flops and the power grid follow
 the ``efw`` rules on the larger die, and the feed points are written from
 its own floorplan.
 
+After legalization the derivative flips cells about their vertical axis in
+name order (``mirror_cells``), not with ``optimize_mirroring``, whose
+candidate order follows object addresses and gave a clean checkout and the
+working copy different placements from one global placement (design review
+F1). The test for each flip is the same, so the wire length is too.
+
 Timing. Port budgets stay in ns, so the derivative keeps the ``efw``
 budgets. The class to watch is the position stream from the input stage's
 ``pos_col`` and ``pos_row`` to the readers in ``u_align``, ``u_linebuf2``
@@ -1144,8 +1156,10 @@ the latest register and the trim after routing holds a window of 0.17 ns
 below it. The SRAM lead window and slew bound stand as derived for ``efw``,
 since each SRAM keeps its own ``sg13g2_buf_8`` and its lead is set by the
 balance, not by the die. The budget is about 1,100 balance buffers and no more per
-register than ``efw`` (1,026 for 6,637 registers, 0.155), which allows
-about 1,380 for the derivative's 8,896 registers. Hold is
+register than ``efw``. That bound was first set at 0.155 a register (about
+1,380 for the derivative's 8,896 registers) from route-6's undercounted
+1,026. On the corrected count ``efw`` holds 1,603 for 6,637 registers
+(0.242), which allows about 2,150. Hold is
 repaired at the clock tree on placement parasitics and in the route ECO on
 extracted ones, not at global route, as on the 120 MHz grade.
 
@@ -1153,21 +1167,19 @@ The first full pass (run efw3-2) met every clock figure on extracted
 parasitics: a register mean of 2.510 ns and a spread of 0.166 ns
 (``axil_clk`` 0.176 ns) at the slow corner, SRAM leads of 0.620 to
 0.739 ns and SRAM clock slews of at most 0.051 ns. It missed the balance
-budget with 1,759 buffers, 1,303 from the clock tree stage and 456 from the
+budget with 2,005 buffers, 1,303 from the clock tree stage and 702 from the
 trim, whose first pass answered a spread of 0.367 ns between placement and
-extraction. That is 0.198 a register, against 0.181 on the metal ECO
-database of release 1.5. It holds 2,182 hold buffers (1,652 from the clock
+extraction. That is 0.225 a register, against 0.242 on the two-level
+databases. It holds 2,182 hold buffers (1,652 from the clock
 tree stage, 530 from the route ECO), against 2,913 on release 1.4's
 databases and 2,040 on the 120 MHz grade.
 
-Those balance counts came from a cell census that missed the trim buffers
-of the route ECO's second and third passes (design review E8). Counted by
-name on the databases, run efw3-2 holds 2,005 (1,303 and 702), the frozen
-database and both its ECOs 1,603 (752 and 851, 0.242 a register) and the
-120 MHz grade 1,515. The bound per register above was therefore set low:
-on the corrected count ``efw`` allows about 2,150 for the derivative.
+Run efw3-2's record gave 1,759 (456 from the trim) and 0.198 a register,
+from the cell census that missed the trim buffers of the route ECO's second
+and third passes (design review E8). The figures above are counted by name
+on the databases. The 120 MHz grade holds 1,515.
 
-The release database (run efw3-3) keeps the name grid of the register
+Run efw3-3, the database of release 1.6, keeps the name grid of the register
 guides, since every method that placed the registers by their connections
 split clock-gate banks and raised the tree's mean to 2.526 to 2.693 ns at
 the clock tree stage. Its trim slows a branch by one drive size before it
@@ -1175,12 +1187,23 @@ adds a chain (Clock trim after routing): over three passes it put in
 29 buffers and took out 69, where run efw3-2's put in 751 and took out 107.
 It holds 1,321 balance buffers (1,292 from the tree stage, 29 from the
 trim, 0.148 a register), within the bound per register and 221 over the
-budget of about 1,100. The rest of the excess is the tree stage's own
+budget of about 1,100. All of the excess lies in the tree stage's
 1,361, which balance to 0.04 ns under a latest register at 2.633 ns. The
 clock figures on extracted parasitics: register mean 2.501 ns and spread
 0.194 ns (``axil_clk`` 2.512 and 0.167 ns), SRAM leads of 0.630 to
 0.719 ns, SRAM clock slews of at most 0.049 ns. Clock network power is
 17.42 mW against 18.48 mW, and it holds 2,055 hold buffers (1,637 and 418).
+
+A rebuild could not repeat run efw3-3, because ``optimize_mirroring`` chose
+its cells in an order set by the process's memory (design review F1). The
+derivative now flips cells in name order, and run efw3-4, the database of
+release 1.7, is the same placement as the working copy's builds and run
+efw3-2 through detailed routing, with release 1.6's route ECO. It holds
+1,332 balance buffers (1,281 and 51, 0.150 a register) and 2,092 hold
+buffers (1,646 and 446). Its clock figures on extracted parasitics:
+register mean 2.536 ns and spread 0.204 ns (``axil_clk`` 2.529 and
+0.166 ns), SRAM leads of 0.648 to 0.737 ns, SRAM clock slews of at most
+0.051 ns, and clock network power 17.20 mW.
 
 RTL freeze. The derivative's RTL is frozen as it stands at commit 9a01198:
 the revision 2 patches and ``eco/efw3.patch``, which is unchanged since
@@ -1199,6 +1222,11 @@ The first full pass on that outline (run efw3-2) gave SIGNOFF PASS once its
 views were committed, and every project check passed. It read, in sign-off: setup +0.179 ns and
 hold +0.050 ns (slow and fast, ``func``), 63.27 mW, 1,152,039 um2 of
 placed cells (63,541 cells), IR drop 0.16%, and 46,452 cells in its count.
+Release 1.6 released run efw3-3 on the same outline, which passed
+``signoff run --release`` with 31 checks (setup +0.196 ns, hold
++0.040 ns, 62.16 mW, 1,143,128 um2 in 62,722 cells, IR drop 0.154%).
+Release 1.7 replaces it with run efw3-4 (setup +0.157 ns, hold +0.046 ns,
+61.95 mW, 1,143,114 um2 in 62,809 cells, IR drop 0.156%).
 From the freeze on, a change to the derivative's patches needs a reason
 from a report, a review or a failing test.
 
@@ -1233,6 +1261,7 @@ Budgets
   trim's smaller drives, read 63.27 mW and 1,152,039 um2. Each goal lies
   between the two, about 1.3% and 0.6% above run efw3-3, so a change
   that gives back the trim's savings fails sign-off, while a rebuild or a
-  metal ECO of a few hundred cells does not.
+  metal ECO of a few hundred cells does not. Run efw3-4 of release 1.7
+  reads 61.95 mW and 1,143,114 um2.
 - Timing margin of the power work: core setup at least +0.30 ns at the slow
   corner on the frozen database, and hold at least 0 at every corner and mode.

@@ -22,7 +22,8 @@ from synthesis on, by the flow up to its timing ECO. The efw3 rows are the
 three-level derivative at 9.708 ns, also on the kit update from synthesis
 on. Its first pair of rows has the clock tree in 1 mm regions, the second
 in 500 um regions. Run efw3-3's stages up to detailed routing are clean-7's,
-built at commit 864d7b0.
+built at commit 864d7b0. Run efw3-4 flips cells in name order, and its
+stages up to detailed routing equal run efw3-2's byte for byte.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -92,4 +93,9 @@ clean-7    864d7b0  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)   
 clean-7    864d7b0  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.6.rst
 clean-7    864d7b0  2       efw120 ECO   +0.096 (sign-off)      +3.796 (flow)          +0.051        0         0    810,471     release-1.6.rst
 clean-7    df1115d  3       efw3 ECO     +0.196 (sign-off)      +6.061 (flow)          +0.040        0         0    1,143,128   release-1.6.rst
+efw3-4     260b15d  3       placement    -0.591 / -0.591        +6.081 / 0             n/a           n/a       n/a  1,026,963   efw3-4.rst
+efw3-4     260b15d  3       clock tree   +0.020 / 0             +5.729 / 0             +0.045        n/a       n/a  1,132,949   efw3-4.rst
+efw3-4     260b15d  3       global rte   +0.061 / 0             +5.736 / 0             -0.258        0         n/a  1,139,376   efw3-4.rst
+efw3-4     260b15d  3       detail rte   +0.279 / 0             +5.912 / 0             -0.100        n/a       0    1,139,632   efw3-4.rst
+efw3-4     260b15d  3       timing ECO   +0.157 (sign-off)      +5.993 (flow)          +0.046        0         0    1,143,114   efw3-4.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
