@@ -241,8 +241,8 @@ full-load and idle windows of the bench's workload run (each 24.8 us at
 103 MHz). The typical corner is 1.20 V and 25 C, the slow one 1.08 V and
 125 C. The figures come from ``make power_figures`` with ``VARIANT=base``,
 ``eco``, ``metal``, ``efw120`` and ``efw3`` on the databases of runs
-route-7, efw120-2 and efw3-3 (the first three equal those of runs clean-6
-and clean-7). The ECO databases and the grade
+route-7, efw120-2 and efw3-4 (the first three equal those of runs clean-6
+to clean-8). The ECO databases and the grade
 are extracted with the raised capacitance, the metal ECO's workload runs on
 the revised bench, and the grade's runs at 8.333 ns.
 
@@ -258,8 +258,8 @@ metal ECO       typical  46.147       1.344        2.91%       19.335       0.00
 metal ECO       slow     38.537       1.157        3.00%       14.584       0.047        0.048
 ``efw120``      typical  52.728       1.457        2.76%       22.527       0.007        0.066
 ``efw120``      slow     44.048       1.252        2.84%       16.985       0.047        0.057
-``efw3``        typical  56.408       1.214        2.15%       20.355       0.008        0.062
-``efw3``        slow     47.114       1.066        2.26%       15.362       0.052        0.053
+``efw3``        typical  56.166       1.211        2.16%       20.355       0.008        0.062
+``efw3``        slow     46.926       1.065        2.27%       15.362       0.052        0.053
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
 
 The idle share is the idle standard-cell power over the full-load one.
@@ -275,16 +275,17 @@ frozen          53.65        13.73                        clean-7
 kit-update ECO  54.31        14.03                        clean-7
 metal ECO       54.32        14.04                        clean-7
 ``efw120``      62.31        15.65                        clean-7
-``efw3``        62.16        17.42                        efw3-3
+``efw3``        61.95        17.20                        clean-8
 ==============  ===========  ===========================  ==========
 
-The clock network figures are the cell census's of release 1.6, which
+The clock network figures are the cell census's of releases 1.6 and 1.7, which
 counts the trim buffers of the route ECO's later passes in the tree; the
 census of release 1.5 had counted them as logic and read 13.20, 13.50,
 13.51 and 15.12 mW (design review E8). Sign-off's figures are unchanged.
 The split by group (flops, tree, data path, repair and hold buffers, SRAMs)
-is in the record of run efw3-3 (Cells, hold buffers, power and area), with
-the metal ECO counted again by the corrected census. The release 1.5 run
+is in the records of runs efw3-4 and efw3-3 (Cells, hold buffers, power
+and area), the latter with the metal ECO counted again by the corrected
+census. The release 1.5 run
 record's split (Power by group) predates that correction.
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
@@ -625,8 +626,8 @@ view                                                         contents           
 Sign-off checks that the committed LEF and models equal the rebuilt ones.
 ``make model_check VARIANT=efw3`` passes on these views at every corner: of
 390 port checks at each, the worst difference between model and flat block
-is 1.8 ps at the slow corner, 1.2 ps at typical and 1.5 ps at fast (run
-efw3-3).
+is 2.2 ps at the slow corner, 1.2 ps at typical and 1.4 ps at fast (run
+efw3-4).
 
 
 What the chip provides
@@ -806,22 +807,25 @@ a flat-timing check to join.
 Open items
 ----------
 
-- No released database is signed off. The frozen, kit-update ECO, metal
-  ECO and ``efw120`` databases give SIGNOFF OPEN with mutants as the one
-  open check (25 of 30 against a bar of 26 on each). Setup, hold, the
-  electrical and clock limits, antennas, DRC, LVS and IR drop pass on all
-  four (run clean-6). ``signoff run --release`` fails on that check alone
-  (release 1.3, run clean-4; release 1.4's metal ECO, run clean-5; release
-  1.5, run clean-6). The check is listed as a fault of the sign-off
+- The frozen, kit-update ECO, metal ECO and ``efw120`` databases are not
+  signed off. They give SIGNOFF OPEN with mutants as the one open check
+  (25 of 30 against a bar of 26 on each), and every other check passes
+  (runs clean-6 to clean-8). ``signoff run --release`` fails on that check
+  alone (release 1.3, run clean-4; release 1.4's metal ECO, run clean-5;
+  releases 1.5 and 1.6, runs clean-6 and clean-7). The check is listed as a fault of the sign-off
   command, whose set-aside analysis stops undecided on two survivors of the
   kinds that it sets aside, after a fixed CPU time that its ``patience``
   does not lengthen (run records mutants-1 and mutants-2).
 - ``efw3``'s mutants score sits exactly on the bar (26 of 30), so one
   proof left unfinished under load would drop it below. Mutant 28's proof
-  took 2.69 to 2.77 s in release 1.6's runs.
-- A rebuild of ``efw3`` may differ from run efw3-3 from detailed placement
-  on (design review E7), and would then fail sign-off's comparison of its
-  committed views.
+  took 2.68 to 2.77 s in release 1.6's runs and 2.62 s in run clean-8.
+- ``efw3``'s gate-level stream test takes 750 s of its 20-minute limit on
+  the final netlist, and ran out of time once beside a clean run at a load
+  near 20 (record of run efw3-4).
+- The frozen design and the 120 MHz grade keep ``optimize_mirroring``,
+  whose candidate order follows object addresses (design review F1). They
+  have rebuilt exactly in every clean run, and CI compares their placed
+  databases with the release build's.
 - The idle gating of the root gates and SRAM clocks is checked by the
   project's idle gate check on the RTL and on the netlists, not by the
   sign-off bench, which may not reach inside the design.
@@ -858,7 +862,7 @@ Every command runs from the repository's root. ``make`` alone runs
    * - ``make test``
      - the bench alone through ``signoff``
    * - ``make ci``
-     - the test command: model self-checks, vector freshness, bench, coverage and mutants through ``signoff``, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the 120 MHz grade through placement and its early sign-off at 8.333 ns, the three-level derivative's bench on its own sources and its early sign-off on its synthesized netlist, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input
+     - the test command: model self-checks, vector freshness, bench, coverage and mutants through ``signoff``, the revised block's bench on its patched copies, the flow through placement and scan, the early sign-off, the 120 MHz grade through placement and its early sign-off at 8.333 ns, the three-level derivative's bench on its own sources, its flow through placement and its early sign-off on its synthesized netlist, the digests of the three placed databases and synthesized netlists against the release build's, the four-state and scan shift simulations, the gated-flop share, the idle gate check on the RTL and the synthesized netlist, the long sink stall check, the strict antenna cases, the kit update and its rules check, and every own check on a bad input
    * - ``make views``
      - hand-off views of the final database in ``build/views``: GDS, netlist, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, and the chip SDC of each mode (``VARIANT=eco``, ``VARIANT=metal``, ``VARIANT=efw120`` or ``VARIANT=efw3`` for the other databases, into ``build/views-eco``, ``build/views-metal``, ``build/efw120/views`` and ``build/efw3/views``)
    * - ``make model_check``, ``make model_check_bad``
@@ -901,17 +905,19 @@ Every command runs from the repository's root. ``make`` alone runs
      - the three-level derivative's sources in ``build/efw3/src`` (revision 2 as ``make metal_src`` writes it, then ``eco/efw3.patch``, with every case regenerated by the model at three levels), and its flow to GDS in ``build/efw3`` (``GRADE=efw3``: its outline, register guides, 500 um clock regions and the kit update's wire values and rules), then the banned-cell check
    * - ``make signoff_efw3``
      - the derivative's views, its sign-off run (``signoff/efw3.toml``, ``--record``) and the project checks on its final database
+   * - ``make digests_check``, ``make digests DIGEST_BUILD=folder``
+     - the synthesized netlists and placed databases of ``efw``, ``efw120`` and ``efw3`` against ``flow/digests.txt``, naming the first that differs; and the list written again from a release build's folder, a flow change whose reason goes in its commit
 
 ``make ci`` stops after placement and scan. The idle power script needs
 Verilator.
 
-In run clean-6, with 4 and 8 threads and the four sides side by side, the
-frozen flow took 29 minutes from synthesis to detailed routing and 23 more
-for its three route ECO passes and the final database. The grade's flow
-took 58 minutes to GDS with four passes, the kit-update ECO 8 minutes and
-the metal ECO 9. Each sign-off run took 38 to 42 minutes with
-``SIGNOFF_JOBS=4``, and the project's own checks about 25 to 35 minutes per
-side (2 hours 19 minutes in all).
+In run clean-8, with 4 and 8 threads and the five sides side by side,
+``make signoff`` took 3 hours 23 minutes. The derivative took 1 hour
+52 minutes to GDS (48 minutes to detailed routing, 60 minutes for its three
+route ECO passes), its sign-off run 54 minutes with ``SIGNOFF_JOBS=4`` and
+its project checks 33 minutes. The two-level sides finished 2 hours 27 to
+2 hours 41 minutes after the start. A ``signoff run
+--release`` of the derivative alone takes about 25 minutes.
 
 The repository holds:
 

@@ -9,7 +9,9 @@ F1), so that a clean checkout and a working copy build the same database.
 It was built from synthesis to GDS and views in a clean clone of commit
 260b15d with an empty ``HOME`` and build folder (20:31 to 22:00, four
 threads and eight for routing, beside the working copy's build of the same
-commit).
+commit). The clean run of release 1.7 (run clean-8, commit 9d25e05) rebuilt
+it byte for byte, all but its clock tree database (At the clock tree stage,
+below), and gave it SIGNOFF PASS (release 1.7 record).
 
 Its placement is the one that the working copy's builds have always made
 (18,445 flips), so it is byte-equal to run efw3-2's through detailed
@@ -156,7 +158,7 @@ read). The resize step times each change on the pin's own branch in that
 walk, and both keep their tables in Tcl dictionaries, which iterate in
 insertion order. Neither step orders anything by an address, a folder
 listing or the time, and all three passes gave equal databases and equal
-resize and skip lists in both builds.
+resize and skip lists in both builds and in run clean-8.
 
 Route ECO
 ---------

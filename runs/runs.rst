@@ -15,7 +15,9 @@ exactly, and runs clean-4 and clean-5 are the same for route-6 and route-7
 clean-6 repeated clean-5's three databases exactly and built the 120 MHz
 grade of run efw120-2 as a fourth. Run clean-7 repeated clean-6's four
 databases exactly and built the derivative of run efw3-3 as a fifth, its
-route ECO onward again at commit df1115d. Run clean-2 was stopped after the frozen database's sign-off failed
+route ECO onward again at commit df1115d. Run clean-8 repeated clean-7's
+four databases exactly and rebuilt the derivative of run efw3-4 exactly,
+all but its clock tree database. Run clean-2 was stopped after the frozen database's sign-off failed
 on a gate-level run's time limit. The efw120 rows are the 120 MHz grade,
 timed at 8.333 ns (``axil_clk`` 16.666 ns) with the kit update's capacitance
 from synthesis on, by the flow up to its timing ECO. The efw3 rows are the
@@ -98,4 +100,9 @@ efw3-4     260b15d  3       clock tree   +0.020 / 0             +5.729 / 0      
 efw3-4     260b15d  3       global rte   +0.061 / 0             +5.736 / 0             -0.258        0         n/a  1,139,376   efw3-4.rst
 efw3-4     260b15d  3       detail rte   +0.279 / 0             +5.912 / 0             -0.100        n/a       0    1,139,632   efw3-4.rst
 efw3-4     260b15d  3       timing ECO   +0.157 (sign-off)      +5.993 (flow)          +0.046        0         0    1,143,114   efw3-4.rst
+clean-8    9d25e05  2       timing ECO   +0.870 (sign-off)      +6.235 (flow)          +0.037        0         0    819,272     release-1.7.rst
+clean-8    9d25e05  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)          +0.044        n/a       0    819,327     release-1.7.rst
+clean-8    9d25e05  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.7.rst
+clean-8    9d25e05  2       efw120 ECO   +0.096 (sign-off)      +3.796 (flow)          +0.051        0         0    810,471     release-1.7.rst
+clean-8    9d25e05  3       efw3 ECO     +0.157 (sign-off)      +5.993 (flow)          +0.046        0         0    1,143,114   release-1.7.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
