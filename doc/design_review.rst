@@ -689,3 +689,139 @@ Its findings:
        its run and, where E8 changed it, the corrected figure.
      - the documents at release 1.7
 
+
+
+Two-megapixel derivative
+------------------------
+
+The derivative ``efw2mp`` (revision 4: 1920-pixel lines, frames of up to
+1,088 lines, the alignment buffer on two 2048x64 SRAMs, 103 MHz on the kit
+update, with an outline of its own) went to one more independent read, with
+the requirements, the derivative's plan and locked limits, the released
+specification, interface and RTL of the alignment buffer, line buffers and
+input stage, the record of run efw3-4 and the SRAM Liberty and LEF files.
+These were found sound:
+
+- The nine SRAMs take 2.831 mm2. Each alignment SRAM uses 2,040 of its
+  2,048 words (seven ``W0`` lines of 240 words and three ``W1`` lines of
+  120 words).
+- The alignment schedule keeps every access on an even phase, so each SRAM
+  is accessed at most once in two advances, also across aborts.
+- ``pos_col`` and the level-0 address are wide enough for 1,920 pixels.
+- The latency rule holds, since slots are counted in rows.
+- A frame at the minimum blanking takes 2,102,416 clocks (49 frames/s).
+- The core and band arithmetic (6.88 mm2, bands of about 398 um, an east
+  band of 888 um gross, channels near 390 um), the pin sides, and the
+  2048x64's input hold constraints, which equal the 1024x64's.
+
+Its findings, and the three medium findings of the review of release 1.7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Revision 3's row fields are sized for 1,024 lines. The level-1 slot
+       of the alignment buffer drops row bit 9, and the level-2 line buffer
+       keeps 8-bit rows. At ``FRAME_LINES`` = 1080, the reset value of
+       revision 4, ``W1`` row 512 takes row 510's slot from input row 1,028
+       while row 510 is read until row 1,035, ``W2`` row 256 takes row
+       255's in row 1,034 while 255 is read until 1,038, and the bottom-edge
+       test of output row 1,079 wraps and reads a stale slot. No case
+       reaches those rows.
+     - serious
+     - Every row field is sized for 1,088 lines at its level (11, 10 and 9
+       bits), ``FRAME_LINES`` runs from 8 to 1,088, and ``pos_row`` keeps
+       11 bits.
+     - the stream case, one frame of 1,088 lines, on the RTL and both
+       netlists
+   * - W2
+     - ``efw3``'s stream case (1,024 lines of 1,280 pixels) takes 750 s per
+       gate-level run against the sign-off command's limit of 20 minutes,
+       and ran out of time under load in run efw3-4. A frame of 1,088 lines
+       of 1,920 pixels is 1.59 times as many clocks, about 1,190 s. The
+       command's ``patience`` left the bench's time-outs unchanged in run
+       mutants-1, and its effect on the gate-level limit was not known.
+     - serious
+     - Both are measured on the first synthesized netlist. If ``patience``
+       lengthens the limit, the derivative's sign-off configuration sets it
+       with that reason. If not, the stream case stays a full frame of
+       1,088 lines, the gate-level item stays open as a fault of the
+       command with the measured times, and the same run repeated from its
+       command file without the limit stands in.
+     - the trial's ``--only gatesim`` runs on the synthesized netlist, with
+       and without ``patience``, and their times
+   * - W3
+     - The flow has one SRAM clock lead (0.62 ns, window 0.5 to 0.8 ns) and
+       one macro name per level, which the clock tree, the clock report,
+       the power grid, the timing classes and the gate idle, scan,
+       four-state and idle power checks use. At 0.62 ns the 2048x64 reads
+       fail. At 1.15 ns the level-1 line buffers' enables (+0.375 ns at
+       about 0.69 ns in run efw3-4) drop to about -0.11 ns. With one macro
+       name the other macro's Metal4 supply pins get no grid.
+     - serious
+     - The lead, its window, the macro's LEF, Liberty and GDS, and the
+       supply grid are set per SRAM group, each group found by querying its
+       macro, with the released values as the default group.
+     - the trial's clock report with both groups' leads, the power grid's
+       connectivity check, and the SRAM reads and enables by group at the
+       clock tree
+   * - W4
+     - The plan's one-cycle read of the 2048x64 with +0.3 ns left out the
+       5% derate on the unshared clock paths. Scaled from release 1.4's
+       measured level-0 reads, a read into a capture flop at the pin keeps
+       about L - 0.66 ns for a lead L of the SRAM clock ahead of the
+       register mean: +0.14 ns at 0.8 ns, +0.49 ns at 1.15 ns.
+     - medium
+     - The 2048x64 group's lead window is 1.0 to 1.3 ns with a target of
+       1.15 ns, both estimates. If the trial's clock tree cannot hold
+       +0.3 ns on these reads, their capture moves to the second advance
+       with a multicycle of 2 (hold 1) in ``func`` only and a bench
+       assertion that no access to the same SRAM falls between an access
+       and its capture.
+     - the trial's SRAM read class at the clock tree and global route
+   * - W5
+     - The cases cut frames and inject line errors at beat counts and
+       columns chosen for 1,280 pixels. At 1,920 pixels the first output
+       leaves at beat 26,896, so the abort and reset cuts at beats 18,200 to
+       18,600 fall before any output, and the long-line error at column
+       1,279 falls mid-line. Regenerating the vectors keeps those numbers.
+     - medium
+     - The derivative's cases give their cut points and line errors in rows
+       and columns derived from the line width.
+     - each regenerated case reaching the outcome that it names (a partial
+       weight frame, a long line at column 1,919)
+   * - H1
+     - Release 1.7's clean run was made at the release commit. A later
+       commit moved ``efw3``'s clock tree stage to name-order flips and was
+       checked through global route only, so the flow at the head of the
+       branch has not been through one clean ``make signoff``.
+     - medium
+     - None before release 1.8.
+     - release 1.8's clean run; open until then
+   * - H2
+     - ``efw`` and ``efw120`` keep ``optimize_mirroring``, whose ties
+       follow object addresses. They have repeated so far, and CI watches
+       their placed databases but not the clock tree stage's flips.
+     - medium
+     - ``mirror_cells`` tried on both levels at both stages. If every placed
+       and clock tree database of the released databases stays byte-equal
+       to run clean-7's, the two levels switch. If not, the installed step
+       stays and the number of cells whose flips differ is given.
+       ``efw2mp`` flips in name order at both stages from its first run.
+     - see the outcome below the table
+   * - H3
+     - ``efw3``'s stream case takes 750 s of the sign-off command's
+       20-minute limit per gate-level run and ran out of time under load
+       (run efw3-4). Release 1.7's clean run needed its sign-off run
+       reniced.
+     - medium
+     - One ``--only gatesim`` run with and without ``patience`` measures
+       whether it lengthens the gate-level limit. If it does, the setting
+       goes into ``efw3``'s sign-off configuration with that reason.
+     - see the outcome below the table
