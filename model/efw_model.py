@@ -30,9 +30,9 @@ class Config(NamedTuple):
     curve: tuple = RESET_CURVE    # P[0..63]
 
 
-def core_lines(register_value):
+def core_lines(register_value, lines_max=LINES_MAX):
     lines = register_value & 0x7FC
-    return min(LINES_MAX, max(LINES_MIN, lines))
+    return min(lines_max, max(LINES_MIN, lines))
 
 
 def gains_register(gains):
@@ -145,9 +145,9 @@ def upsample_taps(size, factor, coarse_size):
     return near, far, phase
 
 
-def upsample(weights, factor, lines):
+def upsample(weights, factor, lines, width=WIDTH):
     i0, i1, fy = upsample_taps(lines, factor, weights.shape[0])
-    j0, j1, fx = upsample_taps(WIDTH, factor, weights.shape[1])
+    j0, j1, fx = upsample_taps(width, factor, weights.shape[1])
     fy = fy[:, None]
     fx = fx[None, :]
     total = ((factor - fy) * (factor - fx) * weights[np.ix_(i0, j0)]
@@ -171,16 +171,16 @@ def pyramid(data, levels=LEVELS):
     return result
 
 
-def frame_weights(data, config, levels=LEVELS):
-    lines = core_lines(config.lines)
-    data = np.asarray(data, dtype=np.uint64).reshape(lines, WIDTH)
+def frame_weights(data, config, levels=LEVELS, width=WIDTH, lines_max=LINES_MAX):
+    lines = core_lines(config.lines, lines_max)
+    data = np.asarray(data, dtype=np.uint64).reshape(lines, width)
     if levels not in (2, 3):
         raise ValueError(f"LEVELS must be 2 or 3, not {levels}")
 
     weights = [level_weight(level, config.curve) for level in pyramid(data, levels)]
-    u1 = upsample(weights[1], 2, lines)
+    u1 = upsample(weights[1], 2, lines, width)
     if levels == 3:
-        u2 = upsample(weights[2], 4, lines)
+        u2 = upsample(weights[2], 4, lines, width)
     else:
         u2 = np.zeros_like(u1)
     return recombine(weights[0], u1, u2, config.gains)
@@ -199,7 +199,7 @@ class Frame(NamedTuple):
     beats: int           # beats taken as pixels of this frame
     end: str             # complete, tuser, reset or open
     config: Config
-    weights: np.ndarray  # lines x WIDTH, for the whole frame
+    weights: np.ndarray  # lines x width, for the whole frame
 
 
 class StreamResult(NamedTuple):
@@ -207,7 +207,7 @@ class StreamResult(NamedTuple):
     status: int
 
 
-def run_stream(beats, configs, resets=(), levels=LEVELS, revision=1):
+def run_stream(beats, configs, resets=(), levels=LEVELS, revision=1, width=WIDTH, lines_max=LINES_MAX):
     """Apply the framing rules to a beat list.
 
     configs[k] is the core copy that the k-th tuser beat loads, and resets
@@ -219,6 +219,9 @@ def run_stream(beats, configs, resets=(), levels=LEVELS, revision=1):
     From revision 2 on, every whole frame sets DONE, because its flush ends
     before the next beat can be taken. A reset listed right after a whole
     frame therefore comes after its flush.
+
+    width and lines_max are the line width and the largest frame height of
+    the block (LINE_WIDTH and LINES_MAX of its RTL).
     """
     if revision not in REVISIONS:
         raise ValueError(f"revision must be one of {REVISIONS}, not {revision}")
@@ -231,7 +234,7 @@ def run_stream(beats, configs, resets=(), levels=LEVELS, revision=1):
         nonlocal current
         if current is not None:
             config, first, pixels, taken = current
-            weights = frame_weights(pixels, config, levels)
+            weights = frame_weights(pixels, config, levels, width, lines_max)
             frames.append(Frame(first, taken, end, config, weights))
         current = None
 
@@ -245,14 +248,14 @@ def run_stream(beats, configs, resets=(), levels=LEVELS, revision=1):
                 status |= FRAME_ABORT
                 close("tuser")
             config = configs[len(frames)]
-            pixels = np.zeros(core_lines(config.lines) * WIDTH, dtype=np.uint64)
+            pixels = np.zeros(core_lines(config.lines, lines_max) * width, dtype=np.uint64)
             current = [config, index, pixels, 0]
         elif current is None:
             status |= DROPPED
             continue
 
         config, first, pixels, taken = current
-        if bool(tlast) != (taken % WIDTH == WIDTH - 1):
+        if bool(tlast) != (taken % width == width - 1):
             status |= LINE_ERR
         pixels[taken] = data
         current[3] = taken + 1
@@ -269,9 +272,9 @@ def run_stream(beats, configs, resets=(), levels=LEVELS, revision=1):
 
 
 def output_beats(weights):
-    lines = weights.shape[0]
-    tuser = np.zeros((lines, WIDTH), dtype=np.int64)
+    shape = weights.shape
+    tuser = np.zeros(shape, dtype=np.int64)
     tuser[0, 0] = 1
-    tlast = np.zeros((lines, WIDTH), dtype=np.int64)
-    tlast[:, WIDTH - 1] = 1
+    tlast = np.zeros(shape, dtype=np.int64)
+    tlast[:, -1] = 1
     return (tuser << 17 | tlast << 16 | weights).reshape(-1)

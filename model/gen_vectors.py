@@ -19,14 +19,16 @@ FORMAT = """\
 A scenario file is JSON with an integer "seed" and a list "frames". Each frame
 has these keys:
 
-  lines         frame height H, 8 to 1024 and a multiple of 4 (FRAME_LINES)
+  lines         frame height H, a multiple of 4 from 8 to the largest height
+                (FRAME_LINES)
   image         random, ramp, flat, bars or extremes
   config        {"gains": [g0, g1, g2], "curve": "reset" | "random" | [64 points]},
                 the committed set that the frame's tuser beat loads
                 (reset gains and curve where a key is left out)
   lead_beats    beats without tuser sent just before the frame's tuser beat;
                 the last of them carries tlast (default 0)
-  cut_after     null, or N: only the first N beats of the frame are sent
+  cut_after     null, N, or {"row": R, "col": C}: only the first N, or
+                R x W + C, beats of the frame are sent
   cut_by        "tuser" (the next tuser beat abandons the frame) or
                 "core_reset" (the bench resets the core after the N beats)
   tlast_errors  [[row, col], ...] beats whose tlast is inverted
@@ -39,7 +41,7 @@ count entries from 0 and leave out that line.
               {tuser, tlast, tdata[63:0]}
   frames.hex  one line a frame: index of its tuser beat, beats sent from the
               tuser beat on, index of its first entry in expect.hex, expected
-              output count (H x 1280), cut flag (0 none, 1 tuser, 2 core
+              output count (H x W), cut flag (0 none, 1 tuser, 2 core
               reset), H, lead beats, frame index
   config.hex  one line a frame: FRAME_LINES, GAINS, CURVE0 to CURVE15
   expect.hex  one output beat a line, 5 digits {tuser, tlast, tdata[15:0]},
@@ -57,6 +59,11 @@ which changes only the part of its output that the block does not send.
 The revision changes status.hex alone. Revision 1 (the default) is the
 released block. In revision 2 every whole frame sets DONE, and the frames
 with cut flag 0 in frames.hex are the flushes that end.
+
+The line width W is 1280 and the largest height 1024 unless --width and
+--lines-max give the block's LINE_WIDTH and LINES_MAX. A cut given as a row
+and a column lands at the same place in a line at every width, so a case
+written that way keeps its outcome when the width changes.
 """
 
 IMAGES = ("random", "ramp", "flat", "bars", "extremes")
@@ -99,20 +106,33 @@ def read_config(frame, name, rng):
     return model.Config(frame["lines"], tuple(gains), tuple(curve))
 
 
-def check_frame(frame, name):
+def is_count(value):
+    return isinstance(value, int) and not isinstance(value, bool) and value >= 0
+
+
+def cut_beats(frame, name, width):
+    cut = frame.get("cut_after")
+    if isinstance(cut, dict):
+        require(set(cut) == {"row", "col"} and is_count(cut["row"]) and is_count(cut["col"]) and cut["col"] < width,
+                f"{name}: cut_after {cut} must hold a row and a column from 0 to {width - 1}")
+        return cut["row"] * width + cut["col"]
+    return cut
+
+
+def check_frame(frame, name, width, lines_max):
     require(isinstance(frame, dict), f"{name}: must be an object")
     require(set(frame) <= FRAME_KEYS, f"{name}: unknown keys {sorted(set(frame) - FRAME_KEYS)}")
 
     lines = frame.get("lines")
-    require(isinstance(lines, int) and model.LINES_MIN <= lines <= model.LINES_MAX and lines % 4 == 0,
-            f"{name}: lines must be 8 to 1024 and a multiple of 4, not {lines}")
+    require(isinstance(lines, int) and model.LINES_MIN <= lines <= lines_max and lines % 4 == 0,
+            f"{name}: lines must be 8 to {lines_max} and a multiple of 4, not {lines}")
     require(frame.get("image") in IMAGES, f"{name}: image must be one of {', '.join(IMAGES)}")
 
     lead = frame.get("lead_beats", 0)
     require(isinstance(lead, int) and lead >= 0, f"{name}: lead_beats must be 0 or more")
 
-    size = lines * model.WIDTH
-    cut = frame.get("cut_after")
+    size = lines * width
+    cut = cut_beats(frame, name, width)
     require(cut is None or (isinstance(cut, int) and 1 <= cut < size),
             f"{name}: cut_after must be null or 1 to {size - 1}")
     require(frame.get("cut_by", "tuser") in CUT_FLAGS, f"{name}: cut_by must be tuser or core_reset")
@@ -121,7 +141,7 @@ def check_frame(frame, name):
     for error in frame.get("tlast_errors", []):
         require(isinstance(error, list) and len(error) == 2, f"{name}: tlast error {error} is not [row, col]")
         row, col = error
-        require(0 <= row < lines and 0 <= col < model.WIDTH and row * model.WIDTH + col < sent,
+        require(0 <= row < lines and 0 <= col < width and row * width + col < sent,
                 f"{name}: tlast error {error} is outside the beats sent")
 
 
@@ -136,12 +156,12 @@ def random_words(rng, count):
     return np.frombuffer(rng.randbytes(8 * count), dtype="<u8").astype(np.uint64)
 
 
-def make_image(kind, lines, rng):
-    shape = (lines, model.WIDTH)
+def make_image(kind, lines, rng, width):
+    shape = (lines, width)
     row, col = np.indices(shape, dtype=np.uint64)
 
     if kind == "random":
-        return random_words(rng, lines * model.WIDTH).reshape(shape)
+        return random_words(rng, lines * width).reshape(shape)
 
     if kind == "flat":
         word = model.pack_pixel(rng.randrange(1024), rng.randrange(256), rng.randrange(256),
@@ -149,7 +169,7 @@ def make_image(kind, lines, rng):
         return np.full(shape, word, dtype=np.uint64)
 
     if kind == "ramp":
-        y_long = col * np.uint64(1023) // np.uint64(model.WIDTH - 1)
+        y_long = col * np.uint64(1023) // np.uint64(width - 1)
         y_short = (y_long + row * np.uint64(37)) % np.uint64(1024) >> np.uint64(2)
         cb = (np.uint64(64) + row * np.uint64(9) + (col >> np.uint64(3))) % np.uint64(256)
         cr = np.uint64(255) - (col >> np.uint64(2)) % np.uint64(256)
@@ -163,7 +183,7 @@ def make_image(kind, lines, rng):
         return palette[(col // np.uint64(160) + row // np.uint64(4)) % np.uint64(8)]
 
     # extremes
-    count = lines * model.WIDTH
+    count = lines * width
     lumas = np.array([0, 1023, 0, 1023, 15, 1008], dtype=np.uint64)
     chromas = np.array([0, 255, 128, 128], dtype=np.uint64)
 
@@ -175,7 +195,7 @@ def make_image(kind, lines, rng):
 
 # STIMULUS
 
-def build_case(scenario):
+def build_case(scenario, width=model.WIDTH, lines_max=model.LINES_MAX):
     require(isinstance(scenario, dict) and set(scenario) <= {"seed", "frames"}, "scenario must hold seed and frames only")
     seed = scenario.get("seed")
     require(isinstance(seed, int), "seed must be an integer")
@@ -191,7 +211,7 @@ def build_case(scenario):
 
     for number, frame in enumerate(frames):
         name = f"frame {number}"
-        check_frame(frame, name)
+        check_frame(frame, name, width, lines_max)
         config = read_config(frame, name, rng)
         configs.append(config)
         lines = frame["lines"]
@@ -205,16 +225,16 @@ def build_case(scenario):
         data_parts.append(random_words(rng, lead))
         sent_total += lead
 
-        image = make_image(frame["image"], lines, rng).reshape(-1)
+        image = make_image(frame["image"], lines, rng, width).reshape(-1)
         tuser = np.zeros(image.size, dtype=np.uint64)
         tuser[0] = 1
-        tlast = np.zeros((lines, model.WIDTH), dtype=np.uint64)
+        tlast = np.zeros((lines, width), dtype=np.uint64)
         tlast[:, -1] = 1
         for row, col in frame.get("tlast_errors", []):
             tlast[row, col] ^= np.uint64(1)
         tlast = tlast.reshape(-1)
 
-        cut = frame.get("cut_after")
+        cut = cut_beats(frame, name, width)
         sent = image.size if cut is None else cut
         cut_flag = 0 if cut is None else CUT_FLAGS[frame.get("cut_by", "tuser")]
         tuser_parts.append(tuser[:sent])
@@ -260,7 +280,7 @@ def rtl_levels():
     return int(found.group(1))
 
 
-def generate(scenario_path, output=None, levels=None, revision=1):
+def generate(scenario_path, output=None, levels=None, revision=1, width=model.WIDTH, lines_max=model.LINES_MAX):
     if levels is None:
         levels = rtl_levels()
     scenario_path = Path(scenario_path)
@@ -268,9 +288,9 @@ def generate(scenario_path, output=None, levels=None, revision=1):
         scenario = json.load(handle)
     output = Path(output) if output else scenario_path.with_suffix("")
 
-    tuser, tlast, data, resets, layout, configs = build_case(scenario)
+    tuser, tlast, data, resets, layout, configs = build_case(scenario, width, lines_max)
     beats = [model.Beat(*beat) for beat in zip(tuser.tolist(), tlast.tolist(), data.tolist())]
-    result = model.run_stream(beats, configs, resets, levels, revision)
+    result = model.run_stream(beats, configs, resets, levels, revision, width, lines_max)
     check_against_model(result, layout)
 
     output.mkdir(parents=True, exist_ok=True)
@@ -284,7 +304,7 @@ def generate(scenario_path, output=None, levels=None, revision=1):
     expect_parts = []
     expect_index = 0
     for number, (frame, (first, sent, cut_flag, lines, lead)) in enumerate(zip(result.frames, layout)):
-        count = lines * model.WIDTH
+        count = lines * width
         frame_rows.append(" ".join(f"{value:x}" for value in
                                    (first, sent, expect_index, count, cut_flag, lines, lead, number)))
         expect_parts.append(model.output_beats(frame.weights))
@@ -312,15 +332,24 @@ def main():
                         help="pyramid depth (default: the LEVELS default of the RTL top, rtl/efw.sv)")
     parser.add_argument("--revision", type=int, choices=model.REVISIONS, default=1,
                         help="block revision: 1, the released block (default), or 2, which adds STATUS.DONE")
+    parser.add_argument("--width", type=int, default=model.WIDTH,
+                        help=f"line width in pixels, LINE_WIDTH of the block (default {model.WIDTH})")
+    parser.add_argument("--lines-max", type=int, default=model.LINES_MAX,
+                        help=f"largest frame height, LINES_MAX of the block (default {model.LINES_MAX})")
     parser.add_argument("--output", help="output folder (one scenario only; default beside the scenario)")
     arguments = parser.parse_args()
     if arguments.output and len(arguments.scenario) > 1:
         parser.error("--output takes one scenario")
+    if arguments.width < 8 or arguments.width % 4:
+        parser.error("--width must be a multiple of 4 from 8 on, for the two decimations")
+    if arguments.lines_max < model.LINES_MIN or arguments.lines_max % 4 or arguments.lines_max > 0x7FC:
+        parser.error("--lines-max must be a multiple of 4 from 8 to 2044")
 
     for path in arguments.scenario:
         start = time.perf_counter()
         try:
-            folder, beat_count, output_count = generate(path, arguments.output, arguments.levels, arguments.revision)
+            folder, beat_count, output_count = generate(path, arguments.output, arguments.levels, arguments.revision,
+                                                        arguments.width, arguments.lines_max)
         except (ScenarioError, json.JSONDecodeError) as error:
             print(f"{path}: {error}", file=sys.stderr)
             return 1
