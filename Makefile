@@ -515,6 +515,38 @@ efw3: efw3_src eco_rules
 signoff_efw3: efw3
 	$(call signoff_steps,$(EFW3_DIR)/final,$(EFW3_DIR)/views,$(ECO_DIR)/rcx_raised.rules,efw3,signoff/efw3.toml,GRADE=efw3 DESIGN_JSON=$(EFW3_SRC)/design.json)
 
+# TWO-MEGAPIXEL DERIVATIVE
+# Revision 4 (revision 3 with 1920-pixel lines, frames up to 1088 lines and ID 0x45465704) at
+# 103 MHz on the kit update, from synthesis on, in folders of its own.
+EFW2MP_DIR := build/efw2mp
+EFW2MP_SRC := $(EFW2MP_DIR)/src
+EFW2MP_INPUTS := $(EFW3_INPUTS) eco/efw2mp_src.sh eco/efw2mp.patch eco/efw2mp_bench.patch \
+  $(sort $(wildcard tests/cases/efw2mp/*.json))
+efw2mp_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(EFW2MP_SRC)/design.json"))["files"]))')
+EFW2MP_MAKE = $(MAKE) --no-print-directory GRADE=efw2mp GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(efw2mp_rtl)" \
+  SYNTH_DIR=$(EFW2MP_DIR)/synth FLOW_DIR=$(EFW2MP_DIR)/flow FINAL_DIR=$(EFW2MP_DIR)/final
+
+.PHONY: efw2mp efw2mp_src signoff_efw2mp
+
+efw2mp_src: $(EFW2MP_SRC)/design.json
+
+$(EFW2MP_DIR)/stamps/src.sha: FORCE
+	$(call hash_stamp,$(EFW2MP_INPUTS))
+
+$(EFW2MP_SRC)/design.json: $(EFW2MP_DIR)/stamps/src.sha
+	PYTHON=$(PYTHON_EXE) bash eco/efw2mp_src.sh $(EFW2MP_SRC)
+
+# Any stage of the flow on the derivative, for example make efw2mp_cts.
+efw2mp_%: efw2mp_src eco_rules
+	$(EFW2MP_MAKE) $*
+
+efw2mp: efw2mp_src eco_rules
+	$(EFW2MP_MAKE) gds reports check_floorplan
+	$(PYTHON_EXE) eco/check_banned.py $(EFW2MP_DIR)/final/efw.v $(ECO_DIR)/banned_cells.txt
+
+signoff_efw2mp: efw2mp
+	$(call signoff_steps,$(EFW2MP_DIR)/final,$(EFW2MP_DIR)/views,$(ECO_DIR)/rcx_raised.rules,efw2mp,signoff/efw2mp.toml,GRADE=efw2mp DESIGN_JSON=$(EFW2MP_SRC)/design.json)
+
 # Each ECO check on a bad input of its own, which it must fail.
 eco_bad_inputs: $(ECO_DIR)/rcx_raised.rules $(SYNTH_DIR)/efw.v
 	KIT_RULES=$(KIT_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_LIBERTY=$(KIT_LIBERTY) NETLIST=$(SYNTH_DIR)/efw.v \
