@@ -5,12 +5,15 @@ The block has two AXI4-Stream ports on the core clock, one AXI4-Lite port on
 its own clock, and test pins. Everything a user sees at these ports is given
 here; the function behind them is in the design plan.
 
-Three revisions are specified, and all three are released. Revision 1 is
-the first block. Revision 2 adds ``STATUS.DONE`` and reads another ``ID``.
-Revision 3, the three-level derivative, is revision 2 with a third pyramid
-level, so ``GAINS.G2`` takes effect, and it reads its own ``ID``. The ports,
-their cycle timing and the register map are otherwise the same in all three
-(see Revisions). The clock periods below are those of the 103 MHz
+Four revisions are specified, and the first three are released. Revision 1
+is the first block. Revision 2 adds ``STATUS.DONE`` and reads another
+``ID``. Revision 3, the three-level derivative, is revision 2 with a third
+pyramid level, so ``GAINS.G2`` takes effect, and it reads its own ``ID``.
+Revision 4, the two-megapixel derivative, is revision 3 with 1920-pixel
+lines and frames of up to 1088 lines, and it reads its own ``ID``.
+Revisions 1 to 3 take 1280-pixel lines and frames of up to 1024 lines. The
+ports, their cycle timing and the register map are otherwise the same in all
+four (see Revisions). The clock periods below are those of the 103 MHz
 databases. The 120 MHz grade of revision 2 runs the same cycles at
 8.333 ns.
 
@@ -75,16 +78,20 @@ Stream behaviour
   the flush that follows it ends. While the last beat is due, ready is low for
   one cycle after each cycle in which it was high and no beat came, so a
   source that pauses just before the last beat can see ready toggle. A source
-  that leaves at least 19,216 clocks between frames is not stalled.
+  that leaves at least 19,216 clocks between frames (28,816 in revision 4)
+  is not stalled.
 - Output row ``r`` of a frame has left (its ``tlast`` beat transferred) before
   the last beat of input row ``r + 15`` is accepted.
 - Beats before a frame's ``tuser`` are dropped. A ``tuser`` in mid-frame
   abandons the frame (plan, Framing). ``tlast`` errors are counted, never
   acted on.
 
-These rules hold in all three revisions. The third level adds no rows to the
+These rules hold in every revision. The third level adds no rows to the
 latency or the flush, so revision 3 keeps the latency rule and the gap between
-frames of the other two.
+frames of the other two. Revision 4 keeps the latency rule, which is counted
+in rows. Its flush of 15 lines takes 15 x 1920 = 28,800 advances, and with the
+same 16 clocks for the handshake its minimum gap between frames is 28,816
+clocks.
 
 
 Register port behaviour
@@ -126,23 +133,25 @@ offset  register         field     bits   access  reset       meaning
                          ABORT     1      W1C     0           a ``tuser`` arrived in mid-frame
                          DROPPED   2      W1C     0           beats dropped while waiting for ``tuser``
                          DONE      3      W1C     0           a frame's flush has ended (revisions 2
-                                                              and 3; reads 0 and ignores writes in
+                                                              to 4; reads 0 and ignores writes in
                                                               revision 1)
                          BUSY      8      RO      0           a frame or its flush is in progress
                          FLUSH     9      RO      0           the flush is in progress
-0x00C   ``FRAME_LINES``  LINES     10:2   RW      240         frame height in units of 4 lines
+0x00C   ``FRAME_LINES``  LINES     10:2   RW      240         frame height in units of 4 lines (reset
+                                                              270 in revision 4)
 0x010   ``GAINS``        G0        7:0    RW      86          level-0 gain, 6 fractional bits
                          G1        15:8   RW      85          level-1 gain
-                         G2        23:16  RW      85          level-2 gain (revision 3; no effect in
-                                                              revisions 1 and 2)
+                         G2        23:16  RW      85          level-2 gain (revisions 3 and 4; no
+                                                              effect in revisions 1 and 2)
 0x040   ``CURVE0``       P0..P3    31:0   RW      table       point 4k + b in bits [8b+7:8b] of ``CURVEk``
 ...     ...
 0x07C   ``CURVE15``      P60..P63  31:0   RW      table
 ======  ===============  ========  =====  ======  ==========  ============================================
 
 ``FRAME_LINES`` reads as the height in lines with bits [1:0] zero, so the
-register reads 960 (0x3C0) after reset. The core copy clamps the height to 8
-to 1024. The reset curve is ``P[k] = max(0, 255 - 8 * |k - 32|)``, which gives
+register reads 960 (0x3C0) after reset, or 1080 (0x438) in revision 4. The
+core copy clamps the height to 8 to 1024, or 8 to 1088 in revision 4. The
+reset curve is ``P[k] = max(0, 255 - 8 * |k - 32|)``, which gives
 the ``CURVE`` reset words:
 
 =========  ==========  =========  ==========  =========  ==========  =========  ==========
@@ -164,8 +173,8 @@ sticky bits on the first core edge after the ``s_axil_aclk`` edge on which
 its ``bvalid`` rises.
 
 
-Frame completion (revisions 2 and 3)
-------------------------------------
+Frame completion (revisions 2 to 4)
+-----------------------------------
 
 ``STATUS.DONE`` tells the host that a frame has been taken in whole. It is set
 on the core edge on which the frame's flush ends, the same edge on which
@@ -269,4 +278,6 @@ revision  ``ID``      change
 2         0x45465702  ``STATUS.DONE`` in bit 3 (Frame completion)
 3         0x45465703  revision 2 with three pyramid levels, so ``GAINS.G2`` takes effect
                       (the three-level derivative)
+4         0x45465704  revision 3 with 1920-pixel lines and ``FRAME_LINES`` from 8 to 1088,
+                      1080 at reset (the two-megapixel derivative)
 ========  ==========  ==================================================================
