@@ -12,7 +12,6 @@ usage="usage: $0 rtl [SOURCE_ROOT] | $0 netlist NETLIST"
 mode=$1
 out_dir=${OUT_DIR:-build/sim/gate_idle-$mode}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 threads=${THREADS:-4}
 
 # DESIGN_JSON names the revised block's sources, with their own bench and cases.
@@ -64,11 +63,36 @@ case $levels in
   3) coarse_srams=3 ;;
   *) fail "no LEVELS of 2 or 3 in $top_source" ;;
 esac
-srams=$((4 + coarse_srams + 3))
+
+# MEMORY MACROS
+# The macros and the alignment buffer's SRAM count are read from the RTL as well. The alignment
+# buffer is three 1024x64, or two 2048x64 in the two-megapixel derivative.
+rtl_files=()
+for name in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json"); do
+  if [ "$mode" = netlist ]; then
+    rtl_files+=("$name")
+  else
+    rtl_files+=("$source_root/$name")
+  fi
+done
+for input in "${rtl_files[@]}"; do
+  [ -s "$input" ] || fail "missing or empty $input"
+done
+mapfile -t macros < <(grep -ohE "\bRM_IHPSG13_1P_[0-9]+x[0-9]+_c2_bm_bist\b" "${rtl_files[@]}" | sort -u)
+[ "${#macros[@]}" -gt 0 ] || fail "no SRAM macro in the RTL of $design_json"
+align_srams=3
+for macro in "${macros[@]}"; do
+  [ "$macro" != RM_IHPSG13_1P_2048x64_c2_bm_bist ] || align_srams=2
+done
+srams=$((4 + coarse_srams + align_srams))
+macro_models=()
+for macro in "${macros[@]}"; do
+  macro_models+=("$library/sg13g2_sram/verilog/$macro.v")
+done
 
 for input in "${design[@]}" "${bench[@]}" tests/clock_gate_idle.sv "$vectors/workload/beats.hex" \
   "$library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
-  "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
+  "${macro_models[@]}" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -s "$input" ] || fail "missing or empty $input"
 done
 
@@ -100,7 +124,7 @@ fi
 # BUILD
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
   --top-module efw_tb --Mdir "$out_dir/obj" -o bench \
-  "${models[@]}" "$library/sg13g2_sram/verilog/$sram.v" \
+  "${models[@]}" "${macro_models[@]}" \
   "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${design[@]}" "${bench[@]}" \
   tests/clock_gate_idle.sv >"$out_dir/build.log" 2>&1 \
   || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }
@@ -132,13 +156,14 @@ done
 # never rose in a run means that its probe watches the wrong net.
 verdict() {
   local log=$1
-  awk -v mode="$mode" -v log_name="$log" -v coarse_srams="$coarse_srams" -v srams_expected="$srams" '
+  awk -v mode="$mode" -v log_name="$log" -v coarse_srams="$coarse_srams" -v align_srams="$align_srams" \
+    -v srams_expected="$srams" '
     BEGIN {
       split("u_gate_if u_gate_front u_gate_front_mem u_gate_coarse u_gate_coarse_mem u_gate_weight u_gate_out u_gate_out_mem", roots, " ")
       for (i in roots) want[roots[i]] = 1
       want["sram_front_mem"] = 4
       want["sram_coarse_mem"] = coarse_srams
-      want["sram_out_mem"] = 3
+      want["sram_out_mem"] = align_srams
     }
     $1 == "GATE_WATCH" && NF == 13 && $2 == "gate_cells" && $6 == "srams" && $8 == "closed_cycles" && $10 == "idle_cycles" {
       watch++; gates = $3; srams = $7; closed = $9; idle = $11

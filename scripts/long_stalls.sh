@@ -16,7 +16,6 @@ case $# in
 esac
 out_dir=${OUT_DIR:-build/sim/long_stalls${variant:+-$variant}}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 threads=${THREADS:-4}
 
 # DESIGN_JSON names the revised block's sources, with their own bench and cases.
@@ -47,8 +46,22 @@ print(periods.pop() if len(periods) == 1 else "several")' "$design_json")
 clock_args=()
 [ -z "$period" ] || clock_args=("+period_ns=$period")
 
-for input in "${design[@]}" "${bench[@]}" tests/sink_stall_watch.sv "$vectors/stalls/beats.hex" \
-  "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
+for input in "${design[@]}"; do
+  [ -s "$input" ] || fail "missing or empty $input"
+done
+
+# MEMORY MODELS
+# Every SRAM macro that the RTL names gets its model, the 2048x64 of the two-megapixel
+# derivative as well as the 1024x64.
+mapfile -t macros < <(grep -ohE "\bRM_IHPSG13_1P_[0-9]+x[0-9]+_c2_bm_bist\b" "${design[@]}" | sort -u)
+[ "${#macros[@]}" -gt 0 ] || fail "no SRAM macro in the RTL of $design_json"
+macro_models=()
+for macro in "${macros[@]}"; do
+  macro_models+=("$library/sg13g2_sram/verilog/$macro.v")
+done
+
+for input in "${bench[@]}" tests/sink_stall_watch.sv "$vectors/stalls/beats.hex" \
+  "${macro_models[@]}" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -s "$input" ] || fail "missing or empty $input"
 done
 
@@ -89,7 +102,7 @@ VERILOG
 # BUILD
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
   +define+OUTPUT_FIFO_DEPTH="$depth" --top-module efw_tb --Mdir "$out_dir/obj" -o bench \
-  "$out_dir/clock_gate.v" "$library/sg13g2_sram/verilog/$sram.v" \
+  "$out_dir/clock_gate.v" "${macro_models[@]}" \
   "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${design[@]}" "${bench[@]}" \
   tests/sink_stall_watch.sv >"$out_dir/build.log" 2>&1 \
   || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }

@@ -168,3 +168,4 @@ endmodule
 bind efw_tb clock_gate_idle gate_watch();
 bind sg13g2_slgcp_1 clock_gate_probe #(.SRAM(0)) clock_probe (.clock_in(CLK), .clock_out(GCLK));
 bind RM_IHPSG13_1P_1024x64_c2_bm_bist clock_gate_probe #(.SRAM(1)) clock_probe (.clock_in(A_CLK), .clock_out(A_CLK));
+bind RM_IHPSG13_1P_2048x64_c2_bm_bist clock_gate_probe #(.SRAM(1)) clock_probe (.clock_in(A_CLK), .clock_out(A_CLK));
