@@ -3,14 +3,13 @@
 # 0.2 ns. A first pass takes delay buffers out of branches that are wholly late against the
 # register median. The latest register then sets the top of the window, and a second pass puts
 # a chain in front of the highest pin whose whole branch is early and fits the window with it.
-# An SRAM pin counts as a register that arrives trim_sram_lead later than it does, which puts
-# it near the middle of its lead window when the registers span the second window.
+# An SRAM pin counts as a register that arrives its group's trim_lead later than it does, which
+# puts it near the middle of its lead window when the registers span the second window.
 set trim_half_window 0.08                  ;# ns either side of the register median, first pass
 set trim_window      0.17                  ;# ns below the latest register, second pass
 set trim_first       0.17                  ;# ns of a chain's first buffer, on extracted wires
 set trim_step        0.10                  ;# ns of each further buffer
 set trim_rounds      3
-set trim_sram_lead   0.66                  ;# ns, the tree aimed at 0.62
 
 # A pass after the third adds no chains, so that it changes few nets. It sizes up late leaves
 # (below) and takes delay out of wholly late branches as before.
@@ -60,7 +59,7 @@ proc trim_fixed {iterm} {
 # Sink times, the register median and latest, and the earliest and latest sink below each pin,
 # with the pins in order from the root down.
 proc trim_tree {} {
-  global block trim_sram_lead trim
+  global block trim
   set sinks [dict create]
   foreach clock {core_clk axil_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -75,7 +74,8 @@ proc trim_tree {} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm A_CLK]
-    dict set sinks $iterm [expr {[trim_arrival $iterm] + $trim_sram_lead}]
+    set lead [dict get [sram_group [[$inst getMaster] getName]] trim_lead]
+    dict set sinks $iterm [expr {[trim_arrival $iterm] + $lead}]
   }
   set trim(min) [dict create]
   set trim(max) [dict create]

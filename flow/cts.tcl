@@ -534,7 +534,7 @@ puts [format "CTS %d leaves upsized, worst register clock slew %.3f ns at the sl
 
 # BALANCE
 # Every register is brought up to the balance target at the slow corner, and every SRAM clock pin
-# to cts_sram_lead ahead of the core register mean. A delay chain goes in front of the highest
+# to its group's lead ahead of the core register mean. A delay chain goes in front of the highest
 # pin whose whole subtree is early. The root gates and the buffers above them take none, which
 # would put a root gate deeper than root_gate_levels.
 set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
@@ -698,7 +698,7 @@ proc latest_register {} {
 }
 
 proc balance_round {latest} {
-  global srams cts_sram_lead cts_delay_step cts_delay_first
+  global srams cts_delay_step cts_delay_first
   row_occupancy
   set times [register_times]
   set slack {}
@@ -709,7 +709,8 @@ proc balance_round {latest} {
   set core_mean [expr {[tcl::mathop::+ {*}$core] / [llength $core]}]
   foreach sram $srams {
     set iterm [$sram findITerm A_CLK]
-    dict set slack $iterm [expr {$core_mean - $cts_sram_lead - [arrival $iterm]}]
+    set lead [dict get [sram_group [[$sram getMaster] getName]] lead]
+    dict set slack $iterm [expr {$core_mean - $lead - [arrival $iterm]}]
   }
 
   # Least slack below each pin
@@ -766,8 +767,14 @@ proc domain_report {} {
     lappend lines [format "CTS %-8s registers %5d  mean %.3f  min %.3f  max %.3f ns" $clock [llength $values] \
       $mean($clock) [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
-  set leads [lmap sram $srams {expr {$mean(core_clk) - [arrival [$sram findITerm A_CLK]]}}]
-  lappend lines [format "CTS SRAM clock pins lead by %.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  set leads {}
+  foreach sram $srams {
+    dict lappend leads [[$sram getMaster] getName] [expr {$mean(core_clk) - [arrival [$sram findITerm A_CLK]]}]
+  }
+  dict for {macro values} $leads {
+    lappend lines [format "CTS SRAM clock pins of %s lead by %.3f to %.3f ns (target %.2f)" $macro \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get [sram_group $macro] lead]]
+  }
   return [join $lines "\n"]
 }
 

@@ -63,13 +63,14 @@ make_tracks TopMetal2
 # MACROS
 # Columns sit against the west and east core edges with equal channels between them.
 # The top and bottom rows sit against the core edges, and the two middle rows stand back
-# to back, leaving band A above them and band B below.
+# to back, leaving band A above them and band B below. The rows are sized by the default
+# SRAM group's macro, and a taller macro in the top row hangs down from the north core edge.
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
 set x1 [$core xMax]
 set y1 [$core yMax]
-set master [[lindex $macros 0] getMaster]
+set master [[ord::get_db] findMaster [lindex [dict keys $sram_groups] 0]]
 set macro_w [$master getWidth]
 set macro_h [$master getHeight]
 set site_dbu [expr {round($site_width * $dbu)}]
@@ -110,15 +111,9 @@ if {min($band_a, $band_b) < 2 * $macro_halo * $dbu} {
 set halo [expr {round($macro_halo * $dbu)}]
 set placed {}
 foreach inst $macros {
-  # The slot is the wrapper's name, with the index of a generate loop around it appended
-  # (u_align.g_sram[1].u_al.u_macro takes slot u_al_1).
   set name [$inst getName]
-  set path [split [string map {\\ {}} $name] .]
-  set wrapper [lindex $path end-1]
-  if {[regexp {\[([0-9]+)\]$} [lindex $path end-2] -> index]} {
-    append wrapper _$index
-  }
-  if {[lindex $path end] ne "u_macro" || ![dict exists $macro_slots $wrapper]} {
+  set wrapper [macro_slot $name]
+  if {$wrapper eq "" || ![dict exists $macro_slots $wrapper]} {
     puts stderr "FLOORPLAN no slot for macro $name"
     exit 1
   }
@@ -127,17 +122,22 @@ foreach inst $macros {
     exit 1
   }
   lassign [dict get $macro_slots $wrapper] row column orient
+  set y $row_y($row)
+  if {$row == 1} {
+    set y [snap [expr {$y1 - [[$inst getMaster] getHeight]}] $y0 $row_dbu]
+  }
   $inst setOrient $orient
-  $inst setLocation $column_x($column) $row_y($row)
+  $inst setLocation $column_x($column) $y
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  if {[$box xMin] != $column_x($column) || [$box yMin] != $row_y($row)} {
+  if {[$box xMin] != $column_x($column) || [$box yMin] != $y} {
     puts stderr "FLOORPLAN $name landed at [$box xMin] [$box yMin]"
     exit 1
   }
   odb::dbBox_create $inst $halo $halo $halo $halo
   lappend placed $wrapper
   set occupied($row,$column) 1
+  set slot_box($row,$column) $box
   puts [format "FLOORPLAN %-28s row %d column %d %s at (%.2f, %.2f)" $name $row $column $orient \
     [expr {double([$box xMin])/$dbu}] [expr {double([$box yMin])/$dbu}]]
 }
@@ -159,16 +159,41 @@ foreach row {1 2 3 4} {
   }
 }
 
+# EAST BAND
+# Where the east column holds the two tall SRAMs, the band between them takes the alignment
+# logic, the recombiner and the weight output.
+if {$east_band} {
+  set east_low [$slot_box(4,3) yMax]
+  set east_high [$slot_box(1,3) yMin]
+  puts [format "FLOORPLAN east band %.2f um from %.2f to %.2f um, %.2f um inside the halos" \
+    [expr {double($east_high - $east_low) / $dbu}] [expr {double($east_low) / $dbu}] \
+    [expr {double($east_high) / $dbu}] [expr {double($east_high - $east_low - 2 * $halo) / $dbu}]]
+  if {$east_high - $east_low < 2 * $halo} {
+    puts stderr "FLOORPLAN east band narrower than two halos"
+    exit 1
+  }
+}
+
 # PINS
 # Pixel input on the west edge at band A, weight output on the east edge at band B, and
-# everything else on the north edge over the north-east corner, clocks side by side.
+# everything else on the north edge over the north-east corner, clocks side by side. With an
+# east band the weight output leaves from that band, and the north pins sit over the channel
+# between the middle and east columns.
 set um [expr {1.0 / $dbu}]
 set band_a_low  [expr {($row_y(2) + $macro_h + $halo) * $um}]
 set band_a_high [expr {($row_y(1) - $halo) * $um}]
 set band_b_low  [expr {($row_y(4) + $macro_h + $halo) * $um}]
 set band_b_high [expr {($row_y(3) - $halo) * $um}]
+set east_pin_low  $band_b_low
+set east_pin_high $band_b_high
 set north_low   [expr {$column_x(3) * $um}]
 set north_high  [expr {$x1 * $um}]
+if {$east_band} {
+  set east_pin_low  [expr {($east_low + $halo) * $um}]
+  set east_pin_high [expr {($east_high - $halo) * $um}]
+  set north_low     [expr {($column_x(2) + $macro_w + $halo) * $um}]
+  set north_high    [expr {($column_x(3) - $halo) * $um}]
+}
 
 set west_pins  [get_ports s_axis_*]
 set east_pins  [get_ports m_axis_*]
@@ -179,7 +204,7 @@ foreach port [get_ports *] {
   }
 }
 set_io_pin_constraint -pin_names $west_pins -region left:$band_a_low-$band_a_high
-set_io_pin_constraint -pin_names $east_pins -region right:$band_b_low-$band_b_high
+set_io_pin_constraint -pin_names $east_pins -region right:$east_pin_low-$east_pin_high
 set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
 set_io_pin_constraint -group -order -pin_names [get_ports {clk s_axil_aclk}]
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layers_ver -min_distance 2

@@ -1,3 +1,4 @@
+import os
 import sys
 import klayout.db as db
 import klayout.lay as lay
@@ -20,8 +21,43 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# The two SRAM macros' files share the cells of the kit's bit array. Read again, those cells
+# would take a second copy of every shape, so a later file is merged from a copy in which the
+# cells of an earlier file are emptied, once each has been found equal to the earlier one.
+def signature(source, cell):
+    shapes = {}
+    for index in source.layer_indexes():
+        count = cell.shapes(index).size()
+        if count:
+            info = source.get_info(index)
+            key = (info.layer, info.datatype)
+            shapes[key] = shapes.get(key, 0) + count
+    return (str(cell.bbox()), shapes, cell.child_instances())
+
+
+earlier = {}
 for name in gds.split(","):
-    layout.read(name)
+    incoming = db.Layout()
+    incoming.read(name)
+    shared = [cell for cell in incoming.each_cell() if cell.name in earlier]
+    if not shared:
+        layout.read(name)
+    else:
+        for cell in shared:
+            source, first = earlier[cell.name]
+            if signature(incoming, cell) != signature(source, source.cell(first)):
+                print("GDS cell %s differs between %s and an earlier file" % (cell.name, name))
+                sys.exit(1)
+        for cell in shared:
+            cell.clear()
+        trimmed = "%s.%s" % (out, os.path.basename(name))
+        incoming.write(trimmed)
+        layout.read(trimmed)
+        os.remove(trimmed)
+        print("GDS %s merged, %d cells shared with an earlier file" % (os.path.basename(name), len(shared)))
+    for cell in incoming.each_cell():
+        earlier.setdefault(cell.name, (incoming, cell.name))
 
 result = db.Layout()
 result.dbu = layout.dbu

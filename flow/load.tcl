@@ -3,18 +3,18 @@ set_thread_count $thread_count
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs { read_lef $lef }
 # A stage that repairs hold or reports skew sets flow_corners before sourcing this file.
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 if {[info exists flow_corners]} {
   define_corners {*}$flow_corners
   foreach corner $flow_corners {
     read_liberty -corner $corner [set cell_lib_$corner]
-    read_liberty -corner $corner [set sram_lib_$corner]
+    foreach lib [set sram_libs_$corner] { read_liberty -corner $corner $lib }
   }
 } else {
   read_liberty $cell_lib_slow
-  read_liberty $sram_lib_slow
+  foreach lib $sram_libs_slow { read_liberty $lib }
 }
 
 # EXTRACTED PARASITICS

@@ -24,13 +24,16 @@ add_pdn_stripe -grid logic_straps -layer Metal5 -width $m5_strap_width -pitch $t
   -offset [expr {$tm1_strap_pitch / 2 + $row_height / 2}]
 add_pdn_connect -grid logic_straps -layers {Metal5 TopMetal1}
 
-# SRAM GRID
-# Metal5 straps cross the SRAM's upright Metal4 supply pins. Their pitch is below the
+# SRAM GRIDS
+# Metal5 straps cross each SRAM's upright Metal4 supply pins. Their pitch is below the
 # 38.8 um height of the short VDD! pins, so every pin gets a strap in either orientation.
-define_pdn_grid -name sram -macro -cells $sram_cell -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch -offset 2.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# Each SRAM group has a macro grid of its own.
+foreach macro [dict keys $sram_groups] {
+  define_pdn_grid -name sram_$macro -macro -cells $macro -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid sram_$macro -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch -offset 2.0
+  add_pdn_connect -grid sram_$macro -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram_$macro -layers {Metal5 TopMetal1}
+}
 
 pdngen
 

@@ -2,13 +2,14 @@
 # held in a box during global placement. Only registers keep their names after synthesis, and
 # their logic follows them. Each guide is a name, a list of instance patterns and a box kind:
 # level2 is band B from the east edge of the level-1 SRAMs to the east edge of u_lb2, and east is
-# band B over the last guide_east_width of the core, filled from the east edge.
+# band B over the last guide_east_width of the core, filled from the east edge. Where the east
+# column holds only u_al_1 and u_al_0, east_band is the band between them over the column's width,
+# and east_pins the same band over the last guide_east_width, filled from the east edge.
 proc sram_box {slot} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string match "*$slot.u_macro" $name]} { return [$inst getBBox] }
+    if {[macro_slot [$inst getName]] eq $slot} { return [$inst getBBox] }
   }
   error "GUIDES no SRAM in slot $slot"
 }
@@ -22,18 +23,29 @@ proc place_guides {guides} {
   set row_dbu [expr {round($row_height * $dbu)}]
   set site_dbu [expr {round($site_width * $dbu)}]
 
-  # Band B lies between the bottom row of SRAMs and the row above it.
-  set band_low [expr {[[sram_box u_lb1_1] yMax] + $halo}]
-  set band_high [expr {[[sram_box u_lb1_0] yMin] - $halo}]
-
   set held {}
   foreach {name patterns kind} $guides {
+    # Band B lies between the bottom row of SRAMs and the row above it.
+    set band_low [expr {[[sram_box u_lb1_1] yMax] + $halo}]
+    set band_high [expr {[[sram_box u_lb1_0] yMin] - $halo}]
     switch $kind {
       level2 {
         set x_low [expr {[[sram_box u_lb1_0] xMax] + $halo}]
         set x_high [[sram_box u_lb2] xMax]
       }
       east {
+        set x_high [$core xMax]
+        set x_low [expr {$x_high - round($guide_east_width * $dbu)}]
+      }
+      east_band {
+        set band_low [expr {[[sram_box u_al_0] yMax] + $halo}]
+        set band_high [expr {[[sram_box u_al_1] yMin] - $halo}]
+        set x_low [[sram_box u_al_1] xMin]
+        set x_high [$core xMax]
+      }
+      east_pins {
+        set band_low [expr {[[sram_box u_al_0] yMax] + $halo}]
+        set band_high [expr {[[sram_box u_al_1] yMin] - $halo}]
         set x_high [$core xMax]
         set x_low [expr {$x_high - round($guide_east_width * $dbu)}]
       }
@@ -53,7 +65,7 @@ proc place_guides {guides} {
       foreach item [lsort -dictionary -index 0 $matched] { lappend insts [lindex $item 1] }
     }
 
-    # Columns of rows, west to east (level2) or east to west (east).
+    # Columns of rows, from the east edge for east and east_pins, otherwise from the west.
     set row_count [expr {($band_high - $band_low) / $row_dbu - 1}]
     set column_count [expr {int(ceil(double([llength $insts]) / $row_count))}]
     set pitch [expr {($x_high - $x_low) / $column_count}]
@@ -62,7 +74,7 @@ proc place_guides {guides} {
     foreach inst $insts {
       set column [expr {$index / $row_count}]
       set row [expr {$index % $row_count}]
-      if {$kind eq "east"} {
+      if {$kind in {east east_pins}} {
         set x [expr {$x_high - ($column + 1) * $pitch}]
       } else {
         set x [expr {$x_low + $column * $pitch}]

@@ -2,8 +2,7 @@
 set pdk_dir        $::env(PDK_ROOT)/ihp-sg13g2
 set tech_lef       $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef       $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_cell      RM_IHPSG13_1P_1024x64_c2_bm_bist
-set sram_lef       $pdk_dir/libs.ref/sg13g2_sram/lef/$sram_cell.lef
+set sram_dir       $pdk_dir/libs.ref/sg13g2_sram
 # Sign-off times the standard cells with the Liberty files of the kit's flow platform, whose delay
 # tables differ from those in libs.ref by up to 90 ps of hold on this block, so the flow reads the
 # same files. The SRAM views come from libs.ref, where the output capacitance limit is in pF.
@@ -11,11 +10,7 @@ set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set cell_lib_slow  $platform_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib_typ   $platform_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_lib_fast  $platform_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
-set sram_lib_slow  $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib
-set sram_lib_typ   $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib
-set sram_lib_fast  $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib
 set cell_gds       $pdk_dir/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-set sram_gds       $pdk_dir/libs.ref/sg13g2_sram/gds/$sram_cell.gds
 set klayout_tech   $pdk_dir/libs.tech/klayout/tech/sg13g2.lyt
 set klayout_map    $pdk_dir/libs.tech/klayout/tech/sg13g2.map
 if {[info exists ::env(FLOW_HOME)]} {
@@ -60,6 +55,7 @@ set macro_halo         40.0
 set channel_min        80.0
 set back_to_back_gap   3.78                  ;# between the two middle macro rows
 set band_a_share       0.5                   ;# part of the free height that goes to band A
+set east_band          0                     ;# 1: the east column's two SRAMs face across an east band
 set pin_layer_hor      Metal3
 set pin_layers_ver     {Metal2 Metal4}
 set signal_layers      Metal2-Metal5
@@ -72,6 +68,23 @@ set macro_slots {
   u_lb0_2 {2 1 MX}   u_lb0_3 {2 2 MX}
   u_lb1_0 {3 1 R0}   u_lb2   {3 2 R0}   u_al_1 {3 3 R0}
   u_lb1_1 {4 1 MX}   u_al_0  {4 2 MX}   u_al_2 {4 3 MX}
+}
+
+# The slot is the wrapper's name, with the index of a generate loop around it appended, past a
+# generate block named for the macro (u_align.g_sram[1].u_al.g_2048x64.u_macro takes slot u_al_1),
+# or "" for a name outside a wrapper.
+proc macro_slot {name} {
+  set path [split [string map {\\ {}} $name] .]
+  if {[lindex $path end] ne "u_macro"} { return "" }
+  set path [lrange $path 0 end-1]
+  if {[regexp {^g_[0-9]+x[0-9]+$} [lindex $path end]]} {
+    set path [lrange $path 0 end-1]
+  }
+  set wrapper [lindex $path end]
+  if {[regexp {\[([0-9]+)\]$} [lindex $path end-1] -> index]} {
+    append wrapper _$index
+  }
+  return $wrapper
 }
 
 # SCAN
@@ -147,13 +160,10 @@ set cts_balance_margin   0.04               ;# ns that the latest registers may 
 set cts_macro_clearance  5.0                ;# um between a tree buffer and an SRAM
 set trim_resize          0                  ;# the route ECO's trim may slow a branch by a smaller drive
 set cts_leaf_slew        0.12               ;# ns at the slow corner, for 150 ps at typical
-set cts_sram_lead        0.62               ;# ns ahead of the core register mean
 set clock_delay_buffer   sg13g2_buf_2
 set cts_delay_step       0.10               ;# ns of one delay buffer in a chain, slow corner
 set cts_delay_first      0.07               ;# ns more for the first buffer of a chain
 set cts_balance_rounds   6
-set sram_lead_min        0.5                ;# ns ahead of the core register mean, slow corner
-set sram_lead_max        0.8
 set sram_slew_max        0.15               ;# ns at an SRAM clock pin, slow corner
 set tree_insertion_max   2.6                ;# ns, register mean at the slow corner
 set tree_spread_max      0.25               ;# ns, latest less earliest register of a domain, slow corner
@@ -161,6 +171,14 @@ set axil_skew_max        0.15               ;# ns between the axil_clk and core 
 set setup_margin         0.05
 set hold_margin          0.05
 set hold_buffer_percent  45                 ;# 40 stopped at 18,400 buffers with hold still open
+
+# SRAM groups by macro. Each SRAM clock pin is taken off the tree at its group's lead ahead of the
+# core register mean (slow corner), and the clock report holds it to the group's window. The
+# route ECO's trim counts the pin trim_lead later than it arrives. The first group is the default,
+# and a level with another macro adds a group of its own.
+set sram_groups {
+  RM_IHPSG13_1P_1024x64_c2_bm_bist {lead 0.62 lead_min 0.5 lead_max 0.8 trim_lead 0.66}
+}
 
 # GLOBAL ROUTE REPAIR
 # Hold repair at global route reads the region tree's core registers 0.182 ns later than
@@ -180,11 +198,12 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # LEVELS AND SPEED GRADES
 # The 103 MHz values above are the defaults. The 120 MHz grade (GRADE=efw120) and the three-level
-# derivative (GRADE=efw3) are built on the kit update from synthesis on: the update's wire values
-# and extraction rules from make eco_rules, and its banned cells, which dont_use_cells already holds.
+# (GRADE=efw3) and two-megapixel (GRADE=efw2mp) derivatives are built on the kit update from
+# synthesis on: the update's wire values and extraction rules from make eco_rules, and its banned
+# cells, which dont_use_cells already holds.
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "efw"}]
-if {$grade ni {efw efw120 efw3}} {
-  error "GRADE $grade is not efw, efw120 or efw3"
+if {$grade ni {efw efw120 efw3 efw2mp}} {
+  error "GRADE $grade is not efw, efw120, efw3 or efw2mp"
 }
 if {$grade ne "efw"} {
   set kit_update_dir [file join [file dirname [file normalize [info script]]] .. build eco]
@@ -223,4 +242,56 @@ switch $grade {
       level2 {g_level2.u_decimate2.* g_level2.u_weight2.* g_level2.u_normalize2.*}               level2
     }
   }
+  efw2mp {
+    set frozen_die        {}                 ;# until the derivative's RTL freeze
+    set capture_keep_size 1
+    set mirror_by_name    1
+    set trim_resize       1
+    set cts_region_span   500
+    # The 2048x64 is almost two rows tall, so the east column holds one at the north edge and one
+    # at the south edge, facing each other across the east band. The weight output leaves from
+    # the east band and the north pins sit over the channel between the middle and east columns.
+    set east_band         1
+    set macro_slots {
+      u_lb0_0 {1 1 R0}   u_lb0_1 {1 2 R0}   u_al_1 {1 3 R0}
+      u_lb0_2 {2 1 MX}   u_lb0_3 {2 2 MX}
+      u_lb1_0 {3 1 R0}   u_lb2   {3 2 R0}
+      u_lb1_1 {4 1 MX}                      u_al_0 {4 3 MX}
+    }
+    # A 2048x64 read keeps about L - 0.66 ns at a lead L (an estimate), so this group runs ahead of
+    # the others. The 1024x64 group stays at 0.62 ns, where the level-1 line buffers' enables close.
+    dict set sram_groups RM_IHPSG13_1P_2048x64_c2_bm_bist {lead 1.15 lead_min 1.0 lead_max 1.3 trim_lead 1.19}
+    # The output FIFO is held at the east pins inside the east band, and the level-2 units in band
+    # B as for efw3. The alignment logic and the recombiner are left free, since their capture
+    # flops and the east pins pull them into the east band. Held there as well, their registers
+    # stayed in columns and global placement took 14% more wire.
+    set placement_guides {
+      fifo   {u_recombine.count* u_recombine.head_valid* u_recombine.fresh* u_recombine.entry*} east_pins
+      level2 {g_level2.u_decimate2.* g_level2.u_weight2.* g_level2.u_normalize2.*}               level2
+    }
+    set guide_east_width  60.0
+  }
+}
+
+# SRAM VIEWS
+# LEF, Liberty at three corners and GDS of every group's macro, in group order.
+set sram_lefs      {}
+set sram_libs_slow {}
+set sram_libs_typ  {}
+set sram_libs_fast {}
+set sram_gds_files {}
+foreach macro [dict keys $sram_groups] {
+  lappend sram_lefs      $sram_dir/lef/$macro.lef
+  lappend sram_libs_slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+  lappend sram_libs_typ  $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+  lappend sram_libs_fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+  lappend sram_gds_files $sram_dir/gds/$macro.gds
+}
+
+# Group of an SRAM instance by its macro name
+proc sram_group {macro} {
+  if {![dict exists $::sram_groups $macro]} {
+    error "SRAM macro $macro is in no SRAM group of level $::grade"
+  }
+  return [dict get $::sram_groups $macro]
 }

@@ -6,7 +6,7 @@ file mkdir $out_dir
 
 # LIBRARIES
 read_liberty -lib $cell_lib_slow
-read_liberty -lib $sram_lib_slow
+foreach lib $sram_libs_slow { read_liberty -lib $lib }
 
 # RTL
 set slang_args [list -D SYNTHESIS --top efw --ignore-assertions]
@@ -57,8 +57,10 @@ opt_clean -purge
 
 # REPORTS
 tee -o $out_dir/check.rpt check -mapped
-tee -o $out_dir/cells.rpt stat -liberty $cell_lib_slow -liberty $sram_lib_slow
-tee -o $out_dir/cells_no_buffers.rpt stat -liberty $cell_lib_slow -liberty $sram_lib_slow \
+set stat_libs [list -liberty $cell_lib_slow]
+foreach lib $sram_libs_slow { lappend stat_libs -liberty $lib }
+tee -o $out_dir/cells.rpt stat {*}$stat_libs
+tee -o $out_dir/cells_no_buffers.rpt stat {*}$stat_libs \
   t:* t:sg13g2_buf_* %d t:sg13g2_tie* %d
 check -assert -mapped
 

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs { read_lef $lef }
 read_liberty $cell_lib_slow
-read_liberty $sram_lib_slow
+foreach lib $sram_libs_slow { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design efw
 

@@ -36,7 +36,7 @@ verdict settings:layers [expr {$signal_top eq $top_layer && $clock_top eq $top_l
 # FLOORPLAN UTILIZATION
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs { read_lef $lef }
 proc utilization {block} {
   set dbu [$block getDbUnitsPerMicron]
   set area 0.0
@@ -133,6 +133,69 @@ foreach macro $macros {
   }
 }
 verdict orientation [expr {$wrong == 0}] "$wrong SRAMs whose pin edge faces no band"
+
+# SRAM SUPPLY PINS
+# Every Metal4 supply pin of every SRAM must carry a via up to a Metal5 strap of its own net,
+# whichever SRAM group it belongs to.
+set supply_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "Metal4" || [[$via getTopLayer] getName] ne "Metal5"} continue
+      dict lappend supply_vias $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set supply_pins 0
+set bare_pins 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set flip_x [expr {[$macro getOrient] in {MY R180}}]
+  set flip_y [expr {[$macro getOrient] in {MX R180}}]
+  set bare 0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set net_name [[$iterm getNet] getName]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "Metal4"} continue
+        if {$flip_x} {
+          set x0 [expr {[$box xMax] - [$shape xMax]}]
+          set x1 [expr {[$box xMax] - [$shape xMin]}]
+        } else {
+          set x0 [expr {[$box xMin] + [$shape xMin]}]
+          set x1 [expr {[$box xMin] + [$shape xMax]}]
+        }
+        if {$flip_y} {
+          set y0 [expr {[$box yMax] - [$shape yMax]}]
+          set y1 [expr {[$box yMax] - [$shape yMin]}]
+        } else {
+          set y0 [expr {[$box yMin] + [$shape yMin]}]
+          set y1 [expr {[$box yMin] + [$shape yMax]}]
+        }
+        incr supply_pins
+        set found 0
+        if {[dict exists $supply_vias $net_name]} {
+          foreach via [dict get $supply_vias $net_name] {
+            lassign $via a b c d
+            if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+              set found 1
+              break
+            }
+          }
+        }
+        if {!$found} { incr bare }
+      }
+    }
+  }
+  if {$bare > 0} { puts "  [$macro getName] ([[$macro getMaster] getName]) has $bare Metal4 supply pins without a Metal5 via" }
+  incr bare_pins $bare
+}
+verdict sram_supply [expr {$supply_pins > 0 && $bare_pins == 0}] \
+  "$supply_pins Metal4 supply pins on [llength $macros] SRAMs, $bare_pins without a via to Metal5"
 
 # PIN SIDES AND LAYERS
 set misplaced 0

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow grid_shorts.tcl]
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs { read_lef $lef }
 read_db $::env(ODB)
 
 set layers [expr {[info exists ::env(LAYERS)] ? $::env(LAYERS) : {Metal5 TopMetal1}}]

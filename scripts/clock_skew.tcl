@@ -13,7 +13,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : $axil_skew_max}]
-set sram_lead_max [expr {[info exists ::env(SRAM_LEAD_MAX)] ? $::env(SRAM_LEAD_MAX) : $sram_lead_max}]
 set failures 0
 
 # Clock arrival at a pin in ns for one corner, midway between early and late.
@@ -122,13 +121,15 @@ foreach corner $flow_corners {
 }
 
 # SRAM CLOCK LEAD AND SLEW
-# Lead of each SRAM clock pin on the core register mean, and its slew, which the SRAM's
-# clock-to-output follows. Both limits apply at the slow corner.
+# Lead of each SRAM clock pin on the core register mean, against its group's window, and its
+# slew, which the SRAM's clock-to-output follows. Both limits apply at the slow corner.
 puts ""
-puts [format "%-36s %8s %8s %8s %9s %9s" "SRAM clock pin" slow typ fast "slow slew" "typ slew"]
+puts [format "%-36s %-34s %8s %8s %8s %9s %9s" "SRAM clock pin" macro slow typ fast "slow slew" "typ slew"]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set macro [[$inst getMaster] getName]
+  set group [sram_group $macro]
   set pin [get_pins [string map {\\ {}} [$inst getName]]/A_CLK]
   set leads {}
   foreach corner $flow_corners {
@@ -136,8 +137,8 @@ foreach inst [$block getInsts] {
   }
   set slow_lead [lindex $leads 0]
   set flag ""
-  if {$slow_lead < $sram_lead_min || $slow_lead > $sram_lead_max} {
-    set flag "  FAIL outside $sram_lead_min to $sram_lead_max"
+  if {$slow_lead < [dict get $group lead_min] || $slow_lead > [dict get $group lead_max]} {
+    set flag "  FAIL outside [dict get $group lead_min] to [dict get $group lead_max]"
     incr failures
   }
   set slews {}
@@ -154,7 +155,7 @@ foreach inst [$block getInsts] {
     set flag "$flag  FAIL slew over $sram_slew_max"
     incr failures
   }
-  puts [format "%-36s %8.3f %8.3f %8.3f %9.3f %9.3f%s" [get_full_name $pin] {*}$leads {*}$slews $flag]
+  puts [format "%-36s %-34s %8.3f %8.3f %8.3f %9.3f %9.3f%s" [get_full_name $pin] $macro {*}$leads {*}$slews $flag]
 }
 
 if {$failures > 0} {

@@ -13,7 +13,6 @@ spef=$(realpath -m "$2")
 sdc=$(realpath -m "${3:-${FUNC_SDC:-constraints/func.sdc}}")
 out_dir=${OUT_DIR:-build/power/idle}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 threads=${THREADS:-4}
 limit_pct=15
 
@@ -36,12 +35,22 @@ clock_args=()
 bench_period=${period:-$(python3 -c 'import json, sys
 print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"])' "$design_json")}
 
-for input in "$netlist" "$spef" "$sdc" "${bench[@]}" tests/idle_power_dump.sv "$vectors/workload/beats.hex" \
+[ -s "$netlist" ] || fail "missing or empty $netlist"
+grep -q "^module efw" "$netlist" || fail "$netlist has no module efw"
+
+# SRAM MODELS
+# One model for each SRAM macro that the netlist instantiates.
+sram_models=()
+for sram in $(grep -oE 'RM_IHPSG13_1P_[0-9]+x[0-9]+_c2_bm_bist' "$netlist" | sort -u); do
+  sram_models+=("$library/sg13g2_sram/verilog/$sram.v")
+done
+[ ${#sram_models[@]} -gt 0 ] || fail "$netlist instantiates no SRAM"
+
+for input in "$spef" "$sdc" "${bench[@]}" tests/idle_power_dump.sv "$vectors/workload/beats.hex" \
   "$library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
-  "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
+  "${sram_models[@]}" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -s "$input" ] || fail "missing or empty $input"
 done
-grep -q "^module efw" "$netlist" || fail "$netlist has no module efw"
 
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
@@ -71,7 +80,7 @@ start=$(date +%s)
 verilator --binary --timing --trace --trace-underscore -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -DFUNCTIONAL --top-module efw_tb --Mdir "$out_dir/obj" -o bench \
   "${bench[@]}" tests/idle_power_dump.sv "$netlist" "$out_dir/cells.v" "$out_dir/clock_gate.v" \
-  "$library/sg13g2_sram/verilog/$sram.v" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "${sram_models[@]}" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   >"$out_dir/build.log" 2>&1 || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }
 built=$(date +%s)
 echo "IDLE_POWER build $((built - start)) s"

@@ -23,9 +23,9 @@ proc read_strict {what command} {
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "typ"}]
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs { read_lef $lef }
 read_liberty [set cell_lib_$corner]
-read_liberty [set sram_lib_$corner]
+foreach lib [set sram_libs_$corner] { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design efw
 
@@ -123,6 +123,10 @@ set cells_mw [expr {$power(Total) - $power(Macro) - $power(Pad)}]
 # OpenSTA gives no activity to an SRAM's data outputs, nor to the buffers behind them, even
 # from the dump, so their nets switch for nothing in the report above. Their switching power is
 # estimated apart from the toggles of each output bit in the dump and the nets' capacitance.
+set srams {}
+foreach macro [dict keys $sram_groups] {
+  lappend srams {*}[get_cells -quiet -filter "ref_name == $macro"]
+}
 set estimate_mw 0.0
 set estimated_nets 0
 if {[info exists ::env(TOGGLES)] && $::env(TOGGLES) ne ""} {
@@ -133,7 +137,7 @@ if {[info exists ::env(TOGGLES)] && $::env(TOGGLES) ne ""} {
     dict set toggles [lindex $line 0] [lrange $line 1 end]
   }
   close $file
-  foreach macro [get_cells -filter "ref_name == $sram_cell"] {
+  foreach macro $srams {
     set name [get_full_name $macro]
     if {![dict exists $toggles $name]} { stop "no toggles for $name in $::env(TOGGLES)" }
     set counts [lassign [dict get $toggles $name] window_ns]
@@ -160,7 +164,7 @@ if {[info exists ::env(TOGGLES)] && $::env(TOGGLES) ne ""} {
   }
 }
 
-set macros [llength [get_cells -filter "ref_name == $sram_cell"]]
+set macros [llength $srams]
 puts [format "POWER %s total_mw %.4f macro_mw %.4f cells_mw %.4f macros %d corner %s macro_internal_mw %.4f macro_leakage_mw %.4f read_data_estimate_mw %.4f read_data_nets %d" \
   $window $power(Total) $power(Macro) $cells_mw $macros $corner $power(Macro,internal) $power(Macro,leakage) \
   $estimate_mw $estimated_nets]

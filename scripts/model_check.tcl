@@ -49,9 +49,9 @@ proc write_port_slacks {name} {
 if {$step eq "flat"} {
   read_lef $tech_lef
   read_lef $cell_lef
-  read_lef $sram_lef
+  foreach lef $sram_lefs { read_lef $lef }
   read_liberty [set cell_lib_$corner]
-  read_liberty [set sram_lib_$corner]
+  foreach lib [set sram_libs_$corner] { read_liberty $lib }
   read_verilog $::env(NETLIST)
   link_design efw
   read_spef $::env(SPEF)

@@ -2,14 +2,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 base|eco|metal|efw120|efw3 SOURCE_DIR LOG_DIR"
+usage="usage: $0 base|eco|metal|efw120|efw3|efw2mp SOURCE_DIR LOG_DIR"
 [ $# -eq 3 ] || { echo "PROJECT CHECKS FAIL $usage"; exit 1; }
 variant=$1
 source_dir=$2
 log_dir=$3
 failed=""
 case $variant in
-  base|eco|metal|efw120|efw3) ;;
+  base|eco|metal|efw120|efw3|efw2mp) ;;
   *) echo "PROJECT CHECKS FAIL unknown variant $variant, $usage"; exit 1 ;;
 esac
 mkdir -p "$log_dir"
@@ -25,12 +25,13 @@ check() {
   fi
 }
 
-# 120 MHZ GRADE AND THREE-LEVEL DERIVATIVE
+# 120 MHZ GRADE AND DERIVATIVES
 # Each reads its own settings, flow folder and functional SDC. FLOW_DIR and REPORT_SDC are set
-# here because make exports the frozen design's to every recipe. The derivative runs at 103 MHz,
-# so it keeps the frozen design's functional SDC.
+# here because make exports the frozen design's to every recipe. The derivatives run at 103 MHz,
+# so they keep the frozen design's functional SDC.
 grade_dir=${GRADE_DIR:-build/efw120}
 efw3_dir=${EFW3_DIR:-build/efw3}
+efw2mp_dir=${EFW2MP_DIR:-build/efw2mp}
 grade=()
 case $variant in
   efw120)
@@ -39,6 +40,9 @@ case $variant in
     ;;
   efw3)
     grade=(GRADE=efw3 FLOW_DIR="$efw3_dir/flow" REPORT_SDC=constraints/func.sdc FUNC_SDC=constraints/func.sdc)
+    ;;
+  efw2mp)
+    grade=(GRADE=efw2mp FLOW_DIR="$efw2mp_dir/flow" REPORT_SDC=constraints/func.sdc FUNC_SDC=constraints/func.sdc)
     ;;
 esac
 
@@ -50,6 +54,7 @@ case $variant in
   metal)  chain_list=$source_dir/scan_chains.txt ;;
   efw120) chain_list=$grade_dir/flow/scan_chains.txt ;;
   efw3)   chain_list=$efw3_dir/flow/scan_chains.txt ;;
+  efw2mp) chain_list=$efw2mp_dir/flow/scan_chains.txt ;;
   *)      chain_list=${FLOW_DIR:-build/flow}/scan_chains.txt ;;
 esac
 check scan_shift env OUT_DIR="build/sim/scan_shift-$variant" \
@@ -61,11 +66,12 @@ case $variant in
   metal)  revision=(EXPECT_ID=45465702 DESIGN_JSON="${METAL_DIR:-build/metal}/src/design.json") ;;
   efw120) revision=(EXPECT_ID=45465702 DESIGN_JSON="$grade_dir/src/design.json") ;;
   efw3)   revision=(EXPECT_ID=45465703 DESIGN_JSON="$efw3_dir/src/design.json") ;;
+  efw2mp) revision=(EXPECT_ID=45465704 DESIGN_JSON="$efw2mp_dir/src/design.json") ;;
 esac
 check xcheck env "${revision[@]}" OUT_DIR="build/sim/xcheck-$variant" scripts/xcheck.sh netlist "$source_dir/efw.v"
 check gated_flops env "${grade[@]}" NETLIST="$source_dir/efw.v" openroad -no_init -no_splash -exit scripts/gated_flops.tcl
 # Kit-update banned cells, as make efw3 checks them
-if [ "$variant" = efw3 ]; then
+if [ "$variant" = efw3 ] || [ "$variant" = efw2mp ]; then
   check banned_cells "${PYTHON_EXE:-python3}" eco/check_banned.py "$source_dir/efw.v" \
     "${ECO_DIR:-build/eco}/banned_cells.txt"
 fi
@@ -109,6 +115,13 @@ if [ "$variant" = efw3 ]; then
     scripts/long_stalls.sh
   check gate_idle_synth env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw3-synth \
     scripts/gate_idle.sh netlist "$efw3_dir/synth/efw.v"
+fi
+if [ "$variant" = efw2mp ]; then
+  check gate_idle_rtl env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw2mp-rtl scripts/gate_idle.sh rtl
+  check long_stalls env DESIGN_JSON="$efw2mp_dir/src/design.json" OUT_DIR=build/sim/long_stalls-efw2mp \
+    scripts/long_stalls.sh
+  check gate_idle_synth env "${revision[@]}" OUT_DIR=build/sim/gate_idle-efw2mp-synth \
+    scripts/gate_idle.sh netlist "$efw2mp_dir/synth/efw.v"
 fi
 
 if [ -n "$failed" ]; then

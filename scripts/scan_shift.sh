@@ -6,7 +6,6 @@ design=${1:-${FLOW_DIR:-build/flow}/4_scan.odb}
 chain_list=${2:-${FLOW_DIR:-build/flow}/scan_chains.txt}
 out_dir=${OUT_DIR:-build/sim/scan_shift}
 library=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 jobs=${JOBS:-4}
 
 fail() {
@@ -34,6 +33,14 @@ case $design in
 esac
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 grep -q "scan_in" "$netlist" || fail "$netlist has no scan_in port"
+
+# SRAM MODELS
+# One model for each SRAM macro that the netlist instantiates.
+sram_models=()
+for sram in $(grep -oE 'RM_IHPSG13_1P_[0-9]+x[0-9]+_c2_bm_bist' "$netlist" | sort -u); do
+  sram_models+=("$library/sg13g2_sram/verilog/$sram.v")
+done
+[ ${#sram_models[@]} -gt 0 ] || fail "$netlist instantiates no SRAM"
 
 # CHAIN LENGTHS
 # The list's rows are "chain domain length first last" under one header line. With "none",
@@ -70,8 +77,7 @@ start=$(date +%s)
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -DFUNCTIONAL --top-module scan_shift_tb --Mdir "$out_dir/obj" -o scan_shift \
   tests/scan_shift_tb.sv "$netlist" "$out_dir/cells.v" "$out_dir/clock_gate.v" \
-  "$library/sg13g2_sram/verilog/$sram.v" \
-  "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "${sram_models[@]}" "$library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   >"$out_dir/build.log" 2>&1 || { tail -n 20 "$out_dir/build.log"; fail "Verilator build (log $out_dir/build.log)"; }
 built=$(date +%s)
 

@@ -1,6 +1,6 @@
-# Worst setup slack of each path class of the three-level derivative at the slow corner, with
+# Worst setup slack of each path class of the three-level derivatives at the slow corner, with
 # propagated clocks and the functional constraints.
-# ODB=<database> [SPEF=<extracted parasitics>] FLOW_DIR=<flow folder> GRADE=efw3
+# ODB=<database> [SPEF=<extracted parasitics>] FLOW_DIR=<flow folder> GRADE=efw3|efw2mp
 #   GRADE_FILES=<kit update files> openroad -no_init -no_splash -exit scripts/timing_classes.tcl
 # Without SPEF the wires are estimated from placement, as at the clock tree stage.
 set flow_corners {slow}
@@ -16,10 +16,22 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
-set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
-set sram_clk [lmap s $srams {get_pins [get_full_name $s]/A_CLK}]
+# SRAM pins by group
+set srams {}
+set sram_clk {}
 set sram_in {}
-foreach s $srams { foreach p {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*} { lappend sram_in {*}[get_pins -quiet [get_full_name $s]/$p] } }
+dict for {macro group} $sram_groups {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $macro"]
+  if {[llength $cells] == 0} continue
+  dict set srams $macro $cells
+  dict set sram_clk $macro [lmap s $cells {get_pins [get_full_name $s]/A_CLK}]
+  dict set sram_in $macro {}
+  foreach s $cells { foreach p {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*} { dict lappend sram_in $macro {*}[get_pins -quiet [get_full_name $s]/$p] } }
+}
+if {[dict size $srams] == 0} {
+  puts stderr "CLASSES FAIL: no SRAM of any group"
+  exit 1
+}
 set position [get_pins -hier {g_level2.u_linebuf2.pos_col*/CLK g_level2.u_linebuf2.pos_row*/CLK}]
 set empty_classes {}
 proc cls {name args} {
@@ -54,8 +66,12 @@ cls "weight level 1" -to [get_pins -hier u_weight1.*/D]
 cls "recombiner" -to [get_pins -hier u_recombine.*/D]
 cls "input stage" -to [get_pins -hier u_input.*/D]
 cls "s_axis_tvalid to interface gate" -from [get_ports s_axis_tvalid] -to [get_pins u_gate_if.u_cell/GATE]
-cls "SRAM reads" -from $sram_clk
-cls "SRAM inputs" -to $sram_in
+dict for {macro cells} $srams {
+  regexp {_([0-9]+x[0-9]+)_} $macro -> size
+  cls "SRAM reads $size" -from [dict get $sram_clk $macro]
+  cls "SRAM inputs $size" -to [dict get $sram_in $macro]
+  cls "SRAM enables $size" -to [get_pins [concat {*}[lmap s $cells {list [get_full_name $s]/A_MEN [get_full_name $s]/A_WEN [get_full_name $s]/A_REN}]]]
+}
 cls "axil_clk to core_clk" -from [get_clocks axil_clk] -to [get_clocks core_clk]
 cls "core_clk to axil_clk" -from [get_clocks core_clk] -to [get_clocks axil_clk]
 cls "all core_clk" -to [get_clocks core_clk]

@@ -237,7 +237,7 @@ if {$step eq "extract"} {
   set_thread_count 1
   read_lef $tech_lef
   read_lef $cell_lef
-  read_lef $sram_lef
+  foreach lef $sram_lefs { read_lef $lef }
   read_db $source_dir/efw.odb
 
   write_abstract_lef -bloat_occupied_layers $work_dir/efw.lef
@@ -271,13 +271,13 @@ if {$step eq "extract"} {
 # Each corner is read in a session of its own. With several corners loaded, the fast model
 # gets the slow corner's delays.
 proc load_corner {corner mode} {
-  global tech_lef cell_lef sram_lef source_dir views_dir corner_names
+  global tech_lef cell_lef sram_lefs source_dir views_dir corner_names
   set_thread_count 1
   read_lef $tech_lef
   read_lef $cell_lef
-  read_lef $sram_lef
+  foreach lef $sram_lefs { read_lef $lef }
   read_liberty [set ::cell_lib_$corner]
-  read_liberty [set ::sram_lib_$corner]
+  foreach lib [set ::sram_libs_$corner] { read_liberty $lib }
   read_db $source_dir/efw.odb
   read_spef $views_dir/efw_$corner.spef
   set ::env(SIGNOFF_MODE)   $mode
