@@ -1,4 +1,4 @@
-include = ["signoff/efw2mp.limits.toml"]
+include = ["signoff/efw2mp.limits.toml", "signoff/efw2mp.feed.toml"]
 name = "efw2mp"
 related_clocks = [["core_clk", "axil_clk"]]
 # Revision 4, 1920-pixel lines: the patched copies that make efw2mp_src writes.
