@@ -247,7 +247,10 @@ switch $grade {
     set capture_keep_size 1
     set mirror_by_name    1
     set trim_resize       1
-    set cts_region_span   500
+    # Regions of 300 um keep the register mean under tree_insertion_max on this die. From the
+    # first synthesis the mean came at 2.834, 2.641, 2.614 and 2.598 ns with regions of 700, 500,
+    # 400 and 300 um, the last with 266 more delay buffers than at 500 um.
+    set cts_region_span   300
     # The 2048x64 is almost two rows tall, so the east column holds one at the north edge and one
     # at the south edge, facing each other across the east band. The weight output leaves from
     # the east band and the north pins sit over the channel between the middle and east columns.
