@@ -825,3 +825,13 @@ Its findings, and the three medium findings of the review of release 1.7:
        whether it lengthens the gate-level limit. If it does, the setting
        goes into ``efw3``'s sign-off configuration with that reason.
      - see the outcome below the table
+
+H2 outcome. We built ``efw`` and ``efw120`` through the clock tree stage
+with ``mirror_by_name`` set, in a clean clone with an empty ``HOME`` and
+build folder (four threads each). Both levels' synthesized netlists, global
+placements, placed, scan and clock tree databases are byte-equal to run
+clean-7's. ``mirror_cells`` flipped 12,820 and 14,611 cells on ``efw`` at
+placement and at the clock tree, and 12,612 and 14,573 on ``efw120``, the
+same counts that ``optimize_mirroring`` gave in run clean-7. Both levels
+therefore flip in name order from this release on. The stages after the
+clock tree were not rebuilt, since they start from an equal database.

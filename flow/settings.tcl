@@ -104,7 +104,10 @@ set tm1_strap_offset  13.6
 # PLACEMENT
 set place_density     0.60
 set place_pad_global  0
-set mirror_by_name    0                     ;# flip cells in name order (mirror_cells.tcl), not by optimize_mirroring
+# Cells are flipped in name order (mirror_cells.tcl). optimize_mirroring takes its candidates in an
+# order that follows object addresses, and flipped 18,446 cells of efw3 in a clean checkout and
+# 18,445 in the working copy from the same placement. On efw and efw120 both give the same flips.
+set mirror_by_name    1
 set placement_guides  {}                    ;# name, register patterns, box kind (place_guides.tcl)
 set guide_east_width  400.0                 ;# um of band B at the east edge that the east kind takes
 set tie_share_radius  80.0                  ;# um from a shared tie cell to each of its loads
@@ -225,9 +228,6 @@ switch $grade {
   efw3 {
     set frozen_die        {3152.52 2101.68}  ;# um, from the first synthesis at three levels
     set capture_keep_size 1
-    # optimize_mirroring flipped 18,446 cells in a clean checkout and 18,445 in the working copy
-    # from the same placement, since its candidate order follows object addresses.
-    set mirror_by_name    1
     # The trim's chains fell apart into one for each leaf and added 476 buffers in the first
     # pass of run efw3-2, so a branch head takes a smaller drive first.
     set trim_resize       1
@@ -245,7 +245,6 @@ switch $grade {
   efw2mp {
     set frozen_die        {}                 ;# until the derivative's RTL freeze
     set capture_keep_size 1
-    set mirror_by_name    1
     set trim_resize       1
     # Regions of 300 um keep the register mean under tree_insertion_max on this die. From the
     # first synthesis the mean came at 2.834, 2.641, 2.614 and 2.598 ns with regions of 700, 500,
