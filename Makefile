@@ -325,9 +325,11 @@ long_stalls:
 	scripts/long_stalls.sh
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
+# A derivative writes its own file, for example make efw2mp_feed_points FEED_FILE=signoff/efw2mp.feed.toml.
+FEED_FILE ?= signoff/efw.feed.toml
 .PHONY: feed_points
 feed_points: $(FLOW_DIR)/2_floorplan.odb
-	ODB=$< OUT=signoff/efw.feed.toml $(OPENROAD) scripts/feed_points.tcl
+	ODB=$< OUT=$(FEED_FILE) $(OPENROAD) scripts/feed_points.tcl
 
 # IDLE POWER
 .PHONY: idle_power
@@ -492,7 +494,8 @@ EFW3_SRC := $(EFW3_DIR)/src
 EFW3_INPUTS := $(METAL_INPUTS) eco/efw3_src.sh eco/efw3.patch
 efw3_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(EFW3_SRC)/design.json"))["files"]))')
 EFW3_MAKE = $(MAKE) --no-print-directory GRADE=efw3 GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(efw3_rtl)" \
-  SYNTH_DIR=$(EFW3_DIR)/synth FLOW_DIR=$(EFW3_DIR)/flow FINAL_DIR=$(EFW3_DIR)/final
+  SYNTH_DIR=$(EFW3_DIR)/synth FLOW_DIR=$(EFW3_DIR)/flow FINAL_DIR=$(EFW3_DIR)/final \
+  FEED_FILE=signoff/efw3.feed.toml
 
 .PHONY: efw3 efw3_src signoff_efw3
 
@@ -524,7 +527,8 @@ EFW2MP_INPUTS := $(EFW3_INPUTS) eco/efw2mp_src.sh eco/efw2mp.patch eco/efw2mp_be
   $(sort $(wildcard tests/cases/efw2mp/*.json))
 efw2mp_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(EFW2MP_SRC)/design.json"))["files"]))')
 EFW2MP_MAKE = $(MAKE) --no-print-directory GRADE=efw2mp GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(efw2mp_rtl)" \
-  SYNTH_DIR=$(EFW2MP_DIR)/synth FLOW_DIR=$(EFW2MP_DIR)/flow FINAL_DIR=$(EFW2MP_DIR)/final
+  SYNTH_DIR=$(EFW2MP_DIR)/synth FLOW_DIR=$(EFW2MP_DIR)/flow FINAL_DIR=$(EFW2MP_DIR)/final \
+  FEED_FILE=signoff/efw2mp.feed.toml
 
 .PHONY: efw2mp efw2mp_src signoff_efw2mp
 

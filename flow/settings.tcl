@@ -250,6 +250,9 @@ switch $grade {
     # first synthesis the mean came at 2.834, 2.641, 2.614 and 2.598 ns with regions of 700, 500,
     # 400 and 300 um, the last with 266 more delay buffers than at 500 um.
     set cts_region_span   300
+    # Region roots stack their sg13g2_buf_16 repeaters in band A's first rows above u_lb0_3's
+    # pins, so five input pins found no free site within 10 um along the row (first trial).
+    set sram_diode_shift  24.0
     # The 2048x64 is almost two rows tall, so the east column holds one at the north edge and one
     # at the south edge, facing each other across the east band. The weight output leaves from
     # the east band and the north pins sit over the channel between the middle and east columns.

@@ -2,7 +2,8 @@
 # propagated clocks and the functional constraints.
 # ODB=<database> [SPEF=<extracted parasitics>] FLOW_DIR=<flow folder> GRADE=efw3|efw2mp
 #   GRADE_FILES=<kit update files> openroad -no_init -no_splash -exit scripts/timing_classes.tcl
-# Without SPEF the wires are estimated from placement, as at the clock tree stage.
+# Without SPEF the wires are estimated from placement, as at the clock tree stage, or with
+# GLOBAL_ROUTE=1 from a new global route of the database, as at the global route stage.
 set flow_corners {slow}
 source [file join [file dirname [info script]] .. flow load.tcl]
 read_db $::env(ODB)
@@ -13,6 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $wire_rc_file
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_corner_spef $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+  source [file join [file dirname [info script]] .. flow route_setup.tcl]
+  set_route_adjustments
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
