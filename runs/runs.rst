@@ -25,7 +25,9 @@ three-level derivative at 9.708 ns, also on the kit update from synthesis
 on. Its first pair of rows has the clock tree in 1 mm regions, the second
 in 500 um regions. Run efw3-3's stages up to detailed routing are clean-7's,
 built at commit 864d7b0. Run efw3-4 flips cells in name order, and its
-stages up to detailed routing equal run efw3-2's byte for byte.
+stages up to detailed routing equal run efw3-2's byte for byte. The efw2mp
+rows are the two-megapixel derivative at 9.708 ns, on the kit update from
+synthesis on, with its clock tree in 300 um regions.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -105,4 +107,6 @@ clean-8    9d25e05  2       kit ECO      +0.568 (sign-off)      +6.112 (flow)   
 clean-8    9d25e05  2       metal ECO    +0.438 (sign-off)      +5.967 (flow)          +0.044        n/a       0    819,327     release-1.7.rst
 clean-8    9d25e05  2       efw120 ECO   +0.096 (sign-off)      +3.796 (flow)          +0.051        0         0    810,471     release-1.7.rst
 clean-8    9d25e05  3       efw3 ECO     +0.157 (sign-off)      +5.993 (flow)          +0.046        0         0    1,143,114   release-1.7.rst
+efw2mp-1   1699a48  3       clock tree   +0.083 / 0             +5.072 / 0             +0.047        n/a       n/a  1,129,284   efw2mp-1.rst
+efw2mp-1   1699a48  3       global rte   -0.084 / -0.084        +4.918 / 0             -0.114        0         n/a  1,135,029   efw2mp-1.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
