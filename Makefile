@@ -192,15 +192,15 @@ timing_table: $(FINAL_DIR)/efw.odb
 	test $$(wc -l < $(FLOW_DIR)/timing_table.txt) -eq 24
 
 # SIGN-OFF
-# The frozen database, its two ECOs, the 120 MHz grade and the three-level derivative are built to
+# The frozen database, its two ECOs, the 120 MHz grade and the two derivatives are built to
 # GDS, sign-off judges each with its own configuration, and the project's own checks run on each.
 # Every step runs, and a target fails at its end if any step failed. Each recording run rewrites only its own variant's rows of
 # runs/signoff.csv.
 PYTHON_EXE ?= python3
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff signoff_base signoff_eco signoff_metal signoff_efw120 signoff_efw3
+.PHONY: signoff signoff_base signoff_eco signoff_metal signoff_efw120 signoff_efw3 signoff_efw2mp
 signoff:
-	$(MAKE) -j 5 signoff_base signoff_eco signoff_metal signoff_efw120 signoff_efw3
+	$(MAKE) -j 6 signoff_base signoff_eco signoff_metal signoff_efw120 signoff_efw3 signoff_efw2mp
 
 define signoff_steps
 @mkdir -p build/signoff; failed=""; \
@@ -227,7 +227,7 @@ signoff_metal: metal metal_synth
 # HAND-OFF VIEWS
 # VARIANT=eco reads the ECO database, whose parasitics come from the kit update's extraction rules.
 # VARIANT=efw120 reads the 120 MHz grade's database with its settings, functional SDC and sources,
-# and VARIANT=efw3 the three-level derivative's.
+# VARIANT=efw3 the three-level derivative's and VARIANT=efw2mp the two-megapixel derivative's.
 VARIANT ?= base
 VIEWS_ENV :=
 ifeq ($(VARIANT),eco)
@@ -248,11 +248,16 @@ VIEWS_SOURCE := build/efw3/final
 VIEWS_DIR    := build/efw3/views
 RCX_RULES    ?= build/eco/rcx_raised.rules
 VIEWS_ENV    := GRADE=efw3 FUNC_SDC=constraints/func.sdc DESIGN_JSON=build/efw3/src/design.json
+else ifeq ($(VARIANT),efw2mp)
+VIEWS_SOURCE := build/efw2mp/final
+VIEWS_DIR    := build/efw2mp/views
+RCX_RULES    ?= build/eco/rcx_raised.rules
+VIEWS_ENV    := GRADE=efw2mp FUNC_SDC=constraints/func.sdc DESIGN_JSON=build/efw2mp/src/design.json
 else ifeq ($(VARIANT),base)
 VIEWS_SOURCE := $(FINAL_DIR)
 VIEWS_DIR    := build/views
 else
-$(error VARIANT is base, eco, metal, efw120 or efw3)
+$(error VARIANT is base, eco, metal, efw120, efw3 or efw2mp)
 endif
 RCX_RULES ?=
 THREADS ?= 3

@@ -77,6 +77,10 @@ step vectors vectors_fresh
 step efw3_src make efw3_src eco_rules
 start efw3_function signoff run signoff/efw3.toml --only lock,design,bench \
   --out build/signoff/ci-efw3-function -j 3
+# The two-megapixel derivative's bench on its patched copies, with every case at 1920 pixels.
+step efw2mp_src make efw2mp_src
+start efw2mp_function signoff run signoff/efw2mp.toml --only lock,design,bench \
+  --out build/signoff/ci-efw2mp-function -j 3
 step signoff_function signoff run signoff/efw.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "$JOBS"
 # The revised block's bench on its patched copies, with the revision 2 cases.
@@ -100,8 +104,14 @@ step efw3_early signoff run signoff/efw3.toml --early build/efw3/synth/efw.v \
   --out build/signoff/ci-efw3-early -j "$JOBS"
 finish efw3_function
 
-# The synthesized netlists and placed databases of efw, efw120 and efw3 against the release
-# build's digests, so that a flow change or a step that does not repeat shows at the landing.
+# The two-megapixel derivative is synthesized, not placed, and its constraints are read on that netlist.
+step efw2mp_synth make efw2mp_synth
+step efw2mp_early signoff run signoff/efw2mp.toml --early build/efw2mp/synth/efw.v \
+  --out build/signoff/ci-efw2mp-early -j "$JOBS"
+finish efw2mp_function
+
+# The synthesized netlists and placed databases of efw, efw120 and efw3, and the derivative
+# efw2mp's synthesized netlist, against the release build's digests, so that a flow change or a step that does not repeat shows at the landing.
 step digests scripts/digests.sh check
 
 # The sign-off feed points must follow the floorplan.
@@ -273,7 +283,7 @@ digest_changed() {
   local folder=$CI_DIR/digests_bad
   local file
   for file in synth/efw.v flow/3_place.odb efw120/synth/efw.v efw120/flow/3_place.odb \
-    efw3/synth/efw.v efw3/flow/3_place.odb; do
+    efw3/synth/efw.v efw3/flow/3_place.odb efw2mp/synth/efw.v; do
     mkdir -p "$folder/$(dirname "$file")"
     ln -sf "$(pwd)/build/$file" "$folder/$file"
   done

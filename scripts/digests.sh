@@ -7,7 +7,7 @@ mode=${1:-check}
 root=${2:-build}
 list=flow/digests.txt
 
-# RELEASED DATABASES THROUGH PLACEMENT
+# RELEASED DATABASES THROUGH PLACEMENT, AND THE DERIVATIVE'S NETLIST
 files=(
   synth/efw.v
   flow/3_place.odb
@@ -15,6 +15,7 @@ files=(
   efw120/flow/3_place.odb
   efw3/synth/efw.v
   efw3/flow/3_place.odb
+  efw2mp/synth/efw.v
 )
 
 case $mode in
@@ -23,7 +24,8 @@ case $mode in
       [ -f "$root/$file" ] || { echo "DIGESTS FAIL $root/$file is missing"; exit 1; }
     done
     {
-      echo "# SHA-256 of the synthesized netlists and placed databases of the release build."
+      echo "# SHA-256 of the synthesized netlists and placed databases of the release build, and of"
+      echo "# the two-megapixel derivative's synthesized netlist."
       echo "# Written by scripts/digests.sh write; a change here is a flow change."
       for file in "${files[@]}"; do
         echo "$(sha256sum < "$root/$file" | cut -c1-64)  $file"
