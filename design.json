@@ -60,6 +60,7 @@
       "+test=framing",
       "+test=config",
       "+test=resets +seed=1",
+      "+test=lastbeat",
       "+test=stream"
     ],
     "timescale": "1ns/1ps",

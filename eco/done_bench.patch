@@ -37,15 +37,15 @@
        fail($sformatf("%s/status.hex is unreadable or out of range", folder));
        return;
      end
-@@ -511,6 +514,7 @@
-     if (core_armed) begin
+@@ -522,6 +525,7 @@
        core_protocol();
        check_ready_release();
+       check_last_ready();
 +      watch_flush_end();
        if (s_axis_tvalid && s_axis_tready)
          take_input();
        if (m_axis_tvalid && m_axis_tready)
-@@ -547,6 +551,7 @@
+@@ -558,6 +562,7 @@
      core_window = core_low_edges >= 3 && (!rst_n || core_high_edges <= 4);
      if (!rst_n && core_low_edges == 3) begin
        core_resets++;
@@ -53,7 +53,7 @@
        flush_pending = 0;
        if (core_armed)
          scoreboard_reset();
-@@ -798,6 +803,7 @@
+@@ -831,6 +836,7 @@
    logic [31:0] read_value [8];
    logic [31:0] read_mask [8];
    logic [1:0]  read_resp [8];
@@ -61,7 +61,7 @@
    int          read_head = 0;
    int          read_count = 0;
  
-@@ -878,6 +884,7 @@
+@@ -911,6 +917,7 @@
      if (!s_axil_aresetn && axil_low_edges == 3) begin
        // Registers return to reset values and transfers in progress are dropped.
        axil_resets++;
@@ -69,7 +69,7 @@
        shadow_reset();
        aw_held = 0;
        w_held = 0;
-@@ -971,6 +978,7 @@
+@@ -1004,6 +1011,7 @@
        w_total++;
      end
      if (aw_held && w_held) begin
@@ -77,7 +77,7 @@
        apply_write(aw_held_address, w_held_data, w_held_strobes);
        aw_held = 0;
        w_held = 0;
-@@ -983,6 +991,7 @@
+@@ -1016,6 +1024,7 @@
    function automatic void expect_read(input logic [11:0] address);
      int slot = (read_head + read_count) % 8;
      read_address[slot] = address;
@@ -85,7 +85,7 @@
      read_resp[slot] = OKAY;
      read_mask[slot] = 32'hFFFF_FFFF;
      case (register_kind(address))
-@@ -1008,6 +1017,8 @@
+@@ -1041,6 +1050,8 @@
      int slot = read_head;
      read_head = (read_head + 1) % 8;
      read_count--;
@@ -94,7 +94,7 @@
      checks++;
      if (s_axil_rresp != read_resp[slot] || (s_axil_rdata & read_mask[slot]) != (read_value[slot] & read_mask[slot]))
        fail($sformatf("read of 0x%03h returned 0x%08h response %0d, expected 0x%08h (mask 0x%08h) response %0d",
-@@ -1023,6 +1034,58 @@
+@@ -1056,6 +1067,58 @@
      shadow[address[6:2]] = kind == KIND_NONE ? shadow[address[6:2]] : (shadow[address[6:2]] & ~mask) | (data & mask);
    endfunction
  
@@ -153,7 +153,7 @@
    // REGISTER PORT MASTER
    initial begin
      s_axil_awaddr = '0;
-@@ -2145,6 +2208,237 @@
+@@ -2217,6 +2280,237 @@
      expect_status(32'(status_expected), STATUS_BITS, "STATUS at the end");
    endtask
  
@@ -391,7 +391,7 @@
    // RUN
    function automatic void finish_run();
      if (finished)
-@@ -2185,6 +2479,7 @@
+@@ -2258,6 +2552,7 @@
        "framing":  run_framing();
        "config":   run_config();
        "resets":   run_resets();
@@ -399,7 +399,7 @@
        default:    fail({"unknown test '", test_name, "'"});
      endcase
  
-@@ -2193,6 +2488,8 @@
+@@ -2266,6 +2561,8 @@
      checks++;
      if (source_index != beat_total)
        fail($sformatf("%0d of %0d beats were sent", source_index, beat_total));

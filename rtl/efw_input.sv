@@ -274,8 +274,19 @@ module efw_input
   // little time to reach it. The kept wire holds the registered terms apart, so that
   // tvalid passes one OR gate only.
   (* keep *) logic if_wake;
+  logic last_wait;
 
-  assign if_wake = port_valid | skid_valid | status_flush | flush_due | advance | out_busy | clear_pending | reset_window;
+  // While the last beat is due, ready toggles on every edge, so the gate stays open. The
+  // term is registered like the others; in its first cycle the beat that raised last_due
+  // still holds the gate through port_valid or skid_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      last_wait <= 1'b0;
+    else
+      last_wait <= last_due;
+  end
+
+  assign if_wake = port_valid | skid_valid | status_flush | flush_due | advance | out_busy | clear_pending | reset_window | last_wait;
   assign if_enable = s_axis_tvalid | if_wake;
 
 endmodule

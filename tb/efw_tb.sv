@@ -381,6 +381,7 @@ module efw_tb;
   int  source_blanking = 0;     // clocks without tvalid before a tuser beat
   int  source_idle = 0;
   bit  source_wait_ready = 0;   // first beat only when s_axis_tready is high
+  int  source_last_pause = 0;   // clocks without tvalid before each whole frame's last beat
   bit  source_started = 0;
 
   initial begin
@@ -416,6 +417,8 @@ module efw_tb;
       offer = 0;
     if (offer && source_wait_ready && !source_started && !s_axis_tready)
       offer = 0;
+    if (offer && source_last_pause > 0 && source_idle < source_last_pause && last_beat_of_frame(source_index))
+      offer = 0;
 
     if (offer) begin
       s_axis_tvalid = 1'b1;
@@ -432,6 +435,13 @@ module efw_tb;
       s_axis_tlast = next_random(junk_random) % 4 == 0;
       source_idle++;
     end
+  endfunction
+
+  function automatic bit last_beat_of_frame(input int index);
+    for (int f = 0; f < frame_total; f++)
+      if (frame_cut[f] == 0 && index == frame_tuser[f] + frame_lines[f] * WIDTH - 1)
+        return 1;
+    return 0;
   endfunction
 
   task automatic wait_sent(input int limit);
@@ -511,6 +521,7 @@ module efw_tb;
     if (core_armed) begin
       core_protocol();
       check_ready_release();
+      check_last_ready();
       if (s_axis_tvalid && s_axis_tready)
         take_input();
       if (m_axis_tvalid && m_axis_tready)
@@ -600,6 +611,28 @@ module efw_tb;
         ready_watch = s_axis_tready;
       end
     end
+  endfunction
+
+  // While a whole frame's last beat is due and no beat is offered, s_axis_tready is low for
+  // one cycle after each cycle in which it was high. With the sink always ready the skid
+  // buffer has room, so ready is high again after each low cycle, and it alternates.
+  bit       last_ready_watch = 0;
+  bit       last_due_before = 0;      // the last beat was due in the cycle before, with no beat offered
+  bit       last_ready_before = 0;
+  int       last_ready_checks = 0;
+
+  function automatic void check_last_ready();
+    bit due = last_ready_watch && rst_n && in_frame >= 0 && !flush_pending && frame_cut[in_frame] == 0
+              && source_index == frame_tuser[in_frame] + frame_lines[in_frame] * WIDTH - 1;
+    if (due && last_due_before) begin
+      checks++;
+      last_ready_checks++;
+      if (s_axis_tready == last_ready_before)
+        fail($sformatf("last beat of frame %0d due: s_axis_tready %0b in two cycles in a row with no beat offered, expected it to alternate",
+                       in_frame, s_axis_tready));
+    end
+    last_due_before = due && !s_axis_tvalid;
+    last_ready_before = s_axis_tready;
   endfunction
 
   function automatic void take_input();
@@ -1443,6 +1476,45 @@ module efw_tb;
     expect_status(32'(status_expected), STATUS_BITS, "STATUS after the stalled frames");
   endtask
 
+  // TEST: LAST BEAT
+  // The source holds back each frame's last beat for LAST_PAUSE clocks with the sink always
+  // ready, long enough for the datapath and the output FIFO to go idle.
+  localparam int LAST_PAUSE = 40;
+
+  task automatic run_last_beat();
+    bit loaded;
+    int whole = 0;
+    load_vectors("stalls", "", loaded);
+    if (!loaded)
+      return;
+    budget = run_budget(2);
+    initial_reset();
+
+    sink_mode = 0;
+    source_last_pause = LAST_PAUSE;
+    last_ready_watch = 1;
+    program_set(0);
+    commit();
+    source_limit = beat_total;
+    for (int f = 1; f < frame_total; f++) begin
+      wait_frame_taken(f - 1);
+      wait_cycles(100);
+      program_set(f);
+      commit();
+    end
+    wait_sent(beat_total);
+    wait_frame_out(frame_total - 1);
+    wait_flush_end(frame_total - 1, 0);
+    last_ready_watch = 0;
+
+    for (int f = 0; f < frame_total; f++)
+      whole += frame_cut[f] == 0;
+    check(last_ready_checks >= whole * (LAST_PAUSE - 2),
+          $sformatf("s_axis_tready checked in %0d cycles of last-beat pauses, expected at least %0d", last_ready_checks,
+                    whole * (LAST_PAUSE - 2)));
+    expect_status(32'(status_expected), STATUS_BITS, "STATUS after the frames");
+  endtask
+
   // TEST: REGISTERS
   // A write with one handshake far ahead of the other leaves the held index
   // of one request beside the held data of another. The register read back
@@ -2181,6 +2253,7 @@ module efw_tb;
       "workload": run_workload("workload", 1);
       "stream":   run_workload("stream", 0);
       "stalls":   run_stalls();
+      "lastbeat": run_last_beat();
       "regs":     run_regs();
       "framing":  run_framing();
       "config":   run_config();
