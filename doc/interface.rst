@@ -72,19 +72,21 @@ Stream behaviour
   the flush and outside reset. In wait and frame states a beat is taken in the
   cycle it is offered while the datapath keeps up, also after an idle gap.
 - The block takes one beat per clock inside a frame while ``m_axis_tready`` is
-  high. A stalled sink fills the output FIFO and then stops the input. No beat
-  is lost or repeated on either port.
+  high. A stalled sink fills the output FIFO and then stops the input. After
+  a stall, ``s_axis_tready`` is high again after the second consecutive edge
+  with ``m_axis_tready`` high. No beat is lost or repeated on either port.
 - ``s_axis_tready`` is low from the cycle after a frame's last beat until
   the flush that follows it ends. While the last beat is due, ready is low for
-  one cycle after each cycle in which it was high and no beat came, so a
-  source that pauses just before the last beat can see ready toggle. A source
-  that leaves at least 19,216 clocks between frames (28,816 in revision 4)
-  is not stalled.
+  one cycle after each cycle in which it was high, whether or not a beat
+  came, so a source that pauses just before the last beat sees ready toggle,
+  and a ``tuser`` beat taken in place of the last beat is followed by one
+  cycle with ready low. A source that leaves at least 19,216 clocks between
+  frames (28,816 in revision 4) is not stalled.
 - Output row ``r`` of a frame has left (its ``tlast`` beat transferred) before
   the last beat of input row ``r + 15`` is accepted.
 - Beats before a frame's ``tuser`` are dropped. A ``tuser`` in mid-frame
-  abandons the frame (plan, Framing). ``tlast`` errors are counted, never
-  acted on.
+  abandons the frame (plan, Framing). ``tlast`` errors set
+  ``STATUS.LINE_ERR`` and are never acted on.
 
 These rules hold in every revision. The third level adds no rows to the
 latency or the flush, so revision 3 keeps the latency rule and the gap between
@@ -135,8 +137,12 @@ offset  register         field     bits   access  reset       meaning
                          DONE      3      W1C     0           a frame's flush has ended (revisions 2
                                                               to 4; reads 0 and ignores writes in
                                                               revision 1)
-                         BUSY      8      RO      0           a frame or its flush is in progress
-                         FLUSH     9      RO      0           the flush is in progress
+                         BUSY      8      RO      0           a frame or its flush is in progress.
+                                                              Rises on the core edge after the edge
+                                                              that takes a frame's ``tuser`` beat
+                         FLUSH     9      RO      0           the flush is in progress. Rises on the
+                                                              core edge after the edge that takes the
+                                                              frame's last beat
 0x00C   ``FRAME_LINES``  LINES     10:2   RW      240         frame height in units of 4 lines (reset
                                                               270 in revision 4)
 0x010   ``GAINS``        G0        7:0    RW      86          level-0 gain, 6 fractional bits
@@ -170,7 +176,8 @@ with SLVERR. Writes to read-only bits are ignored with OKAY.
 The status bits are read as they stand before the ``s_axil_aclk`` edge that
 loads ``rdata`` (edge 1 of the read). A write to ``STATUS`` acts on the
 sticky bits on the first core edge after the ``s_axil_aclk`` edge on which
-its ``bvalid`` rises.
+its ``bvalid`` rises. A beat sets ``LINE_ERR``, ``ABORT`` or ``DROPPED`` on
+the core edge after the edge that takes it.
 
 
 Frame completion (revisions 2 to 4)
@@ -186,7 +193,8 @@ DONE covers the input side only. With ``m_axis_tready`` held high, the
 frame's last weight beat has been transferred before DONE rises. A stalled
 sink can leave the last weight beats of the frame, its final ``tlast`` among
 them, in the output FIFO after DONE has risen, so a host that needs the whole
-weight frame also waits for that ``tlast``.
+weight frame also waits for that ``tlast``. The output FIFO holds 8 weight
+beats, so at most 8 remain after DONE.
 
 When frames follow each other with no gap, the next ``tuser`` beat is taken on
 the core edge after the DONE edge and ``BUSY`` rises one edge later. ``BUSY``
@@ -217,7 +225,10 @@ a second write before ``bready``              not accepted until the response is
 byte strobes                                  only enabled bytes of RW fields change; W1S and
                                                    W1C bits act only with their byte enabled
 commit while a load takes place (both on one  the load takes the earlier committed set; the
-edge)                                         new commit stays pending for the next frame
+edge)                                         new commit stays pending for the next frame.
+                                              The load is on the third core edge after the
+                                              edge that takes the ``tuser`` beat, later
+                                              while a stalled sink holds the datapath
 commit in mid-frame                           the current frame keeps its settings; the next
                                                    frame's ``tuser`` loads the new set
 writes after a commit, before the next frame  never reach the datapath without another commit
@@ -235,8 +246,8 @@ two commits before a frame start              the later committed set is loaded
 ``s_axil_aresetn`` while a commit is pending  the commit is cancelled; the datapath keeps
                                                    its copy
 ``rst_n`` while the register port is busy     the register port completes normally; the core
-                                                   copy is reloaded from the committed set at the
-                                                   core's release
+                                                   copy is reloaded from the committed set on the
+                                                   fourth core edge that sees ``rst_n`` high
 ``rst_n`` alone in mid-frame or in a flush    DONE is cleared with the other sticky bits as
                                                    the core logic enters reset, and the cut frame
                                                    sets none; the next whole frame after the
@@ -251,8 +262,10 @@ Reset behaviour at the ports
 ----------------------------
 
 Each reset pin must stay low for at least 5 rising edges of its own clock with
-both clocks running. The outputs of a port fall one edge before its logic
-enters reset and are released one edge after its logic leaves reset.
+both clocks running. A port's outputs fall after the second edge of its clock
+that sees the pin low, and its logic enters reset on the third. At release
+the logic leaves reset on the third edge that sees the pin high, and the
+outputs may rise on the fourth.
 
 ===================  ========================================================================
 reset                ports
@@ -265,7 +278,8 @@ reset                ports
 ===================  ========================================================================
 
 The first transfer offered in the first cycle after either port's outputs
-are released is accepted normally.
+are released is accepted normally. While the core logic is in reset,
+``CTRL.COMMIT`` may read either value.
 
 
 Revisions

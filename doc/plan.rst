@@ -136,9 +136,10 @@ Upsampling
 Recombination
   With 8-bit gains ``g0``, ``g1``, ``g2`` (6 fractional bits),
   ``out = min(1023, (g0 W0 + g1 U1 + g2 U2 + 32) >> 6)``.
-  The reset gains are 86, 85 and 85, whose sum of 256 maps the 8-bit weight
-  range onto 10 bits. With ``LEVELS = 2`` there is no level 2 and the ``g2``
-  term is zero.
+  The reset gains are 86, 85 and 85. With three levels their sum of 256 maps
+  the 8-bit weight range onto 10 bits. With ``LEVELS = 2`` there is no level 2
+  and the ``g2`` term is zero. At two levels the reset gains map 0..255 onto
+  0..681, and firmware sets ``GAINS`` for the full range.
 
 
 Edges
@@ -326,14 +327,20 @@ gate                   clocks                                     enable
 =====================  =========================================  ===========
 
 The interface gate is enabled while any of these holds: ``s_axis_tvalid``,
-a beat held in the skid buffer, the flush state, ``advance``, a datapath
-output waiting to enter the FIFO, a beat in the FIFO, a status clear
-pending, and the reset window (from the synchronized reset request until the
-first edge after release, so that the ready outputs and the core copy are
-updated). A beat offered after any idle gap is therefore taken at once, the
-FIFO drains while the datapath stands, and the flush always runs to its end.
-With the stream stalled and the FIFO empty, only the reset synchronizers, the
-gate enables and the register port see the clock.
+a beat held in the port register or the skid buffer, the flush state,
+``advance``, a datapath output waiting to enter the FIFO, a beat in the FIFO,
+a status clear pending, the reset window (from the synchronized reset request
+until the first edge after release, so that the ready outputs and the core
+copy are updated), and the cycle after any cycle in which a frame's last beat
+is due. The last term keeps the gate open while that beat is awaited, because
+``s_axis_tready`` toggles on every edge in that state. It is registered like
+the others, and in the first cycle in which the beat is due the beat that made
+it due still holds the gate open from the port register or the skid buffer. A
+beat offered after any idle gap is therefore taken at once, the FIFO drains
+while the datapath stands, and the flush always runs to its end. With the
+stream stalled and the FIFO empty, only the reset synchronizers, the gate
+enables and the register port see the clock, unless the stall falls just
+before a frame's last beat.
 
 We call a core cycle quiet when both resets have been released for at least
 eight edges of their clocks, no beat is offered, ``s_axis_tready`` is high,
