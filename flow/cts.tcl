@@ -42,9 +42,20 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
+proc on_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
 # Point moved off the macros, in DBU
 proc open_point {x y} {
   global macro_boxes core dbu
+  set start_x $x
+  set start_y $y
   foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
@@ -55,6 +66,23 @@ proc open_point {x y} {
       2 { set y $y0 }
       3 { set y $y1 }
     }
+  }
+
+  # Two SRAMs that face each other across a gap narrower than twice the clearance push a point
+  # from one keep-out into the other, and legalization then has no row within reach. Such a
+  # point goes to the nearest keep-out edge that lies on no macro.
+  if {[on_macro $x $y]} {
+    set best {}
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      foreach point [list [list $x0 $start_y] [list $x1 $start_y] [list $start_x $y0] [list $start_x $y1]] {
+        lassign $point px py
+        if {[on_macro $px $py]} continue
+        set distance [expr {abs($px - $start_x) + abs($py - $start_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+      }
+    }
+    lassign $best distance x y
   }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4 * $dbu)}]
