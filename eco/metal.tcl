@@ -381,8 +381,10 @@ set done_term     [gate inv   u_regs.read_value_3_done [list $done_term_n] [list
 rewire $term_3_pin $done_term
 
 # SCAN CHAINS
-# Each new flop goes into the chain right after the register that it sits by. The next flop's
-# scan input, reached from that register's Q through buffers only, moves to the new flop.
+# Each new flop goes into the chain right before the register that it sits by, and takes over
+# that register's scan input. The register's own scan output may run far to the next flop, over
+# diodes that the flow placed, while a spare has none and no diode may be added here.
+
 # The scan input or scan_out port that a net reaches through buffers only, or "".
 proc scan_next {net {depth 0}} {
   foreach bterm [$net getBTerms] {
@@ -403,19 +405,16 @@ proc scan_next {net {depth 0}} {
   return ""
 }
 
-proc stitch_after {flop neighbour} {
-  set scan_input [scan_next [pin_net $neighbour Q]]
-  if {$scan_input eq "" || ![string match *_p_odb__dbITerm $scan_input]} {
-    puts stderr "METAL no scan successor after [$neighbour getName]"
-    exit 1
-  }
-  rewire [$flop findITerm SCD] [$scan_input getNet]
+proc stitch_before {flop neighbour} {
+  set scan_input [$neighbour findITerm SCD]
+  set from [$scan_input getNet]
+  rewire [$flop findITerm SCD] $from
   rewire $scan_input [pin_net $flop Q]
-  puts "METAL scan [$neighbour getName] -> [$flop getName] -> [[$scan_input getInst] getName]"
+  puts "METAL scan [$from getName] -> [$flop getName] -> [$neighbour getName]"
 }
 
-stitch_after $mask_3_flop $mask_2_flop
-stitch_after $done_flop $status_2_flop
+stitch_before $mask_3_flop $mask_2_flop
+stitch_before $done_flop $status_2_flop
 
 proc endpoint_slack {flop kind corner} {
   set pin [get_pins [string map {\\ {}} [$flop getName]]/D]
