@@ -152,14 +152,17 @@ ECO_PASSES ?= 3
 export ECO_PASSES
 eco_route: $(FLOW_DIR)/7_eco.odb
 
+# ECO_SIZE=1 adds a last step that sizes up slow drivers on paths still under the setup margin.
+ECO_SIZE ?=
 $(FLOW_DIR)/stamps/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES) $(SDC_INPUTS),ECO_PASSES=$(ECO_PASSES))
+	$(call hash_stamp,$(FLOW_DIR)/7_route.odb flow/route_eco.tcl flow/clock_trim.tcl flow/route_setup.tcl flow/load.tcl flow/wire_rc.tcl flow/settings.tcl $(GRADE_FILES) $(SDC_INPUTS) $(if $(ECO_SIZE),flow/route_size.tcl),ECO_PASSES=$(ECO_PASSES)$(if $(ECO_SIZE), ECO_SIZE))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	for pass in $$(seq 1 $(ECO_PASSES)); do \
 	  name=7_eco$$pass; if [ $$pass -eq $(ECO_PASSES) ]; then name=7_eco; fi; \
 	  ECO_PASS=$$pass $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(FLOW_DIR)/$$name.log; \
 	done
+	$(if $(ECO_SIZE),$(OPENROAD) flow/route_size.tcl 2>&1 | tee $(FLOW_DIR)/7_size.log)
 
 # FINAL DATABASE, NETLIST AND GDS
 FINAL_DIR ?= build/final
@@ -498,7 +501,7 @@ EFW3_DIR := build/efw3
 EFW3_SRC := $(EFW3_DIR)/src
 EFW3_INPUTS := $(METAL_INPUTS) eco/efw3_src.sh eco/efw3.patch
 efw3_rtl = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(EFW3_SRC)/design.json"))["files"]))')
-EFW3_MAKE = $(MAKE) --no-print-directory GRADE=efw3 GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(efw3_rtl)" \
+EFW3_MAKE = $(MAKE) --no-print-directory GRADE=efw3 GRADE_FILES="$(GRADE_KIT)" RTL_FILES="$(efw3_rtl)" ECO_SIZE=1 \
   SYNTH_DIR=$(EFW3_DIR)/synth FLOW_DIR=$(EFW3_DIR)/flow FINAL_DIR=$(EFW3_DIR)/final \
   FEED_FILE=signoff/efw3.feed.toml
 
