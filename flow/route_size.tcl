@@ -58,6 +58,132 @@ dict for {name change} $sized {
 }
 puts "SIZE [dict size $sized] drivers sized up on paths under $size_margin ns"
 
+# OPEN NETS
+# In efw3's third ECO pass no resistor of the extracted tie net spare_g03_low_2 joined the
+# tie's branch to its other five pins, so sign-off's parasitics check failed on it, while LVS
+# passed. Routing the net again gave the same wires. The pins that extraction leaves apart
+# from their driver therefore move to the spare tie of the same group and kind with the
+# fewest loads, and any other open net is routed again.
+proc spef_root {parents node} {
+  upvar $parents parent
+  while {[info exists parent($node)]} { set node $parent($node) }
+  return $node
+}
+proc open_nets {spef} {
+  set names [dict create]
+  set open [dict create]
+  set net ""
+  set file [open $spef]
+  while {[gets $file line] >= 0} {
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+      "*D_NET" {
+        set net [lindex $fields 1]
+        set pins {}
+        set driver ""
+        array unset parent
+      }
+      "*I" - "*P" {
+        if {$net ne ""} {
+          lappend pins [lindex $fields 1]
+          if {[lindex $fields 2] eq "O"} { set driver [lindex $fields 1] }
+        }
+      }
+      "*END" {
+        if {$net ne "" && [llength $pins] > 1} {
+          set roots [lsort -unique [lmap pin $pins {spef_root parent $pin}]]
+          if {[llength $roots] > 1} {
+            set apart {}
+            if {$driver ne ""} {
+              set root [spef_root parent $driver]
+              foreach pin $pins {
+                if {[spef_root parent $pin] eq $root} continue
+                regexp {^(\*[0-9]+):(.+)$} $pin -> id term
+                lappend apart [list $id $term]
+              }
+            }
+            dict set open $net $apart
+          }
+        }
+        set net ""
+      }
+      default {
+        if {$net eq "" && [regexp {^(\*[0-9]+) (.+)$} $line -> id name]} {
+          dict set names $id $name
+        } elseif {$net ne "" && [info exists resistors] && [llength $fields] >= 4} {
+          set a [spef_root parent [lindex $fields 1]]
+          set b [spef_root parent [lindex $fields 2]]
+          if {$a ne $b} { set parent($a) $b }
+        }
+      }
+    }
+    if {[lindex $fields 0] eq "*RES"} { set resistors 1 }
+    if {[lindex $fields 0] in {"*CAP" "*D_NET" "*END"}} { unset -nocomplain resistors }
+  }
+  close $file
+  set result [dict create]
+  dict for {id apart} $open {
+    dict set result [dict get $names $id] [lmap pin $apart {
+      list [dict get $names [lindex $pin 0]] [lindex $pin 1]
+    }]
+  }
+  return $result
+}
+
+proc net_loads {net} {
+  return [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+}
+
+set reroute {}
+dict for {name apart} [open_nets $flow_dir/7_eco.spef] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts stderr "SIZE no net $name in the database"
+    exit 1
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
+  }
+  set target ""
+  if {$tie ne "" && [regexp {^(spare_g[0-9]+_tie_)[0-9]+$} [$tie getName] -> group] && [llength $apart] > 0} {
+    foreach other [$block getInsts] {
+      if {$other eq $tie || ![string match ${group}* [$other getName]]} continue
+      if {[$other getMaster] ne [$tie getMaster]} continue
+      set other_net [[lindex [lmap iterm [$other getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+      if {$other_net eq "NULL" || [net_loads $other_net] + [llength $apart] > 8} continue
+      if {$target eq "" || [net_loads $other_net] < [net_loads $target]} { set target $other_net }
+    }
+  }
+  foreach pin $apart {
+    if {[$block findInst [lindex $pin 0]] eq "NULL"} { set target "" }
+  }
+  if {$target ne ""} {
+    foreach pin $apart {
+      lassign $pin inst_name term
+      set iterm [[$block findInst $inst_name] findITerm $term]
+      $net setDoNotTouch 0
+      $target setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $target
+      $net setDoNotTouch 1
+      $target setDoNotTouch 1
+    }
+    puts "SIZE $name: [llength $apart] pins apart from its tie move to [$target getName]"
+    lappend reroute $name [$target getName]
+    continue
+  }
+  # Reconnecting a pin marks the net for the incremental global route.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch $held
+  puts "SIZE $name is open in extraction and is routed again"
+  lappend reroute $name
+}
+
 # LEGALIZE AND ROUTE THE CHANGES
 # Unchanged cells are locked while the sized ones are legalized, and every net that meets a
 # sized or moved cell is routed again.
@@ -74,6 +200,10 @@ foreach inst $locked {
 check_placement -verbose
 
 set changed [dict create]
+foreach name $reroute {
+  set net [$block findNet $name]
+  dict set changed [$net getName] $net
+}
 dict for {name value} [cell_state] {
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $value} continue
   foreach iterm [[$block findInst $name] getITerms] {
