@@ -236,6 +236,10 @@ TopMetal2 straps comes on top and belongs to the chip's budget.
 Power figures by database
 -------------------------
 
+These figures are of release 1.7's databases. The databases of run
+tready-1, which carry the interface gate's last-beat term, have sign-off's
+typical power in that run's record and were not measured here again.
+
 Power of each routed netlist with its extracted parasitics, in mW, from the
 full-load and idle windows of the bench's workload run (each 24.8 us at
 103 MHz). The typical corner is 1.20 V and 25 C, the slow one 1.08 V and
@@ -653,6 +657,11 @@ What the chip provides
 
 Sign-off results by database
 ----------------------------
+
+The table below is of release 1.7's databases. The databases of run
+tready-1 were signed off again, and their verdicts and main figures are in
+that run's record and the project overview. The other rows were not measured
+again.
 
 The project overview (Ternopil-EFW, Targets and results) sums up every
 database against its targets. The other checks of release 1.5's four

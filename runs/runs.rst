@@ -27,7 +27,10 @@ in 500 um regions. Run efw3-3's stages up to detailed routing are clean-7's,
 built at commit 864d7b0. Run efw3-4 flips cells in name order, and its
 stages up to detailed routing equal run efw3-2's byte for byte. The efw2mp
 rows are the two-megapixel derivative at 9.708 ns, on the kit update from
-synthesis on, with its clock tree in 300 um regions.
+synthesis on, with its clock tree in 300 um regions. Run tready-1 built
+all five databases again with the interface gate's last-beat term, in the
+working checkout; its efw3 ECO row is the flow's reading after the three
+timing ECO passes, and its size row the last sizing step's result.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -109,4 +112,10 @@ clean-8    9d25e05  2       efw120 ECO   +0.096 (sign-off)      +3.796 (flow)   
 clean-8    9d25e05  3       efw3 ECO     +0.157 (sign-off)      +5.993 (flow)          +0.046        0         0    1,143,114   release-1.7.rst
 efw2mp-1   1699a48  3       clock tree   +0.083 / 0             +5.072 / 0             +0.047        n/a       n/a  1,129,284   efw2mp-1.rst
 efw2mp-1   1699a48  3       global rte   -0.084 / -0.084        +4.918 / 0             -0.114        0         n/a  1,135,029   efw2mp-1.rst
+tready-1   b27d71c  2       timing ECO   +0.309 (sign-off)      +5.456 (flow)          +0.042        0         0    808,767     tready-1.rst
+tready-1   b27d71c  2       kit ECO      +0.084 (sign-off)      +5.284 (flow)          +0.045        n/a       0    808,952     tready-1.rst
+tready-1   b27d71c  2       metal ECO    +0.084 (sign-off)      +5.282 (flow)          +0.045        n/a       0    808,952     tready-1.rst
+tready-1   b27d71c  2       efw120 ECO   +0.206 (sign-off)      +3.789 (flow)          +0.050        0         0    807,762     tready-1.rst
+tready-1   b27d71c  3       efw3 ECO     -0.023 / -0.041        +5.721 / 0             +0.044        n/a       0    1,147,327   tready-1.rst
+tready-1   65b7e94  3       efw3 size    +0.028 (sign-off)      +5.721 (flow)          +0.044        n/a       0    1,147,354   tready-1.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
