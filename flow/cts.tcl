@@ -922,6 +922,50 @@ estimate_parasitics -placement
 puts [format "CTS %d of %d repeaters beside their driver dropped from late paths, latest register %.3f to %.3f ns" \
   [llength $dropped] [llength $tried] $first_latest $latest]
 
+# FASTER LATE PATHS
+# The balance target follows the latest register, so every register pays for the slowest path.
+# Each tree buffer on the latest path takes the next drive up in turn, and keeps it only if the
+# latest arrival falls by at least 5 ps.
+proc late_path_buffers {iterm} {
+  set found {}
+  for {set node [parent_of $iterm]} {$node ne "" && ![string match *dbBTerm $node]} {set node [parent_of $node]} {
+    set inst [$node getInst]
+    if {![string match clock_* [$inst getName]]} continue
+    if {[regexp {^sg13g2_buf_(2|4|8)$} [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+set faster_latest $latest
+set sized_up {}
+set tried {}
+for {set round 1} {$round <= $cts_faster_rounds} {incr round} {
+  set candidates [lmap inst [late_path_buffers $latest_pin] {expr {$inst in $tried ? [continue] : $inst}}]
+  if {[llength $candidates] == 0} break
+  set inst [lindex $candidates 0]
+  lappend tried $inst
+  set master [[$inst getMaster] getName]
+  regexp {_([0-9]+)$} $master -> drive
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {2 * $drive}]]
+  estimate_parasitics -placement
+  lassign [latest_clock_pin] pin time
+  if {$time < $latest - 0.005} {
+    lappend sized_up $inst
+    set latest_pin $pin
+    set latest $time
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+  }
+}
+if {[llength $sized_up] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [latest_clock_pin] latest_pin latest
+}
+puts [format "CTS %d of %d tree buffers on late paths one drive up, latest register %.3f to %.3f ns" \
+  [llength $sized_up] [llength $tried] $faster_latest $latest]
+
 # The target sits cts_balance_margin below the latest register. Those few registers stay that
 # much late, inside the spread limit, and every other branch takes that much less delay, which
 # keeps the mean insertion under tree_insertion_max.

@@ -159,6 +159,7 @@ set cts_stub_length      450                ;# um that a node drives without a r
 set cts_short_node       200                ;# um, half perimeter of a node net that the smaller buffer drives
 set cts_region_span      1000               ;# um, half perimeter of a region whose tree spreads from its middle
 set cts_shorten_rounds   60                 ;# tries at dropping a repeater from the latest path
+set cts_faster_rounds    0                  ;# tries at a stronger tree buffer on the latest path
 set cts_balance_margin   0.04               ;# ns that the latest registers may stay above the balance target
 set cts_macro_clearance  5.0                ;# um between a tree buffer and an SRAM
 set trim_resize          0                  ;# the route ECO's trim may slow a branch by a smaller drive
@@ -231,10 +232,12 @@ switch $grade {
     # The trim's chains fell apart into one for each leaf and added 476 buffers in the first
     # pass of run efw3-2, so a branch head takes a smaller drive first.
     set trim_resize       1
-    # Half-size regions keep each nested gate near its region's root on the larger die. With
-    # 1 mm regions the latest register before balancing came at 2.875 ns, behind a nested gate
-    # placed 0.9 mm from its region's root (run efw3-1).
-    set cts_region_span   500
+    # Small regions keep each nested gate near its region's root on the larger die, and the
+    # buffers on the latest paths take a stronger drive, because the balance target follows the
+    # latest register. With 500 um regions alone it came at 2.718 ns and the register mean after
+    # routing at 2.651 ns, over tree_insertion_max (run tready-2).
+    set cts_region_span   400
+    set cts_faster_rounds 60
     # The output FIFO sits at the east pins and the level-2 units on their way from u_lb1_* to
     # u_lb2. Left free, the placer takes both into the open north-east over u_al_1.
     set placement_guides {
