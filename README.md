@@ -86,7 +86,12 @@ Open:
 - efw3 misses the plan's register mean of at most 2.6 ns in the project's
   clock report, with 2.651 ns at the slow corner (pending `efw3_clock_mean`),
   so its project checks fail on the clock report alone. Its sign-off
-  verdict is SIGNOFF PASS.
+  verdict is SIGNOFF PASS. The clock tree stage now takes 400 um regions
+  on efw3 and gives the tree buffers on the latest path a stronger drive
+  (commit b85bdea), which brings the mean at that stage from 2.586 to
+  2.514 ns. The efw3 column and `views/efw3/` are of run tready-1's
+  database, built before that change; the database of the new tree has
+  not been measured against the targets yet.
 - `efw:mutants` (pending): the frozen, kit-update ECO and metal ECO
   databases catch 25 of 30 mutants against a bar of 26. It is listed as a
   fault of the sign-off command, whose set-aside analysis stops undecided
