@@ -3,9 +3,10 @@ Ternopil-EFW integration notes
 
 The weight generator ``efw`` is handed over as one flat hard block in IHP
 SG13G2. It holds nine ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs and, in the
-routed database of run route-7, 44,788 standard cells (780 of them spares) on a die of
-2914.38 x 1942.92 um (the outline is fixed at RTL freeze). It runs on two
-related clocks, has two asynchronous resets and full scan on twelve chains.
+routed database of run tready-2, 43,874 standard cells (fill cells left out,
+760 of them spares) on a die of 2914.38 x 1942.92 um (the outline is fixed at
+RTL freeze). It runs on two related clocks, has two asynchronous resets and
+full scan on twelve chains.
 These notes give what the chip must provide so that the block's sign-off holds
 in place, and what the hand-off views contain. Port functions and reset
 behaviour are in the interface specification.
@@ -118,23 +119,25 @@ Clock latency
 
 The latency of each clock's reference register from its clock pin, with the
 corner's extracted parasitics and no derates, is below. Early and late
-latencies are equal, and the ECO's figures are its own, under the raised
-capacitance. The metal ECO's views give the same figures as the ECO's.
+latencies are equal, and the figures of the ECO and the metal ECO are their
+own, under the raised capacitance (run tready-2).
 
-=======  ========================  ========================  ========================  ========================
-corner   frozen ``core_clk``       frozen ``axil_clk``       ECO ``core_clk``          ECO ``axil_clk``
-=======  ========================  ========================  ========================  ========================
-slow     2.419 ns                  2.437 ns                  2.461 ns                  2.473 ns
-typ      1.529 ns                  1.521 ns                  1.555 ns                  1.542 ns
-fast     1.031 ns                  1.019 ns                  1.046 ns                  1.031 ns
-=======  ========================  ========================  ========================  ========================
+=======  ============  ============  ============  ============  ============  ============
+corner   frozen                      kit-update ECO              metal ECO
+-------  --------------------------  --------------------------  --------------------------
+\        ``core_clk``  ``axil_clk``  ``core_clk``  ``axil_clk``  ``core_clk``  ``axil_clk``
+=======  ============  ============  ============  ============  ============  ============
+slow     2.311 ns      2.340 ns      2.350 ns      2.376 ns      2.350 ns      2.378 ns
+typ      1.467 ns      1.459 ns      1.491 ns      1.480 ns      1.491 ns      1.482 ns
+fast     0.989 ns      0.976 ns      1.003 ns      0.988 ns      1.003 ns      0.989 ns
+=======  ============  ============  ============  ============  ============  ============
 
 A chip register that talks to a block port sees the full budget when its clock
 arrives this much later than the block's clock pin. The chip SDC of the views
 (below) carries these figures, so the chip's own timing needs no inner names
 of the block.
 
-Note that the ``axil_clk`` reference register is clocked about 0.02 ns after
+Note that the ``axil_clk`` reference register is clocked about 0.03 ns after
 the ``core_clk`` one at the slow corner. This lies inside the block and is
 part of its own timing of the paths between the clocks.
 
@@ -193,10 +196,10 @@ chains     input            output            clock pin         length (flops)
 10, 11     ``scan_in[n]``   ``scan_out[n]``   ``s_axil_aclk``   594 and 595
 =========  ===============  ================  ================  ===============
 
-The metal ECO adds one flop to chain 0 (now 545) and one to chain 10 (now
-595). A full load or unload therefore takes 595 shift cycles, 23.8 us at
-40 ns. The
-flop order of each chain follows placement and changes with every layout run.
+A full load or unload takes 595 shift cycles, 23.8 us at 40 ns. The metal
+ECO adds one flop to chain 0 (now 545) and one to chain 11 (now 596), so its
+load takes 596 cycles (23.84 us). The flop order of each chain follows
+placement and changes with every layout run.
 The flow writes the first and last flop of each chain to ``scan_chains.txt``,
 and the final netlist holds the whole order. The scan ports sit on Metal2 at
 the north-east corner of the block.
@@ -227,41 +230,37 @@ A finer chip grid only adds feed points. A coarser one, or one that leaves
 out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
-feed points. With this feed, sign-off of run clean-6 found 0.18% (2.11 mV)
-on the worse rail at the workload's power (ECO: 0.18% (2.20 mV), metal ECO:
-0.18% (2.20 mV), ``efw120``: 0.28% (3.34 mV)). The chip's own drop down to its
-TopMetal2 straps comes on top and belongs to the chip's budget.
+feed points. With this feed, sign-off of run tready-2 found 0.18% (2.16 mV)
+on the worse rail at the workload's power (metal ECO: 0.19% (2.26 mV),
+``efw120``: 0.19% (2.33 mV)). The kit-update ECO's drop was not measured in
+that run. The chip's own drop down to its TopMetal2 straps comes on top and
+belongs to the chip's budget.
 
 
 Power figures by database
 -------------------------
 
-These figures are of release 1.7's databases. The databases of run
-tready-1, which carry the interface gate's last-beat term, have sign-off's
-typical power in that run's record and were not measured here again.
-
 Power of each routed netlist with its extracted parasitics, in mW, from the
 full-load and idle windows of the bench's workload run (each 24.8 us at
 103 MHz). The typical corner is 1.20 V and 25 C, the slow one 1.08 V and
 125 C. The figures come from ``make power_figures`` with ``VARIANT=base``,
-``eco``, ``metal``, ``efw120`` and ``efw3`` on the databases of runs
-route-7, efw120-2 and efw3-4 (the first three equal those of runs clean-6
-to clean-8). The ECO databases and the grade
-are extracted with the raised capacitance, the metal ECO's workload runs on
-the revised bench, and the grade's runs at 8.333 ns.
+``eco``, ``metal``, ``efw120`` and ``efw3``, on the databases of run
+tready-2, and the ``efw3`` rows on that of run efw3-4. The ECO databases and
+the grade are extracted with the raised capacitance, the metal ECO's workload
+runs on the revised bench, and the grade's runs at 8.333 ns.
 
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
 database        corner   cells, full  cells, idle  idle share  SRAMs, full  SRAMs, idle  SRAM data nets
                          load                                  load                      (estimate)
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
-frozen          typical  45.373       1.322        2.91%       19.335       0.007        0.053
-frozen          slow     37.840       1.136        3.00%       14.584       0.047        0.046
-kit-update ECO  typical  46.134       1.344        2.91%       19.335       0.007        0.056
-kit-update ECO  slow     38.526       1.156        3.00%       14.584       0.047        0.048
-metal ECO       typical  46.147       1.344        2.91%       19.335       0.007        0.056
-metal ECO       slow     38.537       1.157        3.00%       14.584       0.047        0.048
-``efw120``      typical  52.728       1.457        2.76%       22.527       0.007        0.066
-``efw120``      slow     44.048       1.252        2.84%       16.985       0.047        0.057
+frozen          typical  44.802       1.326        2.96%       19.335       0.007        0.053
+frozen          slow     37.396       1.139        3.05%       14.584       0.047        0.046
+kit-update ECO  typical  45.564       1.348        2.96%       19.335       0.007        0.056
+kit-update ECO  slow     38.082       1.159        3.04%       14.584       0.047        0.048
+metal ECO       typical  45.575       1.350        2.96%       19.335       0.007        0.056
+metal ECO       slow     38.092       1.160        3.05%       14.584       0.047        0.048
+``efw120``      typical  52.566       1.397        2.66%       22.527       0.007        0.066
+``efw120``      slow     43.941       1.204        2.74%       16.985       0.047        0.057
 ``efw3``        typical  56.166       1.211        2.16%       20.355       0.008        0.062
 ``efw3``        slow     46.926       1.065        2.27%       15.362       0.052        0.053
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
@@ -272,25 +271,19 @@ Sign-off's own power check reads the whole workload run at the typical
 corner. Its figure and the clock network's part of it (tree cells, clock
 gates, their wires and the register clock pins, from the cell census) are:
 
-==============  ===========  ===========================  ==========
-database        sign-off mW  clock network mW             run
-==============  ===========  ===========================  ==========
-frozen          53.65        13.73                        clean-7
-kit-update ECO  54.31        14.03                        clean-7
-metal ECO       54.32        14.04                        clean-7
-``efw120``      62.31        15.65                        clean-7
-``efw3``        61.95        17.20                        clean-8
-==============  ===========  ===========================  ==========
+==============  ============  ================  ==========
+database        sign-off mW   clock network mW  run
+==============  ============  ================  ==========
+frozen          53.12         13.29             tready-2
+kit-update ECO  53.78         13.60             tready-2
+metal ECO       53.79         13.60             tready-2
+``efw120``      62.13         15.36             tready-2
+``efw3``        61.95         17.20             efw3-4
+==============  ============  ================  ==========
 
-The clock network figures are the cell census's of releases 1.6 and 1.7, which
-counts the trim buffers of the route ECO's later passes in the tree; the
-census of release 1.5 had counted them as logic and read 13.20, 13.50,
-13.51 and 15.12 mW (design review E8). Sign-off's figures are unchanged.
-The split by group (flops, tree, data path, repair and hold buffers, SRAMs)
-is in the records of runs efw3-4 and efw3-3 (Cells, hold buffers, power
-and area), the latter with the metal ECO counted again by the corrected
-census. The release 1.5 run
-record's split (Power by group) predates that correction.
+The clock network figure comes from ``scripts/clock_census.tcl`` on the final
+database with sign-off's per-instance power, which also gives the split by
+group (flops, tree, data path, repair and hold buffers, SRAMs).
 
 The SRAM figures come from the SRAM's own Liberty. It has ``internal_power``
 groups on its pins, with the access energy on ``A_CLK`` by the state of
@@ -342,13 +335,14 @@ chip then adds again. Each input is given the slope of its assumed driver
 instead. The models have these properties:
 
 - Their arcs carry no derates. The chip applies its own, and in the block's
-  own timing the 5% derates take up to 0.98 ns of port slack at the slow
+  own timing the 5% derates take up to 0.38 ns of port slack at the slow
   corner.
 - Each clock-to-output arc has a twin with the earliest arrival, which hold
   checks take. The twin carries an ``sdf_cond`` only to keep OpenSTA from
   merging it with the latest arc.
-- An input pin's capacitance is the whole port net as the block sees it, up
-  to 0.38 pF on ``m_axis_tready`` at the slow corner.
+- An input pin's capacitance is the whole port net as the block sees it. At
+  the slow corner it is 0.063 pF on ``scan_en``, 0.061 pF on ``clk`` and at
+  most 0.025 pF on every other input.
 - The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
   arcs with the block's insertion delay.
 - ``scan_en`` and ``test_mode`` have no arcs, since functional mode holds
@@ -366,11 +360,10 @@ check.
 ``make model_check`` times each model with the chip SDC in a wrapper of one
 instance, and compares every port's setup and hold slack with the flat block
 (netlist and SPEF, without derates on either side). The tolerance is the
-0.05 ns hold uncertainty. On the views of run route-6 (release 1.3; not
-repeated on release 1.4's views) the check passes at
+0.05 ns hold uncertainty. On the views of run tready-2 the check passes at
 every corner for both databases: of 390 port checks at each, the worst
-difference is 1.5 ps at the slow corner, 1.1 ps at typical and 1.2 ps at
-fast for the frozen views, and 1.9, 1.2 and 0.8 ps for the ECO's. On
+difference is 2.1 ps at the slow corner, 1.6 ps at typical and 1.5 ps at
+fast for the frozen views, and 2.4, 2.1 and 1.2 ps for the ECO's. On
 route-1's views it failed by up to 0.168 ns on nine long inputs that had no
 port buffer, which every switching port has had since route-2.
 ``make model_check_bad`` moves one setup arc of ``s_axil_wdata[0]`` by
@@ -385,25 +378,23 @@ one.
 Databases and products
 ----------------------
 
-Release 1.7 holds five databases of the block: the four of release 1.5
-and the three-level derivative ``efw3``, rebuilt as run efw3-4. The
-column "since" gives the release from which each database is as built
-now. All five have
-the same port list, pin edges, pin layers and pin order, and the same
-port budgets in ns. They share the constraint files, with the 120 MHz
-grade's periods in a set of its own. Firmware tells the
-revisions apart by ``ID``.
+The block is delivered in five databases. The four two-level databases are
+those of run tready-2, and ``efw3`` is that of run tready-1. All
+five have the same port list, pin edges, pin layers and pin order, and the
+same port budgets in ns. They share the constraint files, with the 120 MHz
+grade's periods in a set of its own. Firmware tells the revisions apart by
+``ID``.
 
-=====================  ======================================  ========  ==========  ========  =======  =================
-database (run)         product                                 revision  ``ID``      core_clk  since    models
-=====================  ======================================  ========  ==========  ========  =======  =================
-frozen (route-7)       two levels at 103 MHz, kit as released  1         0x45465701  9.708 ns  1.4      ``views/``
-kit-update ECO         two levels at 103 MHz, updated kit      1         0x45465701  9.708 ns  1.4      ``views/eco/``
-metal ECO (metal-1)    two levels at 103 MHz, updated kit,     2         0x45465702  9.708 ns  1.4      ``views/metal/``
-                       with ``STATUS.DONE``
-``efw120`` (efw120-2)  two levels at 120 MHz, updated kit      2         0x45465702  8.333 ns  1.5      ``views/efw120/``
-``efw3`` (efw3-4)      three levels at 103 MHz, updated kit    3         0x45465703  9.708 ns  1.7      ``views/efw3/``
-=====================  ======================================  ========  ==========  ========  =======  =================
+==================  ======================================  ========  ==========  ========  =================
+database            product                                 revision  ``ID``      core_clk  models
+==================  ======================================  ========  ==========  ========  =================
+frozen              two levels at 103 MHz, kit as released  1         0x45465701  9.708 ns  ``views/``
+kit-update ECO      two levels at 103 MHz, updated kit      1         0x45465701  9.708 ns  ``views/eco/``
+metal ECO           two levels at 103 MHz, updated kit,     2         0x45465702  9.708 ns  ``views/metal/``
+                    with ``STATUS.DONE``
+``efw120``          two levels at 120 MHz, updated kit      2         0x45465702  8.333 ns  ``views/efw120/``
+``efw3``            three levels at 103 MHz, updated kit    3         0x45465703  9.708 ns  ``views/efw3/``
+==================  ======================================  ========  ==========  ========  =================
 
 ``axil_clk`` is half the core clock in every database. A chip must take the
 LEF, Liberty models and chip SDC of the database that it integrates,
@@ -416,19 +407,18 @@ Frozen, ECO and metal ECO databases
 -----------------------------------
 
 The views in ``views/`` and the figures from Clocks to Views come from the
-final database of run route-7 (the flow of release 1.4, with spare cells),
-as runs clean-5, clean-6 and clean-7 rebuilt it byte for byte from a clean
-checkout. That database
-is the frozen one.
+final database of the flow with spare cells, as built in run tready-2. That
+database is the frozen one.
 
 The ECO database applies the announced kit update to it. The update bans the
 lowest-drive buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and the
 three delay cells of drive 1 (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
 and ``sg13g2_dlygate4sd3_1``), and it raises the capacitance of Metal2 to
 Metal5 by 8%. The flow has kept the banned cells out from synthesis on, so
-the frozen netlist holds none of them and the ECO swaps none. What the ECO
-changes answers the raised capacitance: by sign-off's frozen check it adds 2
-cells, removes, resizes and moves none, and routes 4 nets again. The ports,
+the frozen netlist holds none of them and the ECO replaces none. What the ECO
+changes answers the raised capacitance, which left one slew and six
+capacitance violations: it adds 4 buffers, resizes 1 cell, removes and moves
+none, and routes 11 nets again. The ports,
 pins, outline, logic and clock structure are as frozen, and the LEF of both
 databases is the same. The ECO's Liberty models differ from the frozen ones
 by the slightly longer clock latency and port timing under the raised
@@ -450,10 +440,13 @@ clock leaf, reset and scan enable of its neighbour and stitched into that
 neighbour's scan chain), 6 NAND2, 7 inverters, 2 NOR2, an XOR2 and an AOI21.
 No cell is added, removed, moved or resized, the fill stays, and only
 Metal1 to Metal5 and their vias change (sign-off's frozen check with its
-base layers and the layers above Metal5 held). The change routes 51 nets
-again, with 2,951 um of wire more than before. Two scan chains are one flop
-longer (chains 0 and 10), the LEF is unchanged, and the models and SDC come
-from ``views/metal/`` and ``build/views-metal``.
+base layers and the layers above Metal5 held). The change routes 49 nets
+again, with 3,689 um of wire more than before. Two scan chains are one flop
+longer (chains 0 and 11), the LEF is unchanged, and the models and SDC come
+from ``views/metal/`` and ``build/views-metal``. ``make model_check
+VARIANT=metal`` passes on these views at every corner, with a worst
+difference of 2.2 ps at the slow corner, 2.0 ps at typical and 1.6 ps at
+fast (run tready-2).
 
 120 MHz grade
 -------------
@@ -471,19 +464,20 @@ budgets are the same in ns.
 from ``build/efw120/final``. Its LEF equals the 103 MHz one, and a chip
 that takes the grade must take its models and chip SDC from
 ``views/efw120/`` and ``build/efw120/views``. The grade's reference register
-latencies, with extracted parasitics and no derates, are:
+latencies, with extracted parasitics and no derates, are (run tready-2):
 
 =======  ==================  ==================
 corner   ``core_clk``        ``axil_clk``
 =======  ==================  ==================
-slow     2.524 ns            2.558 ns
-typ      1.598 ns            1.594 ns
-fast     1.079 ns            1.066 ns
+slow     2.286 ns            2.324 ns
+typ      1.451 ns            1.448 ns
+fast     0.978 ns            0.966 ns
 =======  ==================  ==================
 
 ``make model_check VARIANT=efw120`` passes on these views at every
 corner: of 390 port checks at each, the worst difference between model and
-flat block is 2.0 ps at the slow corner and 1.3 ps at typical and fast.
+flat block is 1.9 ps at the slow corner, 1.6 ps at typical and 1.3 ps at
+fast (run tready-2).
 
 Its reset bounds are one period of the grade's clocks (8.333 ns for
 ``rst_n`` and 16.666 ns for ``s_axil_aresetn``), and everything else in
@@ -658,21 +652,12 @@ What the chip provides
 Sign-off results by database
 ----------------------------
 
-The table below is of release 1.7's databases. The databases of run
-tready-1 were signed off again, and their verdicts and main figures are in
-that run's record and the project overview. The other rows were not measured
-again.
-
 The project overview (Ternopil-EFW, Targets and results) sums up every
-database against its targets. The other checks of release 1.5's four
-databases are below, from run clean-6, whose databases run clean-7 rebuilt
-byte for byte: sign-off's own figures, and the project checks
-(``scripts/project_checks.sh``) with the cell and power census
-(``scripts/clock_census.tcl``) on the same databases. Slack by corner and
-mode, the clock tree and IR drop by rail are in the release 1.5 run record.
-Its cells by cause and power by group predate the census correction of
-design review E8, and the corrected figures of the metal ECO are in the
-record of run efw3-3. The derivative's figures are in its own run record.
+database against its targets. The other checks of the four two-level
+databases of run tready-2 are below: sign-off's own figures, and the project
+checks (``scripts/project_checks.sh``) on the same databases. The kit-update
+ECO's sign-off run ran out of memory after its power check, so its routing,
+DRC, LVS and drop results are missing.
 
 .. list-table::
    :header-rows: 1
@@ -687,31 +672,31 @@ record of run efw3-3. The derivative's figures are in its own run record.
      - checked by
    * - electrical
      - Liberty and SDC slew, capacitance, fanout
-     - no miss (worst slew 0.5411 of 0.5952 ns at an SRAM enable, load 275.9 of 300 fF)
-     - no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF)
-     - no miss (worst slew 0.4036 of 0.5952 ns, load 297.5 of 300 fF)
-     - no miss (worst slew 0.4982 of 0.5952 ns at an SRAM data input, load 265.3 of 300 fF)
+     - no miss (worst slew 0.4017 of 0.5952 ns at an SRAM data input, load 277.0 of 300 fF)
+     - no miss (worst slew 0.4212 of 0.5952 ns at an SRAM data input, load 298.7 of 300 fF)
+     - no miss (worst slew 0.4212 of 0.5952 ns at an SRAM data input, load 298.7 of 300 fF)
+     - no miss (worst slew 0.4666 of 0.5952 ns at an SRAM enable, load 268.3 of 300 fF)
      - sign-off
    * - clock pins
      - register clock slew 150 ps at typical, port register skew 0.5 ns
-     - 74.7 ps, 0.095 ns
-     - 78.5 ps, 0.084 ns
-     - 81.9 ps, 0.084 ns
-     - 73.5 ps, 0.055 ns
+     - not measured
+     - not measured
+     - not measured
+     - not measured
      - sign-off
    * - clock tree (plan)
      - register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early with slew at most 0.15 ns, at slow
-     - mean 2.453 ns, spread 0.209 ns (axil_clk 0.172 ns)
-     - mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns)
-     - mean 2.496 ns, spread 0.228 ns (axil_clk 0.188 ns)
-     - mean 2.559 ns, spread 0.204 ns (axil_clk 0.178 ns), SRAM leads 0.588 to 0.699 ns, SRAM clock slew 0.042 to 0.046 ns
+     - mean 2.345 ns, spread 0.228 ns (axil_clk 0.143 ns), SRAM leads 0.623 to 0.748 ns, SRAM clock slew 0.042 to 0.050 ns
+     - mean 2.385 ns, spread 0.242 ns (axil_clk 0.146 ns), SRAM leads 0.626 to 0.750 ns, SRAM clock slew 0.042 to 0.051 ns
+     - mean 2.385 ns, spread 0.242 ns (axil_clk 0.145 ns), SRAM leads 0.626 to 0.750 ns, SRAM clock slew 0.042 to 0.051 ns
+     - mean 2.321 ns, spread 0.156 ns (axil_clk 0.143 ns), SRAM leads 0.602 to 0.686 ns, SRAM clock slew 0.042 to 0.050 ns
      - scripts/clock_skew.tcl
    * - scan
      - full scan, 12 chains
-     - shift simulation of 12 chains passes; the 78 unused spare flops are off the chains
+     - shift simulation not measured; the 76 unused spare flops are off the chains
      - passes
-     - passes; chains 0 and 10 one flop longer
-     - passes; 66 unused spare flops off the chains
+     - shift simulation not measured; chains 0 and 11 one flop longer
+     - shift simulation not measured; the 68 unused spare flops are off the chains
      - scripts/scan_shift.sh
    * - throughput
      - 1000 pixels per 1000 clocks
@@ -722,10 +707,10 @@ record of run efw3-3. The derivative's figures are in its own run record.
      - bench, workload run
    * - outline
      - rectangle 1.5:1, 53%, fixed at RTL freeze
-     - die 2914.38 x 1942.92 um, 57.5%
+     - die 2914.38 x 1942.92 um, utilization not measured
      - unchanged
      - unchanged
-     - same die, 57.3%
+     - same die, utilization not measured
      - sign-off goal
    * - layers
      - signals Metal1 to Metal5, nothing on TopMetal2
@@ -737,49 +722,49 @@ record of run efw3-3. The derivative's figures are in its own run record.
    * - routing, antennas
      - no overflow, violation, short or antenna net
      - none
-     - none
+     - antenna check passes, the rest not measured
      - none
      - none
      - sign-off
    * - stricter antenna reading
      - ratio at most 220
+     - not measured
      - passes
-     - passes
-     - passes
-     - passes
+     - not measured
+     - not measured
      - scripts/antenna_strict.sh
    * - DRC, LVS
      - no marker, no error
      - none (main, back-end and well rules; extra rules left out, see Sign-off scope)
-     - none
+     - not measured
      - none
      - none
      - sign-off
    * - idle gating
      - root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window
-     - passes on the final netlist (and on the RTL and synthesized netlist)
+     - not measured
      - passes on the final netlist
-     - passes on the final netlist, the revised RTL and its synthesized netlist (revised bench)
-     - passes on the final netlist, the grade's RTL and its synthesized netlist (revised bench at 8.333 ns)
+     - not measured
+     - not measured
      - scripts/gate_idle.sh
    * - sink stalls
      - stalls longer than the output FIFO pass the bench
-     - stalls up to 699 cycles pass at three seeds (RTL)
+     - not measured
      - same RTL
-     - stalls up to 699 cycles pass at three seeds (revised RTL, release 1.6)
-     - stalls up to 699 cycles pass at three seeds (grade RTL)
+     - not measured
+     - not measured
      - scripts/long_stalls.sh
    * - RTL against the final netlist
      - every register matches
      - passes
      - passes
      - passes (revised RTL)
-     - passes (grade RTL, 6,643 registers)
+     - passes (grade RTL)
      - sign-off
    * - kit update
      - no banned cell, every limit unchanged
      -
-     - no banned cell; 2 cells added, 0 removed, 0 resized, 0 moved, 4 nets rerouted; ports, logic, pins, pin order and outline unchanged
+     - no banned cell; 4 cells added, 0 removed, 1 resized, 0 moved, 11 nets routed again (the ECO's own count; sign-off's frozen check passes, its counts not recorded)
      -
      - built on the update from synthesis on; no banned cell
      - eco/check_banned.py, sign-off frozen check
@@ -787,7 +772,7 @@ record of run efw3-3. The derivative's figures are in its own run record.
      - revision 2 in Metal1 to Metal5 alone, on spare cells
      -
      -
-     - base layers, cells and fill unchanged, TopVia1 to TopMetal2 unchanged; 0 cells added, removed, resized or moved; 58 nets rerouted (sign-off), 19 spares in use
+     - sign-off's frozen check passes (its counts not measured); 0 cells added, removed, resized or moved; 49 nets routed again (the stage's own count), 19 spares in use
      -
      - sign-off frozen check, eco/metal.tcl
 
@@ -817,24 +802,16 @@ Open items
 ----------
 
 - The frozen, kit-update ECO, metal ECO and ``efw120`` databases are not
-  signed off. They give SIGNOFF OPEN with mutants as the one open check
-  (25 of 30 against a bar of 26 on each), and every other check passes
-  (runs clean-6 to clean-8). ``signoff run --release`` fails on that check
-  alone (release 1.3, run clean-4; release 1.4's metal ECO, run clean-5;
-  releases 1.5 and 1.6, runs clean-6 and clean-7). The check is listed as a fault of the sign-off
-  command, whose set-aside analysis stops undecided on two survivors of the
-  kinds that it sets aside, after a fixed CPU time that its ``patience``
-  does not lengthen (run records mutants-1 and mutants-2).
+  signed off. Their sign-off verdicts of run tready-2, the mutants check
+  among them, were not measured. The mutants check is listed as a fault of
+  the sign-off command, whose set-aside analysis stops undecided on two
+  survivors of the kinds that it sets aside, after a fixed CPU time that its
+  ``patience`` does not lengthen (run records mutants-1 and mutants-2).
 - ``efw3``'s mutants score sits exactly on the bar (26 of 30), so one
-  proof left unfinished under load would drop it below. Mutant 28's proof
-  took 2.68 to 2.77 s in release 1.6's runs and 2.62 s in run clean-8.
+  proof left unfinished under load would drop it below.
 - ``efw3``'s gate-level stream test takes 750 s of its 20-minute limit on
   the final netlist, and ran out of time once beside a clean run at a load
   near 20 (record of run efw3-4).
-- The frozen design and the 120 MHz grade keep ``optimize_mirroring``,
-  whose candidate order follows object addresses (design review F1). They
-  have rebuilt exactly in every clean run, and CI compares their placed
-  databases with the release build's.
 - The idle gating of the root gates and SRAM clocks is checked by the
   project's idle gate check on the RTL and on the netlists, not by the
   sign-off bench, which may not reach inside the design.
@@ -919,14 +896,6 @@ Every command runs from the repository's root. ``make`` alone runs
 
 ``make ci`` stops after placement and scan. The idle power script needs
 Verilator.
-
-In run clean-8, with 4 and 8 threads and the five sides side by side,
-``make signoff`` took 3 hours 23 minutes. The derivative took 1 hour
-52 minutes to GDS (48 minutes to detailed routing, 60 minutes for its three
-route ECO passes), its sign-off run 54 minutes with ``SIGNOFF_JOBS=4`` and
-its project checks 33 minutes. The two-level sides finished 2 hours 27 to
-2 hours 41 minutes after the start. A ``signoff run
---release`` of the derivative alone takes about 25 minutes.
 
 The repository holds:
 
