@@ -118,4 +118,9 @@ tready-1   b27d71c  2       metal ECO    +0.084 (sign-off)      +5.282 (flow)   
 tready-1   b27d71c  2       efw120 ECO   +0.206 (sign-off)      +3.789 (flow)          +0.050        0         0    807,762     tready-1.rst
 tready-1   b27d71c  3       efw3 ECO     -0.023 / -0.041        +5.721 / 0             +0.044        n/a       0    1,147,327   tready-1.rst
 tready-1   65b7e94  3       efw3 size    +0.028 (sign-off)      +5.721 (flow)          +0.044        n/a       0    1,147,354   tready-1.rst
+tready-2   4d555fd  3       clock tree   +0.128 / 0             +5.494 / 0             +0.044        n/a       n/a  1,136,887   tready-2.rst
+tready-2   b85bdea  3       clock tree   +0.077 / 0             +5.537 / 0             +0.044        n/a       n/a  1,136,339   tready-2.rst
+tready-2   b85bdea  3       global rte   -0.196 / -0.209        +5.521 / 0             -0.194        0         n/a  1,142,600   tready-2.rst
+tready-2   b85bdea  3       detail rte   -0.311 / -0.853        +5.726 / 0             -0.114        n/a       0    1,142,802   tready-2.rst
+tready-2   b85bdea  3       ECO pass 1   -0.095 / -0.143        n/a                    -0.000        n/a       n/a  n/a         tready-2.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
