@@ -679,7 +679,7 @@ DRC, LVS and drop results are missing.
      - sign-off
    * - clock pins
      - register clock slew 150 ps at typical, port register skew 0.5 ns
-     - not measured
+     - 75.3 ps, 0.056 ns
      - not measured
      - not measured
      - not measured
@@ -707,7 +707,7 @@ DRC, LVS and drop results are missing.
      - bench, workload run
    * - outline
      - rectangle 1.5:1, 53%, fixed at RTL freeze
-     - die 2914.38 x 1942.92 um, utilization not measured
+     - die 2914.38 x 1942.92 um, 57.3%
      - unchanged
      - unchanged
      - same die, utilization not measured
@@ -802,11 +802,16 @@ Open items
 ----------
 
 - The frozen, kit-update ECO, metal ECO and ``efw120`` databases are not
-  signed off. Their sign-off verdicts of run tready-2, the mutants check
-  among them, were not measured. The mutants check is listed as a fault of
-  the sign-off command, whose set-aside analysis stops undecided on two
-  survivors of the kinds that it sets aside, after a fixed CPU time that its
-  ``patience`` does not lengthen (run records mutants-1 and mutants-2).
+  signed off. In run tready-2 the frozen database gives SIGNOFF OPEN with
+  mutants as the one open check (24 of 30 against a bar of 26, one more
+  proved equivalent), and every other check passes. The verdicts of the
+  other three were not measured. In the same run the gate-level stream test
+  of the metal ECO and of ``efw120`` gave no verdict within its 20-minute
+  limit, beside three other sign-off runs and a flow. The mutants check is
+  listed as a fault of the sign-off command, whose set-aside analysis stops
+  undecided on two survivors of the kinds that it sets aside, after a fixed
+  CPU time that its ``patience`` does not lengthen (run records mutants-1 and
+  mutants-2).
 - ``efw3``'s mutants score sits exactly on the bar (26 of 30), so one
   proof left unfinished under load would drop it below.
 - ``efw3``'s gate-level stream test takes 750 s of its 20-minute limit on
