@@ -244,8 +244,8 @@ Power of each routed netlist with its extracted parasitics, in mW, from the
 full-load and idle windows of the bench's workload run (each 24.8 us at
 103 MHz). The typical corner is 1.20 V and 25 C, the slow one 1.08 V and
 125 C. The figures come from ``make power_figures`` with ``VARIANT=base``,
-``eco``, ``metal``, ``efw120`` and ``efw3``, on the databases of run
-tready-2, and the ``efw3`` rows on that of run efw3-4. The ECO databases and
+``eco``, ``metal`` and ``efw120``, on the databases of run tready-2. The
+``efw3`` database of run tready-1 was not measured here. The ECO databases and
 the grade are extracted with the raised capacitance, the metal ECO's workload
 runs on the revised bench, and the grade's runs at 8.333 ns.
 
@@ -261,8 +261,6 @@ metal ECO       typical  45.575       1.350        2.96%       19.335       0.00
 metal ECO       slow     38.092       1.160        3.05%       14.584       0.047        0.048
 ``efw120``      typical  52.566       1.397        2.66%       22.527       0.007        0.066
 ``efw120``      slow     43.941       1.204        2.74%       16.985       0.047        0.057
-``efw3``        typical  56.166       1.211        2.16%       20.355       0.008        0.062
-``efw3``        slow     46.926       1.065        2.27%       15.362       0.052        0.053
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
 
 The idle share is the idle standard-cell power over the full-load one.
@@ -278,7 +276,7 @@ frozen          53.12         13.29             tready-2
 kit-update ECO  53.78         13.60             tready-2
 metal ECO       53.79         13.60             tready-2
 ``efw120``      62.13         15.36             tready-2
-``efw3``        61.95         17.20             efw3-4
+``efw3``        62.65         not measured      tready-1
 ==============  ============  ================  ==========
 
 The clock network figure comes from ``scripts/clock_census.tcl`` on the final
@@ -495,11 +493,9 @@ decimator, line buffer, weight unit and normalizer are present and
 SRAMs (``u_lb2`` is the tenth). Like the 120 MHz grade it was laid out from
 synthesis on with the kit update applied, so no kit ECO follows it.
 
-Its first full pass is run efw3-2. The released database is run efw3-4,
-which release 1.7's clean run (clean-8) rebuilt byte for byte from one
-commit. It replaces run efw3-3 of release 1.6, which a rebuild could not
-repeat (design review F1), and its sign-off and release verdicts are in the
-release 1.7 record. The figures in this section are run efw3-4's.
+The delivered database is that of run tready-1, which gives SIGNOFF PASS.
+Its reference register latencies, model check and power by corner were not
+measured, and the section says so where it would give them.
 
 Registers
 ~~~~~~~~~
@@ -527,7 +523,7 @@ The ports have the same names, widths, edges, layers and order as on the
 other databases. The die is larger, so the pins stand elsewhere: every
 north pin sits 237.6 um further east, and the west and east pins are spread
 further apart. Pin centres in block coordinates, from the committed LEF
-(runs efw3-2, efw3-3 and efw3-4 wrote the same file):
+(every efw3 layout since the outline was fixed wrote the same file):
 
 =================================  ====  =============  ===========================  ===========================
 ports                              pins  edge, layer    ``efw3``                     two-level databases
@@ -550,26 +546,19 @@ Clocks and timing
 shift, with the same uncertainty, pin skew limit, port budgets, drivers,
 loads and reset bounds. The Clocks, Skew between the clock pins, Port
 timing and Resets sections hold for it as written. Only the reference
-register latencies of its chip SDC differ (extracted parasitics, no
-derates):
+register latencies of its chip SDC differ. They are in the chip SDC that
+``make views VARIANT=efw3`` writes, and were not read out for the delivered
+database.
 
-=======  ==================  ==================
-corner   ``core_clk``        ``axil_clk``
-=======  ==================  ==================
-slow     2.502 ns            2.524 ns
-typ      1.572 ns            1.568 ns
-fast     1.049 ns            1.042 ns
-=======  ==================  ==================
-
-In sign-off of run efw3-4 the worst setup slack is +0.157 ns (slow,
-``func``) and the worst hold slack +0.046 ns (fast, ``func``), and the
-flow reads +5.993 ns of setup on ``axil_clk``.
+In sign-off of run tready-1 the worst setup slack is +0.028 ns (slow,
+``func``) and the worst hold slack +0.044 ns, and the flow reads +5.721 ns
+of setup on ``axil_clk``.
 
 Scan
 ~~~~
 
 Scan has twelve chains on the same ports and follows the Test section. The
-chain lengths differ (runs efw3-1 to efw3-4):
+chain lengths differ:
 
 =========  ===============  ================  ================  ===============
 chains     input            output            clock pin         length (flops)
@@ -600,7 +589,7 @@ feed points                 410 on ``VDD``, 420 on ``VSS``
 The chip feeds the block as the Power feed section sets out. On this die
 the TopMetal2 straps assumed there cross 41 ``VDD`` and 42 ``VSS`` straps
 ten times each, which gives the feed points of ``signoff/efw3.feed.toml``.
-Sign-off of run efw3-4 found a static drop of 0.156% (1.87 mV).
+Sign-off of run tready-1 found a static drop of 0.15% on the worse rail.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -622,10 +611,8 @@ view                                                         contents           
 ===========================================================  ==================================  ================
 
 Sign-off checks that the committed LEF and models equal the rebuilt ones.
-``make model_check VARIANT=efw3`` passes on these views at every corner: of
-390 port checks at each, the worst difference between model and flat block
-is 2.2 ps at the slow corner, 1.2 ps at typical and 1.4 ps at fast (run
-efw3-4).
+``make model_check VARIANT=efw3`` compares these views with the flat block
+as for the other databases. It was not run on the views of run tready-1.
 
 
 What the chip provides
@@ -814,9 +801,9 @@ Open items
   mutants-2).
 - ``efw3``'s mutants score sits exactly on the bar (26 of 30), so one
   proof left unfinished under load would drop it below.
-- ``efw3``'s gate-level stream test takes 750 s of its 20-minute limit on
-  the final netlist, and ran out of time once beside a clean run at a load
-  near 20 (record of run efw3-4).
+- ``efw3``'s gate-level stream test takes about 750 s of its 20-minute
+  limit on the final netlist on an idle machine, and runs out of time under
+  heavy load.
 - The idle gating of the root gates and SRAM clocks is checked by the
   project's idle gate check on the RTL and on the netlists, not by the
   sign-off bench, which may not reach inside the design.
