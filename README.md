@@ -57,11 +57,16 @@ and no `--release` run was made. The core setup, hold, IR drop, power, cell
 area and cell counts are sign-off's (logic cells are its synthesis count
 without buffers and ties). The `axil_clk` setup is the flow's reading. The
 idle shares are at the typical corner. Slack by corner is in the
-[tready-1 run record](runs/tready-1.rst). The other checks under
-[Sign-off results by database](doc/integration.rst#sign-off-results-by-database)
-and the power by corner under
-[Power figures by database](doc/integration.rst#power-figures-by-database)
-are of release 1.7's databases and were not measured again.
+[tready-1 run record](runs/tready-1.rst). Run tready-2
+([run record](runs/tready-2.rst)) built the four two-level databases again
+at commit 4d555fd, with the same netlist and placement digests and the same
+views, and measured the figures of the
+[integration notes](doc/integration.rst#sign-off-results-by-database) on
+them. Its sign-off runs ran four at a time beside an efw3 flow: the frozen
+database gave SIGNOFF OPEN with 24 of 30 mutants and every other check
+passing, the kit-update ECO's run was stopped by the kernel's out-of-memory
+killer, and the metal ECO's and efw120's gate-level stream tests gave no
+verdict within their 20-minute limit.
 
 ## Closed and open
 
