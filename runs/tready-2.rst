@@ -14,7 +14,34 @@ kit-update ECO and the metal ECO with ``make gds reports check_floorplan``,
 ``make efw120``, all at commit 4d555fd. Their synthesized netlists and
 placed databases match ``flow/digests.txt``, and their rebuilt LEF and
 Liberty views equal the committed ones. Each then ran ``make signoff_*``
-(``signoff run --record`` and the project checks) with ``SIGNOFF_JOBS=3``.
+(``signoff run --record`` and the project checks) with ``SIGNOFF_JOBS=3``,
+all four side by side and beside the efw3 flow, at a load of 18 to 24 on
+15 cores. The figures of the integration notes come from these runs, from
+``make power_figures``, ``make model_check`` and ``scripts/clock_census.tcl``
+on the same databases.
+
+=================  ==============================================================
+database           sign-off in this run
+=================  ==============================================================
+frozen             SIGNOFF OPEN, 29 passed, mutants 24 of 30 (tready-1: 25);
+                   setup +0.309 ns, hold +0.042 ns, 53.12 mW, drop 0.18%
+kit-update ECO     stopped by the kernel's out-of-memory killer after its power
+                   check (7.7 GB); started again, not finished; project checks
+                   pass
+metal ECO          gate-level stream test: no verdict after 20 minutes; drop
+                   0.19%
+``efw120``         gate-level stream test: no verdict after 20 minutes; drop
+                   0.19%
+=================  ==============================================================
+
+The kernel log::
+
+    Out of memory: Killed process 23022 (python3) total-vm:12276280kB, anon-rss:7702628kB
+
+The gate-level stream case takes about 750 s on an idle machine, and the
+mutants proofs run under a fixed CPU limit, so both fall short under this
+load. The register clock report passes on all four (frozen mean 2.345 ns,
+ECO and metal ECO 2.385 ns, ``efw120`` 2.321 ns).
 
 Cause
 -----
