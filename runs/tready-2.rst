@@ -116,12 +116,23 @@ where the trim of run tready-1 had read a median of 2.649 ns. Global routing
 read -0.196 ns of setup and the routed database -0.311 ns before the first
 pass (flow figures, slow corner).
 
+The project's clock report (``scripts/clock_skew.tcl``) was run by hand on
+the first pass's database and its extraction (``7_eco1.odb``,
+``7_eco1.spef``), an intermediate database, not the final one::
+
+    slow   core_clk     2.417    2.521    2.615    0.199      7699     0.145
+    slow   axil_clk     2.442    2.531    2.626    0.184      1198     0.151
+    CLOCK SKEW PASS
+
+The second pass read the registers at 2.417 to 2.626 ns with a median of
+2.520 ns, as the report does.
+
 Not finished here
 -----------------
 
 The three route ECO passes run about 35 minutes each beside four sign-off
 runs, and the session ended before the efw3 database of the new tree reached
-its final stage. Its clock report, views, sign-off and project checks were
-not run, so the pending row ``efw3_clock_mean`` stays, and the committed
+its final stage. The clock report on the final database, its views, sign-off
+and project checks were not run, so the pending row ``efw3_clock_mean`` stays, and the committed
 ``views/efw3/`` and the README's efw3 column are of run tready-1's database.
 
