@@ -1091,7 +1091,7 @@ figure                          ``efw``              ``efw3``
 kit                             update by ECO        update from synthesis
 constraints                     ``func``, ``shift``  the same files
 scan chains                     10 + 2               10 + 2, at most 800
-region span of the clock tree   1000 um              500 um
+region span of the clock tree   1000 um              400 um
 ==============================  ===================  ===================
 
 Targets are those of the rest of this plan: the port budgets, uncertainty,
@@ -1153,22 +1153,29 @@ position stream at +0.347 ns and the worst ``core_clk`` endpoint at
 +0.020 ns at the clock tree.
 
 Clock tree. The tree is the region tree of the Clock tree section with
-``sg13g2_buf_2`` balance chains and the route ECO's trim. With 1 mm regions
-a nested gate of ``u_weight1`` sat 0.9 mm from its region's root, so the
-latest register before balancing came at 2.875 ns and the mean at
-2.735 ns. The derivative takes regions of 500 um, which keep each nested
-gate near its region's root, and the latest register comes at 2.633 ns.
-The mean stays under 2.6 ns, because the balance target sits 0.04 ns under
-the latest register and the trim after routing holds a window of 0.17 ns
-below it. The SRAM lead window and slew bound stand as derived for ``efw``,
+``sg13g2_buf_2`` balance chains and the route ECO's trim. The balance target
+sits 0.04 ns under the latest register, so the latest path sets the mean of
+every register. With 1 mm regions a nested gate of ``u_weight1`` sat 0.9 mm
+from its region's root, and the latest register before balancing came at
+2.875 ns. The derivative takes regions of 400 um, which keep each nested
+gate near its region's root, and each tree buffer on the path to the latest
+register is tried one drive up and keeps the stronger cell where that
+register comes at least 5 ps earlier. On the placement of the input stage's
+last-beat term the latest register then comes at 2.646 ns (six of 18
+buffers take the stronger cell), and the tree balances to 2.606 ns with a
+register mean of 2.514 ns at the clock tree stage (``axil_clk`` 2.504 ns).
+The trim after routing holds a window of 0.17 ns below the latest register,
+and on the first route ECO pass's extraction the mean is 2.521 ns
+(``axil_clk`` 2.531 ns, run tready-2). With 500 um regions the latest
+register came at 2.718 ns and the mean after routing at 2.651 ns, over the
+target. The SRAM lead window and slew bound stand as derived for ``efw``,
 since each SRAM keeps its own ``sg13g2_buf_8`` and its lead is set by the
-balance, not by the die. The budget is about 1,100 balance buffers and no more per
-register than ``efw``. That bound was first set at 0.155 a register (about
-1,380 for the derivative's 8,896 registers) from route-6's undercounted
-1,026. On the corrected count ``efw`` holds 1,603 for 6,637 registers
-(0.242), which allows about 2,150. Hold is
-repaired at the clock tree on placement parasitics and in the route ECO on
-extracted ones, not at global route, as on the 120 MHz grade.
+balance, not by the die. The budget is about 1,100 balance buffers and no
+more per register than ``efw``, which holds 1,603 for 6,637 registers
+(0.242) and so allows about 2,150. The 400 um tree takes 1,457 at the clock
+tree stage. Hold is repaired at the clock tree on placement parasitics and
+in the route ECO on extracted ones, not at global route, as on the 120 MHz
+grade.
 
 The first full pass (run efw3-2) met every clock figure on extracted
 parasitics: a register mean of 2.510 ns and a spread of 0.166 ns
@@ -1261,7 +1268,7 @@ SRAMs                           ten 1024x64              seven 1024x64, two 2048
 ``core_clk``, ``axil_clk``      9.708, 19.416 ns         9.708, 19.416 ns
 kit                             update from synthesis    update from synthesis
 scan chains                     10 + 2, at most 800      10 + 2, at most 800
-region span of the clock tree   500 um                   300 um
+region span of the clock tree   400 um                   300 um
 ==============================  =======================  ===========================
 
 Frame height. Every row field is sized for 1,088 lines at its level (11,
