@@ -94,9 +94,11 @@ Open:
   verdict is SIGNOFF PASS. The clock tree stage now takes 400 um regions
   on efw3 and gives the tree buffers on the latest path a stronger drive
   (commit b85bdea), which brings the mean at that stage from 2.586 to
-  2.514 ns. The efw3 column and `views/efw3/` are of run tready-1's
-  database, built before that change; the database of the new tree has
-  not been measured against the targets yet.
+  2.514 ns, and the clock report passes on the first route ECO pass's
+  database with 2.521 ns ([tready-2 run record](runs/tready-2.rst)). That
+  layout did not reach its final stage in run tready-2, so the efw3 column
+  and `views/efw3/` are of run tready-1's database, built before the
+  change.
 - `efw:mutants` (pending): the frozen, kit-update ECO and metal ECO
   databases catch 25 of 30 mutants against a bar of 26. It is listed as a
   fault of the sign-off command, whose set-aside analysis stops undecided
