@@ -28,8 +28,8 @@ frozen             SIGNOFF OPEN, 29 passed, mutants 24 of 30 (tready-1: 25);
 kit-update ECO     stopped by the kernel's out-of-memory killer after its power
                    check (7.7 GB); started again, not finished; project checks
                    pass
-metal ECO          gate-level stream test: no verdict after 20 minutes; drop
-                   0.19%
+metal ECO          SIGNOFF FAIL, 29 passed: gate-level stream test with no
+                   verdict after 20 minutes; mutants 24 of 30; drop 0.19%
 ``efw120``         gate-level stream test: no verdict after 20 minutes; drop
                    0.19%
 =================  ==============================================================
