@@ -669,7 +669,7 @@ DRC, LVS and drop results are missing.
      - 75.3 ps, 0.056 ns
      - not measured
      - 79.3 ps, 0.068 ns
-     - not measured
+     - 85.0 ps, 0.064 ns
      - sign-off
    * - clock tree (plan)
      - register mean at most 2.6 ns, spread at most 0.25 ns, SRAM clocks 0.5 to 0.8 ns early with slew at most 0.15 ns, at slow
@@ -682,8 +682,8 @@ DRC, LVS and drop results are missing.
      - full scan, 12 chains
      - shift simulation of 12 chains passes; the 76 unused spare flops are off the chains
      - passes
-     - shift simulation not measured; chains 0 and 11 one flop longer
-     - shift simulation not measured; the 68 unused spare flops are off the chains
+     - passes; chains 0 and 11 one flop longer
+     - passes; the 68 unused spare flops are off the chains
      - scripts/scan_shift.sh
    * - throughput
      - 1000 pixels per 1000 clocks
@@ -697,7 +697,7 @@ DRC, LVS and drop results are missing.
      - die 2914.38 x 1942.92 um, 57.3%
      - unchanged
      - unchanged, 57.3%
-     - same die, utilization not measured
+     - same die, 57.3%
      - sign-off goal
    * - layers
      - signals Metal1 to Metal5, nothing on TopMetal2
@@ -794,9 +794,9 @@ Open items
   proved equivalent), and every other check passes. The metal ECO gives
   SIGNOFF FAIL: its gate-level stream test gave no verdict within its
   20-minute limit, beside three other sign-off runs and a flow, and it
-  catches 24 of 30 mutants, with 29 other checks passing. ``efw120``'s
-  stream test also ran out of time there, and the verdicts of ``efw120`` and
-  the kit-update ECO were not measured. The mutants check is
+  catches 24 of 30 mutants, with 29 other checks passing. ``efw120`` gives
+  SIGNOFF FAIL on the same stream test, with 24 of 30 mutants and 28 other
+  checks passing. The kit-update ECO's verdict was not measured. The mutants check is
   listed as a fault of the sign-off command, whose set-aside analysis stops
   undecided on two survivors of the kinds that it sets aside, after a fixed
   CPU time that its ``patience`` does not lengthen (run records mutants-1 and

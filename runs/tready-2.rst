@@ -30,8 +30,8 @@ kit-update ECO     stopped by the kernel's out-of-memory killer after its power
                    pass
 metal ECO          SIGNOFF FAIL, 29 passed: gate-level stream test with no
                    verdict after 20 minutes; mutants 24 of 30; drop 0.19%
-``efw120``         gate-level stream test: no verdict after 20 minutes; drop
-                   0.19%
+``efw120``         SIGNOFF FAIL, 28 passed: gate-level stream test with no
+                   verdict after 20 minutes; mutants 24 of 30; drop 0.19%
 =================  ==============================================================
 
 The kernel log::
