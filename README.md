@@ -67,8 +67,8 @@ database gave SIGNOFF OPEN with 24 of 30 mutants and every other check
 passing, the kit-update ECO's run was stopped by the kernel's out-of-memory
 killer, and the metal ECO's and efw120's gate-level stream tests gave no
 verdict within their 20-minute limit, so both gave SIGNOFF FAIL there (24
-of 30 mutants each). The table's verdicts are those of run tready-1, on an
-unloaded machine.
+of 30 mutants each). The table's verdicts are those of run tready-1.
+
 
 ## Closed and open
 
