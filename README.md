@@ -69,7 +69,6 @@ killer, and the metal ECO's and efw120's gate-level stream tests gave no
 verdict within their 20-minute limit, so both gave SIGNOFF FAIL there (24
 of 30 mutants each). The table's verdicts are those of run tready-1.
 
-
 ## Closed and open
 
 Closed:
