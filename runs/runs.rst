@@ -123,4 +123,5 @@ tready-2   b85bdea  3       clock tree   +0.077 / 0             +5.537 / 0      
 tready-2   b85bdea  3       global rte   -0.196 / -0.209        +5.521 / 0             -0.194        0         n/a  1,142,600   tready-2.rst
 tready-2   b85bdea  3       detail rte   -0.311 / -0.853        +5.726 / 0             -0.114        n/a       0    1,142,802   tready-2.rst
 tready-2   b85bdea  3       ECO pass 1   -0.095 / -0.143        n/a                    -0.000        n/a       n/a  n/a         tready-2.rst
+tready-2   b85bdea  3       ECO pass 2   +0.006 / 0             n/a                    +0.040        n/a       n/a  n/a         tready-2.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

@@ -125,7 +125,13 @@ the first pass's database and its extraction (``7_eco1.odb``,
     CLOCK SKEW PASS
 
 The second pass read the registers at 2.417 to 2.626 ns with a median of
-2.520 ns, as the report does.
+2.520 ns, as the report does, and ended at +0.006 ns of setup and +0.040 ns
+of hold (flow, slow and fast). The same report on its database and
+extraction (``7_eco2.odb``, ``7_eco2.spef``)::
+
+    slow   core_clk     2.446    2.531    2.626    0.180      7699     0.146
+    slow   axil_clk     2.454    2.535    2.635    0.181      1198     0.151
+    CLOCK SKEW PASS
 
 Not finished here
 -----------------
