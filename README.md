@@ -95,8 +95,8 @@ Open:
   verdict is SIGNOFF PASS. The clock tree stage now takes 400 um regions
   on efw3 and gives the tree buffers on the latest path a stronger drive
   (commit b85bdea), which brings the mean at that stage from 2.586 to
-  2.514 ns, and the clock report passes on the first route ECO pass's
-  database with 2.521 ns ([tready-2 run record](runs/tready-2.rst)). That
+  2.514 ns, and the clock report passes on the databases of the first two
+  route ECO passes with 2.521 and 2.531 ns ([tready-2 run record](runs/tready-2.rst)). That
   layout did not reach its final stage in run tready-2, so the efw3 column
   and `views/efw3/` are of run tready-1's database, built before the
   change.
