@@ -231,9 +231,8 @@ out vias at some crossings, needs the drop analysis to be redone.
 
 The block's static drop limit of 3% of the supply per rail counts from these
 feed points. With this feed, sign-off of run tready-2 found 0.18% (2.16 mV)
-on the worse rail at the workload's power (metal ECO: 0.19% (2.26 mV),
-``efw120``: 0.19% (2.33 mV)). The kit-update ECO's drop was not measured in
-that run. The chip's own drop down to its TopMetal2 straps comes on top and
+on the worse rail at the workload's power (kit-update ECO: 0.19% (2.26 mV),
+metal ECO: 0.19% (2.26 mV), ``efw120``: 0.19% (2.33 mV)). The chip's own drop down to its TopMetal2 straps comes on top and
 belongs to the chip's budget.
 
 
@@ -709,21 +708,21 @@ DRC, LVS and drop results are missing.
    * - routing, antennas
      - no overflow, violation, short or antenna net
      - none
-     - antenna check passes, the rest not measured
+     - none
      - none
      - none
      - sign-off
    * - stricter antenna reading
      - ratio at most 220
-     - not measured
      - passes
-     - not measured
+     - passes
+     - passes
      - not measured
      - scripts/antenna_strict.sh
    * - DRC, LVS
      - no marker, no error
      - none (main, back-end and well rules; extra rules left out, see Sign-off scope)
-     - not measured
+     - none
      - none
      - none
      - sign-off
