@@ -642,8 +642,9 @@ The project overview (Ternopil-EFW, Targets and results) sums up every
 database against its targets. The other checks of the four two-level
 databases of run tready-2 are below: sign-off's own figures, and the project
 checks (``scripts/project_checks.sh``) on the same databases. The kit-update
-ECO's sign-off run ran out of memory after its power check, so its routing,
-DRC, LVS and drop results are missing.
+ECO's first sign-off run ran out of memory, and its second had not finished
+when these figures were taken, so its cells marked not measured are those
+checks.
 
 .. list-table::
    :header-rows: 1
