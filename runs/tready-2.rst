@@ -26,8 +26,9 @@ database           sign-off in this run
 frozen             SIGNOFF OPEN, 29 passed, mutants 24 of 30 (tready-1: 25);
                    setup +0.309 ns, hold +0.042 ns, 53.12 mW, drop 0.18%
 kit-update ECO     stopped by the kernel's out-of-memory killer after its power
-                   check (7.7 GB); started again, not finished; project checks
-                   pass
+                   check (7.7 GB); started again, with routing, DRC, LVS and
+                   drop (0.19%) passing before the session ended; project
+                   checks pass
 metal ECO          SIGNOFF FAIL, 29 passed: gate-level stream test with no
                    verdict after 20 minutes; mutants 24 of 30; drop 0.19%
 ``efw120``         SIGNOFF FAIL, 28 passed: gate-level stream test with no
