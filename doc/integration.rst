@@ -12,9 +12,9 @@ in place, and what the hand-off views contain. Port functions and reset
 behaviour are in the interface specification.
 
 The same block is delivered in four other databases, which Databases and
-products lists with the sections that cover their differences. The
-three-level derivative is signed off. The other four databases are not, and
-the open items at the end list what this means for the chip.
+products lists with the sections that cover their differences. None of the
+five databases is signed off, and the open items at the end list what this
+means for the chip.
 
 
 Clocks
@@ -243,10 +243,11 @@ Power of each routed netlist with its extracted parasitics, in mW, from the
 full-load and idle windows of the bench's workload run (each 24.8 us at
 103 MHz). The typical corner is 1.20 V and 25 C, the slow one 1.08 V and
 125 C. The figures come from ``make power_figures`` with ``VARIANT=base``,
-``eco``, ``metal`` and ``efw120``, on the databases of run tready-2. The
-``efw3`` database of run tready-1 was not measured here. The ECO databases and
-the grade are extracted with the raised capacitance, the metal ECO's workload
-runs on the revised bench, and the grade's runs at 8.333 ns.
+``eco``, ``metal`` and ``efw120`` on the databases of run tready-2, and
+with ``efw3`` on that of run tready-3. The ECO databases, the grade and
+``efw3`` are extracted with the raised capacitance, the metal ECO's workload
+runs on the revised bench, ``efw3``'s on its own bench at three levels, and
+the grade's at 8.333 ns.
 
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
 database        corner   cells, full  cells, idle  idle share  SRAMs, full  SRAMs, idle  SRAM data nets
@@ -260,6 +261,8 @@ metal ECO       typical  45.575       1.350        2.96%       19.335       0.00
 metal ECO       slow     38.092       1.160        3.05%       14.584       0.047        0.048
 ``efw120``      typical  52.566       1.397        2.66%       22.527       0.007        0.066
 ``efw120``      slow     43.941       1.204        2.74%       16.985       0.047        0.057
+``efw3``        typical  57.218       1.282        2.24%       20.355       0.008        0.063
+``efw3``        slow     47.813       1.127        2.36%       15.362       0.052        0.054
 ==============  =======  ===========  ===========  ==========  ===========  ===========  ===============
 
 The idle share is the idle standard-cell power over the full-load one.
@@ -275,7 +278,7 @@ frozen          53.12         13.29             tready-2
 kit-update ECO  53.78         13.60             tready-2
 metal ECO       53.79         13.60             tready-2
 ``efw120``      62.13         15.36             tready-2
-``efw3``        62.65         not measured      tready-1
+``efw3``        62.92         18.08             tready-3
 ==============  ============  ================  ==========
 
 The clock network figure comes from ``scripts/clock_census.tcl`` on the final
@@ -376,7 +379,7 @@ Databases and products
 ----------------------
 
 The block is delivered in five databases. The four two-level databases are
-those of run tready-2, and ``efw3`` is that of run tready-1. All
+those of run tready-2, and ``efw3`` is that of run tready-3. All
 five have the same port list, pin edges, pin layers and pin order, and the
 same port budgets in ns. They share the constraint files, with the 120 MHz
 grade's periods in a set of its own. Firmware tells the revisions apart by
@@ -415,7 +418,8 @@ Metal5 by 8%. The flow has kept the banned cells out from synthesis on, so
 the frozen netlist holds none of them and the ECO replaces none. What the ECO
 changes answers the raised capacitance, which left one slew and six
 capacitance violations: it adds 4 buffers, resizes 1 cell, removes and moves
-none, and routes 11 nets again. The ports,
+none, and routes 11 nets again by its own count (12 by sign-off's frozen
+check, run tready-2). The ports,
 pins, outline, logic and clock structure are as frozen, and the LEF of both
 databases is the same. The ECO's Liberty models differ from the frozen ones
 by the slightly longer clock latency and port timing under the raised
@@ -438,7 +442,7 @@ neighbour's scan chain), 6 NAND2, 7 inverters, 2 NOR2, an XOR2 and an AOI21.
 No cell is added, removed, moved or resized, the fill stays, and only
 Metal1 to Metal5 and their vias change (sign-off's frozen check with its
 base layers and the layers above Metal5 held). The change routes 49 nets
-again, with 3,689 um of wire more than before. Two scan chains are one flop
+again by its own count (59 by sign-off's frozen check), with 3,689 um of wire more than before. Two scan chains are one flop
 longer (chains 0 and 11), the LEF is unchanged, and the models and SDC come
 from ``views/metal/`` and ``build/views-metal``. ``make model_check
 VARIANT=metal`` passes on these views at every corner, with a worst
@@ -492,9 +496,7 @@ decimator, line buffer, weight unit and normalizer are present and
 SRAMs (``u_lb2`` is the tenth). Like the 120 MHz grade it was laid out from
 synthesis on with the kit update applied, so no kit ECO follows it.
 
-The delivered database is that of run tready-1, which gives SIGNOFF PASS.
-Its reference register latencies, model check and power by corner were not
-measured, and the section says so where it would give them.
+The delivered database is that of run tready-3.
 
 Registers
 ~~~~~~~~~
@@ -545,13 +547,20 @@ Clocks and timing
 shift, with the same uncertainty, pin skew limit, port budgets, drivers,
 loads and reset bounds. The Clocks, Skew between the clock pins, Port
 timing and Resets sections hold for it as written. Only the reference
-register latencies of its chip SDC differ. They are in the chip SDC that
-``make views VARIANT=efw3`` writes, and were not read out for the delivered
-database.
+register latencies differ. With extracted parasitics and no derates they
+are (run tready-3):
 
-In sign-off of run tready-1 the worst setup slack is +0.028 ns (slow,
-``func``) and the worst hold slack +0.044 ns, and the flow reads +5.721 ns
-of setup on ``axil_clk``.
+=======  ==================  ==================
+corner   ``core_clk``        ``axil_clk``
+=======  ==================  ==================
+slow     2.505 ns            2.546 ns
+typ      1.576 ns            1.584 ns
+fast     1.054 ns            1.056 ns
+=======  ==================  ==================
+
+In sign-off of run tready-3 the worst setup slack is +0.081 ns (slow,
+``func``) and the worst hold slack +0.048 ns (fast), and the flow reads
++5.741 ns of setup on ``axil_clk``.
 
 Scan
 ~~~~
@@ -588,7 +597,8 @@ feed points                 410 on ``VDD``, 420 on ``VSS``
 The chip feeds the block as the Power feed section sets out. On this die
 the TopMetal2 straps assumed there cross 41 ``VDD`` and 42 ``VSS`` straps
 ten times each, which gives the feed points of ``signoff/efw3.feed.toml``.
-Sign-off of run tready-1 found a static drop of 0.15% on the worse rail.
+Sign-off of run tready-3 found a static drop of 0.15% (1.79 mV) on the
+worse rail.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -611,7 +621,9 @@ view                                                         contents           
 
 Sign-off checks that the committed LEF and models equal the rebuilt ones.
 ``make model_check VARIANT=efw3`` compares these views with the flat block
-as for the other databases. It was not run on the views of run tready-1.
+as for the other databases, and passes at every corner: of 390 port checks
+at each, the worst difference between model and flat block is 1.5 ps at the
+slow corner, 1.0 ps at typical and 1.1 ps at fast (run tready-3).
 
 
 What the chip provides
@@ -642,9 +654,10 @@ The project overview (Ternopil-EFW, Targets and results) sums up every
 database against its targets. The other checks of the four two-level
 databases of run tready-2 are below: sign-off's own figures, and the project
 checks (``scripts/project_checks.sh``) on the same databases. The kit-update
-ECO's first sign-off run ran out of memory, and its second had not finished
-when these figures were taken, so its cells marked not measured are those
-checks.
+ECO's figures are those of its second sign-off run, since the first ran out
+of memory. The project checks of the frozen database, the metal ECO and
+``efw120`` were run again on the same databases in run tready-3, after
+their first runs had stopped at the end of run tready-2.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +680,7 @@ checks.
    * - clock pins
      - register clock slew 150 ps at typical, port register skew 0.5 ns
      - 75.3 ps, 0.056 ns
-     - not measured
+     - 79.1 ps, 0.068 ns
      - 79.3 ps, 0.068 ns
      - 85.0 ps, 0.064 ns
      - sign-off
@@ -718,7 +731,7 @@ checks.
      - passes
      - passes
      - passes
-     - not measured
+     - passes
      - scripts/antenna_strict.sh
    * - DRC, LVS
      - no marker, no error
@@ -729,17 +742,17 @@ checks.
      - sign-off
    * - idle gating
      - root gates and SRAM clocks closed from the sixth quiet edge, and in the idle window
-     - not measured
+     - passes on the RTL, the synthesized and the final netlist
      - passes on the final netlist
-     - not measured
-     - not measured
+     - passes on the revised RTL, synthesized and final netlist
+     - passes on the grade's RTL, synthesized and final netlist
      - scripts/gate_idle.sh
    * - sink stalls
      - stalls longer than the output FIFO pass the bench
-     - not measured
+     - passes (longest stall 699 cycles, 1,012 stalls over the 8-beat FIFO)
      - same RTL
-     - not measured
-     - not measured
+     - not run on the revised RTL
+     - passes on the grade's RTL (the same stalls)
      - scripts/long_stalls.sh
    * - RTL against the final netlist
      - every register matches
@@ -751,7 +764,7 @@ checks.
    * - kit update
      - no banned cell, every limit unchanged
      -
-     - no banned cell; 4 cells added, 0 removed, 1 resized, 0 moved, 11 nets routed again (the ECO's own count; sign-off's frozen check passes, its counts not recorded)
+     - no banned cell; 4 cells added, 0 removed, 1 resized, 0 moved, 12 nets routed again (sign-off's frozen check, which passes; the ECO's own count is 11 nets)
      -
      - built on the update from synthesis on; no banned cell
      - eco/check_banned.py, sign-off frozen check
@@ -759,7 +772,7 @@ checks.
      - revision 2 in Metal1 to Metal5 alone, on spare cells
      -
      -
-     - sign-off's frozen check passes (its counts not measured); 0 cells added, removed, resized or moved; 49 nets routed again (the stage's own count), 19 spares in use
+     - 0 cells added, removed, resized or moved, 59 nets routed again (sign-off's frozen check, which passes; the stage's own count is 49 nets), 19 spares in use
      -
      - sign-off frozen check, eco/metal.tcl
 
@@ -796,13 +809,18 @@ Open items
   20-minute limit, beside three other sign-off runs and a flow, and it
   catches 24 of 30 mutants, with 29 other checks passing. ``efw120`` gives
   SIGNOFF FAIL on the same stream test, with 24 of 30 mutants and 28 other
-  checks passing. The kit-update ECO's verdict was not measured. The mutants check is
+  checks passing. The kit-update ECO gives SIGNOFF OPEN with mutants as
+  the one open check (24 of 30, one more proved equivalent) and 30 checks
+  passing. The mutants check is
   listed as a fault of the sign-off command, whose set-aside analysis stops
   undecided on two survivors of the kinds that it sets aside, after a fixed
   CPU time that its ``patience`` does not lengthen (run records mutants-1 and
   mutants-2).
-- ``efw3``'s mutants score sits exactly on the bar (26 of 30), so one
-  proof left unfinished under load would drop it below.
+- ``efw3`` is not signed off. In run tready-3 its sign-off run, under load,
+  gives SIGNOFF FAIL with mutants as the one failing check: 25 of 30, where
+  run tready-1 caught 26, because the proof that replaces a mutant which
+  changes no output stopped at the command's CPU limit. This is listed as
+  the same fault of the command as for the other databases.
 - ``efw3``'s gate-level stream test takes about 750 s of its 20-minute
   limit on the final netlist on an idle machine, and runs out of time under
   heavy load.

@@ -1155,69 +1155,34 @@ position stream at +0.347 ns and the worst ``core_clk`` endpoint at
 Clock tree. The tree is the region tree of the Clock tree section with
 ``sg13g2_buf_2`` balance chains and the route ECO's trim. The balance target
 sits 0.04 ns under the latest register, so the latest path sets the mean of
-every register. With 1 mm regions a nested gate of ``u_weight1`` sat 0.9 mm
-from its region's root, and the latest register before balancing came at
+every register. With 1 mm regions a nested gate of ``u_weight1`` sits 0.9 mm
+from its region's root, and the latest register before balancing comes at
 2.875 ns. The derivative takes regions of 400 um, which keep each nested
 gate near its region's root, and each tree buffer on the path to the latest
 register is tried one drive up and keeps the stronger cell where that
-register comes at least 5 ps earlier. On the placement of the input stage's
-last-beat term the latest register then comes at 2.646 ns (six of 18
-buffers take the stronger cell), and the tree balances to 2.606 ns with a
-register mean of 2.514 ns at the clock tree stage (``axil_clk`` 2.504 ns).
-The trim after routing holds a window of 0.17 ns below the latest register,
-and on the first route ECO pass's extraction the mean is 2.521 ns
-(``axil_clk`` 2.531 ns, run tready-2). With 500 um regions the latest
-register came at 2.718 ns and the mean after routing at 2.651 ns, over the
-target. The SRAM lead window and slew bound stand as derived for ``efw``,
-since each SRAM keeps its own ``sg13g2_buf_8`` and its lead is set by the
-balance, not by the die. The budget is about 1,100 balance buffers and no
-more per register than ``efw``, which holds 1,603 for 6,637 registers
-(0.242) and so allows about 2,150. The 400 um tree takes 1,457 at the clock
-tree stage. Hold is repaired at the clock tree on placement parasitics and
-in the route ECO on extracted ones, not at global route, as on the 120 MHz
+register comes at least 5 ps earlier. In the delivered database the latest
+register then comes at 2.646 ns (six of 18 buffers take the stronger cell),
+and the tree balances to 2.606 ns with a register mean of 2.514 ns at the
+clock tree stage (``axil_clk`` 2.504 ns). The trim after routing holds a
+window of 0.16 ns below the latest register. The register guides keep the
+name grid, because placing the registers by their connections split
+clock-gate banks and raised the tree's mean. The SRAM lead window and slew
+bound stand as derived for ``efw``, since each SRAM keeps its own
+``sg13g2_buf_8`` and its lead is set by the balance, not by the die. The
+budget is about 1,100 balance buffers and no more per register than
+``efw``, which holds 1,603 for 6,637 registers (0.242) and so allows about
+2,150. Hold is repaired at the clock tree on placement parasitics and in
+the route ECO on extracted ones, not at global route, as on the 120 MHz
 grade.
 
-The first full pass (run efw3-2) met every clock figure on extracted
-parasitics: a register mean of 2.510 ns and a spread of 0.166 ns
-(``axil_clk`` 0.176 ns) at the slow corner, SRAM leads of 0.620 to
-0.739 ns and SRAM clock slews of at most 0.051 ns. It missed the balance
-budget with 2,005 buffers, 1,303 from the clock tree stage and 702 from the
-trim, whose first pass answered a spread of 0.367 ns between placement and
-extraction. That is 0.225 a register, against 0.242 on the two-level
-databases. It holds 2,182 hold buffers (1,652 from the clock
-tree stage, 530 from the route ECO), against 2,913 on release 1.4's
-databases and 2,040 on the 120 MHz grade.
-
-Run efw3-2's record gave 1,759 (456 from the trim) and 0.198 a register,
-from the cell census that missed the trim buffers of the route ECO's second
-and third passes (design review E8). The figures above are counted by name
-on the databases. The 120 MHz grade holds 1,515.
-
-Run efw3-3, the database of release 1.6, keeps the name grid of the register
-guides, since every method that placed the registers by their connections
-split clock-gate banks and raised the tree's mean to 2.526 to 2.693 ns at
-the clock tree stage. Its trim slows a branch by one drive size before it
-adds a chain (Clock trim after routing): over three passes it put in
-29 buffers and took out 69, where run efw3-2's put in 751 and took out 107.
-It holds 1,321 balance buffers (1,292 from the tree stage, 29 from the
-trim, 0.148 a register), within the bound per register and 221 over the
-budget of about 1,100. All of the excess lies in the tree stage's
-1,361, which balance to 0.04 ns under a latest register at 2.633 ns. The
-clock figures on extracted parasitics: register mean 2.501 ns and spread
-0.194 ns (``axil_clk`` 2.512 and 0.167 ns), SRAM leads of 0.630 to
-0.719 ns, SRAM clock slews of at most 0.049 ns. Clock network power is
-17.42 mW against 18.48 mW, and it holds 2,055 hold buffers (1,637 and 418).
-
-A rebuild could not repeat run efw3-3, because ``optimize_mirroring`` chose
-its cells in an order set by the process's memory (design review F1). The
-derivative now flips cells in name order, and run efw3-4, the database of
-release 1.7, is the same placement as the working copy's builds and run
-efw3-2 through detailed routing, with release 1.6's route ECO. It holds
-1,332 balance buffers (1,281 and 51, 0.150 a register) and 2,092 hold
-buffers (1,646 and 446). Its clock figures on extracted parasitics:
-register mean 2.536 ns and spread 0.204 ns (``axil_clk`` 2.529 and
-0.166 ns), SRAM leads of 0.648 to 0.737 ns, SRAM clock slews of at most
-0.051 ns, and clock network power 17.20 mW.
+The delivered database (run tready-3) meets every clock figure on extracted
+parasitics: a register mean of 2.538 ns and a spread of 0.175 ns
+(``axil_clk`` 2.551 and 0.164 ns) at the slow corner, SRAM leads of 0.623
+to 0.710 ns and SRAM clock slews of at most 0.051 ns. It holds 1,418
+balance buffers (1,355 from the clock tree stage, 63 from the trim, 0.159 a
+register), within the bound per register and 318 over the budget of about
+1,100, and 1,787 hold buffers (1,333 from the clock tree stage, 454 from
+the route ECO). Its clock network takes 18.08 mW of the sign-off power.
 
 RTL freeze. The derivative's RTL is frozen as it stands at commit 9a01198:
 the revision 2 patches and ``eco/efw3.patch``, which is unchanged since
@@ -1232,15 +1197,10 @@ margins, die edge to core       10.08 um (x), 11.34 um (y)
 pins                            as ``efw``
 ==============================  ======================================
 
-The first full pass on that outline (run efw3-2) gave SIGNOFF PASS once its
-views were committed, and every project check passed. It read, in sign-off: setup +0.179 ns and
-hold +0.050 ns (slow and fast, ``func``), 63.27 mW, 1,152,039 um2 of
-placed cells (63,541 cells), IR drop 0.16%, and 46,452 cells in its count.
-Release 1.6 released run efw3-3 on the same outline, which passed
-``signoff run --release`` with 31 checks (setup +0.196 ns, hold
-+0.040 ns, 62.16 mW, 1,143,128 um2 in 62,722 cells, IR drop 0.154%).
-Release 1.7 replaces it with run efw3-4 (setup +0.157 ns, hold +0.046 ns,
-61.95 mW, 1,143,114 um2 in 62,809 cells, IR drop 0.156%).
+The delivered database (run tready-3) reads, in sign-off: setup
++0.081 ns and hold +0.048 ns (slow and fast, ``func``), 62.92 mW,
+1,146,000 um2 of placed cells (62,864 cells), IR drop 0.15%, and 46,633
+cells in its count.
 From the freeze on, a change to the derivative's patches needs a reason
 from a report, a review or a failing test.
 
@@ -1396,7 +1356,7 @@ Budgets
   trim's smaller drives, read 63.27 mW and 1,152,039 um2. Each goal lies
   between the two, about 1.3% and 0.6% above run efw3-3, so a change
   that gives back the trim's savings fails sign-off, while a rebuild or a
-  metal ECO of a few hundred cells does not. Run efw3-4 of release 1.7
-  reads 61.95 mW and 1,143,114 um2.
+  metal ECO of a few hundred cells does not. The delivered database (run
+  tready-3) reads 62.92 mW and 1,146,000 um2.
 - Timing margin of the power work: core setup at least +0.30 ns at the slow
   corner on the frozen database, and hold at least 0 at every corner and mode.

@@ -30,7 +30,9 @@ rows are the two-megapixel derivative at 9.708 ns, on the kit update from
 synthesis on, with its clock tree in 300 um regions. Run tready-1 built
 all five databases again with the interface gate's last-beat term, in the
 working checkout; its efw3 ECO row is the flow's reading after the three
-timing ECO passes, and its size row the last sizing step's result.
+timing ECO passes, and its size row the last sizing step's result. Run
+tready-2 built efw3 with 400 um clock regions through its second route ECO
+pass, and run tready-3 finished that build; its size row is sign-off's.
 
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========
 run        commit   LEVELS  stage        core_clk WNS / TNS ns  axil_clk WNS / TNS ns  hold WNS ns   overflow  DRC  area um2    record
@@ -124,4 +126,6 @@ tready-2   b85bdea  3       global rte   -0.196 / -0.209        +5.521 / 0      
 tready-2   b85bdea  3       detail rte   -0.311 / -0.853        +5.726 / 0             -0.114        n/a       0    1,142,802   tready-2.rst
 tready-2   b85bdea  3       ECO pass 1   -0.095 / -0.143        n/a                    -0.000        n/a       n/a  n/a         tready-2.rst
 tready-2   b85bdea  3       ECO pass 2   +0.006 / 0             n/a                    +0.040        n/a       n/a  n/a         tready-2.rst
+tready-3   6ab00ba  3       ECO pass 3   +0.081 / 0             +5.741 / 0             +0.048        n/a       0    1,146,000   tready-3.rst
+tready-3   6ab00ba  3       efw3 size    +0.081 (sign-off)      +5.741 (flow)          +0.048        n/a       0    1,146,000   tready-3.rst
 =========  =======  ======  ===========  =====================  =====================  ============  ========  ===  ==========  ===========

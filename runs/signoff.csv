@@ -81,16 +81,16 @@ efw3,bench_full_start_ns,946098
 efw3,bench_idle_end_ns,1.18227e+06
 efw3,bench_idle_start_ns,1.1574e+06
 efw3,bench_pixels_per_kcycle,1000
-efw3,cell_area_um2,1.14735e+06
+efw3,cell_area_um2,1.146e+06
 efw3,core_area_um2,6.51143e+06
 efw3,die_area_um2,6.62559e+06
 efw3,excepted_endpoints,8
 efw3,exceptions,9
-efw3,hold_slack_ns,0.043987
+efw3,hold_slack_ns,0.048016
 efw3,max_delays_ns,29.124
 efw3,period_ns,9.708
-efw3,power_mw,62.6476
-efw3,setup_slack_ns,0.027799
+efw3,power_mw,62.915
+efw3,setup_slack_ns,0.081416
 efw3,synth_cells,93736
 efw3,timed_endpoints,38206
-efw3,wire_length_um,4.70873e+06
+efw3,wire_length_um,4.71684e+06

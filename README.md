@@ -8,10 +8,12 @@ and recombines the levels into a 10-bit weight per pixel on a 16-bit
 AXI4-Stream. Registers sit behind a 32-bit AXI4-Lite port. The block is one
 flat hard macro in IHP SG13G2 with 1024x64 SRAMs.
 
-The repository holds five databases of the block, all built again in run
-tready-1 ([run record](runs/tready-1.rst)) so that the interface gate
-stays open while a frame's last beat is due. Release 1.7's databases lack that
-term and are superseded.
+The repository holds five databases of the block, all laid out again so
+that the interface gate stays open while a frame's last beat is due: the
+four two-level databases in run tready-1 ([run record](runs/tready-1.rst)),
+and efw3 in run tready-3 ([run record](runs/tready-3.rst)) with a clock tree
+of smaller regions. Release 1.7's databases lack that term and are
+superseded.
 
 - **frozen**: two pyramid levels, nine SRAMs, 103 MHz, revision 1 of the
   interface (`ID` 0x45465701), for a chip on the kit as released.
@@ -27,27 +29,27 @@ term and are superseded.
 Clocks, ports, views and what the chip must provide for each database are
 in the [integration notes](doc/integration.rst).
 
-![Final layout of the three-level derivative, run tready-1: ten SRAMs with their pin edge in bold, standard cells coloured by unit, spare cells in magenta](runs/tready-1.png)
+![Final layout of the three-level derivative, run tready-3: ten SRAMs with their pin edge in bold, standard cells coloured by unit, spare cells in magenta](runs/tready-3.png)
 
 ## Targets and results
 
 | target | required | frozen | kit-update ECO | metal ECO | efw120 | efw3 |
 |---|---|---|---|---|---|---|
 | core clock | 9.708 ns, `axil_clk` twice that (efw120: 8.333 ns) | 9.708 ns | 9.708 ns | 9.708 ns | 8.333 ns | 9.708 ns |
-| core setup, slow | slack >= 0 | +0.309 ns | +0.084 ns | +0.084 ns | +0.206 ns | +0.028 ns |
-| `axil_clk` setup, slow | slack >= 0 | +5.456 ns | +5.284 ns | +5.282 ns | +3.789 ns | +5.721 ns |
-| hold, every corner and mode | slack >= 0 | +0.042 ns | +0.045 ns | +0.045 ns | +0.050 ns | +0.044 ns |
+| core setup, slow | slack >= 0 | +0.309 ns | +0.084 ns | +0.084 ns | +0.206 ns | +0.081 ns |
+| `axil_clk` setup, slow | slack >= 0 | +5.456 ns | +5.284 ns | +5.282 ns | +3.789 ns | +5.741 ns |
+| hold, every corner and mode | slack >= 0 | +0.042 ns | +0.045 ns | +0.045 ns | +0.050 ns | +0.048 ns |
 | static IR drop | at most 3% per rail | 0.18% | 0.19% | 0.19% | 0.19% | 0.15% |
-| idle share | at most 15% of full load | 2.96% | 2.96% | 2.96% | 2.66% | 2.31% |
+| idle share | at most 15% of full load | 2.96% | 2.96% | 2.96% | 2.66% | 2.24% |
 | gated flops | at least 92% | 99.8% | 99.8% | 99.8% | 99.8% | 99.8% |
-| power (goal) | at most 60.0 mW (efw120: 69.9, efw3: 63.0) | 53.12 mW | 53.78 mW | 53.79 mW | 62.13 mW | 62.65 mW |
-| cell area (goal) | at most 845,000 um2 (efw120: 870,000, efw3: 1,150,000) | 808,767 um2 | 808,952 um2 | 808,952 um2 | 807,762 um2 | 1,147,354 um2 |
-| logic cells (all placed) | about 31,000 (efw3: about 46,400) | 31,310 (43,874) | 31,310 (43,878) | 31,390 (43,878) | 31,314 (43,556) | 46,633 (63,100) |
+| power (goal) | at most 60.0 mW (efw120: 69.9, efw3: 63.0) | 53.12 mW | 53.78 mW | 53.79 mW | 62.13 mW | 62.92 mW |
+| cell area (goal) | at most 845,000 um2 (efw120: 870,000, efw3: 1,150,000) | 808,767 um2 | 808,952 um2 | 808,952 um2 | 807,762 um2 | 1,146,000 um2 |
+| logic cells (all placed) | about 31,000 (efw3: about 46,400) | 31,310 (43,874) | 31,310 (43,878) | 31,390 (43,878) | 31,314 (43,556) | 46,633 (62,864) |
 | die | 1.5:1 at 53%, fixed at RTL freeze | 2914.38 x 1942.92 um | same | same | same | 3152.52 x 2101.68 um |
 | coverage, lines / branches | at least 90% each | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% | 100% / 99.6% |
-| mutants caught | 26 of 30 (85%) | 25, OPEN | 25, OPEN | 25, OPEN | 25, OPEN | 26, PASS |
-| project checks | all pass | PASS | PASS | PASS | PASS | FAIL: clock report |
-| sign-off verdict (`make signoff_*`) | SIGNOFF PASS | OPEN: mutants | OPEN: mutants | OPEN: mutants | OPEN: mutants | PASS |
+| mutants caught | 26 of 30 (85%) | 25, OPEN | 25, OPEN | 25, OPEN | 25, OPEN | 25, FAIL |
+| project checks | all pass | PASS | PASS | PASS | PASS | PASS |
+| sign-off verdict (`make signoff_*`) | SIGNOFF PASS | OPEN: mutants | OPEN: mutants | OPEN: mutants | OPEN: mutants | FAIL: mutants |
 
 The columns come from run tready-1 at commit 43729fa: every database built
 from synthesis in the working checkout with an empty build folder, and
@@ -69,6 +71,16 @@ killer, and the metal ECO's and efw120's gate-level stream tests gave no
 verdict within their 20-minute limit, so both gave SIGNOFF FAIL there (24
 of 30 mutants each). The table's verdicts are those of run tready-1.
 
+The efw3 column comes from run tready-3 ([run record](runs/tready-3.rst)):
+run tready-2's build of the 400 um clock tree, finished with its sizing
+step in a second working copy whose flow files differ from commit 6ab00ba
+in two comments, then `signoff run --record` and the project checks on it.
+Its sign-off run, beside a flow and two runs of the project checks, failed
+only on mutants (25 of 30): the proof that would have replaced mutant 28
+stopped at the command's CPU limit, where run tready-1's caught 26. That
+fault is now listed as `efw3:mutants`. `make efw3` at commit 6ab00ba
+repeats the build byte for byte through the second route ECO pass.
+
 ## Closed and open
 
 Closed:
@@ -87,19 +99,15 @@ Closed:
 - GDS files carry no timestamps, and the views' SPEF files the commit's
   date, so a rebuild of one commit gives the same files.
 - efw120 and efw3 meet their power and cell area goals.
+- efw3 meets the plan's clock figures in the project's clock report: register
+  mean 2.538 ns (`axil_clk` 2.551 ns) and spread 0.175 ns at the slow
+  corner, against at most 2.6 and 0.25 ns. Its clock tree takes 400 um
+  regions and gives the tree buffers on the latest path a stronger drive.
 
 Open:
-- efw3 misses the plan's register mean of at most 2.6 ns in the project's
-  clock report, with 2.651 ns at the slow corner (pending `efw3_clock_mean`),
-  so its project checks fail on the clock report alone. Its sign-off
-  verdict is SIGNOFF PASS. The clock tree stage now takes 400 um regions
-  on efw3 and gives the tree buffers on the latest path a stronger drive
-  (commit b85bdea), which brings the mean at that stage from 2.586 to
-  2.514 ns, and the clock report passes on the databases of the first two
-  route ECO passes with 2.521 and 2.531 ns ([tready-2 run record](runs/tready-2.rst)). That
-  layout did not reach its final stage in run tready-2, so the efw3 column
-  and `views/efw3/` are of run tready-1's database, built before the
-  change.
+- `efw3:mutants` (pending): efw3 caught 25 of 30 mutants in run tready-3,
+  because a proof stopped at the sign-off command's fixed CPU limit under
+  load, so efw3 is not signed off.
 - `efw:mutants` (pending): the frozen, kit-update ECO and metal ECO
   databases catch 25 of 30 mutants against a bar of 26. It is listed as a
   fault of the sign-off command, whose set-aside analysis stops undecided
@@ -111,9 +119,9 @@ Open:
 - Run tready-1 was built in the working checkout with the make target of
   each database, not by one `make signoff` from a clean clone, and no
   `signoff run --release` was made on its databases.
-- efw3's last sizing step (`flow/route_size.tcl`) was run on that build's
-  third route ECO pass; a build from scratch runs the three passes again
-  before it, which this run did not repeat.
+- efw3's sizing step was run by hand on run tready-2's third route ECO
+  pass, in a working copy whose flow files differ from commit 6ab00ba in
+  two comments.
 - efw3's gate-level stream test takes about 750 s of a 20-minute limit and
   ran out of time once under heavy load in release 1.7's runs.
 - Release 1.4's surplus hold buffers stay as released.
