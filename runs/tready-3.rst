@@ -76,11 +76,11 @@ the mutants::
 
 The proof that replaces a mutant which changes no output left an empty log
 for mutant 28 under its 20 s CPU limit, so 28 stayed a survivor. In run
-tready-1 the same draw's proof replaced it, and the score was 26 of 30. This
+tready-1 efw3 caught 26 of 30. This
 is the fault of the command that the ``efw:mutants`` row describes, a fixed
 CPU limit that ``patience`` does not lengthen, and it is listed for efw3 in
 the new ``tool:`` row ``efw3:mutants``. The other four survivors (2, 13, 21
-and 29) are those of run tready-1.
+and 29) are of the kinds that the ``efw2mp:mutants`` row argues for.
 
 The project checks on the final database pass: clock report, scan shift
 through 12 chains, four-state reset, gated flops (8,882 of 8,897, 99.8%),

@@ -76,8 +76,8 @@ run tready-2's build of the 400 um clock tree, finished with its sizing
 step in a second working copy whose flow files differ from commit 6ab00ba
 in two comments, then `signoff run --record` and the project checks on it.
 Its sign-off run, beside a flow and two runs of the project checks, failed
-only on mutants (25 of 30): the proof that would have replaced mutant 28
-stopped at the command's CPU limit, where run tready-1's caught 26. That
+only on mutants (25 of 30, where run tready-1 caught 26): the proof for
+mutant 28 left no verdict within the command's CPU limit. That
 fault is now listed as `efw3:mutants`. `make efw3` at commit 6ab00ba
 repeats the build byte for byte through the second route ECO pass.
 
