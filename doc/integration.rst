@@ -816,10 +816,10 @@ Open items
   undecided on two survivors of the kinds that it sets aside, after a fixed
   CPU time that its ``patience`` does not lengthen (run records mutants-1 and
   mutants-2).
-- ``efw3`` is not signed off. In run tready-3 its sign-off run, under load,
-  gives SIGNOFF FAIL with mutants as the one failing check: 25 of 30, where
-  run tready-1 caught 26, because the proof for mutant 28 left no verdict
-  within the command's CPU limit. This is listed as
+- ``efw3`` is not signed off. In run tready-3 it gives SIGNOFF OPEN with
+  mutants as the one open check: 25 of 30, where run tready-1 caught 26,
+  because the proof for mutant 28 left no verdict within the command's CPU
+  limit. This is listed as
   the same fault of the command as for the other databases.
 - ``efw3``'s gate-level stream test takes about 750 s of its 20-minute
   limit on the final netlist on an idle machine, and runs out of time under

@@ -82,6 +82,16 @@ CPU limit that ``patience`` does not lengthen, and it is listed for efw3 in
 the new ``tool:`` row ``efw3:mutants``. The other four survivors (2, 13, 21
 and 29) are of the kinds that the ``efw2mp:mutants`` row argues for.
 
+A second sign-off run, with the row in place, started when the rebuild was
+in its route ECO passes and reached the mutants when the machine was nearly
+idle (load under 5). It gave the same figures and the same survivors, and
+the proof for mutant 28 again left an empty log::
+
+    OPEN  mutants      1 of 2 items passed, 4460 s
+    SIGNOFF OPEN efw3 (not signed off): 29 passed; open: mutants
+
+So load does not explain it, and why run tready-1 caught 26 was not found.
+
 The project checks on the final database pass: clock report, scan shift
 through 12 chains, four-state reset, gated flops (8,882 of 8,897, 99.8%),
 banned cells, TopMetal2, the stricter antenna reading, the idle power share
@@ -98,10 +108,13 @@ Rebuild by make
 ---------------
 
 ``make efw3`` at commit 6ab00ba, in the main checkout with a build folder
-of its own, ran every stage from synthesis. Its clock tree, global route,
-detailed route and first two route ECO databases are byte-equal to those of
-the finished build (``cmp``), so the sign-off above holds for make's
-database as far as that stage.
+of its own, ran every stage from synthesis in about 3.5 hours beside the
+other runs. Its clock tree, global route, detailed route and route ECO
+databases, and its final database, DEF, GDS and netlist, are byte-equal to
+those of the finished build (``cmp``), and its SPEF differs only in the
+``*DATE`` line. ``make views VARIANT=efw3`` on it writes LEF and Liberty
+views equal to the committed ones, so the sign-off above holds for make's
+database.
 
 Two-level project checks
 ------------------------
@@ -131,4 +144,6 @@ Not run
 
 No ``signoff run --release`` and no clean-clone ``make signoff``. The metal
 ECO's and ``efw120``'s sign-off runs, which failed in run tready-2 on their
-gate-level stream tests under load, were not run again.
+gate-level stream tests under load, were not run again. The sign-off runs
+were made in the second working copy, on the database that make's build
+equals.

@@ -47,9 +47,9 @@ in the [integration notes](doc/integration.rst).
 | logic cells (all placed) | about 31,000 (efw3: about 46,400) | 31,310 (43,874) | 31,310 (43,878) | 31,390 (43,878) | 31,314 (43,556) | 46,633 (62,864) |
 | die | 1.5:1 at 53%, fixed at RTL freeze | 2914.38 x 1942.92 um | same | same | same | 3152.52 x 2101.68 um |
 | coverage, lines / branches | at least 90% each | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% | 100% / 99.6% |
-| mutants caught | 26 of 30 (85%) | 25, OPEN | 25, OPEN | 25, OPEN | 25, OPEN | 25, FAIL |
+| mutants caught | 26 of 30 (85%) | 25, OPEN | 25, OPEN | 25, OPEN | 25, OPEN | 25, OPEN |
 | project checks | all pass | PASS | PASS | PASS | PASS | PASS |
-| sign-off verdict (`make signoff_*`) | SIGNOFF PASS | OPEN: mutants | OPEN: mutants | OPEN: mutants | OPEN: mutants | FAIL: mutants |
+| sign-off verdict (`make signoff_*`) | SIGNOFF PASS | OPEN: mutants | OPEN: mutants | OPEN: mutants | OPEN: mutants | OPEN: mutants |
 
 The columns come from run tready-1 at commit 43729fa: every database built
 from synthesis in the working checkout with an empty build folder, and
@@ -75,19 +75,21 @@ The efw3 column comes from run tready-3 ([run record](runs/tready-3.rst)):
 run tready-2's build of the 400 um clock tree, finished with its sizing
 step in a second working copy whose flow files differ from commit 6ab00ba
 in two comments, then `signoff run --record` and the project checks on it.
-Its sign-off run, beside a flow and two runs of the project checks, failed
-only on mutants (25 of 30, where run tready-1 caught 26): the proof for
-mutant 28 left no verdict within the command's CPU limit. That
-fault is now listed as `efw3:mutants`. `make efw3` at commit 6ab00ba
-repeats the build byte for byte through the second route ECO pass.
+Both of its sign-off runs passed every check but mutants (25 of 30, where
+run tready-1 caught 26): the proof for mutant 28 left no verdict within the
+command's CPU limit. That fault is listed as `efw3:mutants`, and the
+second run, with the row in place, gave SIGNOFF OPEN. `make efw3` at
+commit 6ab00ba repeats the build byte for byte (final database, DEF, GDS,
+netlist, and the SPEF apart from its date), and its rebuilt LEF and
+Liberty views equal the committed ones.
 
 ## Closed and open
 
 Closed:
 - Every database keeps `s_axis_tready` toggling while a frame's last beat
-  is due: the bench's `lastbeat` run passes on all four revisions, and all
-  five databases were laid out again with the change and signed off
-  ([tready-1 run record](runs/tready-1.rst)).
+  is due: the bench's `lastbeat` run passes on all four revisions and on
+  every database's netlists, and all five databases were laid out again
+  with the change ([tready-1 run record](runs/tready-1.rst)).
 - Every level flips cells in name order instead of with
   `optimize_mirroring`, whose order follows object addresses, so a clean
   clone and a working copy build the same databases (design review F1 and
@@ -106,8 +108,8 @@ Closed:
 
 Open:
 - `efw3:mutants` (pending): efw3 caught 25 of 30 mutants in run tready-3,
-  because a proof stopped at the sign-off command's fixed CPU limit under
-  load, so efw3 is not signed off.
+  because a proof stopped at the sign-off command's fixed CPU limit, so
+  efw3 is not signed off (SIGNOFF OPEN).
 - `efw:mutants` (pending): the frozen, kit-update ECO and metal ECO
   databases catch 25 of 30 mutants against a bar of 26. It is listed as a
   fault of the sign-off command, whose set-aside analysis stops undecided
@@ -119,9 +121,6 @@ Open:
 - Run tready-1 was built in the working checkout with the make target of
   each database, not by one `make signoff` from a clean clone, and no
   `signoff run --release` was made on its databases.
-- efw3's sizing step was run by hand on run tready-2's third route ECO
-  pass, in a working copy whose flow files differ from commit 6ab00ba in
-  two comments.
 - efw3's gate-level stream test takes about 750 s of a 20-minute limit and
   ran out of time once under heavy load in release 1.7's runs.
 - Release 1.4's surplus hold buffers stay as released.
