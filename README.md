@@ -87,9 +87,8 @@ Liberty views equal the committed ones.
 
 Closed:
 - Every database keeps `s_axis_tready` toggling while a frame's last beat
-  is due: the bench's `lastbeat` run passes on all four revisions and on
-  every database's netlists, and all five databases were laid out again
-  with the change ([tready-1 run record](runs/tready-1.rst)).
+  is due: the bench's `lastbeat` run passes on all four revisions, and all
+  five databases were laid out again with the change ([tready-1 run record](runs/tready-1.rst)).
 - Every level flips cells in name order instead of with
   `optimize_mirroring`, whose order follows object addresses, so a clean
   clone and a working copy build the same databases (design review F1 and
