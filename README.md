@@ -51,7 +51,7 @@ in the [integration notes](doc/integration.rst).
 | project checks | all pass | PASS | PASS | PASS | PASS | PASS |
 | sign-off verdict (`make signoff_*`) | SIGNOFF PASS | OPEN: mutants | OPEN: mutants | OPEN: mutants | OPEN: mutants | OPEN: mutants |
 
-The columns come from run tready-1 at commit 43729fa: every database built
+The two-level columns come from run tready-1 at commit 43729fa: every database built
 from synthesis in the working checkout with an empty build folder, and
 `signoff run --record` with the project checks through the `make signoff_*`
 target of each database. It was not one `make signoff` from a clean clone,
@@ -66,10 +66,11 @@ views, and measured the figures of the
 [integration notes](doc/integration.rst#sign-off-results-by-database) on
 them. Its sign-off runs ran four at a time beside an efw3 flow: the frozen
 database gave SIGNOFF OPEN with 24 of 30 mutants and every other check
-passing, the kit-update ECO's run was stopped by the kernel's out-of-memory
-killer, and the metal ECO's and efw120's gate-level stream tests gave no
+passing, the kit-update ECO's first run was stopped by the kernel's
+out-of-memory killer and its second gave SIGNOFF OPEN with 24 of 30, and the metal ECO's and efw120's gate-level stream tests gave no
 verdict within their 20-minute limit, so both gave SIGNOFF FAIL there (24
-of 30 mutants each). The table's verdicts are those of run tready-1.
+of 30 mutants each). The two-level verdicts in the table are those of run
+tready-1.
 
 The efw3 column comes from run tready-3 ([run record](runs/tready-3.rst)):
 run tready-2's build of the 400 um clock tree, finished with its sizing
