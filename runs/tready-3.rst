@@ -1,5 +1,5 @@
 Run tready-3: efw3's database of the 400 um tree, finished and measured
-======================================================================
+=======================================================================
 
 Run tready-2 left efw3's build of the 400 um clock tree after its third
 route ECO pass, with the sizing step cut off in detailed routing. This run
