@@ -152,8 +152,7 @@ The project needs:
 | `make views VARIANT=base\|eco\|metal\|efw120\|efw3` | the hand-off views of one database |
 | `make digests DIGEST_BUILD=folder` | the digests that CI compares, written from a release build's folder |
 
-CI (`.ci/run` on a fresh clone, empty `HOME`) passed on commit 6ab00ba in
-53 minutes; later commits change efw3's committed views, the pending list
-and documents only. Every other command, the run times and the
+CI (`.ci/run` on a fresh clone of commit fb4fc5d, empty `HOME`) passed 39
+of 39 steps in about 47 minutes; later commits change documents only. Every other command, the run times and the
 layout of the repository are under
 [Build and check commands](doc/integration.rst#build-and-check-commands).
